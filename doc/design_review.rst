@@ -1,0 +1,158 @@
+=====================
+Padma-RRC plan review
+=====================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. Rows R1 to
+R11 are the faults of the first review, rows S1 to S6 the cases of a second
+review. Every row has been taken into the design plan, and the last column
+names the bench run, assertion or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The scan of a closed slot cleared its rows, so every packet read the row
+       again and went out with an empty mask.
+     - high
+     - The scan only sets pending bits. The packet read clears its row two
+       cycles later, and the slot is freed when no link is pending.
+     - bench: every mask against the model, and run ``test=credit`` with a link
+       waiting for credit while its slot retires
+   * - R2
+     - ``spi_cs_n`` reset the SPI toggles, so every frame end looked like a
+       write of 0 to address 0, and the first frame after ``rst_n`` lost bits
+       in an sclk synchronizer.
+     - high
+     - ``spi_cs_n`` resets only the bit counter and shift register. Toggles
+       and held words take ``rst_n`` alone, and no release waits for
+       ``sclk``.
+     - run ``test=spi``: back-to-back write and read-back frames, a read as
+       the first frame 1 us after ``rst_n``, a frame aborted mid-byte
+   * - R3
+     - The idle gate stopped credit return and the throttle flop, so a link
+       out of credit kept ``req_throttle`` high for good.
+     - high
+     - The core gate stays open while any credit is short or a drain runs.
+       The throttle flop sits on the always-on ``req_clk`` branch.
+     - run ``test=credit``: throttle falls after the drain time with no
+       traffic, and the idle-power stretch starts after the refill
+   * - R4
+     - Bank-pair regions read back to back, or a scoreboard access, pushed a
+       bitmap write 9 or more cycles after its map read.
+     - high
+     - Bank-pair map in flops and a walker bubble before the map read. The
+       scoreboard uses free port cycles or a bubble that it asks for, and
+       nothing after the walk stalls.
+     - bench assertion ``bitmap write within 7 cycles``, in a run with only
+       bank-pair regions and heavy retirement
+   * - R5
+     - Counting writes between the first and last lookup gave 1.98 updates
+       per cycle, and headers could cost walk cycles.
+     - medium
+     - Writes are counted from the first to the last write. The expander
+       prefetches, so a header and its match cost no walk cycle.
+     - run ``test=workload`` prints the four ``FIGURE`` lines with their
+       windows
+   * - R6
+     - One cell served as OCC pulse gate and idle gate, so capture got about
+       120 pulses per microsecond and idling broke the func clock.
+     - high
+     - OCC pulse gate, then glitch-free mux, then a separate idle gate forced
+       open by ``test_mode``. OCC flops are not scanned.
+     - OCC simulation: two pulses per capture request, none in shift,
+       unbroken in func through idle periods
+   * - R7
+     - A core reset after two words of a packet left the transmitter's count
+       at 2, so every later packet straddled two frames.
+     - high
+     - The write pointer is published after word 3. The transmitter's word
+       count resets with the read side.
+     - run ``test=resets``: core and request resets mid-packet, each alone,
+       every later packet with a good CRC
+   * - R8
+     - An overflow that dropped a header filed its objects under the previous
+       crossing.
+     - high
+     - After a drop or a FIFO reset the write side discards words up to the
+       next header. The expander leaves reset with no event.
+     - run ``test=overflow``: an overflow that drops a header, and run
+       ``test=resets``: obj and core resets mid-event
+   * - R9
+     - The packet FIFO could face east only if turned by 90 degrees, where
+       its Metal4 supply pins would run parallel to the Metal5 stripes.
+     - high
+     - Every SRAM at R0 or MX. The packet FIFO is mirrored beside the lower
+       bitmap row, pins to the channel.
+     - floorplan check in CI (orientation, pin side) and sign-off grid items
+   * - R10
+     - The die left out the bond pads and seal ring, so only 23 of the 27
+       east pads fit in 2520 um.
+     - medium
+     - Die 2800 um square, core about 2040 um, derived in the design plan.
+     - floorplan run places every pad, and the floorplan check of the outline
+   * - R11
+     - Data and ``req_clk_out`` through equal pads change within 0.3 ns of
+       each other, 1.4 ns short of the 1.0 ns hold.
+     - medium
+     - A delay of about 1.5 ns at the fast corner on every request output,
+       leaving the slow-corner change near 4.2 ns against 6.5 ns.
+     - sign-off timing item: output hold and setup of ``req_*`` in func at
+       the slow and fast corners
+   * - S1
+     - With credit returned a drain time after the build, two packets of a
+       depth-1 link queued behind 50 others left two crossings apart and
+       overflowed the front end.
+     - high
+     - A packet's drain time starts when its last word has left the packet
+       FIFO, seen through the synchronized read pointer.
+     - run ``test=credit``: depth 1, drain 60, ``req_clk`` stopped while
+       packets queue, with the bench's derandomizer emulation on the request bus
+   * - S2
+     - Without an end-of-event mark a slot could close and be scanned while
+       objects of its event were still to come, or never close.
+     - high
+     - Slots close between objects only, with their updates written. Closing
+       takes the slot from the current event and a prefetched header, and the
+       next object matches again.
+     - model tests of hold and close, and run ``test=hold``: objects before,
+       after and across the hold time against the model
+   * - S3
+     - After a core reset the bank-pair map was empty while the banks kept
+       their entries, so two updates met on one bank port and one was lost.
+     - high
+     - The map is rebuilt from both banks during the clear after every core
+       reset, and a commit holds the walk until the new bit is set.
+     - run ``test=resets``: core reset, then bank-pair regions back to back;
+       assertion ``one update per bank and cycle``; run ``test=spi``:
+       commits during a walk
+   * - S4
+     - A request-side reset left the builder mid-packet, so all later packets
+       were shifted by two words, and a cut packet misaligned the receiver.
+     - high
+     - A FIFO reset aborts the builder's packet. ``req_valid`` falls between
+       a partial packet and the next, and the receiver restarts its count.
+     - run ``test=resets``: request and core resets mid-packet, bench
+       receiver that restarts on ``req_valid`` low, every CRC good
+   * - S5
+     - Taken behind the idle gate, ``req_clk_out`` stopped, so the receiver
+       never saw ``req_throttle`` fall.
+     - high
+     - ``req_clk_out`` comes from the always-on ``req_clk`` branch, ahead of
+       the idle gate.
+     - run ``test=credit`` samples ``req_throttle`` with ``req_clk_out``
+       while the request gate is closed
+   * - S6
+     - An obj_clk soft reset while idle left the object FIFO's core side in
+       reset once the core gate closed, so later objects were refused.
+     - high
+     - Reset and FIFO-ready synchronizers sit on the always-on branches, and
+       both idle gates stay open while any reset handshake runs.
+     - run ``test=resets``: obj reset set and cleared while idle, then an
+       event in the first cycle after the release

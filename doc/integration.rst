@@ -1,0 +1,70 @@
+===========================
+Padma-RRC integration notes
+===========================
+
+Padma-RRC is a complete die with its pad ring, so chip integration places it
+on the board and in the package rather than inside another design. These
+notes give what the hand-off views contain and what the chip assumes of its
+surroundings.
+
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout:
+
+=======  ===================================================  ========================================
+view     contents                                             use
+=======  ===================================================  ========================================
+GDS      the merged layout, pad ring and seal ring included   tape-out, package bond diagram
+LEF      the die outline with its pad openings                package and board planning
+Liberty  the die as one cell at the slow and fast corners     timing against the board
+netlist  the routed netlist with scan chains, flat            simulation, equivalence
+SPEF     extracted parasitics of the routed netlist           timing and power analysis
+SDC      one file per mode: ``func``, ``shift``, ``capture``  timing of the die and the tester program
+=======  ===================================================  ========================================
+
+The pinout is the pad order of each edge in the design plan under *Pad ring
+and die*. The pad names are the port names of the interface specification.
+
+
+Clocks and pads
+===============
+
+``core_clk`` (120.24 MHz) and ``req_clk`` (80.16 MHz) come from the board's
+jitter cleaner and need no phase relation to each other or to ``obj_clk``.
+``obj_clk`` comes with the object bus from the trigger processor, and ``sclk``
+from the SPI master. ``scan_clk`` is used by the tester only and is tied low on
+the board, as are ``test_mode``, ``scan_en`` and ``scan_in``.
+
+The core supply is 1.2 V and the IO supply 3.3 V. The east edge has three IO
+supply pairs for its 19 outputs, and every one of them must be bonded and
+decoupled on the board.
+
+``core_clk``, ``req_clk`` and ``obj_clk`` must run while ``rst_n`` is released,
+because each domain's reset is released through its own synchronizer. ``sclk``
+need not run. The first SPI frame may start 1 us after ``rst_n`` rises, and the
+trigger processor should send objects only after ``req_throttle`` has fallen,
+which marks the end of the bank clear.
+
+
+Board assumptions
+=================
+
+===================================  =============================================================================================
+item                                 assumption
+===================================  =============================================================================================
+request bus load                     10 pF on every ``req_*`` output and on ``req_clk_out``
+``spi_miso`` load                    15 pF
+``scan_out`` load                    15 pF
+input transition at every input pad  0.5 ns
+request bus traces                   matched in length to ``req_clk_out``, so that the pad budgets hold at the receiver
+request receiver                     samples on the rising edge of ``req_clk_out``, needs 5.6 ns setup and 1.0 ns hold at the pads
+object bus                           edge-aligned DDR, data valid 1.5 ns to 6.2 ns after each ``obj_clk`` edge at the pads
+SPI master                           mode 0, samples ``spi_miso`` on the rising edge, changes ``spi_mosi`` after the falling edge
+===================================  =============================================================================================
+
+The request receiver must restart its word count when ``req_valid`` is low,
+and it must emulate nothing of the credit scheme: the chip never sends more
+requests to a link than its derandomizer holds, as long as ``DEPTH`` and
+``DRAIN`` are programmed to match the front ends.

@@ -1,0 +1,749 @@
+=====================
+Padma-RRC design plan
+=====================
+
+Padma-RRC is the Level-1 readout-request compiler of the tracker. The Level-1
+trigger processor sends every accepted event as a header word followed by its
+trigger objects. For each object the chip looks up the detector regions around
+it, collects for every front-end link the modules to be read out, and sends one
+request packet per link and crossing window to the readout system. It also
+emulates the derandomizer of every front end, so that it never asks a front end
+for more than it can hold, and raises ``req_throttle`` towards the trigger
+processor when any link has run out of room.
+
+The chip is one flat die in IHP SG13G2 with its pad ring: about 31,000 placed
+cells and eight SRAM macros, with the core clock at 120.24 MHz (three times the
+bunch clock). The ports and registers, and everything a testbench can observe,
+are in the interface specification (*Padma-RRC interface*). The Python
+reference model (``model/rrc_model.py``) implements this document and is the
+testbench's expected output. Where the two disagree the document is right and
+the model is fixed.
+
+The number of links is the parameter ``LINKS`` on ``rrc_core`` and
+``padma_rrc``, legal from 48 to 64. It stays at 64 until the first synthesis,
+after which it is set to the value whose placed cell count comes nearest
+31,000. Link numbers at or above ``LINKS`` are ignored and counted.
+
+
+Data flow
+=========
+
+Objects arrive on the west edge as two 16-bit halves per ``obj_clk`` cycle. The
+object receiver assembles each 32-bit word and writes it into the object FIFO.
+In the core domain the cone expander reads one word at a time. A header sets
+the crossing of the objects that follow it and finds the event a slot. Every
+object becomes a window of regions, which the expander walks one region per
+core cycle, skipping regions that the event has already looked up. Each region
+walked is one region lookup: both region banks are read and give up to two
+(link, module mask) updates. The bitmap update engine ORs each mask into the
+row of (slot, link). When a slot's hold time has passed, the scoreboard scans
+its rows, and every non-zero row becomes a four-word packet as soon as its link
+has credit. Packets cross to ``req_clk`` in the packet FIFO and leave on the
+east edge.
+
+An example: the header for crossing 1203 is followed by a type-1 object at
+eta 0x35, phi 0x50. Type 1 is programmed with half-widths 1 in eta and phi, so
+the expander walks the nine regions with eta index 2..4 and phi index 4..6.
+Region 0x35 names link 4 (mask 0x0000000F) in bank A and link 8 (mask
+0x000000F0) in bank B. Both links sit in bitmap bank 0, so the two updates go
+one cycle apart. Sixteen crossings after the slot opened it closes, and the
+scoreboard sends, among others, the packets (link 4, crossing 1203, length 1,
+mask 0x0000000F) and (link 8, crossing 1203, length 1, mask 0x000000F0).
+
+
+Words and tables
+================
+
+Object word
+-----------
+
+===========  ========  =====================================================
+bits         field     meaning
+===========  ========  =====================================================
+[31:28]      type      0 event header, 1..15 object type
+[27:20]      eta       object eta, region index eta[7:4]
+[19:12]      phi       object phi, region index phi[7:4]
+[11:0]       pT        object pT (not used), crossing of a header
+===========  ========  =====================================================
+
+The region of an object is {eta[7:4], phi[7:4]}, one of 16 x 16 = 256. A
+header carries its crossing in [11:0], from 0 to 3563. A header with a larger
+crossing is dropped and counted in ``BAD_HEADER``. It also ends the current
+event, and the expander discards the objects after it until the next good
+header (they are not counted). Bits [27:12] of a header are ignored.
+
+Windows
+-------
+
+Each object type t (1..15) has an eta half-width h_e and a phi half-width h_p,
+each 0 to 3 (register ``WINDOW[t]``). The window of an object in region (e, p)
+is walked with eta as the outer loop, ascending from max(0, e - h_e) to
+min(15, e + h_e), and phi as the inner loop, ascending from p - h_p to
+p + h_p, each taken modulo 16. Eta is clipped at the detector ends and phi
+wraps around. A window has at most 7 x 7 = 49 positions.
+
+Examples: an object in (7, 15) with h_p = 1 and h_e = 0 walks (7, 14),
+(7, 15), (7, 0). An object in (0, 4) with h_e = 2 and h_p = 0 walks (0, 4),
+(1, 4), (2, 4), three positions instead of five.
+
+Every position costs one core cycle. The expander keeps one 256-bit seen map
+per event (a header and the objects after it), empty at the header. A region
+already in the map costs its cycle but makes no lookup. Otherwise the region is
+looked up and its bit is set. The map belongs to the event, not to the slot, so
+it is kept when the event changes slot after a close (see below). Two seen maps
+alternate between events, so that one is cleared while the next event walks on
+the other.
+
+Region entries
+--------------
+
+Each region has one entry in bank A and one in bank B (two single-port
+256 x 48 SRAMs, address = region). Bank A holds the region's first link,
+bank B the second.
+
+==========  ========  =====================================================
+bits        field     meaning
+==========  ========  =====================================================
+[47:39]     0         written as zero
+[38]        valid     the entry names a link
+[37:32]     link      link number
+[31:0]      mask      modules of that link to be read out
+==========  ========  =====================================================
+
+A lookup gives updates as follows:
+
+* Only one entry valid: one update with that entry's link and mask.
+* Both valid with one link: one update with the two masks ORed.
+* Both valid with different links in different bitmap banks (link[1:0]
+  differs): two updates in the same cycle, one per lane.
+* Both valid with different links that share link[1:0]: a bank-pair region.
+  Its two updates go to the same bitmap bank one cycle apart, and the walker
+  leaves a bubble after it (below).
+
+An update whose link is at or above ``LINKS`` is dropped and counted in
+``IGNORED_LINK``. The bank-pair property is computed from the two entries
+alone, without regard to ``LINKS``.
+
+The region lookup keeps a 256-bit bank-pair map in flops, one bit per region,
+set when the region's two committed entries form a bank pair. It is rebuilt
+from both banks after every core reset (below), and updated on every commit of
+a region entry from the configuration port.
+
+Bitmap rows
+-----------
+
+The bitmap holds one 32-bit row per (slot, link): 32 slots x 64 links = 2048
+rows in four two-port 512 x 32 banks. The bank is link[1:0] and the row address
+is {slot[4:0], link[5:2]}. With ``LINKS`` below 64 the top rows of each slot are
+never written.
+
+Slots
+-----
+
+There are 32 slots. A slot holds an open flag, its first crossing (12 bits),
+its window length and its age.
+
+* Age counts crossing ticks since the slot opened. A crossing tick is every
+  third core cycle, from a free-running modulo-3 counter in the core domain.
+* The window length is the latest merged crossing minus the first, plus one,
+  taken modulo 3564. It runs from 1 to 16.
+
+**Merge.** A header with crossing C merges into the lowest-numbered open slot
+(not closing) whose distance d = (C - first) mod 3564 lies in
+0..``MERGE_WINDOW``. The slot's length becomes max(length, d + 1). If no open
+slot matches, the header takes the lowest-numbered free slot with first
+crossing C and length 1. If no slot is free, the header waits and the walk
+stalls until the scoreboard frees one. Because the distance is taken modulo the
+3564 crossings of an orbit, crossing 0 merges into a slot opened at 3563 when
+``MERGE_WINDOW`` is 1 or more (d = 1, length 2), while crossing 3563 never
+merges into a slot opened at 0 (d = 3563).
+
+The 32-way distance compare is split over two cycles. The expander prefetches
+the next word, so a header and its slot match cost the walk no cycle when the
+header follows an object of two or more positions.
+
+**Hold and close.** A slot closes when its age has reached ``HOLD_TIME`` and
+no object is walking on it. So a slot closes only between objects: an object
+that has started on a slot finishes all its positions there, even if the hold
+time runs out halfway. A slot that is not the current event's slot closes at
+the first crossing tick at which its age reaches ``HOLD_TIME``.
+
+Closing takes the slot away from the current event and from a header that has
+been prefetched and matched to it. The next object of that event matches again
+for the event's crossing, exactly as a header would: it merges into another
+open slot or opens a new one. Its seen map is kept, because every region that
+the event has already looked up has gone into the closed slot, whose window
+covers the event's crossing.
+
+A closed slot takes no further updates. It is handed to the scoreboard once its
+last update has been written, at most 8 core cycles after its last lookup, and
+the scoreboard takes one closed slot at a time, oldest first.
+
+An event therefore needs no end marker. Its objects are served as long as they
+arrive within the hold time, and a late object simply starts a new slot for
+the same crossing. Example: with ``HOLD_TIME`` 10, a header for crossing 200 at
+crossing time 0, an object at time 1 and another at time 20 give two packets
+for (link, 200, length 1), one per slot.
+
+**Retirement.** The scoreboard first scans the closed slot's rows into a
+pending-link vector without changing them. A round-robin arbiter then picks,
+among the pending links that have credit, the one after the last link served.
+The scoreboard takes that link's credit, reads the row again, clears it two
+cycles later on port B and writes the four packet words into the packet FIFO
+over four cycles. A row is cleared only after it has been read for its packet.
+The slot becomes free when its pending vector is empty and its rows are clear.
+
+Packet
+------
+
+A packet is four 16-bit words, word 0 first:
+
+=======  ==========================================
+word     bits [15:0]
+=======  ==========================================
+0        {link[5:0], length[5:0], crossing[11:8]}
+1        {crossing[7:0], mask[31:24]}
+2        mask[23:8]
+3        {mask[7:0], crc[7:0]}
+=======  ==========================================
+
+Crossing is the slot's first crossing and length its window length. The CRC is
+CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial value 0, no final
+inversion, over the 56 bits from word 0 bit 15 to word 3 bit 8, most
+significant bit first. With these settings the CRC of the ASCII string
+"123456789" is 0xF4.
+
+Worked example, link 10, crossing 1203 (0x4B3), length 2, mask 0x80000101:
+
+=======  ==========================================  ========
+word     fields                                       value
+=======  ==========================================  ========
+0        link 001010, length 000010, crossing 0100   0x2824
+1        crossing 10110011, mask[31:24] 10000000      0xB380
+2        mask[23:8]                                   0x0001
+3        mask[7:0] 00000001, crc                      0x0190
+=======  ==========================================  ========
+
+The CRC runs over the bytes 28 24 B3 80 00 01 01 and gives 0x90. The model
+computes this in ``packet_words`` and its tests check it.
+
+Credit, drain and throttle
+--------------------------
+
+The scoreboard keeps, per link, a credit count from 0 to ``DEPTH`` (1 to 15)
+and emulates the front end's derandomizer, which accepts ``DEPTH`` requests and
+works one off every ``DRAIN[link]`` crossings.
+
+* A packet takes one credit when the scoreboard commits to building it. A link
+  without credit is skipped by the arbiter.
+* A packet's drain time starts when its last word has left the packet FIFO,
+  not when it is built. The core keeps the links of the queued packets in FIFO
+  order and learns from the synchronized read pointer when a whole packet has
+  gone. The link's drain timer then runs ``DRAIN[link]`` crossings, and one
+  credit returns at its end. When several packets of one link have left, their
+  drain times run one after the other.
+* Counted from the pins, a credit returns no earlier than ``DRAIN[link]``
+  crossings after the last word of its packet appeared on ``req_data`` and no
+  later than ``DRAIN[link]`` + 2 crossings after. The timer starts at the first
+  crossing tick after the core has seen the packet leave, and that tick may not
+  come before the word has reached the pins.
+* ``DEPTH`` 0 acts as 1, ``DRAIN`` 0 acts as 1.
+* After ``rst_n`` every count starts at ``DEPTH``. After a core soft reset every
+  count starts at 0 with ``DEPTH`` returns pending, which run one drain time
+  after another from the end of the bank clear, because the front ends may
+  still hold requests from before the reset.
+* Packets lost in a reset of the packet FIFO (whole queued packets, a packet
+  being built, a packet cut off while leaving) return their credits at once
+  after a request-domain reset, because the front end never accepted them.
+  After a core reset the counts restart as above.
+
+``req_throttle`` is high while any link below ``LINKS`` has a count of 0, and
+while the core domain is in reset or clearing its banks. It is synchronized
+into ``req_clk`` on the always-on branch and leaves through the same delay line
+and output flop arrangement as the data. It follows a change of the core's
+condition within 4 ``req_clk`` cycles plus 8 core cycles.
+
+Why drain on leave: with ``DEPTH`` 1, ``DRAIN`` 60 and fifty packets queued
+ahead (two crossings each), a credit that returned 60 crossings after the build
+would let a second packet for the same link leave two crossings after the first
+and overflow the front end. The testbench checks this by emulating every
+front-end derandomizer on the request bus as observed
+(``derandomizer_overflows`` in the model).
+
+
+Units and pipeline
+==================
+
+====================  ======================================  ===============  ==================================================
+unit                  module                                  clock            notes
+====================  ======================================  ===============  ==================================================
+object receiver       ``obj_receiver``                        obj_clk          DDR capture at the west pads, framing check
+object FIFO           ``obj_fifo``                            obj_clk to core  2P 256 x 32, Gray pointers, discard rule
+cone expander         ``cone_expander``                       core             prefetch, window walk, seen maps, bubbles
+slot table            ``slot_table``                          core             32 slots, two-cycle crossing match, hold and close
+region lookup         ``region_lookup``                       core             two 1P 256 x 48 banks, bank-pair map
+bitmap engine         ``bitmap_engine``                       core             four 2P 512 x 32 banks, read-modify-write
+scoreboard            ``scoreboard``                          core             scan, arbiter, credits, packet builder
+packet FIFO           ``pkt_fifo``                            core to req_clk  2P 512 x 16, publishes whole packets
+request transmitter   ``req_transmitter``                     req_clk          request bus, throttle flop
+SPI slave             ``spi_slave``                           sclk             mode 0 frames, request and done toggles
+configuration         ``cfg_regs``                            core             registers, counters, region entry access
+clock control         ``occ``, ``clock_gate``, ``clock_mux``                   one OCC and one idle gate per fast clock
+synchronizers         ``sync_2ff``, ``reset_sync``                             every crossing
+request output delay  ``delay_line``                          req_clk          hold delay on every request output
+====================  ======================================  ===============  ==================================================
+
+Every crossing between clocks goes through ``sync_2ff`` or ``reset_sync``, and
+every SRAM, clock gate and clock mux through its wrapper. The SRAM wrappers tie
+``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs off. Every macro output is
+registered in flops placed at its pins, with no logic between, because the
+slow-corner clock-to-output of the macros (6.56 ns for a bitmap bank, 6.36 ns
+for the packet FIFO, 5.25 ns for the object FIFO and 5.26 ns for a region bank)
+leaves too little of the 8.317 ns period for anything else.
+
+Lookup to bitmap write
+----------------------
+
+A region lookup reaches its bitmap write within 7 core cycles of its map read.
+Counting the map read as cycle n:
+
+=======  ==============================================================
+cycle    stage
+=======  ==============================================================
+n        expander presents the region, both region banks are read
+n+1      region entries registered at the bank pins
+n+2      entries combined, link check, lanes formed
+n+3      update lanes registered (``upd0``, ``upd1``) towards the engine
+n+4      update registered in the engine, bank read on port A
+n+5      read data registered at the bank pins
+n+6      forward compare, select, OR, write on port B
+n+7      write of the second update of a bank-pair region
+=======  ==============================================================
+
+The front end's share is at most 3 cycles from map read to update lane (4 for
+the second update of a bank pair), the engine's 3 cycles from lane to write.
+Each side asserts its share, and the testbench asserts the whole bound on every
+write. Nothing after the walk stage ever stalls, so the bound holds under any
+load.
+
+Forwarding
+----------
+
+A row read in cycle k is written in cycle k + 2. The read in cycle k therefore
+misses the two writes still in flight, those of the updates read in cycles
+k - 2 and k - 1 of the same bank. In its merge cycle each update compares its
+row address with those two writes and, on a match, takes the newest matching
+write data instead of the SRAM data before the OR. Two updates to one row in
+consecutive cycles, or two cycles apart, thus both land. This compare, the
+select and the 32-bit OR sit in one cycle between the registered read data and
+the write port.
+
+Bank sequencing and bubbles
+---------------------------
+
+In one cycle the two lanes never name the same bitmap bank. The only lookup
+whose two updates share a bank is a bank-pair region, and the walker leaves a
+bubble (a cycle without a map read) after it, so its second update takes the
+lane slot of the bubble one cycle later. The bit comes from the bank-pair map,
+which the walker reads before the region's map read, so no bubble is ever
+inserted late.
+
+A region entry write or read from the configuration port takes both region
+banks for one cycle and stalls the walk for that cycle. A commit (word 2 of an
+entry) also changes the bank-pair bit of its region, which depends on the
+other bank's entry. The walk is held from the commit until that entry has been
+read and the new bit is set, a few cycles. A lookup before the commit uses the
+old entry, a lookup after it the new one.
+
+Scoreboard and bank ports
+-------------------------
+
+An update uses port A of its bank in its read cycle and port B two cycles
+later. The scoreboard may read port A of a bank in any cycle in which no update
+reads that bank, and then owns port B of that bank two cycles later, which no
+update can want. Its scan reads need only port A, the packet reads port A and
+port B for the clear. When the scoreboard has waited 16 cycles for a free port,
+it raises ``bubble_req``. The walker inserts one bubble as soon as it can (at
+most one every four cycles while the request stays high), and the empty
+port-A cycle reaches the banks four cycles later. An update in flight is never
+displaced. The scoreboard touches closed slots only, which take no updates, so
+its rows never meet an update's row.
+
+Cycle budget of a walk
+----------------------
+
+=============================================  =======================
+item                                           core cycles
+=============================================  =======================
+window position (looked up or seen)            1
+bubble after a bank-pair region                1
+scoreboard bubble                              1 (at most one every 4)
+region entry access from SPI                   1 (more on a commit)
+header after an object of 2 or more positions  0
+header after a header or a 1 x 1 window        up to 2
+header with no free slot                       until a slot frees
+=============================================  =======================
+
+
+
+Timing in the reference model
+=============================
+
+The model runs cycle by cycle in core cycles, with three core cycles per
+crossing. Stimulus times are given in crossings: a word's time is the
+``obj_clk`` cycle in which its falling-edge half is on the pins. The model is
+run twice, with the early and the late end of every latency that this document
+leaves open:
+
+==============================  =========  ========
+latency (core cycles)           early      late
+==============================  =========  ========
+word from pins to expander      3          12
+header walk cost                0          2
+scoreboard bubbles              none       one in 4
+last lookup to slot hand-off    5          8
+scan of a slot                  16         40
+packet build                    4          6
+register or region write        3          24
+==============================  =========  ========
+
+The two runs must give the same packets. In addition, every timing-dependent
+decision (an object starting on an open slot, an object finding its slot
+closed, a header matched against a slot, a write into an almost full object
+FIFO) is checked against its limit, and a decision within 12 core cycles
+(4 crossings) of it is flagged. ``RrcModel.expected_packets()`` raises
+``AmbiguousStimulus`` in either case. The testbench therefore keeps its
+stimulus 4 crossings or more away from every hold-time boundary, or compares
+against ``expect()``, which gives the packets that both runs produce (certain)
+and those that either produces (possible). For resets, packets of events whose
+header arrived after the reset ended are compared with ``Result.multiset``.
+
+A short example of its use::
+
+    from model.rrc_model import Config, RegionEntry, RrcModel
+
+    regions = {(0, 0x35): RegionEntry(True, 4, 0x0000000F),
+               (1, 0x35): RegionEntry(True, 8, 0x000000F0)}
+    model = RrcModel(Config(windows={1: (1, 1)}), regions)
+    model.add_event(10, 1203, [(1, 0x35, 0x50, 7)])
+    expected = model.expected_packets()     # Counter of Packet(link, crossing, length, mask)
+    words = [packet.words() for packet in expected.elements()]
+
+``Result.throttle`` lists the intervals (in core cycles) in which the model
+holds throttle high, and ``derandomizer_overflows`` checks the packets seen on
+the request bus against the front-end derandomizers.
+
+
+Clocks and modes
+================
+
+============  ===========  ===========  =================================================
+clock         source       period (ns)  domain
+============  ===========  ===========  =================================================
+core_clk      north pad    8.3167       expander to scoreboard, configuration
+req_clk       north pad    12.475       request transmitter, packet FIFO read side
+req_clk_out   east pad     12.475       forwarded copy of req_clk
+obj_clk       west pad     24.95        object receiver, object FIFO write side
+sclk          south pad    100          SPI slave (10 MHz)
+scan_clk      north pad    40           every register in shift, obj_clk and sclk domains
+                                        in capture
+============  ===========  ===========  =================================================
+
+All clocks are asynchronous to each other in every mode. ``req_clk`` runs at
+twice the bunch clock and ``core_clk`` at three times, but the board gives no
+phase relation and 3:2 is no divider ratio. Setup uncertainty is 3% of each
+period and hold uncertainty 50 ps.
+
+=========  =========  =======  =============================================
+mode       test_mode  scan_en  clocks
+=========  =========  =======  =============================================
+func       0          x        functional clocks, OCC outputs unbroken
+shift      1          1        scan_clk everywhere, both OCCs pass it
+capture    1          0        two functional-rate pulses from each OCC,
+                               scan_clk on the obj_clk and sclk domains
+=========  =========  =======  =============================================
+
+OCC and idle gates
+------------------
+
+Each fast clock (``core_clk``, ``req_clk``) has an on-chip clock controller
+(``u_occ_core``, ``u_occ_req``) and, right behind it, an idle gate
+(``u_idle_gate_core``, ``u_idle_gate_req``). The OCC is a pulse gate on the
+functional clock followed by a glitch-free mux to ``scan_clk``. The mux has one
+clock gate per input, each enabled by select flops on the falling edge of its
+own clock, and switches only while both inputs are low. The OCC's counter and
+``scan_en`` synchronizer run on the ungated functional clock and are not
+scanned. Behaviour:
+
+* func: the OCC output is the functional clock, unbroken, whatever the idle
+  gate does.
+* shift: the OCC output is ``scan_clk``. No functional pulse gets through.
+* capture: after ``scan_en`` falls, the OCC synchronizes it with two flops on
+  the functional clock, then opens the pulse gate for exactly two functional
+  cycles and closes it until ``scan_en`` has risen and fallen again. Every
+  capture request thus gives exactly two functional-rate pulses (launch and
+  capture).
+
+The OCC simulation checks all three: two pulses per capture request over
+several requests, none in shift, and an unbroken clock in func through idle
+periods.
+
+The idle gate (``clock_gate`` with ``sg13g2_slgcp_1``) is forced open by
+``test_mode``. The always-on branches ``core_clk_occ`` and ``req_clk_occ`` leave
+between the OCC and the idle gate, so in capture they get the same two pulses.
+They clock only the wake logic, the SPI request synchronizer, the reset
+synchronizers of their domain, the FIFO peer-ready synchronizers, the throttle
+synchronizer and output flop, and the forwarded ``req_clk_out``.
+
+The core idle gate is open while any of these holds:
+
+* the object FIFO is not empty (core view)
+* a slot is open, closing, retiring or has pending rows, or a packet is being
+  built
+* the packet FIFO is not empty (core view)
+* any link's credit is below ``DEPTH`` or a drain time is running
+* the bank clear or the bank-pair map rebuild runs
+* an SPI request is pending
+* a reset or FIFO reset handshake of any domain is in progress, or a soft-reset
+  bit is set
+
+The ``req_clk`` idle gate is open while the packet FIFO is not empty (request
+view), a packet is leaving, or a reset is in progress. With no objects, no open
+slots and every credit refilled, both gates close, and that is the state in
+which idle power is measured.
+
+The insertion delay from the ``core_clk`` and ``req_clk`` pads to every flop and
+macro clock pin, through pad, OCC, idle gate and tree, must stay within
+3.5 ns, and the skew within each domain within 0.6 ns. ``core_clk`` reaches
+twelve macro clock pins: both ports of the four bitmap banks, the two region
+banks, port B of the object FIFO and port A of the packet FIFO.
+
+
+Resets
+======
+
+``rst_n`` (north pad) resets every domain and every configuration register.
+It is asserted asynchronously and released through a ``reset_sync`` in each
+domain. Three soft-reset bits in ``CTRL`` reset one domain alone. They are core
+register bits reset by ``rst_n`` only, set and cleared by software, and each
+drives its domain's ``reset_sync`` together with ``rst_n``. A two-clock FIFO is
+reset whole when either side's domain is in reset. Each side synchronizes the
+other side's out-of-reset flag, and neither side accepts a transfer until both
+are out of reset. No port accepts a transfer while the logic behind it is in
+reset.
+
+================  ===========================================================
+reset             effect
+================  ===========================================================
+``rst_n``         everything, configuration back to reset values. The core
+                  writes both region banks invalid (256 cycles) and clears
+                  the bitmap banks (512 cycles, in parallel). Credits start
+                  at ``DEPTH``. Throttle is high until the clear ends.
+obj (CTRL[0])     object receiver and the whole object FIFO. Words in the
+                  FIFO are lost. Words on the bus are ignored while the
+                  obj_clk domain is in reset and dropped and counted in
+                  ``DROPPED_WORDS`` until both FIFO sides are ready. Then the
+                  write side discards words until the next header.
+core (CTRL[1])    expander, slot table, lookup pipeline, bitmap engine,
+                  scoreboard and both FIFOs (whole). Open and retiring slots
+                  and queued packets are lost. Configuration, counters and
+                  the region banks keep their contents. The bitmap banks are
+                  cleared and the bank-pair map rebuilt from both region
+                  banks in the same 512 cycles, and no object is read until
+                  both end. Credits restart at 0 with ``DEPTH`` returns
+                  pending. Throttle is high from the reset to the end of the
+                  clear. The expander leaves reset with no current event and
+                  discards objects until a header.
+req (CTRL[2])     request transmitter and the whole packet FIFO. Queued
+                  packets are lost and their credits return. The builder
+                  aborts a packet it has started and returns its credit. A
+                  packet that was leaving is cut off and ``req_valid`` falls.
+                  The throttle flop resets high, so ``req_throttle`` is high
+                  until the domain is out of reset and then follows the core.
+sclk              ``spi_cs_n`` high resets the frame logic (bit counter,
+                  shift register) asynchronously and aborts a frame. A write
+                  whose 16th data bit was not sampled is not performed. The
+                  request and done toggles and the held words are reset by
+                  ``rst_n`` alone, so a frame boundary never causes a
+                  request.
+================  ===========================================================
+
+No reset release waits for ``sclk``, which runs only inside frames.
+
+The packet FIFO publishes its write pointer only after the fourth word of a
+packet, so a reset of either side drops whole packets. When a reset of the
+FIFO cuts off a packet that the builder has started, the FIFO raises
+``wr_abort`` and the builder drops the packet and restarts at a packet
+boundary. On the bus, ``req_valid`` is low for at least one cycle between a
+cut-off packet and the next one, and a receiver restarts its word count when
+``req_valid`` is low.
+
+**First SPI frame after rst_n.** The first frame may start 1 us after
+``rst_n`` rises. This covers the release of every ``reset_sync`` (two cycles of
+the slowest clock in the path) with a wide margin. A frame reaches the core
+no earlier than its 24th bit (a read, 3.4 us after the release at the
+earliest) or its 40th bit (a write, 5.0 us). Both are after the region bank
+initialization (256 core cycles, 2.1 us) and the write after the bitmap clear
+(512 cycles, 4.3 us). Register accesses are served during the clear, region
+entry accesses during the map rebuild of a core soft reset (the rebuild pauses
+one cycle for each).
+
+
+Pad ring and die
+================
+
+========  ==========================================================  ===========================
+edge      signal pads                                                 supply pads
+========  ==========================================================  ===========================
+west      obj_clk, obj_valid, obj_data[15:0]                          IOVDD, IOVSS, VDD, VSS
+east      req_clk_out, req_valid, req_throttle, req_data[15:0]        3 IOVDD, 3 IOVSS, VDD, VSS
+south     sclk, spi_cs_n, spi_mosi, spi_miso                          IOVDD, IOVSS, VDD, VSS
+north     core_clk, req_clk, scan_clk, rst_n, test_mode, scan_en,     IOVDD, IOVSS, VDD, VSS
+          scan_in[5:0], scan_out[5:0]
+========  ==========================================================  ===========================
+
+Inputs use ``sg13g2_IOPadIn``, the east outputs ``sg13g2_IOPadOut16mA`` and
+``spi_miso`` and ``scan_out`` ``sg13g2_IOPadOut4mA``. The east edge carries the
+request bus with its own supply: 19 outputs switching into 10 pF need an IO
+supply pair for about every six outputs to hold the ground bounce, so it holds
+27 pads, the most of any edge (west 22, north 23, south 8).
+
+The die follows from the east edge. A pad is 80 um wide and 180 um deep, a
+corner 180 um square, and the bond pads and seal ring take 140 um on each side:
+
+* die side = 27 x 80 + 2 x 180 + 2 x 140 = 2800 um
+* inside the pads: 2800 - 2 x 140 - 2 x 180 = 2160 um
+* core: 2160 - 2 x 60 um (core ring and pad-to-core spacing) = 2040 um square
+
+For comparison, a square core at the starting utilization of 53% would hold
+about 0.55 mm2 of cells and 0.93 mm2 of macros in 2.79 mm2, 1.67 mm wide, for a
+die near 2.43 mm. So the pad ring sets the die, and the 2.04 mm core runs at
+about 36% overall. The macro area is:
+
+=====================  ================================  ==================  ======  ==========
+instance               macro                             size (um)           count   area (mm2)
+=====================  ================================  ==================  ======  ==========
+object FIFO            RM_IHPSG13_2P_256x32_c2_bm_bist   702.8 x 137.0       1       0.096
+region banks A, B      RM_IHPSG13_1P_256x48_c2_bm_bist   596.5 x 118.8       2       0.142
+bitmap banks 0..3      RM_IHPSG13_2P_512x32_c2_bm_bist   685.5 x 219.8       4       0.603
+packet FIFO            RM_IHPSG13_2P_512x16_c2_bm_bist   402.6 x 219.8       1       0.089
+total                                                                        8       0.93
+=====================  ================================  ==================  ======  ==========
+
+The other edges fill with IO fillers and, where the grid wants them, further
+core supply pairs. The cell count is confirmed after the first synthesis, and
+the outline stands unless the cells grow past what 2.04 mm holds at 53%.
+
+
+Floorplan
+=========
+
+Data flows from the west pads through the macros to the east pads. Every SRAM
+has all its signal pins on one long edge (Metal2, the bottom edge at R0) and
+its supply pins on vertical Metal4 stripes. Each is therefore placed at R0
+(pins down) or MX (pins up) only, never turned by 90 degrees: turned, its
+Metal4 pins would run parallel to the Metal5 grid stripes and never meet them.
+
+================  ===========  ============  ==========  =========================================
+macro             row          orientation   pins face   serves
+================  ===========  ============  ==========  =========================================
+object FIFO       top, west    R0            down        expander band below
+region bank A     top, middle  R0            down        lookup band below
+region bank B     top, east    R0            down        lookup band below
+bitmap banks 0,1  upper        R0            down        merge channel
+bitmap banks 2,3  lower        MX            up          merge channel
+packet FIFO       lower, east  MX            up          scoreboard at the channel's east end
+================  ===========  ============  ==========  =========================================
+
+The top row (object FIFO, region A, region B with 40 um between them) is about
+1.98 mm wide and sits just below the north pads, its pins facing down onto the
+expander and lookup logic. The four bitmap banks form a 2 x 2 block in the
+middle, their pin edges facing one horizontal channel of about 140 um that
+holds the read registers, forwarding and merge logic of all four banks. The
+slot table sits at the west end of that channel and the scoreboard at its east
+end. The packet FIFO sits east of the lower bitmap row, mirrored so that its
+pins face the channel, and its read data is registered at its pins and carried
+east to the request transmitter at the east pads. The object receiver sits at
+the west pads, the SPI slave and configuration at the south pads, and the OCCs
+and idle gates just inside the north pads next to their clock pads.
+
+The objects thus come in on the west side, go up into the object FIFO, run
+east under the top row through the expander and lookup, turn down into the
+merge channel, and leave from the scoreboard's east end through the packet FIFO
+to the east pads. Cells stay near the macros they serve, so the core domain
+spans less than the core and its tree stays within 3.5 ns. Every macro has a
+10 um keep-out halo, and no standard cell row is left narrower than 14 um
+beside a macro.
+
+
+Power grid
+==========
+
+The grid runs on TopMetal1 (vertical stripes) and TopMetal2 (horizontal
+stripes) with a core ring on both layers, fed from the VDD and VSS pads of all
+four edges. Standard cells take their supply from Metal1 rails, joined to the
+grid by via stacks. Over each SRAM, Metal5 stripes run horizontally across the
+macro's vertical Metal4 supply pins and are joined to TopMetal1 above. Signals
+route on Metal1 to Metal5, so Metal5 over the macros is shared between these
+stripes and routing.
+
+The static IR drop limit is 3% per rail (36 mV of the nominal 1.2 V on VDD, and
+36 mV of ground bounce on VSS), with the supply pads as the sources. The chip
+is one flat level, so this level takes the whole budget.
+
+
+Test
+====
+
+The chip has six scan chains, each within one capture domain so that no
+lockup latch is needed:
+
+=======  ===================  ==========================================
+chain    domain               ports
+=======  ===================  ==========================================
+0..3     core_clk             scan_in[3:0], scan_out[3:0]
+4        req_clk              scan_in[4], scan_out[4]
+5        obj_clk and sclk     scan_in[5], scan_out[5]
+=======  ===================  ==========================================
+
+The four core chains are balanced to within one flop. Flops are swapped to scan
+flops after the floorplan and stitched by location after global placement. The
+OCC flops (instances ``u_occ_*``) are not scanned. No chain ends on the first
+stage of a synchronizer: in capture that flop samples another domain and can
+go metastable, and as the last flop it would drive ``scan_out`` in the first
+shift cycle. Clock gates use ``sg13g2_slgcp_1`` with the test enable on
+``scan_en``. The idle gates are forced open by ``test_mode``. The tester keeps
+``rst_n`` high in both test modes. How a tester runs shift and capture is in
+*OCC test mode*.
+
+
+Throughput
+==========
+
+The testbench's workload run prints four figures, each over a stated window.
+
+================================  ============  ===============================================================
+figure                            bound         measured
+================================  ============  ===============================================================
+``FIGURE crossings_per_object``   at most 1.0   obj_clk cycles per accepted object at the object pins,
+                                                over a back-to-back burst of 200 objects with ``DROPPED_WORDS``
+                                                unchanged
+``FIGURE lookups_per_cycle``      at least 1.0  ``LOOKUP_COUNT / (LOOKUP_LAST - LOOKUP_FIRST + 1)`` over a
+                                                stretch of back-to-back objects and headers whose windows hold
+                                                no seen region and no bank-pair region and meet no scoreboard
+                                                bubble
+``FIGURE updates_per_cycle``      at least 2.0  ``UPDATE_COUNT / (UPDATE_LAST - UPDATE_FIRST + 1)`` over the
+                                                same stretch, with every region's two links in different banks
+``FIGURE req_cycles_per_packet``  at most 4.0   req_clk cycles per packet on the request bus while the
+                                                packet FIFO holds 50 packets or more
+================================  ============  ===============================================================
+
+The perf registers are cleared by a write to ``0x0030`` before the stretch and
+read after it. The write counts are taken from the first to the last write, so
+the pipeline's five-cycle lag does not dilute them. For the request figure the
+testbench stops ``req_clk`` while packets accumulate in the FIFO, starts it
+again and counts ``req_clk_out`` cycles from the first ``req_valid`` of the
+burst to the last word of the 50th packet, while at least 50 packets are
+still queued. The windows of an object burst must average three positions or
+fewer for the walk to keep up with one object per crossing, and the object FIFO
+(256 words) absorbs a burst of larger windows for a while.
