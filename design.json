@@ -27,20 +27,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.3167, "target_ns": 8.3167},
-    {"port": "req_clk", "period_ns": 12.475, "target_ns": 12.475},
-    {"port": "obj_clk", "period_ns": 24.95, "target_ns": 24.95},
-    {"port": "sclk", "period_ns": 100.0, "target_ns": 100.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "req_clk",
+      "period_ns": 12.475,
+      "target_ns": 12.475
+    },
+    {
+      "port": "obj_clk",
+      "period_ns": 24.95,
+      "target_ns": 24.95
+    },
+    {
+      "port": "sclk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "padma_rrc_tb",
-    "files": ["tb/padma_rrc_tb.sv"],
+    "files": [
+      "tb/padma_rrc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_pin",
+      "+test=reset_obj",
+      "+test=reset_core",
+      "+test=reset_req",
+      "+test=spi",
+      "+test=credit",
+      "+test=bank_pair",
+      "+test=overflow",
+      "+test=merge_hold",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rrc_model.py",
@@ -51,7 +92,18 @@
     "RM_IHPSG13_2P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/padma_rrc/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/padma_rrc/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
