@@ -6,7 +6,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. Rows R1 to
 R11 are the faults of the first review, rows S1 to S6 the cases of a second
 review. Every row has been taken into the design plan, and the last column
-names the bench run, assertion or check that covers it.
+names what covers it: a run of the chip testbench by its ``test=`` argument,
+an assertion in the RTL by its label, one of the project's checks by its make
+target, or a sign-off item.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +25,9 @@ names the bench run, assertion or check that covers it.
      - high
      - The scan only sets pending bits. The packet read clears its row two
        cycles later, and the slot is freed when no link is pending.
-     - bench: every mask against the model, and run ``test=credit`` with a link
-       waiting for credit while its slot retires
+     - run ``test=credit``, in which a link waits for credit while its slot
+       retires. Every run compares each mask with the model, runs
+       ``test=random`` with seeds 1 and 2 included
    * - R2
      - ``spi_cs_n`` reset the SPI toggles, so every frame end looked like a
        write of 0 to address 0, and the first frame after ``rst_n`` lost bits
@@ -33,16 +36,20 @@ names the bench run, assertion or check that covers it.
      - ``spi_cs_n`` resets only the bit counter and shift register. Toggles
        and held words take ``rst_n`` alone, and no release waits for
        ``sclk``.
-     - run ``test=spi``: back-to-back write and read-back frames, a read as
-       the first frame 1 us after ``rst_n``, a frame aborted mid-byte
+     - run ``test=spi``: back-to-back write and read-back frames, frames cut
+       in the command, address and data, and twenty frames with a soft-reset
+       bit set that must survive them. Every run starts with a read 1 us
+       after ``rst_n``, and run ``test=reset_pin`` repeats it after a reset in
+       mid-traffic
    * - R3
      - The idle gate stopped credit return and the throttle flop, so a link
        out of credit kept ``req_throttle`` high for good.
      - high
      - The core gate stays open while any credit is short or a drain runs.
        The throttle flop sits on the always-on ``req_clk`` branch.
-     - run ``test=credit``: throttle falls after the drain time with no
-       traffic, and the idle-power stretch starts after the refill
+     - run ``test=credit``: throttle falls one drain time after the packet
+       left, with no other traffic. Run ``test=workload``: throttle stays low
+       through the idle-power stretch after the refill
    * - R4
      - Bank-pair regions read back to back, or a scoreboard access, pushed a
        bitmap write 9 or more cycles after its map read.
@@ -50,8 +57,11 @@ names the bench run, assertion or check that covers it.
      - Bank-pair map in flops and a walker bubble before the map read. The
        scoreboard uses free port cycles or a bubble that it asks for, and
        nothing after the walk stalls.
-     - bench assertion ``bitmap write within 7 cycles``, in a run with only
-       bank-pair regions and heavy retirement
+     - assertions ``update_latency_lane0``, ``update_latency_lane1`` and
+       ``bubble_after_pair`` (region_lookup), ``pair_followed_by_bubble``
+       (cone_expander) and ``update_written_two_cycles_after_read``
+       (bitmap_engine), in run ``test=bank_pair``: only bank-pair regions and
+       a hold time of 2, so slots retire all the time
    * - R5
      - Counting writes between the first and last lookup gave 1.98 updates
        per cycle, and headers could cost walk cycles.
@@ -66,7 +76,7 @@ names the bench run, assertion or check that covers it.
      - high
      - OCC pulse gate, then glitch-free mux, then a separate idle gate forced
        open by ``test_mode``. OCC flops are not scanned.
-     - OCC simulation: two pulses per capture request, none in shift,
+     - ``make occ-sim``: two pulses per capture request, none in shift,
        unbroken in func through idle periods
    * - R7
      - A core reset after two words of a packet left the transmitter's count
@@ -74,37 +84,40 @@ names the bench run, assertion or check that covers it.
      - high
      - The write pointer is published after word 3. The transmitter's word
        count resets with the read side.
-     - run ``test=resets``: core and request resets mid-packet, each alone,
-       every later packet with a good CRC
+     - runs ``test=reset_core`` and ``test=reset_req``: each reset alone in
+       mid-packet, every later packet checked with its CRC
    * - R8
      - An overflow that dropped a header filed its objects under the previous
        crossing.
      - high
      - After a drop or a FIFO reset the write side discards words up to the
        next header. The expander leaves reset with no event.
-     - run ``test=overflow``: an overflow that drops a header, and run
-       ``test=resets``: obj and core resets mid-event
+     - run ``test=overflow``: an overflow that drops headers, and runs
+       ``test=reset_obj`` and ``test=reset_core``: resets in mid-event
    * - R9
      - The packet FIFO could face east only if turned by 90 degrees, where
        its Metal4 supply pins would run parallel to the Metal5 stripes.
      - high
      - Every SRAM at R0 or MX. The packet FIFO is mirrored beside the lower
        bitmap row, pins to the channel.
-     - floorplan check in CI (orientation, pin side) and sign-off grid items
+     - ``make check-floorplan`` in CI (orientation and pin side of every
+       macro, and a turned packet FIFO in a test DEF that must fail it) and
+       the sign-off power grid items
    * - R10
      - The die left out the bond pads and seal ring, so only 23 of the 27
        east pads fit in 2520 um.
      - medium
      - Die 2800 um square, core about 2040 um, derived in the design plan.
-     - floorplan run places every pad, and the floorplan check of the outline
+     - ``make ci-flow`` places every pad, and ``make check-floorplan`` checks
+       the outline and every pad's edge
    * - R11
      - Data and ``req_clk_out`` through equal pads change within 0.3 ns of
        each other, 1.4 ns short of the 1.0 ns hold.
      - medium
-     - A delay of about 1.5 ns at the fast corner on every request output,
-       leaving the slow-corner change near 4.2 ns against 6.5 ns.
-     - sign-off timing item: output hold and setup of ``req_*`` in func at
-       the slow and fast corners
+     - A delay line of six delay cells on every request output, 1.58 to
+       1.63 ns at the fast corner and 3.61 to 3.80 ns at the slow corner.
+     - sign-off timing items: output setup and hold of ``req_*`` against
+       ``req_clk_out`` in func at the slow and fast corners
    * - S1
      - With credit returned a drain time after the build, two packets of a
        depth-1 link queued behind 50 others left two crossings apart and
@@ -112,8 +125,10 @@ names the bench run, assertion or check that covers it.
      - high
      - A packet's drain time starts when its last word has left the packet
        FIFO, seen through the synchronized read pointer.
-     - run ``test=credit``: depth 1, drain 60, ``req_clk`` stopped while
-       packets queue, with the bench's derandomizer emulation on the request bus
+     - run ``test=credit``: depth 1, drain 200, a packet held behind a
+       stopped ``req_clk``. Throttle falls one drain time after it leaves,
+       and the link's next packet leaves no earlier. The model test
+       ``test_drain_starts_when_packet_leaves`` emulates the derandomizers
    * - S2
      - Without an end-of-event mark a slot could close and be scanned while
        objects of its event were still to come, or never close.
@@ -121,25 +136,29 @@ names the bench run, assertion or check that covers it.
      - Slots close between objects only, with their updates written. Closing
        takes the slot from the current event and a prefetched header, and the
        next object matches again.
-     - model tests of hold and close, and run ``test=hold``: objects before,
-       after and across the hold time against the model
+     - run ``test=merge_hold``: merges, the orbit wrap and an object after
+       the hold time, against the model. Assertions ``handed_slot_drained``,
+       ``handed_slot_is_closing``, ``close_queue_holds_closing_slots`` and
+       ``close_not_starved`` (slot_table), and the model's hold and close
+       tests
    * - S3
      - After a core reset the bank-pair map was empty while the banks kept
        their entries, so two updates met on one bank port and one was lost.
      - high
      - The map is rebuilt from both banks during the clear after every core
        reset, and a commit holds the walk until the new bit is set.
-     - run ``test=resets``: core reset, then bank-pair regions back to back;
-       assertion ``one update per bank and cycle``; run ``test=spi``:
-       commits during a walk
+     - run ``test=reset_core``: a core reset, then a bank-pair region right
+       after the clear. Assertion ``lanes_use_different_banks``
+       (bitmap_engine). Run ``test=spi``: region commits during a walk
    * - S4
      - A request-side reset left the builder mid-packet, so all later packets
        were shifted by two words, and a cut packet misaligned the receiver.
      - high
      - A FIFO reset aborts the builder's packet. ``req_valid`` falls between
        a partial packet and the next, and the receiver restarts its count.
-     - run ``test=resets``: request and core resets mid-packet, bench
-       receiver that restarts on ``req_valid`` low, every CRC good
+     - runs ``test=reset_req`` and ``test=reset_core``: resets in mid-packet,
+       with the testbench's receiver restarting on ``req_valid`` low and
+       every CRC checked
    * - S5
      - Taken behind the idle gate, ``req_clk_out`` stopped, so the receiver
        never saw ``req_throttle`` fall.
@@ -147,12 +166,15 @@ names the bench run, assertion or check that covers it.
      - ``req_clk_out`` comes from the always-on ``req_clk`` branch, ahead of
        the idle gate.
      - run ``test=credit`` samples ``req_throttle`` with ``req_clk_out``
-       while the request gate is closed
+       while the request gate is closed and counts its edges. Run
+       ``test=workload`` counts ``req_clk_out`` edges through the idle
+       stretch
    * - S6
      - An obj_clk soft reset while idle left the object FIFO's core side in
        reset once the core gate closed, so later objects were refused.
      - high
      - Reset and FIFO-ready synchronizers sit on the always-on branches, and
        both idle gates stay open while any reset handshake runs.
-     - run ``test=resets``: obj reset set and cleared while idle, then an
-       event in the first cycle after the release
+     - run ``test=reset_obj``: obj reset set and cleared while idle, then
+       events from the first crossings after the release. ``make reset-x``:
+       every reset, wake and idle-gate net is known after ``rst_n``

@@ -43,7 +43,8 @@ decoupled on the board.
 
 ``core_clk``, ``req_clk`` and ``obj_clk`` must run while ``rst_n`` is released,
 because each domain's reset is released through its own synchronizer. ``sclk``
-need not run. The first SPI frame may start 1 us after ``rst_n`` rises, and the
+need not run. ``req_clk_out`` stops while ``rst_n`` is low and starts a few
+cycles after it rises, so a receiver must not rely on it during a chip reset. The first SPI frame may start 1 us after ``rst_n`` rises, and the
 trigger processor should send objects only after ``req_throttle`` has fallen,
 which marks the end of the bank clear.
 
@@ -55,8 +56,8 @@ Board assumptions
 item                                 assumption
 ===================================  =============================================================================================
 request bus load                     10 pF on every ``req_*`` output and on ``req_clk_out``
-``spi_miso`` load                    15 pF
-``scan_out`` load                    15 pF
+``spi_miso`` load                    10 pF
+``scan_out`` load                    10 pF
 input transition at every input pad  0.5 ns
 request bus traces                   matched in length to ``req_clk_out``, so that the pad budgets hold at the receiver
 request receiver                     samples on the rising edge of ``req_clk_out``, needs 5.6 ns setup and 1.0 ns hold at the pads
@@ -64,7 +65,14 @@ object bus                           edge-aligned DDR, data valid 1.5 ns to 6.2 
 SPI master                           mode 0, samples ``spi_miso`` on the rising edge, changes ``spi_mosi`` after the falling edge
 ===================================  =============================================================================================
 
+The 4 mA pads of ``spi_miso`` and ``scan_out`` are timed for 10 pF because
+their delay tables end there. A heavier trace needs a buffer on the board.
+
 The request receiver must restart its word count when ``req_valid`` is low,
 and it must emulate nothing of the credit scheme: the chip never sends more
 requests to a link than its derandomizer holds, as long as ``DEPTH`` and
-``DRAIN`` are programmed to match the front ends.
+``DRAIN`` are programmed to match the front ends. The one exception is a soft
+reset of the request domain. A packet that left in the few core cycles before
+it gets its credit back at once, so the front end can receive one request
+more than it holds. Software should therefore reset the request domain only
+while the request bus is idle, or reset the front ends as well.

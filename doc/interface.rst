@@ -13,7 +13,10 @@ Ports
 
 Every signal port is a pad of the IHP SG13G2 IO library. Budgets are at the
 pads, in the mode named, with input transitions of 0.5 ns at the pads and the
-loads given.
+loads given. Every budget counts from the clock edge at that clock's own pad,
+with no allowance for the clock's delay inside the chip. In the test modes the
+object and SPI ports, and in shift the request bus, are timed against
+``scan_clk`` as described in *OCC test mode*.
 
 ==============  ===  =====  ============  =====================  ================================================
 port            dir  edge   pad cell      clock                  budget
@@ -28,15 +31,15 @@ req_data[15:0]  out  east   IOPadOut16mA  req_clk_out rising     output 5.6 ns s
 sclk            in   south  IOPadIn       sclk (10 MHz)          clock, idle low
 spi_cs_n        in   south  IOPadIn       sclk falling           input 0 ns min, 40 ns max after the falling edge
 spi_mosi        in   south  IOPadIn       sclk falling           input 0 ns min, 40 ns max after the falling edge
-spi_miso        out  south  IOPadOut4mA   sclk rising            output 45 ns before the next rising edge, 15 pF
+spi_miso        out  south  IOPadOut4mA   sclk rising            output 45 ns before the next rising edge, 10 pF
 core_clk        in   north  IOPadIn       core_clk (120.24 MHz)  clock
 req_clk         in   north  IOPadIn       req_clk (80.16 MHz)    clock
 scan_clk        in   north  IOPadIn       scan_clk (25 MHz)      clock, test modes only
 rst_n           in   north  IOPadIn       none                   asynchronous, low active
 test_mode       in   north  IOPadIn       none                   static within a mode
-scan_en         in   north  IOPadIn       scan_clk rising        test modes, input 0 ns min, 10 ns max
-scan_in[5:0]    in   north  IOPadIn       scan_clk rising        shift, input 0 ns min, 10 ns max
-scan_out[5:0]   out  north  IOPadOut4mA   scan_clk rising        shift, output 10 ns before the next edge, 15 pF
+scan_en         in   north  IOPadIn       none                   static in a mode, changes while scan_clk is low
+scan_in[5:0]    in   north  IOPadIn       scan_clk rising        shift, input 5 ns min, 15 ns max
+scan_out[5:0]   out  north  IOPadOut4mA   scan_clk rising        shift, output 10 ns before the next edge, 10 pF
 ==============  ===  =====  ============  =====================  ================================================
 
 The supply pads are listed in the design plan under *Pad ring and die*. In func
@@ -56,12 +59,14 @@ two 16-bit halves edge-aligned to ``obj_clk``:
 
 The receiver captures the rising-edge half on the falling edge and the
 falling-edge half on the next rising edge. A cycle with ``obj_valid`` low in
-both halves carries no word. A cycle whose two halves differ in ``obj_valid``
-carries no word and counts one in ``FRAMING``. Words may follow in every cycle.
+both halves carries no word. A cycle whose two halves differ in ``obj_valid``,
+high at one edge and low at the other in either order, carries no word and
+counts one in ``FRAMING``. Words may follow in every cycle.
 
 Word formats (event header, object) are in the design plan under *Words and
 tables*. An event is a header followed by its objects. Objects before the
-first header after a reset are discarded.
+first header after a reset, and objects after a bad header, are discarded
+and counted in ``DROPPED_WORDS``.
 
 The object FIFO holds 256 words. When a word finds it full, the word is
 dropped and the write side then discards every word up to the next header,
@@ -74,12 +79,14 @@ Request bus
 ===========
 
 ``req_clk_out`` is ``req_clk`` forwarded from the always-on branch, ahead of the
-idle gate. It runs whenever ``req_clk`` runs, also while no packet is leaving
-and while the request domain is in reset. A receiver samples ``req_data``,
-``req_valid`` and ``req_throttle`` on the rising edge of ``req_clk_out``. At the
-pads each value is stable from 5.6 ns before that edge to 1.0 ns after it.
-Every request output carries a delay of about 1.5 ns at the fast corner for
-the hold side.
+idle gate. It runs whenever ``req_clk`` runs and ``rst_n`` is high, also while
+no packet is leaving and through soft resets of any domain. It stops while
+``rst_n`` is low and starts about 3 cycles after ``rst_n`` rises. A receiver
+samples ``req_data``, ``req_valid`` and ``req_throttle`` on the rising edge of
+``req_clk_out``. At the pads each value is stable from 5.6 ns before that edge
+to 1.0 ns after it. Every request output passes a delay line of 1.58 to
+1.63 ns at the fast corner for the hold side (design plan, *Request output
+delay*).
 
 A packet is four words in consecutive cycles with ``req_valid`` high, word 0
 first (format and CRC in the design plan under *Packet*). Packets may follow
@@ -90,7 +97,11 @@ high after a cycle with it low. ``req_data`` is 0 while ``req_valid`` is low.
 A packet is cut short only by a reset of the packet FIFO (a request or core
 reset). ``req_valid`` then falls after fewer than four words and stays low for
 at least one cycle. The receiver discards the partial packet and restarts its
-word count with the next ``req_valid``.
+word count with the next ``req_valid``. The transmitter reads a word from the
+packet FIFO in every cycle that offers one, and it restarts its own word
+count whenever the FIFO offers none. It drops a stray word that does not
+start a packet, and it holds a packet start met inside a packet for one
+cycle, so that ``req_valid`` falls in between.
 
 ``req_throttle`` is a level. It is high while any link has no credit and while
 the core is in reset or clearing its banks, and it is high while the request
@@ -124,8 +135,15 @@ after its last bit is sampled. For a read, bit i of word k (i = 0 for bit 15)
 is launched on ``spi_miso`` at rising edge 31 + 16k + i and sampled by the
 master at rising edge 32 + 16k + i. The slave launches on the rising edge that
 follows the master's sampling edge, so the master has a whole ``sclk`` period
-to take the bit, and ``spi_miso`` may change up to the 45 ns output budget
-after each rising edge. ``spi_miso`` is 0 outside the data phase of a read.
+to take the bit. ``spi_miso`` settles within 55 ns of the launching edge,
+which leaves the master 45 ns of setup, and does not change before that edge.
+``spi_miso`` is 0 outside the data phase of a read.
+
+A read changes no state apart from the high-word latch of the perf
+registers, so the slave fetches each word of a read frame ahead: the first
+after the address, and each further word while the one before it is being
+shifted out. A word whose fetch the core has not answered by the time it is
+loaded for shifting reads 0.
 
 The address increments after every word while ``spi_cs_n`` stays low. A frame
 whose command has any of bits 6..0 set is ignored up to ``spi_cs_n`` high.
@@ -146,15 +164,16 @@ All registers are 16 bits and reset by ``rst_n`` alone. Unused bits read 0.
 ==========================  =============  ==================  =======  =====================================================================
 address                     name           access              reset    fields
 ==========================  =============  ==================  =======  =====================================================================
-0x0000                      CTRL           RW                  0        [0] obj_clk domain reset, [1] core reset, [2] req_clk domain reset
+0x0000                      CTRL           RW                  0        [0] obj_clk domain reset, [1] core reset, [2] req_clk domain reset,
+                                                                        all written at once
 0x0001                      STATUS         RO                           [0] throttle, [1] clearing, [2] core in reset, [3] object FIFO empty,
                                                                         [4] packet FIFO empty
 0x0002                      MERGE_WINDOW   RW                  0        [3:0] merge window in crossings
-0x0003                      HOLD_TIME      RW                  16       [7:0] hold time in crossings
+0x0003                      HOLD_TIME      RW                  16       [7:0] hold time in crossings, taken by a slot when it opens
 0x0004                      DEPTH          RW                  8        [3:0] derandomizer depth, 0 acts as 1
 0x0005                      LINKS_CFG      RO                  LINKS    the parameter ``LINKS``
 0x0011 to 0x001F            WINDOW[t]      RW                  0        [1:0] eta half-width, [3:2] phi half-width of type t
-0x0020                      DROPPED_WORDS  RO, clear on write  0        object FIFO drops and discards
+0x0020                      DROPPED_WORDS  RO, clear on write  0        object FIFO drops and discards, objects the expander discards
 0x0021                      IGNORED_LINK   RO, clear on write  0        updates with a link at or above ``LINKS``
 0x0022                      BAD_HEADER     RO, clear on write  0        headers with a crossing above 3563
 0x0023                      FRAMING        RO, clear on write  0        object bus cycles with unequal valid halves
@@ -164,19 +183,27 @@ address                     name           access              reset    fields
 0x0036, 0x0037              UPDATE_COUNT   RO                  0        bitmap writes
 0x0038, 0x0039              UPDATE_FIRST   RO                  0        cycle counter at the first bitmap write
 0x003A, 0x003B              UPDATE_LAST    RO                  0        cycle counter at the latest bitmap write
-0x003C, 0x003D              PACKET_COUNT   RO                  0        packets built
+0x003C, 0x003D              PACKET_COUNT   RO                  0        packets published into the packet FIFO
 0x0100 + l                  DRAIN[l]       RW                  0        [9:0] drain time of link l < ``LINKS`` in crossings, 0 acts as 1
 0x4000 + 0x400 b + 4 r + w  region entry   RW                  invalid  bank b (0 = A, 1 = B), region r, word w
 ==========================  =============  ==================  =======  =====================================================================
 
-Address 0x0010 (type 0) reads 0. The error counters saturate at 0xFFFF. The
-perf registers are 32 bits wide, low word at the even address. A write of any
-value to 0x0030 clears all of them and restarts the first/last capture, and
+Address 0x0010 (type 0) reads 0. The error counters saturate at 0xFFFF.
+``DROPPED_WORDS`` and ``FRAMING`` count events of the object bus. Events that
+happen while the object FIFO's reset handshake runs are held in 16-bit
+saturating counts on the write side and added, one per ``obj_clk`` cycle, once
+the write side is active again, so a read can lag the bus by that much. Words
+are not counted while the obj_clk domain itself is in reset, and up to about
+three events arriving exactly when a core reset is asserted can be missed.
+
+The perf registers are 32 bits wide, low word at the even address. A write of
+any value to 0x0030 clears all of them and restarts the first/last capture, and
 writes to the other perf addresses are ignored. Reading a low word latches its
 high word, which the next read of the odd address returns, so a burst read
 gives a consistent 32-bit value. FIRST and LAST are values of a free-running
-32-bit core cycle counter. UPDATE_COUNT counts two in a cycle with two bitmap
-writes.
+32-bit core cycle counter, taken one cycle after the lookup or write because
+the events are registered first (LAST - FIRST is not affected). UPDATE_COUNT
+counts two in a cycle with two bitmap writes.
 
 Region entries
 --------------
@@ -195,41 +222,54 @@ and region bits of their address are ignored). A write of word 2 commits
 {valid, link, staged mask} to the entry it addresses. A frame that writes
 addresses 0x4000 + 4r to 0x4002 + 4r in a row therefore writes one entry, and
 a longer frame continues with the next region after one ignored word. Reads
-return the committed entry, never the staging register. A commit takes the
-region bank for one cycle, and the walk is held until the region's bank-pair
-bit has been recomputed.
+return the committed entry, never the staging register. A read holds the
+walk for one cycle and a commit for four, while the region's bank-pair bit is
+recomputed. Region entries are reached through the configuration path, which
+is reset by ``rst_n`` alone, so they can be read and written while the core
+is in soft reset. A commit waits until the region bank initialization after
+``rst_n`` has ended (2.1 us), and reads are served during it.
 
 
 Where requests meet
 ===================
 
-========================================================================  ======================================================================================================================
+========================================================================  =======================================================================================================================
 case                                                                      outcome
-========================================================================  ======================================================================================================================
+========================================================================  =======================================================================================================================
 two updates to one bitmap row in consecutive cycles, or two cycles apart  forwarding from the two in-flight writes, both masks land
 two updates to one bitmap bank in one cycle                               never happens: a bank-pair region's second update goes one cycle later, into the walker's bubble
-region entry write or read from SPI during a walk                         the walk stalls one cycle. A lookup before the commit uses the old entry, one after it the new entry.
-                                                                          After a commit the walk is held until the region's bank-pair bit is updated.
-region entry access during the map rebuild after a core reset             served, the rebuild pauses one cycle
-scoreboard and an update on one bitmap bank port                          the update has priority. The scoreboard waits for a free cycle of that bank or, after 16 cycles, asks for a bubble
+region entry read from SPI during a walk                                  the walk stalls one cycle
+region entry commit from SPI during a walk                                the walk stalls four cycles. A lookup before the commit uses the old entry, one after it the new entry
+region entry access while the core is in soft reset                       served. The map rebuild after the release uses the committed entries
+region entry access during the map rebuild after a core soft reset        served, the rebuild pauses for it
+region entry commit during the bank initialization after ``rst_n``        waits until the initialization ends. A read is served
+scoreboard and an update on one bitmap bank port                          the update has priority. After 16 blocked cycles the scoreboard asks for a bubble
+scoreboard take and scan read on one bitmap bank                          the take has priority
 update and scoreboard on one row                                          never happens: the scoreboard reads and clears closed slots only
-reset of one side of the object FIFO                                      the whole FIFO is reset. Words on the bus are dropped until both sides are ready, then discarded until the next header
-reset of one side of the packet FIFO                                      the whole FIFO is reset. Whole packets are dropped, a packet being built is aborted, a packet leaving is cut short
+reset of one side of the object FIFO                                      the whole FIFO is reset. Words on the bus are dropped until both sides are active, then discarded until the next header
+reset of one side of the packet FIFO                                      the whole FIFO is reset. Its packets are dropped and their credits return at once, the packet being written is
+                                                                          dropped with its credit returned, a packet leaving is cut short
 header matching several open slots                                        merges into the lowest-numbered one
 header when no slot is free                                               waits, and the walk stalls until a slot is freed
-header matched in the cycle its slot closes                               the order is free: the header merges or opens a new slot
+header match and a slot close waiting together                            they take turns, so the order is free: the header merges or opens a new slot
+object loading onto a slot proposed for closing                           waits one cycle, then matches again if the slot has closed
+slot closed before its header's objects arrive                            the header does not match again. The next object of the event matches and opens or merges a slot
 link at or above ``LINKS`` in a region entry                              the update is dropped and counted in ``IGNORED_LINK``
 object FIFO full                                                          the word is dropped, then words are discarded until the next header, all counted in ``DROPPED_WORDS``
 packet FIFO full                                                          the scoreboard waits, no packet is lost
-header with crossing above 3563                                           dropped and counted in ``BAD_HEADER``, and its objects are discarded
-object before the first header after a reset                              discarded, not counted
+link without credit while later slots have closed                         every later slot waits, because one slot is retired at a time
+header with crossing above 3563                                           dropped and counted in ``BAD_HEADER``, and its objects are discarded and counted in ``DROPPED_WORDS``
+object before the first header after a reset                              discarded and counted in ``DROPPED_WORDS``
 register write during traffic                                             takes effect at the next object, header or crossing tick. Its order against words arriving within 8 crossings is free
+``HOLD_TIME`` written while slots are open                                open slots keep the hold time they opened with, later slots take the new value
 ``DRAIN[l]`` written while link l drains                                  the running drain time keeps its length, the next one uses the new value
-``DEPTH`` written while credit is out                                     counts keep their values and no return raises a count above the new depth
+``DEPTH`` written while credit is out                                     acts at once on the credits in use: raising it frees credits at once, lowering it below the number in use keeps
+                                                                          the link without credit until enough have returned
 counter cleared in a cycle in which it counts                             the order is free: it reads 0 or 1 afterwards
 SPI request while the core is in soft reset                               served (the configuration is not reset)
+soft-reset bit set while ``test_mode`` is high                            the bit is kept off the domain reset until ``test_mode`` falls
 two words of one SPI frame to the same register                           performed in frame order
-========================================================================  ======================================================================================================================
+========================================================================  =======================================================================================================================
 
 A transfer is never accepted by logic in reset: the object bus drops words
 while the object FIFO is not ready on both sides, the packet FIFO accepts no

@@ -70,7 +70,8 @@ The region of an object is {eta[7:4], phi[7:4]}, one of 16 x 16 = 256. A
 header carries its crossing in [11:0], from 0 to 3563. A header with a larger
 crossing is dropped and counted in ``BAD_HEADER``. It also ends the current
 event, and the expander discards the objects after it until the next good
-header (they are not counted). Bits [27:12] of a header are ignored.
+header, counting each in ``DROPPED_WORDS``. Bits [27:12] of a header are
+ignored.
 
 Windows
 -------
@@ -141,10 +142,12 @@ Slots
 -----
 
 There are 32 slots. A slot holds an open flag, its first crossing (12 bits),
-its window length and its age.
+its window length and its hold countdown.
 
-* Age counts crossing ticks since the slot opened. A crossing tick is every
-  third core cycle, from a free-running modulo-3 counter in the core domain.
+* When a slot opens, ``HOLD_TIME`` is loaded into its hold countdown, which
+  every crossing tick decrements. A crossing tick is every third core cycle,
+  from a free-running modulo-3 counter in the core domain. A later write of
+  ``HOLD_TIME`` therefore applies only to slots opened after it.
 * The window length is the latest merged crossing minus the first, plus one,
   taken modulo 3564. It runs from 1 to 16.
 
@@ -158,26 +161,40 @@ stalls until the scoreboard frees one. Because the distance is taken modulo the
 ``MERGE_WINDOW`` is 1 or more (d = 1, length 2), while crossing 3563 never
 merges into a slot opened at 0 (d = 3563).
 
-The 32-way distance compare is split over two cycles. The expander prefetches
-the next word, so a header and its slot match cost the walk no cycle when the
-header follows an object of two or more positions.
+A new header is matched as soon as it leaves the expander's prefetch
+register, while the object before it may still be walking. The 32-way
+distance compare is split over two cycles, so a header costs the walk no
+cycle when the object before it has three or more positions. After shorter
+objects, or right after another header, a header costs up to 2 cycles, or
+3 when a slot closes at the same time (see below).
 
-**Hold and close.** A slot closes when its age has reached ``HOLD_TIME`` and
-no object is walking on it. So a slot closes only between objects: an object
-that has started on a slot finishes all its positions there, even if the hold
-time runs out halfway. A slot that is not the current event's slot closes at
-the first crossing tick at which its age reaches ``HOLD_TIME``.
+**Hold and close.** A slot is due to close when its hold countdown has run
+out, and it closes only while no object is walking on it. So a slot closes
+only between objects: an object that has started on a slot finishes all its
+positions there, even if the hold time runs out halfway. A slot that is not
+the current event's slot closes within a few cycles of the tick that ends its
+hold time.
+
+The close takes two steps. The slot table proposes it when no match is under
+way and the walker's current object is on another slot (or the walker is
+idle). The close takes effect in the next cycle, unless the walker has just
+loaded an object onto that slot, in which case the proposal lapses and is made
+again after that object. An object that would load onto a proposed slot waits
+one cycle. When a header match and a close are both waiting, they take turns,
+which can delay the match by one cycle.
 
 Closing takes the slot away from the current event and from a header that has
-been prefetched and matched to it. The next object of that event matches again
-for the event's crossing, exactly as a header would: it merges into another
-open slot or opens a new one. Its seen map is kept, because every region that
-the event has already looked up has gone into the closed slot, whose window
-covers the event's crossing.
+been prefetched and matched to it. Matching again is lazy: the event's next
+object matches for the event's crossing, exactly as a header would, and merges
+into another open slot or opens a new one. A header whose slot closes before
+any of its objects arrives does not match again until an object needs a slot.
+The seen map is kept, because every region that the event has already looked
+up has gone into the closed slot, whose window covers the event's crossing.
 
-A closed slot takes no further updates. It is handed to the scoreboard once its
-last update has been written, at most 8 core cycles after its last lookup, and
-the scoreboard takes one closed slot at a time, oldest first.
+A closed slot takes no further updates. It is handed to the scoreboard 8 core
+cycles after its last lookup, when its last update has been written. Closed
+slots wait in a 32-entry close-order queue, and the scoreboard takes them one
+at a time, oldest first.
 
 An event therefore needs no end marker. Its objects are served as long as they
 arrive within the hold time, and a late object simply starts a new slot for
@@ -186,12 +203,24 @@ crossing time 0, an object at time 1 and another at time 20 give two packets
 for (link, 200, length 1), one per slot.
 
 **Retirement.** The scoreboard first scans the closed slot's rows into a
-pending-link vector without changing them. A round-robin arbiter then picks,
-among the pending links that have credit, the one after the last link served.
-The scoreboard takes that link's credit, reads the row again, clears it two
-cycles later on port B and writes the four packet words into the packet FIFO
-over four cycles. A row is cleared only after it has been read for its packet.
-The slot becomes free when its pending vector is empty and its rows are clear.
+pending-link vector without changing them. It reads the four banks in
+parallel, 16 rows each, which takes 16 cycles on idle banks and about 32
+under full update traffic. A round-robin arbiter then picks, among the
+pending links that have credit, the one after the last link served. The
+scoreboard takes that link's credit, reads the row again and clears it two
+cycles later on port B. A row is cleared only after it has been read for its
+packet. One take is in flight at a time, takes start at most once every 3
+cycles, and a take has priority over a scan read on its bank. The returned
+row is staged, gets its CRC in the next cycle and enters a 4-entry packet
+queue. The FIFO writer writes each packet's four words on consecutive cycles
+and leaves one idle cycle before the next packet, so the scoreboard delivers
+at most one packet per 5 core cycles (41.6 ns) against the 4 ``req_clk``
+cycles (49.9 ns) that the request bus takes for one.
+
+The slot becomes free when its pending vector is empty and its rows are
+clear. Only one slot is retired at a time, so a pending link without credit
+holds back every later closed slot. When all 32 slots are taken, a new header
+waits for one to be freed and the walk stalls.
 
 Packet
 ------
@@ -230,9 +259,10 @@ computes this in ``packet_words`` and its tests check it.
 Credit, drain and throttle
 --------------------------
 
-The scoreboard keeps, per link, a credit count from 0 to ``DEPTH`` (1 to 15)
-and emulates the front end's derandomizer, which accepts ``DEPTH`` requests and
-works one off every ``DRAIN[link]`` crossings.
+The scoreboard emulates each front end's derandomizer, which accepts
+``DEPTH`` requests and works one off every ``DRAIN[link]`` crossings. It keeps,
+per link, the number of credits in use, and a link has credit while that
+number is below ``DEPTH`` (1 to 15).
 
 * A packet takes one credit when the scoreboard commits to building it. A link
   without credit is skipped by the arbiter.
@@ -242,33 +272,51 @@ works one off every ``DRAIN[link]`` crossings.
   gone. The link's drain timer then runs ``DRAIN[link]`` crossings, and one
   credit returns at its end. When several packets of one link have left, their
   drain times run one after the other.
-* Counted from the pins, a credit returns no earlier than ``DRAIN[link]``
-  crossings after the last word of its packet appeared on ``req_data`` and no
-  later than ``DRAIN[link]`` + 2 crossings after. The timer starts at the first
-  crossing tick after the core has seen the packet leave, and that tick may not
-  come before the word has reached the pins.
+* The timer takes the value of ``DRAIN[link]`` when it starts and counts
+  crossing ticks, so a write of ``DRAIN`` applies from the next drain time.
+  Because start and end both fall on ticks, a drain can run up to one
+  crossing longer than ``DRAIN[link]``. Counted from the pins, a credit returns
+  no earlier than ``DRAIN[link]`` crossings after the last word of its packet
+  appeared on ``req_data`` and no later than ``DRAIN[link]`` + 2 crossings
+  after. The core must not count a packet as gone before its last word has
+  reached the pins.
 * ``DEPTH`` 0 acts as 1, ``DRAIN`` 0 acts as 1.
-* After ``rst_n`` every count starts at ``DEPTH``. After a core soft reset every
-  count starts at 0 with ``DEPTH`` returns pending, which run one drain time
-  after another from the end of the bank clear, because the front ends may
-  still hold requests from before the reset.
-* Packets lost in a reset of the packet FIFO (whole queued packets, a packet
-  being built, a packet cut off while leaving) return their credits at once
-  after a request-domain reset, because the front end never accepted them.
-  After a core reset the counts restart as above.
+* Because the scoreboard counts credits in use, a write of ``DEPTH`` acts at
+  once. Raising it frees credits at once. Lowering it below the number in use
+  keeps the link without credit until enough credits have returned.
+* After ``rst_n`` no credit is in use. After a core soft reset every link
+  starts with ``DEPTH`` credits in use and ``DEPTH`` returns owed, because the
+  front ends may still hold requests from before the reset. No drain timer
+  runs during the bank clear, so the owed returns run one drain time after
+  another from the end of the clear.
+* A reset of the packet FIFO by the request domain drops the packet that the
+  scoreboard is writing into it. Its credit returns at once, and its row has
+  already been cleared, so that request is lost. Packets waiting in the
+  scoreboard's packet queue are written once the FIFO is ready again. The
+  packets inside the FIFO are lost, and the core flushes its list of their
+  links and returns each credit at once, because the front end never
+  accepted them. A packet whose last word left just before the reset, before
+  the core had counted it (the read count takes a few core cycles to cross),
+  is flushed with the list too. Its credit returns at once rather than a drain
+  time later, so right after a request-domain reset a front end can receive
+  one request more than the emulation allows. We accept this because the
+  window is a few core cycles and the reset is a recovery action.
+  ``PACKET_COUNT`` counts only packets published into the FIFO. After a core
+  reset the credits restart as above.
 
-``req_throttle`` is high while any link below ``LINKS`` has a count of 0, and
-while the core domain is in reset or clearing its banks. It is synchronized
-into ``req_clk`` on the always-on branch and leaves through the same delay line
-and output flop arrangement as the data. It follows a change of the core's
+``req_throttle`` is high while any link below ``LINKS`` has ``DEPTH`` or more
+credits in use, and while the core domain is in reset or clearing its banks.
+It is synchronized into ``req_clk`` on the always-on branch and leaves through
+the same delay line and output flop arrangement as the data. It follows a change of the core's
 condition within 4 ``req_clk`` cycles plus 8 core cycles.
 
 Why drain on leave: with ``DEPTH`` 1, ``DRAIN`` 60 and fifty packets queued
 ahead (two crossings each), a credit that returned 60 crossings after the build
 would let a second packet for the same link leave two crossings after the first
-and overflow the front end. The testbench checks this by emulating every
-front-end derandomizer on the request bus as observed
-(``derandomizer_overflows`` in the model).
+and overflow the front end. The model's tests emulate every front-end
+derandomizer on the packets as they leave (``derandomizer_overflows``), and
+the testbench checks on the request bus that a credit returns one drain time
+after its packet left and that the link's next packet leaves no earlier.
 
 
 Units and pipeline
@@ -301,6 +349,28 @@ slow-corner clock-to-output of the macros (6.56 ns for a bitmap bank, 6.36 ns
 for the packet FIFO, 5.25 ns for the object FIFO and 5.26 ns for a region bank)
 leaves too little of the 8.317 ns period for anything else.
 
+The object FIFO's read side fills a 3-word buffer ahead of the expander,
+limited by credits, and delivers one word per core cycle sustained. The
+packet FIFO's write pointer crosses to ``req_clk`` in whole packets, as an
+8-bit Gray count, so the read side never sees part of a packet. The core side
+learns how many packets have left from the read side's count of whole packets
+(``packets_left``), which returns to 0 after a FIFO reset.
+
+Request output delay
+--------------------
+
+``req_clk_out`` and the request outputs leave through equal pads, so at the
+fast corner data would change within about 0.3 ns of the clock edge, short of
+the receiver's 1.0 ns hold. Every request output (``req_data``, ``req_valid``,
+``req_throttle``) therefore passes a ``delay_line`` of six
+``sg13g2_dlygate4sd3_1`` cells after its output flop. Timed without wires,
+six cells give 1.58 to 1.63 ns at the fast corner and 3.61 to 3.80 ns at the
+slow corner. Five cells would give only 1.34 to 1.38 ns, about what the 1.0 ns hold, the
+0.3 ns spread between pads and the 50 ps hold uncertainty add up to, with
+nothing left for wires.
+The slow-corner delay is taken from the setup side, where the outputs must
+settle 5.6 ns before the next edge of a 12.475 ns period.
+
 Lookup to bitmap write
 ----------------------
 
@@ -322,8 +392,9 @@ n+7      write of the second update of a bank-pair region
 
 The front end's share is at most 3 cycles from map read to update lane (4 for
 the second update of a bank pair), the engine's 3 cycles from lane to write.
-Each side asserts its share, and the testbench asserts the whole bound on every
-write. Nothing after the walk stage ever stalls, so the bound holds under any
+Each side asserts its share in the RTL (``region_lookup`` from map read to
+lane, ``bitmap_engine`` from bank read to write), and the whole bound is their
+sum. Nothing after the walk stage ever stalls, so the bound holds under any
 load.
 
 Forwarding
@@ -348,12 +419,12 @@ lane slot of the bubble one cycle later. The bit comes from the bank-pair map,
 which the walker reads before the region's map read, so no bubble is ever
 inserted late.
 
-A region entry write or read from the configuration port takes both region
-banks for one cycle and stalls the walk for that cycle. A commit (word 2 of an
-entry) also changes the bank-pair bit of its region, which depends on the
-other bank's entry. The walk is held from the commit until that entry has been
-read and the new bit is set, a few cycles. A lookup before the commit uses the
-old entry, a lookup after it the new one.
+A region entry read from the configuration port takes both region banks for
+one cycle and holds the walk for that cycle. A commit (word 2 of an entry)
+also changes the bank-pair bit of its region, which depends on the other
+bank's entry, so the walk is held for 4 cycles while that entry is read and
+the new bit is set. A lookup before the commit uses the old entry, a lookup
+after it the new one.
 
 Scoreboard and bank ports
 -------------------------
@@ -362,8 +433,9 @@ An update uses port A of its bank in its read cycle and port B two cycles
 later. The scoreboard may read port A of a bank in any cycle in which no update
 reads that bank, and then owns port B of that bank two cycles later, which no
 update can want. Its scan reads need only port A, the packet reads port A and
-port B for the clear. When the scoreboard has waited 16 cycles for a free port,
-it raises ``bubble_req``. The walker inserts one bubble as soon as it can (at
+port B for the clear. When the scoreboard has been blocked for 16 cycles, it
+raises ``bubble_req``. A cycle counts as blocked while a take waits for its
+bank, or, with no take waiting, while scan reads wait and none is accepted. The walker inserts one bubble as soon as it can (at
 most one every four cycles while the request stays high), and the empty
 port-A cycle reaches the banks four cycles later. An update in flight is never
 displaced. The scoreboard touches closed slots only, which take no updates, so
@@ -372,17 +444,18 @@ its rows never meet an update's row.
 Cycle budget of a walk
 ----------------------
 
-=============================================  =======================
-item                                           core cycles
-=============================================  =======================
-window position (looked up or seen)            1
-bubble after a bank-pair region                1
-scoreboard bubble                              1 (at most one every 4)
-region entry access from SPI                   1 (more on a commit)
-header after an object of 2 or more positions  0
-header after a header or a 1 x 1 window        up to 2
-header with no free slot                       until a slot frees
-=============================================  =======================
+==================================================  =======================
+item                                                core cycles
+==================================================  =======================
+window position (looked up or seen)                 1
+bubble after a bank-pair region                     1
+scoreboard bubble                                   1 (at most one every 4)
+region entry read from SPI                          1
+region entry commit from SPI                        4
+header after an object of 3 or more positions       0
+header after a header or an object of 1 or 2        up to 3
+header with no free slot                            until a slot frees
+==================================================  =======================
 
 
 
@@ -399,13 +472,20 @@ leaves open:
 latency (core cycles)           early      late
 ==============================  =========  ========
 word from pins to expander      3          12
-header walk cost                0          2
+header walk cost                0          3
 scoreboard bubbles              none       one in 4
-last lookup to slot hand-off    5          8
+last lookup to slot hand-off    8          8
 scan of a slot                  16         40
-packet build                    4          6
+packet build                    4          10
 register or region write        3          24
 ==============================  =========  ========
+
+The model builds one packet at a time, so its packet build stands for both
+the scoreboard's latency from take to publish (about 10 cycles) and its rate
+(one packet per 5 cycles). A request-domain reset drops the packet that the
+model is building, while the scoreboard may still hold it in its packet queue
+and send it later. Packets from before a reset are therefore only possible
+ones in the comparison.
 
 The two runs must give the same packets. In addition, every timing-dependent
 decision (an object starting on an open slot, an object finding its slot
@@ -463,24 +543,54 @@ capture    1          0        two functional-rate pulses from each OCC,
                                scan_clk on the obj_clk and sclk domains
 =========  =========  =======  =============================================
 
+The constraints of each mode define their clocks on the ports, so every
+budget at the pads counts from the clock edge at its own pin:
+
+=========  ==========================================================================
+mode       clocks defined
+=========  ==========================================================================
+func       core_clk, req_clk, obj_clk, sclk, scan_clk, and req_clk_out as a clock
+           generated on its output port
+shift      scan_clk, and core_clk and req_clk for the OCCs' own flops
+capture    core_clk, req_clk, req_clk_out, scan_clk
+=========  ==========================================================================
+
+``scan_en`` and ``test_mode`` are held by case analysis in every mode. That
+``scan_en`` has settled before the capture pulses rests on the OCC's two-flop
+synchronizer and on the tester rules in *OCC test mode*, not on a timed path.
+
 OCC and idle gates
 ------------------
 
 Each fast clock (``core_clk``, ``req_clk``) has an on-chip clock controller
 (``u_occ_core``, ``u_occ_req``) and, right behind it, an idle gate
 (``u_idle_gate_core``, ``u_idle_gate_req``). The OCC is a pulse gate on the
-functional clock followed by a glitch-free mux to ``scan_clk``. The mux has one
-clock gate per input, each enabled by select flops on the falling edge of its
-own clock, and switches only while both inputs are low. The OCC's counter and
-``scan_en`` synchronizer run on the ungated functional clock and are not
-scanned. Behaviour:
+functional clock followed by a glitch-free mux to ``scan_clk``, built from one
+clock gate per branch and an OR of the two branches:
 
-* func: the OCC output is the functional clock, unbroken, whatever the idle
-  gate does.
+* The functional branch is enabled by a select made of two flops on the
+  falling edge of the functional clock. Shift (``test_mode`` and ``scan_en``
+  high) clears both at once, and the select returns on the second falling
+  functional edge after shift ends.
+* The scan branch has no select flop. Its gate is enabled by ``test_mode``
+  and ``scan_en`` and not the functional select, and the gate's own latch,
+  open while ``scan_clk`` is low, acts as the select. The first shift pulse
+  after ``scan_en`` rises thus gets through. The tester must change
+  ``scan_en`` only while ``scan_clk`` is low.
+
+The OCC's pulse counter and ``scan_en`` synchronizer run on the ungated
+functional clock and are not scanned. They are reset by ``rst_n`` through
+their own ``reset_sync``, and the functional select with them, so the OCC
+output is stopped while ``rst_n`` is low and starts about 3 functional cycles
+after it rises. CTRL soft resets do not stop it. Behaviour:
+
+* func: the OCC output is the functional clock, unbroken while ``rst_n`` is
+  high, whatever the idle gate does.
 * shift: the OCC output is ``scan_clk``. No functional pulse gets through.
 * capture: after ``scan_en`` falls, the OCC synchronizes it with two flops on
-  the functional clock, then opens the pulse gate for exactly two functional
-  cycles and closes it until ``scan_en`` has risen and fallen again. Every
+  the functional clock and waits for the functional select to return. It then
+  opens the pulse gate for exactly two functional cycles and closes it until
+  ``scan_en`` has risen and fallen again. Every
   capture request thus gives exactly two functional-rate pulses (launch and
   capture).
 
@@ -489,11 +599,13 @@ several requests, none in shift, and an unbroken clock in func through idle
 periods.
 
 The idle gate (``clock_gate`` with ``sg13g2_slgcp_1``) is forced open by
-``test_mode``. The always-on branches ``core_clk_occ`` and ``req_clk_occ`` leave
+``test_mode`` on its test enable. The idle gates are the only clock gates
+outside the OCCs. The always-on branches ``core_clk_occ`` and ``req_clk_occ`` leave
 between the OCC and the idle gate, so in capture they get the same two pulses.
 They clock only the wake logic, the SPI request synchronizer, the reset
-synchronizers of their domain, the FIFO peer-ready synchronizers, the throttle
-synchronizer and output flop, and the forwarded ``req_clk_out``.
+synchronizers of their domain, every synchronizer of the two FIFOs' reset
+handshakes and pointers, the throttle synchronizer and output flop, and the
+forwarded ``req_clk_out``.
 
 The core idle gate is open while any of these holds:
 
@@ -501,7 +613,7 @@ The core idle gate is open while any of these holds:
 * a slot is open, closing, retiring or has pending rows, or a packet is being
   built
 * the packet FIFO is not empty (core view)
-* any link's credit is below ``DEPTH`` or a drain time is running
+* any link has a credit in use, so a return is owed or a drain time runs
 * the bank clear or the bank-pair map rebuild runs
 * an SPI request is pending
 * a reset or FIFO reset handshake of any domain is in progress, or a soft-reset
@@ -526,38 +638,50 @@ Resets
 It is asserted asynchronously and released through a ``reset_sync`` in each
 domain. Three soft-reset bits in ``CTRL`` reset one domain alone. They are core
 register bits reset by ``rst_n`` only, set and cleared by software, and each
-drives its domain's ``reset_sync`` together with ``rst_n``. A two-clock FIFO is
-reset whole when either side's domain is in reset. Each side synchronizes the
-other side's out-of-reset flag, and neither side accepts a transfer until both
-are out of reset. No port accepts a transfer while the logic behind it is in
-reset.
+drives its domain's ``reset_sync`` together with ``rst_n``. While
+``test_mode`` is high the soft-reset bits are kept off the domain resets,
+because they sit on the scan chains. No port accepts a transfer while the
+logic behind it is in reset.
+
+A two-clock FIFO is reset whole when either side's domain is in reset. The
+side in reset raises a reset request to the other side and holds it until
+the other side acknowledges it. Each side becomes active again only after
+the acknowledge has fallen, both pointers restart at 0, and neither side
+accepts a transfer before then. Every synchronizer of this handshake and of
+the pointers runs on the always-on clock branches, so the handshake
+completes with the idle gates closed.
 
 ================  ===========================================================
 reset             effect
 ================  ===========================================================
-``rst_n``         everything, configuration back to reset values. The core
+``rst_n``         everything, configuration back to reset values. The OCC
+                  outputs stop until shortly after the release. The core
                   writes both region banks invalid (256 cycles) and clears
-                  the bitmap banks (512 cycles, in parallel). Credits start
-                  at ``DEPTH``. Throttle is high until the clear ends.
+                  the bitmap banks (512 cycles, in parallel). No credit is
+                  in use. Throttle is high until the clear ends.
 obj (CTRL[0])     object receiver and the whole object FIFO. Words in the
-                  FIFO are lost. Words on the bus are ignored while the
-                  obj_clk domain is in reset and dropped and counted in
-                  ``DROPPED_WORDS`` until both FIFO sides are ready. Then the
-                  write side discards words until the next header.
+                  FIFO are lost. Words on the bus are ignored and not
+                  counted while the obj_clk domain is in reset. They are
+                  dropped and counted in ``DROPPED_WORDS`` until both FIFO
+                  sides are active, and then the write side discards words
+                  until the next header.
 core (CTRL[1])    expander, slot table, lookup pipeline, bitmap engine,
                   scoreboard and both FIFOs (whole). Open and retiring slots
                   and queued packets are lost. Configuration, counters and
-                  the region banks keep their contents. The bitmap banks are
-                  cleared and the bank-pair map rebuilt from both region
-                  banks in the same 512 cycles, and no object is read until
-                  both end. Credits restart at 0 with ``DEPTH`` returns
-                  pending. Throttle is high from the reset to the end of the
-                  clear. The expander leaves reset with no current event and
-                  discards objects until a header.
-req (CTRL[2])     request transmitter and the whole packet FIFO. Queued
-                  packets are lost and their credits return. The builder
-                  aborts a packet it has started and returns its credit. A
-                  packet that was leaving is cut off and ``req_valid`` falls.
+                  the region banks keep their contents. When the reset is
+                  released, the bitmap banks are cleared and the bank-pair
+                  map rebuilt from both region banks in the same 512 cycles,
+                  and no object is read until both end. Every link starts
+                  with ``DEPTH`` credits in use and ``DEPTH`` returns owed.
+                  Throttle is high from the reset to the end of the clear.
+                  The expander leaves reset with no current event and
+                  discards objects until a header, counting them in
+                  ``DROPPED_WORDS``.
+req (CTRL[2])     request transmitter and the whole packet FIFO. Packets in
+                  the FIFO are lost and their credits return at once. The
+                  scoreboard drops the packet it is writing and returns its
+                  credit. A packet that was leaving is cut off and
+                  ``req_valid`` falls. ``req_clk_out`` keeps running.
                   The throttle flop resets high, so ``req_throttle`` is high
                   until the domain is out of reset and then follows the core.
 sclk              ``spi_cs_n`` high resets the frame logic (bit counter,
@@ -584,9 +708,15 @@ the slowest clock in the path) with a wide margin. A frame reaches the core
 no earlier than its 24th bit (a read, 3.4 us after the release at the
 earliest) or its 40th bit (a write, 5.0 us). Both are after the region bank
 initialization (256 core cycles, 2.1 us) and the write after the bitmap clear
-(512 cycles, 4.3 us). Register accesses are served during the clear, region
-entry accesses during the map rebuild of a core soft reset (the rebuild pauses
-one cycle for each).
+(512 cycles, 4.3 us). Register accesses are served during the clear. A
+region entry commit waits until the region bank initialization after
+``rst_n`` has ended, and reads are served during it.
+
+**Region entries during a core soft reset.** The configuration path, region
+entry access included, is reset by ``rst_n`` alone. Entries can therefore be
+read and written while the core is in soft reset, and the map rebuild after
+the release picks them up. During the rebuild, reads and commits are served
+and the rebuild pauses for each.
 
 
 Pad ring and die
@@ -655,14 +785,18 @@ bitmap banks 2,3  lower        MX            up          merge channel
 packet FIFO       lower, east  MX            up          scoreboard at the channel's east end
 ================  ===========  ============  ==========  =========================================
 
-The top row (object FIFO, region A, region B with 40 um between them) is about
-1.98 mm wide and sits just below the north pads, its pins facing down onto the
-expander and lookup logic. The four bitmap banks form a 2 x 2 block in the
-middle, their pin edges facing one horizontal channel of about 140 um that
-holds the read registers, forwarding and merge logic of all four banks. The
+The top row (object FIFO, region A, region B) spans the core with 20 um left
+at each end and equal gaps of about 52 um between the macros. It sits just
+below the north pads, its pins facing down onto the expander and lookup
+logic. The four bitmap banks form a 2 x 2 block in the middle, their pin
+edges facing one horizontal channel 150 um high, centred at y = 1450 um, that
+holds the read registers, forwarding and merge logic of all four banks.
+Banks 0 and 1 sit above the channel at R0, banks 2 and 3 below it at MX, with
+60 um between neighbouring macros, and the block (two banks and the packet
+FIFO, 1894 um) is centred in the core. The
 slot table sits at the west end of that channel and the scoreboard at its east
-end. The packet FIFO sits east of the lower bitmap row, mirrored so that its
-pins face the channel, and its read data is registered at its pins and carried
+end. The packet FIFO continues the lower bitmap row to the east, mirrored so that
+its pins face the channel, and its read data is registered at its pins and carried
 east to the request transmitter at the east pads. The object receiver sits at
 the west pads, the SPI slave and configuration at the south pads, and the OCCs
 and idle gates just inside the north pads next to their clock pads.
@@ -672,18 +806,19 @@ east under the top row through the expander and lookup, turn down into the
 merge channel, and leave from the scoreboard's east end through the packet FIFO
 to the east pads. Cells stay near the macros they serve, so the core domain
 spans less than the core and its tree stays within 3.5 ns. Every macro has a
-10 um keep-out halo, and no standard cell row is left narrower than 14 um
-beside a macro.
+20 um keep-out on each side, and the standard cell rows are cut back by it.
 
 
 Power grid
 ==========
 
 The grid runs on TopMetal1 (vertical stripes) and TopMetal2 (horizontal
-stripes) with a core ring on both layers, fed from the VDD and VSS pads of all
-four edges. Standard cells take their supply from Metal1 rails, joined to the
-grid by via stacks. Over each SRAM, Metal5 stripes run horizontally across the
-macro's vertical Metal4 supply pins and are joined to TopMetal1 above. Signals
+stripes), 3.2 um wide at a 75.6 um pitch, inside a core ring on both layers
+(10 um wide) that is wired to the VDD and VSS pads of all four edges.
+Standard cells take their supply from Metal1 rails, joined to the grid by via
+stacks. Over each SRAM and its keep-out, Metal5 straps 3 um wide at a 20 um
+pitch run horizontally across the macro's vertical Metal4 supply pins and are
+joined to TopMetal1 above. Signals
 route on Metal1 to Metal5, so Metal5 over the macros is shared between these
 stripes and routing.
 
@@ -706,15 +841,16 @@ chain    domain               ports
 5        obj_clk and sclk     scan_in[5], scan_out[5]
 =======  ===================  ==========================================
 
-The four core chains are balanced to within one flop. Flops are swapped to scan
-flops after the floorplan and stitched by location after global placement. The
-OCC flops (instances ``u_occ_*``) are not scanned. No chain ends on the first
-stage of a synchronizer: in capture that flop samples another domain and can
-go metastable, and as the last flop it would drive ``scan_out`` in the first
-shift cycle. Clock gates use ``sg13g2_slgcp_1`` with the test enable on
-``scan_en``. The idle gates are forced open by ``test_mode``. The tester keeps
-``rst_n`` high in both test modes. How a tester runs shift and capture is in
-*OCC test mode*.
+Flops are swapped to scan flops after the floorplan and stitched by location
+after global placement. The four core chains take equal shares of the core
+flops, rounded up, so the last one can be up to three flops shorter. The
+falling-edge flops of a domain lead its chain, so every flop shifts once per
+cycle. The OCC flops and every synchronizer and reset-synchronizer flop
+(instances ``u_occ_*``, ``u_sync_*``, ``u_reset_sync*``) are left off the
+chains, because in capture a synchronizer's first stage samples another
+domain and can go metastable. The idle gates are forced open by
+``test_mode``. The tester keeps ``rst_n`` high in both test modes. Chain lengths
+and how a tester runs shift and capture are in *OCC test mode*.
 
 
 Throughput

@@ -205,13 +205,13 @@ class Timing:
     @staticmethod
     def early() -> "Timing":
         return Timing(word_latency=3, header_cycles=0, scoreboard_bubbles=False,
-                      update_drain=5, scan_cycles=16, build_cycles=4,
+                      update_drain=8, scan_cycles=16, build_cycles=4,
                       publish_latency=3, leave_latency=2, register_latency=3)
 
     @staticmethod
     def late() -> "Timing":
-        return Timing(word_latency=12, header_cycles=2, scoreboard_bubbles=True,
-                      update_drain=8, scan_cycles=40, build_cycles=6,
+        return Timing(word_latency=12, header_cycles=3, scoreboard_bubbles=True,
+                      update_drain=8, scan_cycles=40, build_cycles=10,
                       publish_latency=9, leave_latency=6, register_latency=24)
 
 
@@ -227,6 +227,7 @@ class Slot:
     length: int = 1
     state: str = "free"
     age: int = 0
+    hold: int = 16
     opened: int = 0
     last_lookup: int = -1
     handoff: int = 0
@@ -382,8 +383,7 @@ class _Run:
         self.req_reset_until = -1
         self.sent: list[SentPacket] = []
 
-        depth = self.config.depth_value()
-        self.credits = [depth] * 64
+        self.used = [0] * 64
         self.drain_queue = [deque() for _ in range(64)]
         self.drain_end: list[int | None] = [None] * 64
         self.throttle_intervals: list[tuple[int, int]] = []
@@ -469,9 +469,10 @@ class _Run:
                 lost.append(self.transmitting)
                 self.drain_queue[self.transmitting.packet.link].pop()
             self.transmitting = None
-            for sent in lost:
-                if domain == "req":
+            if domain == "req":
+                for sent in lost:
                     self.return_credit(sent.packet.link)
+                self.refund_unseen_leaves(cycle)
             self.sent = [sent for sent in self.sent if all(sent is not other for other in lost)]
             self.packet_fifo.clear()
             self.req_reset_until = end
@@ -488,10 +489,19 @@ class _Run:
             self.scoreboard_slot = None
             self.pending_links = []
             self.clear_until = end + CLEAR_CYCLES
-            self.credits = [0] * 64
+            self.used = [self.config.depth_value()] * 64
             self.drain_end = [None] * 64
             for link in range(64):
-                self.drain_queue[link] = deque([self.clear_until] * self.config.depth_value())
+                self.drain_queue[link] = deque([(self.clear_until, False)] * self.config.depth_value())
+
+    def refund_unseen_leaves(self, cycle: int) -> None:
+        # The flush of the queued-link list also refunds packets that have
+        # left but whose leave the core has not counted yet
+        for link in range(64):
+            unseen = [entry for entry in self.drain_queue[link] if entry[1] and entry[0] > cycle]
+            for entry in unseen:
+                self.drain_queue[link].remove(entry)
+                self.return_credit(link)
 
     # Object receiver and FIFO
 
@@ -536,6 +546,7 @@ class _Run:
                     return
                 continue
             if self.event_crossing is None:
+                self.counters["DROPPED_WORDS"] += 1
                 continue
             if self.event_slot is None:
                 self.near(cycle, self.event_hold_cycle, "object after its slot closed")
@@ -586,7 +597,7 @@ class _Run:
                 first_tick = cycle + CYCLES_PER_CROSSING - cycle % CYCLES_PER_CROSSING
                 hold = self.config.hold_time
                 hold_cycle = first_tick + CYCLES_PER_CROSSING * (hold - 1) if hold else cycle
-                self.slots[number] = Slot(first=crossing, length=1, state="open", opened=cycle,
+                self.slots[number] = Slot(first=crossing, length=1, state="open", hold=hold, opened=cycle,
                                           hold_cycle=hold_cycle, first_arrival=time)
                 self.event_slot = number
                 return True
@@ -610,7 +621,7 @@ class _Run:
 
     def close_slots(self, cycle: int) -> None:
         for number, slot in enumerate(self.slots):
-            if slot.state != "open" or slot.age < self.config.hold_time:
+            if slot.state != "open" or slot.age < slot.hold:
                 continue
             if number == self.event_slot and self.walk:
                 continue
@@ -652,23 +663,23 @@ class _Run:
             return
         if cycle <= self.req_reset_until or len(self.packet_fifo) >= PACKET_FIFO_PACKETS:
             return
-        ready = [link for link in self.pending_links if self.credits[link] > 0]
+        ready = [link for link in self.pending_links if self.used[link] < self.config.depth_value()]
         if not ready:
             return
         link = min(ready, key=lambda candidate: (candidate - self.arbiter) % 64)
         self.arbiter = (link + 1) % 64
         self.pending_links.remove(link)
-        self.credits[link] -= 1
+        self.used[link] += 1
         mask = self.rows.pop((number, link))
         packet = Packet(link, slot.first, slot.length, mask)
         self.building = SentPacket(packet, number, slot.first_arrival, cycle)
         self.sent.append(self.building)
-        self.counters["PACKETS"] += 1
         self.build_done = cycle + self.timing.build_cycles
 
     def publish(self, cycle: int, sent: SentPacket) -> None:
         sent.built_cycle = cycle
         self.packet_fifo.append(sent)
+        self.counters["PACKETS"] += 1
 
     # Request transmitter, read side of the packet FIFO
 
@@ -694,7 +705,7 @@ class _Run:
         self.transmitting = head
         head.leave_cycle = finish
         self.req_free = finish
-        self.drain_queue[head.packet.link].append(finish + self.timing.leave_latency)
+        self.drain_queue[head.packet.link].append((finish + self.timing.leave_latency, True))
 
     # Credits and throttle
 
@@ -708,14 +719,15 @@ class _Run:
                 self.drain_queue[link].popleft()
                 self.drain_end[link] = None
             if self.drain_end[link] is None and self.drain_queue[link]:
-                if self.drain_queue[link][0] <= cycle:
+                if self.drain_queue[link][0][0] <= cycle:
                     self.drain_end[link] = cycle + CYCLES_PER_CROSSING * self.config.drain_time(link)
 
     def return_credit(self, link: int) -> None:
-        self.credits[link] = min(self.config.depth_value(), self.credits[link] + 1)
+        self.used[link] = max(0, self.used[link] - 1)
 
     def update_throttle(self, cycle: int) -> None:
-        high = cycle < self.clear_until or min(self.credits[:self.config.links]) == 0
+        depth = self.config.depth_value()
+        high = cycle < self.clear_until or max(self.used[:self.config.links]) >= depth
         if high and self.throttle_since is None:
             self.throttle_since = cycle
         elif not high and self.throttle_since is not None:

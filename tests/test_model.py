@@ -7,9 +7,9 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.rrc_model import (  # noqa: E402
-    AmbiguousStimulus, Config, Packet, RegionEntry, RrcModel, Timing, crc8, derandomizer_overflows,
-    is_bank_pair, merge_distance, object_word, packet_words, parse_packet, region_updates,
-    window_regions)
+    REGISTER_DEPTH, REGISTER_HOLD_TIME, AmbiguousStimulus, Config, Packet, RegionEntry, RrcModel, Timing,
+    crc8, derandomizer_overflows, header_word, is_bank_pair, merge_distance, object_word, packet_words,
+    parse_packet, region_updates, window_regions)
 
 
 def region(eta: int, phi: int) -> int:
@@ -177,6 +177,33 @@ def test_object_near_hold_boundary_is_ambiguous():
         hold_model(10).expected_packets()
 
 
+def test_hold_time_change_applies_to_new_slots():
+    regions = {(0, region(1, 1)): RegionEntry(True, 6, 0x3), (0, region(1, 2)): RegionEntry(True, 6, 0xC)}
+    model = RrcModel(Config(hold_time=40), regions)
+    model.add_word(0, header_word(300))
+    model.add_word(1, object_word(1, 0x10, 0x10))
+    model.write_register(2, REGISTER_HOLD_TIME, 10)
+    model.add_word(20, object_word(1, 0x10, 0x20))
+    model.add_word(30, header_word(400))
+    model.add_word(31, object_word(1, 0x10, 0x10))
+    model.add_word(60, object_word(1, 0x10, 0x20))
+    assert model.expected_packets() == Counter({Packet(6, 300, 1, 0xF): 1, Packet(6, 400, 1, 0x3): 1,
+                                                Packet(6, 400, 1, 0xC): 1})
+
+
+def test_objects_without_event_counted_as_dropped():
+    model = RrcModel(Config(), {(0, region(1, 1)): RegionEntry(True, 6, 0x3)})
+    model.add_word(0, object_word(1, 0x10, 0x10))
+    model.add_word(1, header_word(3600))
+    model.add_word(2, object_word(1, 0x10, 0x10))
+    model.add_word(3, object_word(1, 0x10, 0x10))
+    model.add_event(4, 12, [(1, 0x10, 0x10, 0)])
+    for timing in (Timing.early(), Timing.late()):
+        result = model.run(timing)
+        assert result.counters["DROPPED_WORDS"] == 3 and result.counters["BAD_HEADER"] == 1
+        assert result.multiset() == Counter({Packet(6, 12, 1, 0x3): 1})
+
+
 # Credits, drain on leave and throttle
 
 def test_drain_starts_when_packet_leaves():
@@ -192,6 +219,49 @@ def test_drain_starts_when_packet_leaves():
         assert len(leaves) == 20
         assert derandomizer_overflows(leaves, 1, {5: 60}) == []
         assert result.throttle[0][0] < 30 * 3
+
+
+def credit_model(depth: int) -> RrcModel:
+    regions = {(0, region(0, 0)): RegionEntry(True, 5, 0x1), (0, region(0, 1)): RegionEntry(True, 5, 0x2)}
+    model = RrcModel(Config(depth=depth, drain={5: 200}, hold_time=4), regions)
+    model.add_event(0, 100, [(1, 0x00, 0x00, 0)])
+    model.add_event(10, 120, [(1, 0x00, 0x10, 0)])
+    return model
+
+
+def second_leave(model: RrcModel, timing: Timing) -> float:
+    result = model.run(timing)
+    assert len(result.packets) == 2
+    return max(sent.leave_cycle for sent in result.packets) / 3
+
+
+def test_depth_raise_frees_credit_at_once():
+    for timing in (Timing.early(), Timing.late()):
+        assert second_leave(credit_model(1), timing) > 200
+        raised = credit_model(1)
+        raised.write_register(40, REGISTER_DEPTH, 2)
+        assert second_leave(raised, timing) < 60
+
+
+def test_depth_lowered_below_credits_in_use():
+    model = credit_model(2)
+    model.write_register(40, REGISTER_DEPTH, 1)
+    result = model.run(Timing.early())
+    ends = [end for _, end in result.throttle]
+    assert ends[-1] / 3 > 2 * 200
+
+
+def test_request_reset_returns_credit_of_queued_packet():
+    regions = {(0, region(0, 0)): RegionEntry(True, 5, 0x1)}
+    model = RrcModel(Config(depth=1, drain={5: 200}, hold_time=4), regions)
+    model.add_event(0, 100, [(1, 0x00, 0x00, 0)])
+    model.stop_req_clock(0, 100)
+    model.reset("req", 40, 45)
+    for timing in (Timing.early(), Timing.late()):
+        result = model.run(timing)
+        assert result.packets == []
+        assert result.counters["PACKETS"] == 1
+        assert result.throttle[-1][1] / 3 < 50
 
 
 def test_derandomizer_emulation_flags_overflow():
