@@ -1,0 +1,79 @@
+# Padma-RRC build: synthesis through placement and the early checks
+
+DESIGN := padma_rrc
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+SDC_FILE ?= constraints/func.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_DIR := flow/$(DESIGN)
+OPENROAD ?= openroad
+
+MODES := func capture shift
+MODE_CHECKS := $(foreach mode,$(MODES),$(BUILD)/reports/3_place.$(mode).checks.rpt)
+
+export SDC_FILE
+
+include tools/tools.mk
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+picture: $(BUILD)/3_place.png
+
+# Content stamps: a stage runs again only when what it reads has changed
+$(STAMPS)/synth.stamp: FORCE
+	@python3 scripts/stamp.py $@ tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
+
+$(STAMPS)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl \
+	  $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/pdn.tcl
+
+$(STAMPS)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl
+
+# Floorplan, scan flops and power grid
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.stamp
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR) $(FLOW_DIR)/floorplan.tcl > $(BUILD)/logs/2_1_floorplan.log 2>&1
+	$(PNR) $(FLOW_DIR)/scan.tcl > $(BUILD)/logs/2_2_scan.log 2>&1
+	$(PNR) $(FLOW_DIR)/pdn.tcl > $(BUILD)/logs/2_3_pdn.log 2>&1
+
+# Placement, with scan chains stitched after global placement
+$(BUILD)/3_place.odb: $(STAMPS)/place.stamp
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR) $(FLOW_DIR)/place.tcl > $(BUILD)/logs/3_place.log 2>&1
+	grep -E '^(tns|wns|worst slack)' $(BUILD)/reports/3_place.timing.rpt
+
+$(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
+
+$(BUILD)/%.png: $(BUILD)/%.def $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/logs/$*.picture.log 2>&1
+
+# Checks
+check-floorplan: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --settings $(FLOW_DIR)/setup.tcl
+
+early: $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN).placed-early
+
+# Constraints of every mode on the placed design
+$(BUILD)/reports/3_place.%.checks.rpt: $(BUILD)/3_place.odb constraints/%.sdc $(FLOW_LIB)
+	SDC_FILE=constraints/$*.sdc MODE=$* DESIGN=$(DESIGN) $(PNR) flow/lib/check_mode.tcl > $(BUILD)/logs/3_check_$*.log 2>&1
+
+# CI: synthesis through global placement, then the checks on macros,
+# supplies and the constraints of each mode
+ci-flow: place $(MODE_CHECKS) ci-flow-log
+	awk '$$2 != 0 { print "ci-flow:", FILENAME, $$0; failed = 1 } END { exit failed }' \
+	  $(BUILD)/reports/3_place.checks.rpt $(MODE_CHECKS)
+
+-include mk/*.mk
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+.PHONY: all synth floorplan place picture check-floorplan early ci-flow ci clean FORCE

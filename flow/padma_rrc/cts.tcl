@@ -1,0 +1,304 @@
+# Clock trees, then setup and hold repair with the trees in place
+
+source flow/lib/common.tcl
+source flow/padma_rrc/setup.tcl
+
+load_stage $result_dir/3_place.odb {slow fast}
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_routing_layers -signal $signal_layers
+
+# The row point nearest to a pin, for cells that must sit by a pad
+proc nearest_row_point {x y} {
+  set best {}
+  set best_distance {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), max([$box xMin], [$box xMax] - 20000))}]
+    set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best [list $px [$box yMin]]
+    }
+  }
+  return $best
+}
+
+# Moves the clock controller of one pad, its idle gate and the cells on the
+# pad's own net next to that pad. The controller's unnamed logic follows
+# where every net of a cell stays within the group.
+proc gather_at_pad {pad patterns} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $pad] findITerm p2c]
+  set pad_net [$pin getNet]
+  set group {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set group [$inst getName] $inst
+      }
+    }
+  }
+  foreach iterm [$pad_net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    dict set group [$inst getName] $inst
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst [$block getInsts] {
+      if {[dict exists $group [$inst getName]] || ![[$inst getMaster] isCore]} {
+        continue
+      }
+      set inside 1
+      set nets 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        incr nets
+        foreach other [$net getITerms] {
+          if {![dict exists $group [[$other getInst] getName]] && [$other getInst] ne $inst} {
+            set inside 0
+            break
+          }
+        }
+        if {!$inside} {
+          break
+        }
+      }
+      if {$inside && $nets > 0} {
+        dict set group [$inst getName] $inst
+      }
+    }
+  }
+  set box [$pin getBBox]
+  lassign [nearest_row_point [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]] x y
+  set index 0
+  foreach {name inst} $group {
+    $inst setLocation [expr {$x + ($index % 8) * 8000}] [expr {$y - ($index / 8) * 3780}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock root: [dict size $group] cells of $pad moved to [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+
+# Clock roots by their pads
+gather_at_pad u_pad_core_clk {u_core.u_occ_core.* u_core.u_idle_gate_core.*}
+gather_at_pad u_pad_req_clk {u_core.u_occ_req.* u_core.u_idle_gate_req.*}
+detailed_placement
+
+# The clock controller's own registers run on the pad's clock and talk only
+# to the controller's gates next to them. Their pins, and those behind the
+# inverter for its falling-edge select flops, are noted here, so that they can
+# be put back on the pad's net once the tree is built.
+proc pad_island {pad} {
+  set net [[[[ord::get_db_block] findInst $pad] findITerm p2c] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend pins $iterm $net
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(inv|buf)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          foreach sink [[$output getNet] getITerms] {
+            if {$sink ne $output} {
+              lappend pins $sink [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc restore_island {pad pins} {
+  set moved 0
+  foreach {iterm net} $pins {
+    if {[$iterm getNet] ne $net} {
+      # The controller's clock gates are held by dont_touch, which also
+      # locks their pins
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $held
+      incr moved
+    }
+  }
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] == 1} {
+          set output [$iterm getNet]
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $output
+          incr removed
+          set found 1
+          break
+        }
+      }
+    }
+  }
+
+  # The pad drives a long wire with soft edges, so one strong buffer by the
+  # controller takes over the pad's loads
+  set net [[[[ord::get_db_block] findInst $pad] findITerm p2c] getNet]
+  set xs {}
+  set ys {}
+  foreach {iterm original} $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -buffer_name ${pad}_root -net_name ${pad}_root]
+  set_dont_touch $buffer
+  puts "clock root: $moved pins put back on the net of $pad, $removed tree cells removed"
+}
+
+set core_island [pad_island u_pad_core_clk]
+set request_island [pad_island u_pad_req_clk]
+
+# Trees
+# IHP's Liberty limits every pin to a fanout of 8, clock nets included, so
+# the leaf clusters hold 8 sinks at most. The gates of the OCCs and the clock
+# muxes are kept single, so that every tree hangs behind its idle gate. An
+# inverter tree passes both edges alike, which the falling-edge registers of
+# the object receiver need, and it has fewer levels than a buffer tree.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+  -max_skew 0.25 -no_gate_clones -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set_propagated_clock [all_clocks]
+
+# The tree builder balances the controller's registers against the whole
+# tree, up to 3.3 ns behind the pad, which only delays their own gates and
+# passes the 3.5 ns insertion limit on the falling edge.
+restore_island u_pad_core_clk $core_island
+restore_island u_pad_req_clk $request_island
+repair_clock_nets
+
+# Macro clock pins that the tree clocks well ahead of the registers of their
+# clock get one delay buffer at a time, to bring the domain's skew in
+proc active_latency {pin} {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    return ""
+  }
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise eq "" || $fall eq ""} {
+    return ""
+  }
+  if {$rise <= $fall} {
+    return $rise
+  }
+  return [expr {$rise - [get_property [lindex $clocks 0] period] / 2.0}]
+}
+
+proc delay_early_macros {lead} {
+  estimate_parasitics -placement
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set latency [active_latency $pin]
+    if {$latency ne ""} {
+      lappend registers([get_name [get_property $pin clocks]]) $latency
+    }
+  }
+  set delayed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match *_CLK $name] || [string match *_BIST_* $name] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$name]
+      set latency [active_latency $pin]
+      if {$latency eq ""} {
+        continue
+      }
+      set sorted [lsort -real $registers([get_name [get_property $pin clocks]])]
+      set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+      if {$latency < $median - $lead} {
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 \
+          -buffer_name [$inst getName]_${name}_delay -net_name [$inst getName]_${name}_delay
+        puts "clock macros: [$inst getName]/$name at [format %.3f $latency] ns, registers at [format %.3f $median] ns"
+        incr delayed
+      }
+    }
+  }
+  return $delayed
+}
+
+for {set round 0} {$round < 4 && [delay_early_macros 0.15] > 0} {incr round} {}
+detailed_placement
+
+# Port budgets count from the mean clock arrival once the tree is built, so
+# the constraints are read again
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Test modes
+# Shift and capture clock every domain through scan_clk, so crossings that
+# the functional constraints cut are timed there for hold. Both modes are
+# timed beside func at both corners, and repairs see all of them.
+proc add_test_modes {corners} {
+  global platform cell_corner pad_corner sram_corner macros
+  read_sdc -mode func $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach mode {shift capture} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    set_mode func
+    foreach corner $corners {
+      set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib \
+        $platform/lib/sg13g2_io_$pad_corner($corner).lib]
+      foreach macro $macros {
+        lappend libraries [macro_file $macro lib $sram_corner($corner)]
+      }
+      define_scene ${mode}_$corner -mode $mode -liberty $libraries
+    }
+  }
+}
+
+add_test_modes {slow fast}
+
+# Repair at both corners. Hold into the SRAM inputs needs a margin of about
+# 0.1 ns, which the fast corner's early derate alone does not give.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing 4_cts.slow slow
+report_stage_timing 4_cts.fast fast
+report_checks -path_delay min -scenes {shift_slow shift_fast capture_slow capture_fast} -group_path_count 10 \
+  -format end -digits 3 > $report_dir/4_cts.test_modes.rpt
+report_clock_skew -digits 3 > $report_dir/4_cts.skew.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 4_cts

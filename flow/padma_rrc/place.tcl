@@ -1,0 +1,43 @@
+# Timing-driven placement and repair at the slow corner
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/padma_rrc/setup.tcl
+
+# Placement is judged at the slow corner alone, so repairs aim at it
+load_stage $result_dir/2_floorplan.odb slow
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_routing_layers -signal $signal_layers
+
+# Global placement
+global_placement -timing_driven -density $place_density -random_seed 1
+
+# Scan chains by location: four in the core domain, one for req_clk, and one
+# for the obj_clk and sclk domains
+set scan_domains {
+  core 4 {*u_idle_gate_core* *u_occ_core*}
+  req 1 {*u_idle_gate_req* *u_occ_req*}
+  object_spi 1 {*u_obj_clk_mux* *u_sclk_mux*}
+}
+stitch_scan_chains $scan_domains 60000
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+# Pin swaps and rebuilt cones leave the netlist far from the synthesis
+# stages, and the equivalence check then finds no proof
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing 3_place slow
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_flow_checks $report_dir/3_place.checks.rpt
+# Bond pads, corners and IO fillers have no logic and stay out of the netlist
+write_verilog -remove_cells [concat bondpad_70x70 sg13g2_Corner $io_fillers] $result_dir/3_place.v
+
+save_stage 3_place

@@ -1,0 +1,61 @@
+# Clock trees, routing, fill and GDS after placement
+
+KLAYOUT ?= klayout
+CLOCK_STAGE ?= 6_final
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+gds: $(BUILD)/6_final.gds
+
+$(STAMPS)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl
+
+$(STAMPS)/route.stamp: $(BUILD)/4_cts.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl
+
+$(STAMPS)/finish.stamp: $(BUILD)/5_route.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl
+
+# Clock trees and repair at the slow and fast corners
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.stamp
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR) $(FLOW_DIR)/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
+	grep -E '^(tns|wns|worst slack)' $(BUILD)/reports/4_cts.slow.timing.rpt $(BUILD)/reports/4_cts.fast.timing.rpt
+
+# Global route, antenna repair and detailed route
+$(BUILD)/5_route.odb: $(STAMPS)/route.stamp
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR) $(FLOW_DIR)/route.tcl > $(BUILD)/logs/5_route.log 2>&1
+	grep -E '^(tns|wns|worst slack)' $(BUILD)/reports/5_route.slow.timing.rpt $(BUILD)/reports/5_route.fast.timing.rpt
+
+# Fill cells and the final database
+$(BUILD)/6_final.odb: $(STAMPS)/finish.stamp
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR) $(FLOW_DIR)/finish.tcl > $(BUILD)/logs/6_finish.log 2>&1
+
+$(BUILD)/4_cts.def: $(BUILD)/4_cts.odb
+$(BUILD)/5_route.def: $(BUILD)/5_route.odb
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# Layout with the cells', SRAMs', pads' and bond pads' own GDS
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py \
+	  -rd def=$< -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
+	tail -3 $(BUILD)/logs/6_gds.log
+
+# Insertion delay and skew of every clock domain in every mode
+CLOCK_MODES := func shift capture
+CLOCK_CORNERS := slow fast
+
+clock-report: $(BUILD)/$(CLOCK_STAGE).odb
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
+	    > $(BUILD)/logs/$(CLOCK_STAGE).clocks.$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(CLOCK_STAGE).clocks.$$mode.$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/clock_report.py $(BUILD)/reports --stage $(CLOCK_STAGE) > $(BUILD)/reports/$(CLOCK_STAGE).clocks.rpt; \
+	  status=$$?; cat $(BUILD)/reports/$(CLOCK_STAGE).clocks.rpt; exit $$status
+
+.PHONY: cts route gds clock-report

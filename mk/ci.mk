@@ -1,0 +1,31 @@
+# Landing checks: the reference model, the bench under sign-off, the flow
+# through placement with its checks, equivalence and the project's own
+# simulations. Every check runs, and the summary line counts them.
+
+CI_CHECKS := model-test bench-signoff ci-flow check-floorplan early eqcheck occ-sim reset-x scan-sim
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+cases:
+	python3 tests/gen_cases.py
+
+bench:
+	scripts/run_bench.sh
+
+bench-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).bench
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); echo "ci: $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$check FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: model-test cases bench bench-signoff ci

@@ -1,0 +1,9 @@
+run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+001-trial-links64,place,64,-2.013,-2.013,-0.603,n/a,n/a,843270,47665,core_clk worst +0.821 ns; the only miss is the forwarded req_clk_out under a placeholder SDC
+002-trial-links48,place,48,-2.013,-2.013,-0.601,n/a,n/a,786190,44174,core_clk worst path unchanged; LINKS=48 is nearest 31000
+003-func-sdc-links48,place,48,-3.882,-143.053,-0.534,n/a,n/a,n/a,42518,first run with constraints/func.sdc; misses on sclk (spi_slave) obj_clk (obj_receiver/obj_fifo) and core_clk cfg_regs request_*; 7 unconstrained endpoints
+010-clock-tree-buffers,cts,48,0.224,0.000,0.100,n/a,n/a,n/a,n/a,buffer tree; core_clk insertion 3.657 ns at the OCC's own falling-edge flops and obj_clk skew 0.782 ns (clock report FAIL); not routed
+011-inverter-tree-routed,final,48,0.140,0.000,0.063,4509 tracks over the reserve (0 over tracks),0,1743923,46987,inverter tree and OCC at the pads; func shift capture met at slow and fast on extracted wires; clock report PASS (core 2.587 ns / 0.230 ns)
+004-ci-flow-checks,place,48,0.723,0.000,-0.467,n/a,n/a,1712459,44261,ci-flow checks all modes; each seen failing on a bad scratch input; early PARTIAL with no failure
+005-equivalence,place,48,0.723,0.000,-0.467,n/a,n/a,1712459,44261,placed netlist EQUIVALENT to RTL (exit 0) after x as dont_care; scan flops' SCE only; repair keeps logic
+006-cell-count,place,48,0.723,0.000,-0.467,n/a,n/a,1712459,44261,38022 cells from synthesis; scoreboard 13445 slot_table 8944; ties per pin replace 517 buffers
