@@ -194,8 +194,7 @@ restore_island u_pad_core_clk $core_island
 restore_island u_pad_req_clk $request_island
 repair_clock_nets
 
-# Macro clock pins that the tree clocks well ahead of the registers of their
-# clock get one delay buffer at a time, to bring the domain's skew in
+# Clock arrival at a pin for the edge that it is active on
 proc active_latency {pin} {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
@@ -212,6 +211,140 @@ proc active_latency {pin} {
   return [expr {$rise - [get_property [lindex $clocks 0] period] / 2.0}]
 }
 
+# The database escapes brackets in names, the timer does not
+proc pin_name {iterm} {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Latest and earliest active arrival below a load pin of a clock net. The
+# walk passes through inverters, buffers and the data inputs of the clock
+# muxes, and ends at register and macro clock pins.
+proc branch_span {iterm sinks} {
+  set name [pin_name $iterm]
+  if {[dict exists $sinks $name]} {
+    set latency [dict get $sinks $name]
+    return [list $latency $latency]
+  }
+  set master [[[$iterm getInst] getMaster] getName]
+  if {![regexp {^sg13g2_(inv|buf|mux2)_} $master] || [[$iterm getMTerm] getName] eq "S"} {
+    return {}
+  }
+  set outputs {}
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      lappend outputs $other
+    }
+  }
+  if {[llength $outputs] != 1} {
+    return {}
+  }
+  return [net_span [[lindex $outputs 0] getNet] $sinks]
+}
+
+proc net_span {net sinks} {
+  set spans {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend spans {*}[branch_span $load $sinks]
+    }
+  }
+  if {$spans eq ""} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$spans] [tcl::mathfunc::max {*}$spans]]
+}
+
+# Topmost net of the tree below which the loads split into an early and a
+# late group, more than lead apart. Returns the net, the early load pins and
+# the gap.
+proc find_split {net sinks lead} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set span [branch_span $load $sinks]
+    if {$span ne ""} {
+      lappend loads [list $load {*}$span]
+    }
+  }
+  set loads [lsort -real -index 1 $loads]
+  set best_gap 0
+  set best_count 0
+  for {set count 1} {$count < [llength $loads]} {incr count} {
+    set early_end [tcl::mathfunc::max {*}[lmap load [lrange $loads 0 [expr {$count - 1}]] {lindex $load 2}]]
+    set late_start [lindex $loads $count 1]
+    if {$late_start - $early_end > $best_gap} {
+      set best_gap [expr {$late_start - $early_end}]
+      set best_count $count
+    }
+  }
+  if {$best_gap > $lead} {
+    return [list $net [lmap load [lrange $loads 0 [expr {$best_count - 1}]] {lindex $load 0}] $best_gap]
+  }
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    if {[dict exists $sinks [pin_name $iterm]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [find_split [$output getNet] $sinks $lead]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# Registers behind the receiver's clock inverter take the pad's falling edge,
+# which the IO cell passes about 0.8 ns after the rising edge at the slow
+# corner. The tree builder balances the rising edge alone, so after the tree
+# the earlier branches get one buffer at a time until the gap is below lead.
+proc balance_branches {pad lead} {
+  estimate_parasitics -placement
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set latency [active_latency $pin]
+    if {$latency ne ""} {
+      dict set sinks [get_full_name $pin] $latency
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[string match *_CLK $name] && ![string match *_BIST_* $name] && [$iterm getNet] ne "NULL"} {
+        set latency [active_latency [get_pins [$inst getName]/$name]]
+        if {$latency ne ""} {
+          dict set sinks [pin_name $iterm] $latency
+        }
+      }
+    }
+  }
+  set root [[[[ord::get_db_block] findInst $pad] findITerm p2c] getNet]
+  set split [find_split $root $sinks $lead]
+  if {$split eq ""} {
+    return 0
+  }
+  lassign $split net early gap
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set pins [lmap iterm $early {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name ${pad}_balance -net_name ${pad}_balance]
+  lappend ::balance_buffers $buffer
+  puts "clock balance: [llength $early] early branches of [$net getName] [format %.3f $gap] ns ahead, buffered"
+  return 1
+}
+
+# Macro clock pins that the tree clocks well ahead of the registers of their
+# clock get one delay buffer at a time, to bring the domain's skew in
 proc delay_early_macros {lead} {
   estimate_parasitics -placement
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -248,6 +381,13 @@ proc delay_early_macros {lead} {
   return $delayed
 }
 
+# A round may put its buffer ahead of the last one, so they are held only
+# once the rounds are over
+set balance_buffers {}
+for {set round 0} {$round < 6 && [balance_branches u_pad_obj_clk 0.1] > 0} {incr round} {}
+foreach buffer $balance_buffers {
+  set_dont_touch $buffer
+}
 for {set round 0} {$round < 4 && [delay_early_macros 0.15] > 0} {incr round} {}
 detailed_placement
 
@@ -286,7 +426,9 @@ add_test_modes {slow fast}
 # Repair at both corners. Hold into the SRAM inputs needs a margin of about
 # 0.1 ns, which the fast corner's early derate alone does not give.
 estimate_parasitics -placement
-repair_design
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# nominal rules that the flow uses, so repair keeps that much in hand
+repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement

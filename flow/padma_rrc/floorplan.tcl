@@ -62,6 +62,24 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 $pad_insts -offset [list 5.0 [expr {-$bondpad_size}]]
 remove_io_rows
 
+# Chip ports on the bond pads' Metal5
+# The bond pad is metal on every layer from Metal2 up, and its port is put
+# on Metal5 so that no signal net of the chip is drawn above the routing
+# layers. TopMetal1 and TopMetal2 carry the grid alone.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $port_layer {*}$rect
+    }
+  }
+}
+
 # Macros, by master and by name within a master
 proc macros_of {master} {
   set found {}

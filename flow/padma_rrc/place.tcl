@@ -10,8 +10,31 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_routing_layers -signal $signal_layers
 
+# Behind the lower row
+# The channel cannot hold all the logic of the four banks, and global
+# placement puts the rest right behind the lower row, where its wires to the
+# channel turn round the macros through the 60 um gaps. A soft blockage 120 um
+# deep keeps most of it in the channel or beside the row. The tree builder
+# stops on soft blockages (CTS-0900), so it is taken off after global
+# placement.
+set lower_row {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+    set box [$inst getBBox]
+    lappend lower_row [$box xMin] [$box yMin] [$box xMax]
+  }
+}
+set behind_depth [ord::microns_to_dbu 120.0]
+set row_left [tcl::mathfunc::min {*}[lmap {x0 y0 x1} $lower_row {set x0}]]
+set row_right [tcl::mathfunc::max {*}[lmap {x0 y0 x1} $lower_row {set x1}]]
+set row_bottom [tcl::mathfunc::min {*}[lmap {x0 y0 x1} $lower_row {set y0}]]
+set behind_row [odb::dbBlockage_create [ord::get_db_block] $row_left \
+  [expr {$row_bottom - $behind_depth}] $row_right $row_bottom]
+$behind_row setSoft
+
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed 1
+odb::dbBlockage_destroy $behind_row
 
 # Scan chains by location: four in the core domain, one for req_clk, and one
 # for the obj_clk and sclk domains

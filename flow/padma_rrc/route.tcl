@@ -44,9 +44,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Global route
-# The reserve above leaves edges near the SRAM pins over their adjusted
-# capacity, though within their tracks. The route is kept on the tracks,
-# because wires squeezed between them are left to the kit's DRC deck.
+# The reserve above leaves a few edges at the channel ends of the lower row's
+# gaps over their adjusted capacity, though within their tracks. The route
+# is kept on the tracks, because wires squeezed between them are left to the
+# kit's DRC deck.
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -allow_congestion -keep_to_tracks -verbose
 
 estimate_parasitics -global_routing
@@ -54,7 +55,9 @@ report_stage_timing 5_1_grt.slow slow
 report_stage_timing 5_1_grt.fast fast
 
 # Repair at the global routes
-repair_design
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# nominal rules that the flow uses, so repair keeps that much in hand
+repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -75,4 +75,7 @@ set signal_layers Metal1-Metal5
 set scan_skip_patterns {*u_occ_* *u_sync_* *u_reset_sync*}
 
 # Placement
-set place_density 0.45
+# The rows above the lower bitmap row hold about 1.4 mm2 and the placed
+# logic about 0.8 mm2. At 0.45 a third of the cells spread out below the
+# lower row, and their wires to the channel crowded the gaps of that row.
+set place_density 0.6

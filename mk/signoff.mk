@@ -1,0 +1,21 @@
+# Whole sign-off: the layout to GDS, the sign-off command on it, and the
+# project's own checks of the targets that the command does not measure
+
+SIGNOFF_CHECKS := signoff-run clock-report occ-sim scan-sim reset-x idle-power
+
+signoff-run: $(BUILD)/6_final.gds
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+
+signoff: $(BUILD)/6_final.gds
+	@passed=0; failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); echo "signoff: $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$check FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff signoff-run
