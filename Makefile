@@ -52,6 +52,11 @@ $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 $(BUILD)/%.png: $(BUILD)/%.def $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/logs/$*.picture.log 2>&1
 
+# Small picture of the routed chip for the README
+doc-picture: $(BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final PICTURE_RESOLUTION=4.0 PICTURE_FILE=doc/layout.png \
+	  $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1
+
 # Checks
 check-floorplan: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings $(FLOW_DIR)/setup.tcl

@@ -17,4 +17,10 @@ foreach macro $macros {
 }
 read_def $result_dir/$stage.def
 
-save_image -resolution 2.0 $result_dir/$stage.png
+set resolution 2.0
+set picture $result_dir/$stage.png
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+  set picture $::env(PICTURE_FILE)
+}
+save_image -resolution $resolution $picture

@@ -1,0 +1,20 @@
+# Idle against sustained standard-cell power on the routed netlist
+
+POWER_FINAL ?= $(BUILD)
+POWER_OUT ?= build/power
+POWER_SIM_TIMEOUT ?= 1800
+POWER_FILES = $(KIT_MODELS) $(POWER_FINAL)/6_final.v tb/padma_rrc_tb.sv tests/idle_power_tb.sv
+
+# The chip testbench runs its workload on the final netlist, and the dump
+# covers its sustained and idle windows. The simulator's exit status goes to
+# the script, which fails on anything but a clean exit with the bench's pass line.
+idle-power: $(POWER_FINAL)/6_final.v
+	$(if $(value sim_run),,$(error idle-power: no simulator command, tools/tools.mk must define sim_run))
+	rm -rf $(POWER_OUT) && mkdir -p $(POWER_OUT)
+	printf '%s\n' $(POWER_FILES) > $(POWER_OUT)/files.f
+	timeout $(POWER_SIM_TIMEOUT) $(call sim_run,$(POWER_OUT)/files.f,idle_power_tb) +vcd=$(POWER_OUT)/activity.vcd \
+	  > $(POWER_OUT)/sim.log 2>&1; echo $$? > $(POWER_OUT)/sim.status
+	python3 scripts/idle_power.py --log $(POWER_OUT)/sim.log --status $(POWER_OUT)/sim.status --vcd $(POWER_OUT)/activity.vcd \
+	  --final $(POWER_FINAL) --out $(POWER_OUT) --router '$(PNR)'
+
+.PHONY: idle-power
