@@ -57,7 +57,7 @@ module padma_rrc_tb;
   logic obj_clk = 1'b0;
   logic sclk = 1'b0;
   logic scan_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [5:0] scan_in = 6'd0;
@@ -101,6 +101,12 @@ module padma_rrc_tb;
   string case_name = "";
   int seed = 1;
 
+  // Packets on the bus before the latest perf clear or rst_n
+  longint perf_base_packets = 0;
+
+  // Bank A and bank B of the first, a middle and the last region
+  int reset_regions[6] = '{0, 'h35, 255, 256, 256 + 'h35, 511};
+
   function automatic void fail(string message);
     errors++;
     if (errors <= MESSAGE_LIMIT)
@@ -140,12 +146,22 @@ module padma_rrc_tb;
     end
   end
 
+  // scan_clk stops low, as a tester holds it between pulses
+  bit scan_run = 1'b1;
+
   initial begin
     forever begin
       #(SCAN_PERIOD / 2.0);
-      scan_clk = ~scan_clk;
+      if (scan_run || scan_clk)
+        scan_clk = ~scan_clk;
     end
   end
+
+  // Core cycles since the latest release of rst_n
+  longint core_edges = 0;
+
+  always @(posedge core_clk)
+    core_edges++;
 
   // Object bus, DDR, each half launched 3 ns after its edge
 
@@ -155,12 +171,16 @@ module padma_rrc_tb;
   bit word_framing[$];
   int words_sent = 0;
 
+  bit obj_pins_held = 1'b0;
+
   initial begin
     logic [31:0] word;
     bit framing;
     forever begin
       @(posedge obj_clk);
       obj_cycle++;
+      if (obj_pins_held)
+        continue;
       if (word_queue.size() != 0 && word_cycle[0] <= obj_cycle) begin
         word = word_queue.pop_front();
         void'(word_cycle.pop_front());
@@ -237,6 +257,8 @@ module padma_rrc_tb;
   // Writes the words in spi_data from address on
   task automatic spi_write_burst(input logic [15:0] address);
     logic [15:0] unused;
+    if (address <= PERF && int'(PERF) < int'(address) + spi_data.size())
+      perf_base_packets = packets_received;
     spi_begin();
     spi_shift(16'h0000, 8, unused);
     spi_shift(address, 16, unused);
@@ -760,13 +782,22 @@ module padma_rrc_tb;
   // Power-up and the first frame after rst_n, which is a read
 
   realtime release_time = 0;
+  longint release_edges = 0;
 
-  task automatic power_up();
-    logic [15:0] value;
-    rst_n = 1'b0;
-    #200.3;
+  task automatic release_reset();
     rst_n = 1'b1;
     release_time = $realtime;
+    release_edges = core_edges;
+    perf_base_packets = packets_received;
+  endtask
+
+  // rst_n starts high, so the reset has a falling edge
+  task automatic power_up();
+    logic [15:0] value;
+    #1.0;
+    rst_n = 1'b0;
+    #199.3;
+    release_reset();
     #50;
     monitor_on = 1'b1;
     #950;
@@ -782,6 +813,69 @@ module padma_rrc_tb;
       links_cfg = 64;
     end
     wait_clear_done();
+    check_reset_values(1'b0, "after power-up");
+  endtask
+
+  // Register reset values over SPI, once the bank clear has ended
+  function automatic void expect_word(input logic [15:0] address, input logic [15:0] value,
+                                      input logic [15:0] expected, input string when);
+    if (value !== expected)
+      fail($sformatf("register %h reads %h %s, expected %h", address, value, when, expected));
+  endfunction
+
+  task automatic check_reset_values(input bit every_link, input string when);
+    logic [15:0] expected[6];
+    expected = '{16'h0000, 16'h0018, 16'h0000, 16'h0010, 16'h0008, 16'(links_cfg)};
+    spi_read_burst(CTRL, 6);
+    for (int index = 0; index < 6; index++)
+      expect_word(CTRL + 16'(index), spi_result[index], expected[index], when);
+    spi_read_burst(WINDOW, 16);
+    for (int index = 0; index < 16; index++)
+      expect_word(WINDOW + 16'(index), spi_result[index], 16'd0, when);
+    spi_read_burst(DROPPED_WORDS, 4);
+    for (int index = 0; index < 4; index++)
+      expect_word(DROPPED_WORDS + 16'(index), spi_result[index], 16'd0, when);
+    spi_read_burst(PERF, 16);
+    for (int index = 0; index < 16; index++)
+      expect_word(PERF + 16'(index), spi_result[index], 16'd0, when);
+    if (every_link) begin
+      spi_read_burst(DRAIN, 64);
+      for (int index = 0; index < 64; index++)
+        expect_word(DRAIN + 16'(index), spi_result[index], 16'd0, when);
+      foreach (reset_regions[index]) begin
+        spi_read_burst(REGION + 16'(4 * reset_regions[index]), 3);
+        for (int word = 0; word < 3; word++)
+          expect_word(REGION + 16'(4 * reset_regions[index] + word), spi_result[word], 16'd0, when);
+      end
+    end
+  endtask
+
+  // Perf registers against the bus and the core cycles since rst_n
+  task automatic check_perf(input bit compare_packets, input string when);
+    longint value[7];
+    longint cycles;
+
+    // Taken before the read, because every caller waits for the traffic to end
+    cycles = core_edges - release_edges;
+    spi_read_burst(PERF, 14);
+    for (int index = 0; index < 7; index++)
+      value[index] = {spi_result[2 * index + 1], spi_result[2 * index]};
+    $display("[%0t ps] note: perf %s: lookups %0d (%0d to %0d), updates %0d (%0d to %0d), packets %0d, %0d core cycles since rst_n",
+             $time, when, value[0], value[1], value[2], value[3], value[4], value[5], value[6], cycles);
+    if (compare_packets && value[6] != longint'(packets_received) - perf_base_packets)
+      fail($sformatf("PACKET_COUNT %0d %s, %0d packets received on the bus", value[6], when,
+                     longint'(packets_received) - perf_base_packets));
+    for (int group = 0; group < 2; group++) begin
+      longint count = value[3 * group];
+      longint first = value[3 * group + 1];
+      longint last = value[3 * group + 2];
+      string name = group == 0 ? "LOOKUP" : "UPDATE";
+      if (count == 0 && (first != 0 || last != 0))
+        fail($sformatf("%s_FIRST %0d and _LAST %0d %s with no event counted", name, first, last, when));
+      else if (count != 0 && (first > last || last > cycles || (last - first + 1) * (group + 1) < count))
+        fail($sformatf("%s_COUNT %0d, _FIRST %0d, _LAST %0d %s, %0d core cycles since rst_n", name, count,
+                       first, last, when, cycles));
+    end
   endtask
 
   task automatic wait_clear_done();
@@ -918,6 +1012,7 @@ module padma_rrc_tb;
     if (req_out_edges - edges < 470)
       fail($sformatf("req_clk_out gave %0d edges in 6 us of idle", req_out_edges - edges));
     $display("FIGURE cycles %0d", longint'($realtime / core_period));
+    check_perf(1'b1, "after the workload");
   endtask
 
   // rst_n in mid-traffic, then words from the first obj_clk cycle after its release
@@ -952,8 +1047,7 @@ module padma_rrc_tb;
     wait (word_queue.size() == 0);
     @(posedge obj_clk);
     #11.0;
-    rst_n = 1'b1;
-    release_time = $realtime;
+    release_reset();
     first_cycle = obj_cycle + 1;
     for (int index = 0; index < 20; index++) begin
       queue_word(first_cycle + 2 * index, header(3100 + index), 1'b0);
@@ -961,10 +1055,15 @@ module padma_rrc_tb;
     end
     #(1000.0 - 11.0);
     allow_partial = 1'b0;
-    spi_read_burst(STATUS, 5);
-    if (spi_result[0][1:0] !== 2'b11)
-      fail($sformatf("STATUS %h 1 us after rst_n: clearing and throttle must be set", spi_result[0]));
-    if (spi_result[1] !== 16'd0 || spi_result[2] !== 16'd16 || spi_result[3] !== 16'd8)
+    spi_read(STATUS, value);
+    if (value[1:0] !== 2'b11)
+      fail($sformatf("STATUS %h 1 us after rst_n: clearing and throttle must be set", value));
+
+    // The objects are walked right after the clear, so the cycle stamps are
+    // read while the core has run only about 800 cycles since the release
+    check_perf(1'b0, "after rst_n in traffic");
+    spi_read_burst(MERGE_WINDOW, 3);
+    if (spi_result[0] !== 16'd0 || spi_result[1] !== 16'd16 || spi_result[2] !== 16'd8)
       fail("configuration not back at its reset values after rst_n");
     wait_clear_done();
     fall = first_throttle_fall(release_time);
@@ -983,6 +1082,99 @@ module padma_rrc_tb;
     load_case("reset_pin_after");
     run_config();
     run_phase();
+    test_mode_checks();
+  endtask
+
+  // Test modes at the pins. In capture the object domain runs on scan_clk, and
+  // each fall of scan_en gives exactly two req_clk pulses at req_clk_out; in
+  // shift req_clk_out carries scan_clk alone. Shift may leave any state behind
+  // in a scanned netlist, so rst_n follows.
+  longint scan_edges = 0;
+
+  always @(posedge scan_clk)
+    scan_edges++;
+
+  task automatic test_mode_checks();
+    longint lookups;
+    longint edges;
+    longint scan_start;
+    logic [15:0] value;
+
+    spi_write(PERF, 16'd0);
+    spi_data.delete();
+    for (int index = 0; index < 4; index++)
+      spi_data.push_back(16'd0);
+    spi_write_burst(DROPPED_WORDS);
+    monitor_on = 1'b0;
+
+    // A header for crossing 100 and an object in the unmapped top row, each
+    // held for one scan_clk cycle and taken as both halves of a word
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    obj_pins_held = 1'b1;
+    @(posedge scan_clk);
+    #10.0;
+    obj_valid = 1'b1;
+    obj_data = 16'h0064;
+    @(posedge scan_clk);
+    #10.0;
+    obj_data = 16'h1F01;
+    @(posedge scan_clk);
+    #10.0;
+    obj_valid = 1'b0;
+    obj_data = 16'h0000;
+    repeat (4)
+      @(posedge scan_clk);
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    obj_pins_held = 1'b0;
+    wait_ns(100.0);
+    monitor_on = 1'b1;
+    wait_ns(2000.0);
+    spi_read_burst(DROPPED_WORDS, 4);
+    for (int index = 0; index < 4; index++)
+      expect_word(DROPPED_WORDS + 16'(index), spi_result[index], 16'd0, "after two words in capture mode");
+    read_perf(0, lookups);
+    if (lookups != 3)
+      fail($sformatf("%0d lookups for the object sent in capture mode, expected 3", lookups));
+
+    // Capture requests
+    monitor_on = 1'b0;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    for (int request = 0; request < 3; request++) begin
+      @(negedge scan_clk);
+      #5.0;
+      scan_en = 1'b1;
+      edges = req_out_edges;
+      scan_start = scan_edges;
+      repeat (5 + request)
+        @(posedge scan_clk);
+      @(negedge scan_clk);
+      scan_run = 1'b0;
+      #5.0;
+      if (req_out_edges - edges != scan_edges - scan_start)
+        fail($sformatf("req_clk_out gave %0d pulses in shift for %0d scan_clk pulses", req_out_edges - edges,
+                       scan_edges - scan_start));
+      scan_en = 1'b0;
+      edges = req_out_edges;
+      wait_ns(300.0);
+      if (req_out_edges - edges != 2)
+        fail($sformatf("req_clk_out gave %0d pulses for capture request %0d, expected 2", req_out_edges - edges,
+                       request));
+      scan_run = 1'b1;
+    end
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+
+    rst_n = 1'b0;
+    #200.0;
+    release_reset();
+    #50.0;
+    monitor_on = 1'b1;
+    #950.0;
+    wait_clear_done();
+    check_reset_values(1'b1, "after the test modes and rst_n");
   endtask
 
   task automatic test_reset_obj();
@@ -992,6 +1184,7 @@ module padma_rrc_tb;
     run_phase();
     run_config();
     run_phase();
+    check_perf(1'b1, "after the object-side resets");
   endtask
 
   task automatic test_reset_core();
@@ -1014,6 +1207,7 @@ module padma_rrc_tb;
         fail($sformatf("throttle fell %0.1f ns after the core reset ended, before the clear and one drain time",
                        first_throttle_fall(timed_write_end[0]) - clear_end));
     end
+    check_perf(1'b0, "after the core reset");
   endtask
 
   task automatic test_reset_req();
@@ -1039,6 +1233,7 @@ module padma_rrc_tb;
     allow_partial = 1'b0;
     run_config();
     run_phase();
+    check_perf(1'b0, "after the request-side reset");
   endtask
 
   // Frames back to back, aborted frames and region accesses, under traffic
@@ -1127,6 +1322,34 @@ module padma_rrc_tb;
     end
     spi_expect(CTRL, 16'h0001, "CTRL after twenty frames");
     spi_write(CTRL, 16'h0000);
+    check_perf(1'b1, "after the spi traffic");
+    commits_during_init();
+  endtask
+
+  // Two region commits in one frame while the region banks are still being
+  // cleared after rst_n. At the nominal clock the clear is over before a write
+  // can arrive, so the core clock runs ten times slower until it has ended.
+  task automatic commits_during_init();
+    logic [15:0] written[7];
+    written = '{16'h1234, 16'h5678, 16'h8003, 16'h0000, 16'h9ABC, 16'hDEF0, 16'h8004};
+    rst_n = 1'b0;
+    #200.0;
+    core_period = 10.0 * CORE_PERIOD;
+    release_reset();
+    #1000.0;
+    spi_data.delete();
+    foreach (written[index])
+      spi_data.push_back(written[index]);
+    spi_write_burst(REGION + 16'h01C0);
+    if (spi_frame_end - release_time > 256 * core_period)
+      fail("region commits not sent during the bank clear");
+    wait_ns(40000.0);
+    core_period = CORE_PERIOD;
+    wait_clear_done();
+    spi_read_burst(REGION + 16'h01C0, 7);
+    for (int index = 0; index < 7; index++)
+      expect_word(REGION + 16'h01C0 + 16'(index), spi_result[index], index == 3 ? 16'd0 : written[index],
+                  "after commits that waited for the bank clear");
   endtask
 
   task automatic wait_throttle_low(input real timeout);
@@ -1216,6 +1439,7 @@ module padma_rrc_tb;
                        {packet_log[index - 1][51:48], packet_log[index - 1][47:40]}));
         break;
       end
+    check_perf(1'b1, "after the credit phases");
   endtask
 
   task automatic test_plain(input string name);
@@ -1225,6 +1449,76 @@ module padma_rrc_tb;
       run_phase();
       run_config();
     end
+  endtask
+
+  // Every link. All links pending in one slot are served in round-robin order,
+  // which with credit everywhere is a rotation of ascending link numbers. Then
+  // one packet per link with DEPTH 1: throttle falls one drain time of that
+  // link after its packet left, first with distinct DRAIN values, then with 0.
+  function automatic int drain_of(int link);
+    int value = shadow.exists(int'(DRAIN) + link) ? int'(shadow[int'(DRAIN) + link][9:0]) : 0;
+    return value == 0 ? 1 : value;
+  endfunction
+
+  task automatic check_drain_readback(input string when);
+    spi_read_burst(DRAIN, 64);
+    for (int link = 0; link < 64; link++)
+      expect_word(DRAIN + 16'(link), spi_result[link],
+                  link < links_cfg && shadow.exists(int'(DRAIN) + link) ? shadow[int'(DRAIN) + link] & 16'h03FF : 16'd0,
+                  when);
+  endtask
+
+  task automatic check_round_robin(input int first_index, input int expected);
+    int descents = 0;
+    int count = packet_log.size() - first_index;
+    int links[$];
+    for (int index = first_index; index < packet_log.size(); index++)
+      links.push_back(int'(packet_log[index][63:58]));
+    if (count != expected)
+      fail($sformatf("%0d packets from the slot naming every link, expected %0d", count, expected));
+    for (int index = 1; index < count; index++)
+      if (links[index] <= links[index - 1])
+        descents++;
+    if (count > 1 && (descents > 1 || (descents == 1 && links[count - 1] >= links[0])))
+      fail($sformatf("links of one slot not served in round-robin order: %p", links));
+  endtask
+
+  task automatic check_drains(input int first_index);
+    for (int index = first_index; index < packet_log.size(); index++) begin
+      int link = int'(packet_log[index][63:58]);
+      realtime leave = packet_time[index];
+      realtime drain_ns = drain_of(link) * CROSSING;
+      realtime fall = first_throttle_fall(leave);
+      if (throttle_at(leave - 1.0) !== 1'b1)
+        fail($sformatf("throttle low while link %0d has its only credit out", link));
+      if (fall < 0 || fall < leave + drain_ns - 20.0 || fall > leave + drain_ns + THROTTLE_LATE)
+        fail($sformatf("throttle fell %0.1f ns after the packet of link %0d left, drain time %0.1f ns", fall - leave,
+                       link, drain_ns));
+    end
+  endtask
+
+  task automatic test_links();
+    int first_index;
+    load_case("links");
+    run_config();
+    check_drain_readback("after a write to every DRAIN address");
+
+    first_index = packet_log.size();
+    run_phase();
+    check_round_robin(first_index, 48);
+
+    wait_throttle_low(5000.0);
+    run_config();
+    first_index = packet_log.size();
+    run_phase();
+    check_drains(first_index);
+
+    run_config();
+    check_drain_readback("after DRAIN 0 to every link");
+    first_index = packet_log.size();
+    run_phase();
+    check_drains(first_index);
+    check_perf(1'b1, "after the link phases");
   endtask
 
   task automatic test_overflow();
@@ -1240,6 +1534,7 @@ module padma_rrc_tb;
     run_config();
     run_phase();
     run_config();
+    check_perf(1'b1, "after the overflow");
   endtask
 
   initial begin
@@ -1265,10 +1560,20 @@ module padma_rrc_tb;
       "reset_req": test_reset_req();
       "spi": test_spi();
       "credit": test_credit();
-      "bank_pair": test_plain("bank_pair");
+      "bank_pair": begin
+        test_plain("bank_pair");
+        test_plain("slots");
+        check_perf(1'b1, "after the bank-pair and slot cases");
+      end
       "overflow": test_overflow();
-      "merge_hold": test_plain("merge_hold");
-      "random": test_plain($sformatf("random_s%0d", seed));
+      "merge_hold": begin
+        test_plain("merge_hold");
+        test_links();
+      end
+      "random": begin
+        test_plain($sformatf("random_s%0d", seed));
+        check_perf(1'b1, "after the random traffic");
+      end
       "case": test_plain(case_name);
       default: fail({"unknown test ", test_name});
     endcase

@@ -602,6 +602,82 @@ def make_random(seed: int) -> Case:
     return case
 
 
+# Every slot open at once, merges into each, and headers that wait for a slot
+
+def make_slots() -> Case:
+    rng = random.Random(30)
+    case = Case("slots")
+    case.window(1, 0, 0)
+    case.write(rm.REGISTER_HOLD_TIME, 200)
+    case.write(rm.REGISTER_MERGE_WINDOW, 3)
+    case.write(rm.REGISTER_DEPTH, 15)
+    fast_drains(case, range(8))
+    regions = small_map(case, rng)
+
+    # One valid entry, with the other bank's invalid entry naming the same link
+    only_second = region_of(9, 2)
+    only_first = region_of(9, 3)
+    case.region(only_second, rm.RegionEntry(False, 5, 0x0000_F0F0), entry(5, 0x0F00_0000))
+    case.region(only_first, entry(6, 0x0000_0001), rm.RegionEntry(False, 6, 0x8000_0000))
+    regions += [only_second, only_first]
+
+    def fill(phase: Phase) -> None:
+        time = 0
+        for index in range(32):
+            time = phase.event(time, 100 + 10 * index, [obj(1, regions[index % len(regions)])])
+        for index in range(32):
+            time = phase.event(time, 102 + 10 * index, [obj(1, regions[(index + 5) % len(regions)])])
+        phase.word(time, rm.header_word(2000))
+        phase.event(time + 1, 2100, [obj(1, regions[3])])
+    case.phase(fill)
+    return case
+
+
+# Every link: round-robin order within one slot, then one drain time per link
+
+LINK_COUNT = 48
+LINK_SPACING = 40
+
+
+def link_drains() -> dict[int, int]:
+    return {link: 2 + (link * 7) % 23 for link in range(LINK_COUNT)}
+
+
+def make_links() -> Case:
+    rng = random.Random(31)
+    case = Case("links")
+    case.window(1, 0, 0)
+    case.window(2, 2, 2)
+    case.write(rm.REGISTER_DEPTH, 1)
+    case.write(rm.REGISTER_HOLD_TIME, 4)
+    drains = link_drains()
+    for link in range(64):
+        case.write(rm.REGISTER_DRAIN + link, drains.get(link, 0x3FF - link))
+
+    # A 5 x 5 block naming two links per region, lanes in different banks
+    block = [region_of(eta, phi) for eta in range(2, 7) for phi in range(2, 7)]
+    for index, region in enumerate(block[:LINK_COUNT // 2]):
+        case.region(region, entry(2 * index, rng.getrandbits(32) | 1),
+                    entry(2 * index + 1, rng.getrandbits(32) | 2))
+    single = [region_of(8 + link // 8, link % 8) for link in range(LINK_COUNT)]
+    for link, region in enumerate(single):
+        case.region(region, entry(link, rng.getrandbits(32) | 4))
+
+    case.phase(lambda phase: phase.event(0, 300, [obj(2, region_of(4, 4))]), margin=100)
+
+    def one_by_one(phase: Phase, spacing) -> None:
+        time = 0
+        for link in range(LINK_COUNT):
+            phase.event(time, 500 + link, [obj(1, single[link])])
+            time += spacing(link)
+    case.phase(lambda phase: one_by_one(phase, lambda link: drains[link] + LINK_SPACING))
+
+    for link in range(LINK_COUNT):
+        case.write(rm.REGISTER_DRAIN + link, 0)
+    case.phase(lambda phase: one_by_one(phase, lambda link: LINK_SPACING))
+    return case
+
+
 def main() -> None:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
@@ -610,7 +686,7 @@ def main() -> None:
     folder.mkdir(parents=True, exist_ok=True)
     cases = [make_workload(), make_reset_pin(), make_reset_after_pin(), make_reset_obj(),
              make_reset_core(), make_reset_req(), make_spi(), make_credit(), make_bank_pair(),
-             make_overflow(), make_merge_hold(), make_random(1), make_random(2)]
+             make_overflow(), make_merge_hold(), make_slots(), make_links(), make_random(1), make_random(2)]
     for case in cases:
         case.save(folder, "python3 tests/gen_cases.py")
         required = sum(1 for flag, _, _, _ in case.expected if flag == REQUIRED)
