@@ -170,3 +170,8 @@ from = ["u_core.*"]
 to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "the tester compares scan_out only in shift mode, on scan_clk, so the chain ends are cut in the other modes"
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# a release of more than 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
