@@ -200,9 +200,11 @@ The perf registers are 32 bits wide, low word at the even address. A write of
 any value to 0x0030 clears all of them and restarts the first/last capture, and
 writes to the other perf addresses are ignored. Reading a low word latches its
 high word, which the next read of the odd address returns, so a burst read
-gives a consistent 32-bit value. FIRST and LAST are values of a free-running
-32-bit core cycle counter, taken one cycle after the lookup or write because
-the events are registered first (LAST - FIRST is not affected). UPDATE_COUNT
+gives a consistent 32-bit value. FIRST and LAST are values of a 32-bit count
+of core clock cycles, taken one cycle after the lookup or write because the
+events are registered first (LAST - FIRST is not affected). The count runs on
+the gated core clock, so it stands still while the idle gate is closed and
+LAST - FIRST spans only the cycles in which the core was awake. UPDATE_COUNT
 counts two in a cycle with two bitmap writes.
 
 Region entries

@@ -22,19 +22,19 @@ Set-up
   chain 5 are held in reset and the chain breaks there.
 * ``obj_clk`` and ``sclk`` are not used: their domains take ``scan_clk``.
 
-The chain lengths below are taken from the placed netlist of run 003
+The chain lengths below are taken from the placed netlist of run 015
 (``LINKS`` = 48). They change with every netlist, and the scan shift
 simulation reads them from the netlist it checks.
 
 =======  ================  ============  =============  ======  ============
 chain    domain            scan in       scan out       flops   shift cycles
 =======  ================  ============  =============  ======  ============
-0        core_clk          scan_in[0]    scan_out[0]    1731    1731
-1        core_clk          scan_in[1]    scan_out[1]    1731    1731
-2        core_clk          scan_in[2]    scan_out[2]    1731    1731
-3        core_clk          scan_in[3]    scan_out[3]    1729    1729
+0        core_clk          scan_in[0]    scan_out[0]    1774    1774
+1        core_clk          scan_in[1]    scan_out[1]    1774    1774
+2        core_clk          scan_in[2]    scan_out[2]    1774    1774
+3        core_clk          scan_in[3]    scan_out[3]    1774    1774
 4        req_clk           scan_in[4]    scan_out[4]    133     133
-5        obj_clk and sclk  scan_in[5]    scan_out[5]    207     206
+5        obj_clk and sclk  scan_in[5]    scan_out[5]    240     239
 =======  ================  ============  =============  ======  ============
 
 The falling-edge flops of each domain lead its chain. Chain 5 is the only

@@ -146,7 +146,8 @@ its window length and its hold countdown.
 
 * When a slot opens, ``HOLD_TIME`` is loaded into its hold countdown, which
   every crossing tick decrements. A crossing tick is every third core cycle,
-  from a free-running modulo-3 counter in the core domain. A later write of
+  from a modulo-3 counter on the gated core clock (it stands still only while
+  the core is idle, when no slot is open). A later write of
   ``HOLD_TIME`` therefore applies only to slots opened after it.
 * The window length is the latest merged crossing minus the first, plus one,
   taken modulo 3564. It runs from 1 to 16.
