@@ -1,0 +1,19 @@
+name,figure,value
+padma_rrc,bench_crossings_per_object,1
+padma_rrc,bench_cycles,107392
+padma_rrc,bench_idle_end_ns,893146
+padma_rrc,bench_idle_start_ns,887146
+padma_rrc,bench_lookups_per_cycle,1
+padma_rrc,bench_req_cycles_per_packet,4
+padma_rrc,bench_sustained_end_ns,847790
+padma_rrc,bench_sustained_start_ns,830325
+padma_rrc,bench_updates_per_cycle,2
+padma_rrc,cell_area_um2,835114
+padma_rrc,core_area_um2,4.15536e+06
+padma_rrc,die_area_um2,7.84e+06
+padma_rrc,hold_slack_ns,0.01991
+padma_rrc,period_ns,8.3167
+padma_rrc,power_mw,17.6419
+padma_rrc,setup_slack_ns,0.205114
+padma_rrc,synth_cells,39259
+padma_rrc,wire_length_um,2.9617e+06
