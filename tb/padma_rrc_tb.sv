@@ -9,6 +9,7 @@ module padma_rrc_tb;
   localparam real SCLK_PERIOD = 100.0;
   localparam real SCAN_PERIOD = 40.0;
   localparam real CROSSING = 24.95;
+  localparam int DRAIN_STEP_COUNT = 5;  // the drain steps of the links case
   localparam real REQ_SETUP = 5.6;
   localparam real REQ_HOLD = 1.0;
   localparam int CLEAR_CYCLES = 512;
@@ -1518,8 +1519,58 @@ module padma_rrc_tb;
     first_index = packet_log.size();
     run_phase();
     check_drains(first_index);
+
+    // Drain steps: one link at a time with DRAIN d and then d + 1. The mean
+    // time from a packet's departure to the fall of throttle must grow by one
+    // crossing, which the window of check_drains alone does not resolve.
+    for (int step = 0; step < DRAIN_STEP_COUNT; step++) begin
+      realtime delay[2];
+      int link[2];
+      int drain[2];
+      for (int half = 0; half < 2; half++) begin
+        wait_throttle_low(5000.0);
+        run_config();
+        first_index = packet_log.size();
+        run_phase();
+        check_drains(first_index);
+        delay[half] = mean_drain_delay(first_index, link[half]);
+        drain[half] = link[half] < 0 ? 0 : drain_of(link[half]);
+      end
+      if (link[0] < 0 || link[0] != link[1] || drain[1] != drain[0] + 1)
+        fail($sformatf("drain step %0d: packets of links %0d and %0d, DRAIN %0d and %0d", step, link[0], link[1],
+                       drain[0], drain[1]));
+      else if (delay[1] - delay[0] < CROSSING / 2 || delay[1] - delay[0] > 3 * CROSSING / 2)
+        fail($sformatf("link %0d: throttle fell %0.1f ns later with DRAIN %0d than with %0d, expected one crossing",
+                       link[1], delay[1] - delay[0], drain[1], drain[0]));
+      else
+        $display("drain step link %0d, DRAIN %0d to %0d: %0.1f ns later", link[1], drain[0], drain[1],
+                 delay[1] - delay[0]);
+    end
+    run_config();
     check_perf(1'b1, "after the link phases");
   endtask
+
+  // Mean time from departure to the next fall of throttle over the packets
+  // since first_index, which must all be of one link; link is -1 otherwise.
+  function automatic realtime mean_drain_delay(input int first_index, output int link);
+    realtime sum = 0;
+    int count = 0;
+    link = -1;
+    for (int index = first_index; index < packet_log.size(); index++) begin
+      int this_link = int'(packet_log[index][63:58]);
+      realtime fall = first_throttle_fall(packet_time[index]);
+      if ((count != 0 && this_link != link) || fall < 0) begin
+        link = -1;
+        return 0;
+      end
+      link = this_link;
+      sum += fall - packet_time[index];
+      count++;
+    end
+    if (count == 0)
+      link = -1;
+    return count == 0 ? 0 : sum / count;
+  endfunction
 
   task automatic test_overflow();
     logic [15:0] value;

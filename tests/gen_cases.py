@@ -675,7 +675,35 @@ def make_links() -> Case:
     for link in range(LINK_COUNT):
         case.write(rm.REGISTER_DRAIN + link, 0)
     case.phase(lambda phase: one_by_one(phase, lambda link: LINK_SPACING))
+
+    # Drain steps: each probe link measured with DRAIN d and then d + 1
+    case.window(3, 3, 3)
+    case.window(4, 3, 2)
+    for link, drain in DRAIN_STEPS:
+        for value in (drain, drain + 1):
+            case.write(rm.REGISTER_DRAIN + link, value)
+            case.phase(lambda phase: drain_probes(phase, single[link], drain + LINK_SPACING))
+        case.write(rm.REGISTER_DRAIN + link, 0)
     return case
+
+
+# One link per bitmap bank and arbiter group, from link 2 to the last served
+# link, each stepped across a different set of low DRAIN bits. A step on every
+# link would cost the gate-level and mutant runs too much.
+DRAIN_STEPS = ((2, 6), (13, 3), (24, 7), (38, 31), (47, 15))
+
+# Filler objects walk unmapped regions (kind, eta row) for 20 to 42 positions,
+# so the slot closes after the walk and not on a tick. The packet then leaves
+# at a different phase of the crossing for every probe.
+DRAIN_FILLERS = ((4, 0), (4, 1), (3, 0), (4, 2), (3, 1), (3, 2))
+
+
+def drain_probes(phase: Phase, region: int, spacing: int) -> None:
+    time = 0
+    for index, (kind, eta) in enumerate(DRAIN_FILLERS):
+        filler = (kind, eta << 4 | 8, 12 << 4 | 8)
+        phase.event(time, 2000 + 20 * index, [obj(1, region), filler])
+        time += spacing
 
 
 def main() -> None:
