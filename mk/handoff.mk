@@ -1,0 +1,45 @@
+# Hand-off views of the finished chip
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LOGS ?= $(BUILD)/logs
+HANDOFF_CORNERS := $(shell sed -n 's/^set corners {\(.*\)}/\1/p' $(FLOW_DIR)/setup.tcl)
+HANDOFF_MODES := func shift capture
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
+  MANIFEST $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pg.v $(DESIGN).spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc constraints/$(mode).sdc))
+
+handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && printf '%-9s %-24s %s\n' $(3) $(2) "copy of $(1)" >> $(HANDOFF_DIR)/MANIFEST
+
+# One layout session: view, mode, corner
+handoff_session = HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
+  $(PNR) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_LOGS)/handoff.$(1).$(2).$(3).log 2>&1 \
+  || { tail -20 $(HANDOFF_LOGS)/handoff.$(1).$(2).$(3).log; exit 1; }
+
+# Every Liberty model comes from a session with its corner alone, because
+# with several corners loaded the fast model takes the slow corner's delays.
+# The sessions run one after another.
+handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.spef
+	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_VIEWS)
+	printf '%-9s %-24s %s\n' view file source > $(HANDOFF_DIR)/MANIFEST
+	$(call handoff_copy,$(BUILD)/6_final.gds,$(DESIGN).gds,gds)
+	$(call handoff_copy,$(BUILD)/6_final.v,$(DESIGN).v,netlist)
+	$(call handoff_copy,$(BUILD)/6_final.spef,$(DESIGN).spef,spef)
+	$(call handoff_session,abstract,func,$(firstword $(HANDOFF_CORNERS)))
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,liberty,func,$$corner); \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_session,sdc,$$mode,$(firstword $(HANDOFF_CORNERS))); \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_copy,constraints/$$mode.sdc,constraints/$$mode.sdc,sdc) || exit 1; \
+	done
+	for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	cat $(HANDOFF_DIR)/MANIFEST
+
+.PHONY: handoff
