@@ -38,11 +38,34 @@ $(BUILD)/5_route.def: $(BUILD)/5_route.odb
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 # Layout with the cells', SRAMs', pads' and bond pads' own GDS
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
+$(BUILD)/6_merged.gds: $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py \
 	  -rd def=$< -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
 	tail -3 $(BUILD)/logs/6_gds.log
+
+# The kit's seal ring at the die's size, from the kit's own generator
+DIE_SIZE := $(shell sed -n 's/^set die_size //p' $(FLOW_DIR)/setup.tcl)
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(BUILD)/6_sealring.gds: $(FLOW_DIR)/setup.tcl
+	mkdir -p $(BUILD)/logs
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) QT_QPA_PLATFORM=offscreen $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$(abspath $@) \
+	  > $(BUILD)/logs/6_sealring.log 2>&1 || (tail -20 $(BUILD)/logs/6_sealring.log; exit 1)
+	test -s $@
+
+# Seal ring and density fill (Activ, GatPoly, Metal1 to Metal5) in the top
+# cell. It needs a Python with the klayout module; the fill's densities go to
+# the reports.
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FILL_THREADS := 8
+
+$(BUILD)/6_final.gds: $(BUILD)/6_merged.gds $(BUILD)/6_sealring.gds $(FLOW_DIR)/fill.py
+	$(FILL_PYTHON) $(FLOW_DIR)/fill.py $< $@ --seal $(BUILD)/6_sealring.gds \
+	  --threads $(FILL_THREADS) --report $(BUILD)/reports/6_fill.rpt \
+	  > $(BUILD)/logs/6_fill.log 2>&1 || (tail -20 $(BUILD)/logs/6_fill.log; exit 1)
+	cat $(BUILD)/reports/6_fill.rpt
 
 # Insertion delay and skew of every clock domain in every mode
 CLOCK_MODES := func shift capture
