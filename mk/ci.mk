@@ -14,7 +14,7 @@ bench:
 	scripts/run_bench.sh
 
 bench-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
 ci:
 	@passed=0; failed=0; \

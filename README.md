@@ -27,7 +27,7 @@ STATUS_TEXT
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, the bench under sign-off with mutants, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off, equivalence, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
+| `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off, equivalence, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
 | `make gds` | synthesis, floorplan, scan, grid, placement, clock trees, routing, fill and GDS into `build/padma_rrc/` |
 | `make signoff` | the whole sign-off run and the project's own checks on a fresh build |
 | `make bench` | all twelve bench runs in Verilator |
