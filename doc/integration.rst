@@ -11,18 +11,28 @@ surroundings.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout:
+``make handoff`` builds every view from a clean checkout into
+``build/padma_rrc/handoff``, with a ``MANIFEST`` that names the command and
+inputs of each file:
 
-=======  ===================================================  ========================================
-view     contents                                             use
-=======  ===================================================  ========================================
-GDS      the merged layout, pad ring and seal ring included   tape-out, package bond diagram
-LEF      the die outline with its pad openings                package and board planning
-Liberty  the die as one cell at the slow and fast corners     timing against the board
-netlist  the routed netlist with scan chains, flat            simulation, equivalence
-SPEF     extracted parasitics of the routed netlist           timing and power analysis
-SDC      one file per mode: ``func``, ``shift``, ``capture``  timing of the die and the tester program
-=======  ===================================================  ========================================
+========  ===========================================================  ========================================
+view      contents                                                     use
+========  ===========================================================  ========================================
+GDS       the merged layout with pad ring, seal ring and density fill  tape-out, package bond diagram
+LEF       an abstract of the die with its pins                         package and board planning
+Liberty   the die as one cell at the slow, typical and fast corners    timing against the board
+netlist   the routed netlist with scan chains, flat, and a copy with   simulation, equivalence
+          supply connections
+SPEF      parasitics of the routed netlist at the nominal corner       timing and power analysis
+SDC       one file per mode (``func``, ``shift``, ``capture``), as     timing of the die and the tester program
+          written and as seen with the clock trees built
+========  ===========================================================  ========================================
+
+Each Liberty model is written in functional mode, in a session that loads
+only its own corner. The model leaves out the SDC's exceptions that use
+``-through`` or ``-to`` (the false paths to ``scan_out`` among them), so it
+can be tighter than sign-off timing. Its voltage map gives IOVDD the core
+supply's value rather than the pad supply's.
 
 The pinout is the pad order of each edge in the design plan under *Pad ring
 and die*. The pad names are the port names of the interface specification.

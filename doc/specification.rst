@@ -23,6 +23,11 @@ The number of links is the parameter ``LINKS`` on ``rrc_core`` and
 ``padma_rrc``, legal from 48 to 64. It stays at 64 until the first synthesis,
 after which it is set to the value whose placed cell count comes nearest
 31,000. Link numbers at or above ``LINKS`` are ignored and counted.
+The first synthesis chose ``LINKS`` = 48 (run 002).
+
+The RTL is frozen at commit c948c02. Coverage of the testbench runs in CI from
+the freeze on, and any later change to ``rtl/`` names its reason (a report, a
+review finding or a failing test) in its commit message and in ``runs/``.
 
 
 Data flow
@@ -826,6 +831,27 @@ stripes and routing.
 The static IR drop limit is 3% per rail (36 mV of the nominal 1.2 V on VDD, and
 36 mV of ground bounce on VSS), with the supply pads as the sources. The chip
 is one flat level, so this level takes the whole budget.
+
+
+Seal ring and fill
+==================
+
+The kit's seal ring runs around the die between 25 and 36.4 um from its edge,
+outside the bond pads. Density fill is added to the merged GDS in the top
+cell, on the kit's filler datatypes, so that the layout meets the global and
+800 um window density rules of Activ, GatPoly, Metal1 to Metal5 and
+TopMetal2. The fill boxes stand on grids fixed to the die origin, at least
+40 um from the die edge, 2 um from every pad, bond pad and SRAM (which carry
+their own density), and at the filler spacing rules plus 0.08 um from drawn
+shapes. Metal fill is 3 um squares 1.2 um apart first, then smaller squares
+and 1 um wide bars between the wires, and on Metal1 2 um squares centred
+between the rails of each row. Activ and GatPoly fill only fits outside the
+standard-cell rows, because it must keep 1 um from every NWell edge, so it
+lies between the pad ring and the core and in the macros' keep-outs.
+
+Sign-off extracts its parasitics from the routed database, which holds no
+fill, so the coupling between fill and signal wires (at least 0.5 um apart on
+every metal) is not in the timing figures.
 
 
 Test
