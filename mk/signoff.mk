@@ -3,8 +3,9 @@
 
 SIGNOFF_CHECKS := signoff-run clock-report occ-sim scan-sim reset-x idle-power
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS)
 
 signoff: $(BUILD)/6_final.gds
 	@passed=0; failed=0; \
