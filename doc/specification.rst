@@ -636,6 +636,13 @@ macro clock pin, through pad, OCC, idle gate and tree, must stay within
 twelve macro clock pins: both ports of the four bitmap banks, the two region
 banks, port B of the object FIFO and port A of the packet FIFO.
 
+The skew limit applies to each domain's tree, behind its gate. The eight
+registers of each OCC take the pad's clock ahead of the gates, and two of them
+are falling-edge registers that select the clock glitch-free, so their
+arrivals spread by about 0.9 ns at the slow corner. They are held to the
+insertion limit only, and the timer checks their paths to the gates like any
+other.
+
 
 Resets
 ======

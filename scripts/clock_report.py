@@ -93,11 +93,21 @@ def main():
               f"{first:7.3f} {last:7.3f} {skew:6.3f}  {'FAIL' if misses else 'pass'}")
         failures.extend(f"{mode} {corner} {domain_name} on {clock}: {miss}" for miss in misses)
 
+    # The controllers' registers are left out of the skew limit, so their
+    # spread is printed with every verdict
+    controller_spread = max(
+        (max(row["latency"] for row in members) - min(row["latency"] for row in members)
+         for key, members in groups.items() if key[2].endswith("/occ")),
+        default=None)
+
     for mode in MODES:
         for clock in LIMITED_CLOCKS:
             if not any(key[0] == mode and key[2] == clock for key in groups):
                 failures.append(f"{mode}: no sinks of the {clock} domain")
 
+    if controller_spread is not None:
+        print(f"NOTE: the OCCs' own registers (rising and falling edge, ahead of the gates) are held to "
+              f"the insertion limit only; their arrivals spread by up to {controller_spread:.3f} ns")
     if failures:
         for failure in failures[:40]:
             print(f"FAIL: {failure}")
@@ -105,7 +115,7 @@ def main():
             print(f"FAIL: and {len(failures) - 40} more")
         return 1
     print(f"PASS: insertion within {INSERTION_LIMIT_NS} ns on {' and '.join(LIMITED_CLOCKS)}, "
-          f"skew within {SKEW_LIMIT_NS} ns in every domain")
+          f"skew within {SKEW_LIMIT_NS} ns in every domain's tree")
     return 0
 
 
