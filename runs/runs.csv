@@ -10,3 +10,4 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 012-object-clock-and-density,final,48,0.308,0.000,0.051,263 tracks over the reserve (0 over tracks),0,1764313,47569,obj_clk early branches buffered after the tree (skew 0.602 to 0.229 ns; clock report PASS); density 0.6 and a soft blockage behind the lower row
 014-first-signoff,signoff,48,0.253,0.000,0.049,4509 tracks over the reserve (0 over tracks),0,1743923,46987,first whole sign-off: electrical (3 caps over 300 fF) routing (ports on TopMetal2) gatesim (test=spi) mutants drc (density) record fail
 015-signoff-metal5-ports,signoff,48,0.205,0.000,0.020,285 tracks over the reserve (0 over tracks),0,835114,47547,26 checks pass; drc fails on density only (no fill yet); mutants 25 of 30 (bar 26); record written with --record
+016-signoff-fill-seal,signoff,48,0.205,0.000,0.020,285 tracks over the reserve (0 over tracks),0,835114,47547,SIGNOFF PASS: seal ring and density fill (drc 0); drain steps catch 26 of 30 mutants; own checks pass
