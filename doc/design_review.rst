@@ -127,7 +127,9 @@ target, or a sign-off item.
        FIFO, seen through the synchronized read pointer.
      - run ``test=credit``: depth 1, drain 200, a packet held behind a
        stopped ``req_clk``. Throttle falls one drain time after it leaves,
-       and the link's next packet leaves no earlier. The model test
+       and the link's next packet leaves no earlier. Run
+       ``test=merge_hold`` steps ``DRAIN`` by one on five links and checks
+       that throttle falls one crossing later. The model test
        ``test_drain_starts_when_packet_leaves`` emulates the derandomizers
    * - S2
      - Without an end-of-event mark a slot could close and be scanned while
