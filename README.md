@@ -11,10 +11,10 @@ macros, a 120.24 MHz core clock, and the modes func, shift and capture.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed chip of run 016 (`make doc-picture`, drawn without
-the fill): the object FIFO and the two region banks under the north pads, the
-four bitmap banks around their merge channel, and the packet FIFO east of the
-lower row.
+The picture is the routed chip of run 016 (`make doc-picture`, drawn from the
+routed DEF, so without seal ring and fill): the object FIFO and the two
+region banks under the north pads, the four bitmap banks around their merge
+channel, and the packet FIFO east of the lower row.
 
 ## Targets and results
 
