@@ -35,7 +35,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.stamp
 # outputs, which the RTL ties low, are taken off both sides.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 
-eqcheck: $(BUILD)/3_place.v
+equivalence: $(BUILD)/3_place.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --all-boxes --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
@@ -70,7 +70,7 @@ tool-versions:
 	@$(EQUIVALENCE_TOOL) --version
 	@$(SIM_TOOL) --version
 
-.PHONY: eqcheck tool-versions
+.PHONY: equivalence tool-versions
 
 # Constraints that match nothing, as the timer tells them while it reads
 # each mode's SDC
