@@ -2,7 +2,7 @@
 # through placement with its checks, equivalence and the project's own
 # simulations. Every check runs, and the summary line counts them.
 
-CI_CHECKS := model-test bench-signoff ci-flow check-floorplan early eqcheck occ-sim reset-x scan-sim
+CI_CHECKS := model-test bench-signoff ci-flow check-floorplan early equivalence occ-sim reset-x scan-sim
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
