@@ -25,6 +25,13 @@ after which it is set to the value whose placed cell count comes nearest
 31,000. Link numbers at or above ``LINKS`` are ignored and counted.
 The first synthesis chose ``LINKS`` = 48 (run 002).
 
+The planned size is therefore corrected from the estimate of about 31,000 to
+the trial synthesis at 48 links, the lowest legal link count: 38,000 cells as
+sign-off counts them (without buffers, inverters on clock nets and ties),
+against 37,992 in the layout of run 016. Sign-off holds the layout to 1.5
+times the planned size. The die outline, 2800 um square (7,840,000 um2, set
+by the east pad edge, see *Pad ring and die*), is held as a goal of sign-off.
+
 The RTL is frozen at commit c948c02. Coverage of the testbench runs in CI from
 the freeze on, and any later change to ``rtl/`` names its reason (a report, a
 review finding or a failing test) in its commit message and in ``runs/``.

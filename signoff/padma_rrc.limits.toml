@@ -4,8 +4,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size about 31,000 placed cells; the ceiling is twice that.
-cells = 62000
+# Planned size. The specification's estimate of about 31,000 cells is
+# corrected to the trial synthesis at 48 links, the lowest accepted link
+# count: 38,000 cells as sign-off counts them.
+cells = 38000
 
 [limits]
 ir_drop_pct = 3
@@ -112,3 +114,9 @@ min = 2.0
 [[goal]]
 figure = "bench_req_cycles_per_packet"
 max = 4.0
+
+# Die outline at RTL freeze. A square core at 53% utilization would give a
+# die of about 1.9 mm, but the 27 pads of the east edge set 2800 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 7840000

@@ -171,11 +171,6 @@ to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "the tester compares scan_out only in shift mode, on scan_clk, so the chain ends are cut in the other modes"
 
-# Die outline, set by the 27 pads of the east edge: 2800 um square
-[[goal]]
-figure = "die_area_um2"
-max = 7840000
-
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release of more than 10,000 cells leaves them out as well
 [decks]
