@@ -48,8 +48,9 @@ def main():
     failures = [f"table {name} is missing" for name in missing]
 
     # A pin's domain is its clock in functional mode. The clock controllers'
-    # own registers take the pad's clock ahead of their gates and form a
-    # group of their own, held to the insertion limit but not to the skew.
+    # own registers take the pad's clock ahead of their gates and clock
+    # nothing but the controller, so they form a group of their own, held to
+    # the insertion and skew limits like every other group.
     domain = {}
     for row in rows:
         if row["mode"] == "func" and row["corner"] == "slow":
@@ -85,7 +86,7 @@ def main():
         if clock in LIMITED_CLOCKS and last > INSERTION_LIMIT_NS:
             latest = max(members, key=lambda row: row["latency"])["pin"]
             misses.append(f"insertion {last:.3f} ns at {latest}")
-        if skew > SKEW_LIMIT_NS and not domain_name.endswith("/occ"):
+        if skew > SKEW_LIMIT_NS:
             misses.append(f"skew {skew:.3f} ns")
         if mode == "func" and domain_name == "core_clk" and macros != CORE_MACRO_PINS:
             misses.append(f"{macros} macro clock pins, not {CORE_MACRO_PINS}")
@@ -93,21 +94,11 @@ def main():
               f"{first:7.3f} {last:7.3f} {skew:6.3f}  {'FAIL' if misses else 'pass'}")
         failures.extend(f"{mode} {corner} {domain_name} on {clock}: {miss}" for miss in misses)
 
-    # The controllers' registers are left out of the skew limit, so their
-    # spread is printed with every verdict
-    controller_spread = max(
-        (max(row["latency"] for row in members) - min(row["latency"] for row in members)
-         for key, members in groups.items() if key[2].endswith("/occ")),
-        default=None)
-
     for mode in MODES:
         for clock in LIMITED_CLOCKS:
             if not any(key[0] == mode and key[2] == clock for key in groups):
                 failures.append(f"{mode}: no sinks of the {clock} domain")
 
-    if controller_spread is not None:
-        print(f"NOTE: the OCCs' own registers (rising and falling edge, ahead of the gates) are held to "
-              f"the insertion limit only; their arrivals spread by up to {controller_spread:.3f} ns")
     if failures:
         for failure in failures[:40]:
             print(f"FAIL: {failure}")
@@ -115,7 +106,7 @@ def main():
             print(f"FAIL: and {len(failures) - 40} more")
         return 1
     print(f"PASS: insertion within {INSERTION_LIMIT_NS} ns on {' and '.join(LIMITED_CLOCKS)}, "
-          f"skew within {SKEW_LIMIT_NS} ns in every domain's tree")
+          f"skew within {SKEW_LIMIT_NS} ns in every group, the clock controllers' registers included")
     return 0
 
 
