@@ -385,6 +385,13 @@ proc delay_early_macros {lead} {
 # once the rounds are over
 set balance_buffers {}
 for {set round 0} {$round < 6 && [balance_branches u_pad_obj_clk 0.1] > 0} {incr round} {}
+
+# The clock controllers' falling-edge select flops sit behind the same slow
+# falling edge of their pads, about 0.9 ns after the rising-edge registers
+# beside them at the slow corner, so those get the same treatment
+foreach pad {u_pad_core_clk u_pad_req_clk} {
+  for {set round 0} {$round < 12 && [balance_branches $pad 0.1] > 0} {incr round} {}
+}
 foreach buffer $balance_buffers {
   set_dont_touch $buffer
 }
@@ -422,6 +429,7 @@ proc add_test_modes {corners} {
 }
 
 add_test_modes {slow fast}
+leave_request_hold_to_design {func shift capture}
 
 # Repair at both corners. Hold into the SRAM inputs needs a margin of about
 # 0.1 ns, which the fast corner's early derate alone does not give.
