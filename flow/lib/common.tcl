@@ -113,7 +113,72 @@ proc write_flow_checks {file} {
   set channel [open $file w]
   puts $channel "illegal_macros [llength $illegal] [lrange $illegal 0 9]"
   puts $channel "unconnected_supply_pins [llength $unconnected] [lrange $unconnected 0 9]"
+  puts $channel "request_outputs_off_design [join [request_outputs_off_design] { }]"
   close $channel
+}
+
+# Request outputs whose pad is not driven straight through the designed
+# delay cells of one bit, in order, from a register. Returns the count and
+# the first ten outputs with what was found instead.
+proc request_outputs_off_design {} {
+  global request_delay_stages
+  set block [ord::get_db_block]
+  set misses {}
+  set outputs 0
+  foreach pad [$block getInsts] {
+    if {![string match u_pad_req_* [$pad getName]] || [$pad getName] eq "u_pad_req_clk_out"
+        || ![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} {
+      continue
+    }
+    incr outputs
+    set net [[$pad findITerm c2p] getNet]
+    set stage $request_delay_stages
+    set bit ""
+    set found {}
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        lappend found "undriven [$net getName]"
+        break
+      }
+      set inst [$driver getInst]
+      set name [string map {\\ ""} [$inst getName]]
+      if {[[$inst getMaster] isSequential]} {
+        break
+      }
+      if {![regexp {^u_core\.u_req_transmitter\.u_delay\.g_bit\[(\d+)\]\.g_stage\[(\d+)\]\.u_cell$} $name -> cell_bit cell_stage]} {
+        # Ahead of the first delay cell, synthesis may leave an inverter of
+        # the register's polarity; cells that the repair steps add are named
+        # after their step
+        if {$stage != 0 || ![regexp {^_\d+_$} $name] || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+          lappend found "$name ([[$inst getMaster] getName])"
+        }
+      } elseif {$cell_stage != $stage - 1 || ($bit ne "" && $cell_bit != $bit)} {
+        lappend found "$name out of order"
+      } else {
+        set stage $cell_stage
+        set bit $cell_bit
+      }
+      set inputs [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+      }]
+      if {[llength $inputs] != 1} {
+        lappend found "$name has [llength $inputs] inputs"
+        break
+      }
+      set net [lindex $inputs 0]
+    }
+    if {$stage != 0} {
+      lappend found "[expr {$request_delay_stages - $stage}] of $request_delay_stages delay cells"
+    }
+    if {$found ne ""} {
+      lappend misses "[$pad getName]: [join $found {, }]"
+    }
+  }
+  if {$outputs == 0} {
+    lappend misses "no request output pads found"
+  }
+  return [list [llength $misses] {*}[lrange $misses 0 9]]
 }
 
 # Endpoints that no timing check bounds, as a count for the CI check. The
@@ -168,4 +233,64 @@ proc write_timing_checks {file} {
   set channel [open $file w]
   puts $channel "unconstrained_endpoints [llength $unconstrained] [lrange $unconstrained 0 9]"
   close $channel
+}
+
+# The request outputs' hold is carried by their designed delay cells. In the
+# flow's sessions, with both corners loaded, hold repair padded 16 of the 18
+# outputs with buffers ahead of the delay cells, where one corner at a time
+# gives them 0.48 ns of hold slack without. So the repairs leave their hold
+# alone, and the request window report times it a corner at a time.
+proc leave_request_hold_to_design {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    set_false_path -hold -to [get_ports {req_valid req_throttle req_data[*]}]
+  }
+  set_mode func
+}
+
+# With ideal clocks the forwarded req_clk_out has none of its pad's delay, so
+# at placement the request outputs miss setup by about 4 ns, and repair puts
+# buffers or inverter pairs ahead of their delay cells. Each first delay cell
+# is joined back to its register's output, and repair cells left without
+# loads are removed. The outputs are timed once the tree is built.
+proc rejoin_request_delay_lines {} {
+  set block [ord::get_db_block]
+  set rejoined 0
+  foreach inst [$block getInsts] {
+    if {![string match {u_core.u_req_transmitter.u_delay.*.g_stage\[0\].u_cell} [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set inversions 0
+    set passed {}
+    while {1} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[[$driver getMaster] isSequential] || [regexp {^_\d+_$} [$driver getName]]} {
+        break
+      }
+      lappend passed $driver
+      if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+        incr inversions
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$passed eq "" || $inversions % 2} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    $inst setDoNotTouch 1
+    incr rejoined
+    foreach cell $passed {
+      set output [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set output_net [$output getNet]
+      if {[llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0} {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output_net
+      }
+    }
+  }
+  puts "request delay lines: $rejoined rejoined to their registers"
 }

@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/reset_tree.tcl
 source flow/padma_rrc/setup.tcl
 
 # Placement is judged at the slow corner alone, so repairs aim at it
@@ -9,6 +10,21 @@ load_stage $result_dir/2_floorplan.odb slow
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_routing_layers -signal $signal_layers
+
+# Request output delay
+# The repair steps take the delay cells of the request outputs for spare
+# buffers and strip them, or string inverter pairs between them. The cells
+# and the nets that they drive carry the bus's output window, so they are
+# held. The launching register's own net stays free for scan and its other
+# loads.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_core.u_req_transmitter.u_delay.* [$inst getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  set output [[$inst findITerm X] getNet]
+  $output setDoNotTouch 1
+}
 
 # Behind the lower row
 # The channel cannot hold all the logic of the four banks, and global
@@ -33,8 +49,39 @@ set behind_row [odb::dbBlockage_create [ord::get_db_block] $row_left \
 $behind_row setSoft
 
 # Global placement
-global_placement -timing_driven -density $place_density -random_seed 1
+# Its timing repairs are kept out of the netlist: they ignore the holds on
+# the delay line and string buffers along the reset nets, and the repair
+# steps below do that work once the reset trees are built
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed 1
 odb::dbBlockage_destroy $behind_row
+
+# Each request output's delay cells go in a row at its pad, so that the last
+# cell drives a short wire into the pad and the window does not hang on
+# where global placement left them
+set core [[ord::get_db_block] getCoreArea]
+foreach pad [[ord::get_db_block] getInsts] {
+  if {![string match u_pad_req_* [$pad getName]] || [$pad getName] eq "u_pad_req_clk_out"} {
+    continue
+  }
+  set pin [$pad findITerm c2p]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+  set x [expr {[$core xMax] - [ord::microns_to_dbu 8.0]}]
+  set net [$pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match u_core.u_req_transmitter.u_delay.* [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x - [[$inst getMaster] getWidth] - [ord::microns_to_dbu 2.0]}]
+    set net [[$inst findITerm A] getNet]
+  }
+}
 
 # Scan chains by location: four in the core domain, one for req_clk, and one
 # for the obj_clk and sclk domains
@@ -45,6 +92,20 @@ set scan_domains {
 }
 stitch_scan_chains $scan_domains 60000
 
+# Reset trees
+# Each reset net gets a buffer tree placed by its sinks, ahead of repair,
+# which otherwise strings the thousands of reset pins on one long chain
+foreach net [reset_nets] {
+  if {[regexp {u_reset_sync_(\w+)\.stage2} $net -> domain]} {
+    set tag $domain
+  } elseif {[regexp {u_(occ_\w+)\.u_reset} $net -> domain]} {
+    set tag $domain
+  } else {
+    set tag rst_n
+  }
+  build_reset_tree $net $tag
+}
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
@@ -52,6 +113,7 @@ detailed_placement
 # Pin swaps and rebuilt cones leave the netlist far from the synthesis
 # stages, and the equivalence check then finds no proof
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+rejoin_request_delay_lines
 detailed_placement
 check_placement
 

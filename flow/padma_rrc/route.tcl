@@ -32,6 +32,7 @@ proc add_test_modes {corners} {
 }
 
 add_test_modes {slow fast}
+leave_request_hold_to_design {func shift capture}
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 

@@ -71,6 +71,9 @@ set io_fillers {
 # Routing
 set signal_layers Metal1-Metal5
 
+# Delay cells on each request output, as the delay line is written
+set request_delay_stages 8
+
 # Scan
 set scan_skip_patterns {*u_occ_* *u_sync_* *u_reset_sync*}
 
