@@ -1,16 +1,17 @@
 // Hold delay on each request output: a chain of kit delay cells per bit
 module delay_line #(
   parameter int WIDTH = 1,
-  parameter int STAGES = 6
+  parameter int STAGES = 8
 ) (
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data_out
 );
 
-  // Six sg13g2_dlygate4sd3_1 into an output pad's 42 fF give 1.58 to 1.63 ns
-  // at the fast corner and 3.61 to 3.80 ns at the slow one. The forwarded
-  // clock leaves through an identical pad, so this delay carries the 1.0 ns
-  // output hold of the request bus.
+  // Eight sg13g2_dlygate4sd3_1 give about 2.0 ns at the fast corner and
+  // 5.0 ns at the slow one, which centres the request bus's output window
+  // between the 1.0 ns hold at the fast corner and the setup at the slow one
+  // (design plan, Request output delay).
+
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
     logic [STAGES:0] tap;
 
