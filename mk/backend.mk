@@ -82,3 +82,41 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	  status=$$?; cat $(BUILD)/reports/$(CLOCK_STAGE).clocks.rpt; exit $$status
 
 .PHONY: cts route gds clock-report
+
+# Depth, arrival and recovery and removal slack of every reset tree
+RESET_STAGE ?= 6_final
+
+reset-report: $(BUILD)/$(RESET_STAGE).odb
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	for corner in $(CLOCK_CORNERS); do \
+	  RESET_STAGE=$(RESET_STAGE) RESET_CORNER=$$corner $(PNR) scripts/reset_report.tcl \
+	    > $(BUILD)/logs/$(RESET_STAGE).resets.$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(RESET_STAGE).resets.$$corner.log; exit 1; }; \
+	done
+	python3 scripts/reset_report.py $(BUILD)/reports --stage $(RESET_STAGE) > $(BUILD)/reports/$(RESET_STAGE).resets.rpt; \
+	  status=$$?; cat $(BUILD)/reports/$(RESET_STAGE).resets.rpt; exit $$status
+
+# The flow's own checks of the finished layout: macros, supplies and the
+# request outputs' delay cells
+flow-checks: $(BUILD)/6_final.odb
+	cat $(BUILD)/reports/6_final.checks.rpt
+	awk '$$2 != 0 { print "flow-checks:", FILENAME, $$0; failed = 1 } END { exit failed }' \
+	  $(BUILD)/reports/6_final.checks.rpt
+
+.PHONY: reset-report flow-checks
+
+# Parts of the request bus's output window at both corners, for the
+# derivation in the specification
+WINDOW_STAGE ?= 6_final
+
+request-window: $(BUILD)/$(WINDOW_STAGE).odb
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	for corner in $(CLOCK_CORNERS); do \
+	  WINDOW_STAGE=$(WINDOW_STAGE) WINDOW_CORNER=$$corner $(PNR) scripts/request_window.tcl \
+	    > $(BUILD)/logs/$(WINDOW_STAGE).window.$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(WINDOW_STAGE).window.$$corner.log; exit 1; }; \
+	  cat $(BUILD)/reports/$(WINDOW_STAGE).window.$$corner.clock.txt; \
+	  column -s, -t $(BUILD)/reports/$(WINDOW_STAGE).window.$$corner.csv; \
+	done
+
+.PHONY: request-window

@@ -1,7 +1,7 @@
 # Whole sign-off: the layout to GDS, the sign-off command on it, and the
 # project's own checks of the targets that the command does not measure
 
-SIGNOFF_CHECKS := signoff-run clock-report occ-sim scan-sim reset-x idle-power
+SIGNOFF_CHECKS := signoff-run flow-checks clock-report reset-report occ-sim scan-sim reset-x idle-power
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: $(BUILD)/6_final.gds
