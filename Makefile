@@ -52,10 +52,17 @@ $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 $(BUILD)/%.png: $(BUILD)/%.def $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/logs/$*.picture.log 2>&1
 
-# Small picture of the routed chip for the README
-doc-picture: $(BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final PICTURE_RESOLUTION=4.0 PICTURE_FILE=doc/layout.png \
-	  $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1
+# Picture of the routed chip for the README, standard cells coloured by
+# unit. It needs a Python with the klayout module.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+doc-picture: $(BUILD)/6_final.def $(FLOW_DIR)/picture_units.py
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PICTURE_PYTHON) $(FLOW_DIR)/picture_units.py $< doc/layout.png \
+	  --platform $(FLOW_HOME)/platforms/ihp-sg13g2 --kit $(PDK_ROOT)/ihp-sg13g2/libs.ref \
+	  --report $(BUILD)/reports/6_final.units.rpt \
+	  > $(BUILD)/logs/doc_picture.log 2>&1 || (tail -20 $(BUILD)/logs/doc_picture.log; exit 1)
+	cat $(BUILD)/reports/6_final.units.rpt
 
 # Checks
 check-floorplan: $(BUILD)/3_place.def
@@ -81,4 +88,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place picture check-floorplan early ci-flow ci clean FORCE
+.PHONY: all synth floorplan place picture doc-picture check-floorplan early ci-flow ci clean FORCE
