@@ -17,10 +17,4 @@ foreach macro $macros {
 }
 read_def $result_dir/$stage.def
 
-set resolution 2.0
-set picture $result_dir/$stage.png
-if {[info exists ::env(PICTURE_RESOLUTION)]} {
-  set resolution $::env(PICTURE_RESOLUTION)
-  set picture $::env(PICTURE_FILE)
-}
-save_image -resolution $resolution $picture
+save_image -resolution 2.0 $result_dir/$stage.png
