@@ -5,7 +5,8 @@ Padma-RRC plan review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. Rows R1 to
 R11 are the faults of the first review, rows S1 to S6 the cases of a second
-review. Every row has been taken into the design plan, and the last column
+review, and rows C1 to C6 shortfalls of the run 016 layout against the
+specification and a production hand-off. Every row has been taken into the design plan, and the last column
 names what covers it: a run of the chip testbench by its ``test=`` argument,
 an assertion in the RTL by its label, one of the project's checks by its make
 target, or a sign-off item.
@@ -114,10 +115,14 @@ target, or a sign-off item.
      - Data and ``req_clk_out`` through equal pads change within 0.3 ns of
        each other, 1.4 ns short of the 1.0 ns hold.
      - medium
-     - A delay line of six delay cells on every request output, 1.58 to
-       1.63 ns at the fast corner and 3.61 to 3.80 ns at the slow corner.
+     - A delay line of eight delay cells on every request output, kept by
+       the layout as drawn: 1.97 to 2.19 ns at the fast corner and 4.69 to
+       5.06 ns at the slow corner, derived in the design plan under
+       *Request output delay*.
      - sign-off timing items: output setup and hold of ``req_*`` against
-       ``req_clk_out`` in func at the slow and fast corners
+       ``req_clk_out`` in func at the slow and fast corners (run 017: +0.46
+       and +0.47 ns in ``make request-window``). ``make flow-checks``: every
+       request output reaches its pad through its own eight delay cells
    * - S1
      - With credit returned a drain time after the build, two packets of a
        depth-1 link queued behind 50 others left two crossings apart and
@@ -180,3 +185,49 @@ target, or a sign-off item.
      - run ``test=reset_obj``: obj reset set and cleared while idle, then
        events from the first crossings after the release. ``make reset-x``:
        every reset, wake and idle-gate net is known after ``rst_n``
+   * - C1
+     - The locked limits plan 38,000 cells (the trial synthesis at 48 links)
+       and hold the die to 7,840,000 um2, where the project had read 62,000.
+     - low
+     - Limits taken unchanged, the project's own die goal dropped, the
+       design plan and README corrected.
+     - sign-off's lock and size checks
+   * - C2
+     - The eight registers of each OCC spread by 0.90 ns at the slow corner
+       and were exempt from the skew limit.
+     - medium
+     - The rising-edge registers are buffered to meet the falling-edge select
+       flops, and the group is held to 0.6 ns like every other.
+     - ``make clock-report``: ``core_clk/occ`` 0.074 ns, ``req_clk/occ``
+       0.075 ns (slow), 0.250 and 0.246 ns (fast), run 017
+   * - C3
+     - The core reset reached its sinks through a repair-built chain of up
+       to 20 buffers, with arrival spread set by the chain's route.
+     - medium
+     - A planned buffer tree for each reset net, fanout 8, held against
+       repair, derived in the design plan under *Resets*.
+     - ``make reset-report``: depth 5 for all 3,605 core sinks, no other
+       buffer, recovery and removal from sign-off, run 017
+   * - C4
+     - Repair stripped the request delay line at placement and hold repair
+       chose the outputs' window.
+     - high
+     - As in R11, the cells and their nets are held, placed at the pads and
+       sized from the window derivation.
+     - ``make flow-checks``: ``request_outputs_off_design 0``; the run 016
+       database gives 18
+   * - C5
+     - The hand-off had no pinout, the Liberty gave IOVDD the core voltage,
+       and one SPEF stood for every corner.
+     - medium
+     - ``make handoff`` writes the pinout, checked against the pad order in
+       the design plan, per-corner models with the pad supply's voltage read
+       back, and the SPEF files described in the integration notes.
+     - ``make handoff``
+   * - C6
+     - A make target outside ``tools/`` was named after the equivalence
+       tool, and the README picture showed mostly the power grid.
+     - low
+     - Target renamed ``equivalence``, and the picture is drawn by unit with
+       the macros labelled (``make doc-picture``).
+     - ``make ci`` (target list), ``doc/layout.png``

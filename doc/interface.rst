@@ -84,9 +84,9 @@ no packet is leaving and through soft resets of any domain. It stops while
 ``rst_n`` is low and starts about 3 cycles after ``rst_n`` rises. A receiver
 samples ``req_data``, ``req_valid`` and ``req_throttle`` on the rising edge of
 ``req_clk_out``. At the pads each value is stable from 5.6 ns before that edge
-to 1.0 ns after it. Every request output passes a delay line of 1.58 to
-1.63 ns at the fast corner for the hold side (design plan, *Request output
-delay*).
+to 1.0 ns after it. Every request output passes a delay line of eight delay
+cells, 1.97 to 2.19 ns at the fast corner, for the hold side (design plan,
+*Request output delay*).
 
 A packet is four words in consecutive cycles with ``req_valid`` high, word 0
 first (format and CRC in the design plan under *Packet*). Packets may follow

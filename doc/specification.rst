@@ -372,17 +372,40 @@ learns how many packets have left from the read side's count of whole packets
 Request output delay
 --------------------
 
-``req_clk_out`` and the request outputs leave through equal pads, so at the
-fast corner data would change within about 0.3 ns of the clock edge, short of
-the receiver's 1.0 ns hold. Every request output (``req_data``, ``req_valid``,
-``req_throttle``) therefore passes a ``delay_line`` of six
-``sg13g2_dlygate4sd3_1`` cells after its output flop. Timed without wires,
-six cells give 1.58 to 1.63 ns at the fast corner and 3.61 to 3.80 ns at the
-slow corner. Five cells would give only 1.34 to 1.38 ns, about what the 1.0 ns hold, the
-0.3 ns spread between pads and the 50 ps hold uncertainty add up to, with
-nothing left for wires.
-The slow-corner delay is taken from the setup side, where the outputs must
-settle 5.6 ns before the next edge of a 12.475 ns period.
+The request outputs (``req_data``, ``req_valid``, ``req_throttle``) are
+launched on the rising edge of ``req_clk``, and ``req_clk_out`` is ``req_clk``
+forwarded through an equal pad. The receiver needs each value stable from
+5.6 ns before the rising edge of ``req_clk_out`` at the pins to 1.0 ns after
+it. Every request output therefore passes a ``delay_line`` of eight
+``sg13g2_dlygate4sd3_1`` cells after its output flop, placed in a row at its
+pad and kept by the layout as drawn.
+
+The window follows from these parts, with the sign-off derates (5% OCV) and
+uncertainty (0.374 ns setup, 0.05 ns hold):
+
+=================================================  ==============  ==============
+part (ns)                                          slow, setup     fast, hold
+=================================================  ==============  ==============
+launch clock at the output flops (L)               1.73 to 1.77    0.78 to 0.81
+flop clock-to-output (t)                           0.34            0.15
+forwarded clock at its pad's input (C)             1.64 to 1.81    0.75 to 0.83
+pad, data edge (P)                                 4.90 to 4.97    1.54 (fall)
+pad, clock rising edge into 10 pF (K)              4.75            2.04
+=================================================  ==============  ==============
+
+Hold at the fast corner needs L + t + D + P >= C + K + 1.0 + 0.05, so the
+delay line D must give at least 1.45 to 1.53 ns there, depending on where the
+tree taps the forwarded clock. The falling data edge leaves the pad 0.5 ns
+sooner than the clock's rising edge, which is why equal pads are not enough.
+Setup at the slow corner needs L + t + D + P <= C + K + 12.475 - 5.6 -
+0.374, so D may be at most about 5.5 ns there. One cell gives about 0.24 ns
+at the fast corner and 0.60 ns at the slow one. Six cells (1.50 ns) leave
+less than the flow's 0.1 ns hold margin, and the flow's repair then padded
+every output with its own cells. Nine would leave no setup margin. Eight
+cells give 1.97 to 2.19 ns at the fast corner and 4.69 to 5.06 ns at the slow
+one, for hold slack of +0.47 ns and setup slack of +0.46 ns, the most even
+split (``make request-window``, run 017). The flow's own checks fail if any request output reaches its pad
+through other cells than its own eight delay cells.
 
 Lookup to bitmap write
 ----------------------
@@ -643,13 +666,15 @@ macro clock pin, through pad, OCC, idle gate and tree, must stay within
 twelve macro clock pins: both ports of the four bitmap banks, the two region
 banks, port B of the object FIFO and port A of the packet FIFO.
 
-The skew limit applies to each domain's tree, behind its gate. The eight
-registers of each OCC take the pad's clock ahead of the gates, and two of them
-are falling-edge registers that select the clock glitch-free, so their
-arrivals spread by about 0.9 ns at the slow corner. They are held to the
-insertion limit only, and the timer checks their paths to the gates like any
-other.
-
+The eight registers of each OCC take the pad's clock ahead of the gates and
+clock nothing but the OCC, so the clock report keeps them as a group of their
+own (``core_clk/occ``, ``req_clk/occ``), held to the same insertion and skew
+limits. Two of them are falling-edge registers that select the clock
+glitch-free, and the pad passes the falling edge about 0.9 ns after the rising
+one at the slow corner (0.6 ns at the fast corner). The layout therefore
+delays the six rising-edge registers with buffers until the gap is under
+0.1 ns at the slow corner, which leaves about 0.25 ns at the fast corner. The
+object receiver's falling-edge registers are balanced the same way.
 
 Resets
 ======
@@ -662,6 +687,18 @@ drives its domain's ``reset_sync`` together with ``rst_n``. While
 ``test_mode`` is high the soft-reset bits are kept off the domain resets,
 because they sit on the scan chains. No port accepts a transfer while the
 logic behind it is in reset.
+
+Each reset synchronizer drives its domain's reset pins through a buffer tree
+that the layout builds after global placement. Sinks are grouped by place,
+at most eight to a buffer, and each level up groups the buffers of the level
+below within twice the span, so every net of the tree is short for its
+driver and every sink sits the same number of buffers below its
+synchronizer. The last buffer stands next to the synchronizer. The core
+reset reaches its 3,605 sinks through five levels, the configuration reset
+its 1,114 sinks through four, and the ``rst_n`` pad net its 43 loads through
+two. Repair steps may resize neither the buffers nor buffer their nets.
+Recovery and removal are timed by sign-off at both corners, and
+``make reset-report`` lists the depth, arrival and slacks of every tree.
 
 A two-clock FIFO is reset whole when either side's domain is in reset. The
 side in reset raises a reset request to the other side and holds it until
