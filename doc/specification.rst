@@ -793,7 +793,53 @@ Inputs use ``sg13g2_IOPadIn``, the east outputs ``sg13g2_IOPadOut16mA`` and
 ``spi_miso`` and ``scan_out`` ``sg13g2_IOPadOut4mA``. The east edge carries the
 request bus with its own supply: 19 outputs switching into 10 pF need an IO
 supply pair for about every six outputs to hold the ground bounce, so it holds
-27 pads, the most of any edge (west 22, north 23, south 8).
+27 pads, the most of any edge (west 22, north 22, south 8).
+
+Along each edge the pads stand in the order below, which is the order of the
+layout's pad lists. Positions count from the west end of the north and south
+edges and from the south end of the east and west edges, and the pad cells are
+named without their ``sg13g2_`` prefix. The east edge spreads its three IO
+supply pairs along the request bus.
+
+========  ========  ======================================================  ============
+edge      position  pads                                                    pad cell
+========  ========  ======================================================  ============
+west      1         IOVSS                                                   IOPadIOVss
+west      2..9      obj_data[0] to obj_data[7]                              IOPadIn
+west      10        VDD                                                     IOPadVdd
+west      11..12    obj_clk, obj_valid                                      IOPadIn
+west      13        VSS                                                     IOPadVss
+west      14..21    obj_data[8] to obj_data[15]                             IOPadIn
+west      22        IOVDD                                                   IOPadIOVdd
+east      1         IOVDD                                                   IOPadIOVdd
+east      2         IOVSS                                                   IOPadIOVss
+east      3..8      req_data[0] to req_data[5]                              IOPadOut16mA
+east      9         IOVDD                                                   IOPadIOVdd
+east      10        IOVSS                                                   IOPadIOVss
+east      11..13    req_data[6] to req_data[8]                              IOPadOut16mA
+east      14        VDD                                                     IOPadVdd
+east      15        req_clk_out                                             IOPadOut16mA
+east      16        VSS                                                     IOPadVss
+east      17..19    req_data[9] to req_data[11]                             IOPadOut16mA
+east      20        IOVDD                                                   IOPadIOVdd
+east      21        IOVSS                                                   IOPadIOVss
+east      22..27    req_data[12] to req_data[15], req_valid, req_throttle   IOPadOut16mA
+south     1         IOVDD                                                   IOPadIOVdd
+south     2         IOVSS                                                   IOPadIOVss
+south     3..5      sclk, spi_cs_n, spi_mosi                                IOPadIn
+south     6         spi_miso                                                IOPadOut4mA
+south     7         VDD                                                     IOPadVdd
+south     8         VSS                                                     IOPadVss
+north     1..6      scan_in[0] to scan_in[5]                                IOPadIn
+north     7         IOVDD                                                   IOPadIOVdd
+north     8         IOVSS                                                   IOPadIOVss
+north     9..11     test_mode, scan_en, rst_n                               IOPadIn
+north     12        VDD                                                     IOPadVdd
+north     13..14    core_clk, scan_clk                                      IOPadIn
+north     15        VSS                                                     IOPadVss
+north     16        req_clk                                                 IOPadIn
+north     17..22    scan_out[0] to scan_out[5]                              IOPadOut4mA
+========  ========  ======================================================  ============
 
 The die follows from the east edge. A pad is 80 um wide and 180 um deep, a
 corner 180 um square, and the bond pads and seal ring take 140 um on each side:
