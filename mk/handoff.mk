@@ -6,9 +6,14 @@ HANDOFF_CORNERS := $(shell sed -n 's/^set corners {\(.*\)}/\1/p' $(FLOW_DIR)/set
 HANDOFF_MODES := func shift capture
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
-  MANIFEST $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pg.v $(DESIGN).spef \
+  MANIFEST $(DESIGN).pinout.csv $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pg.v $(DESIGN).spef \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc constraints/$(mode).sdc))
+
+# Pinout of the routed pad ring, checked against the design plan's pad order
+PINOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef)
+PINOUT_COMMAND = python3 $(FLOW_DIR)/pinout.py --def $(BUILD)/6_final.def $(addprefix --lef ,$(PINOUT_LEFS)) \
+  --spec doc/specification.rst --rst doc/pinout.rst
 
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && printf '%-9s %-24s %s\n' $(3) $(2) "copy of $(1)" >> $(HANDOFF_DIR)/MANIFEST
 
@@ -17,13 +22,18 @@ handoff_session = HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOF
   $(PNR) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_LOGS)/handoff.$(1).$(2).$(3).log 2>&1 \
   || { tail -20 $(HANDOFF_LOGS)/handoff.$(1).$(2).$(3).log; exit 1; }
 
+pinout: $(BUILD)/6_final.def
+	$(PINOUT_COMMAND)
+
 # Every Liberty model comes from a session with its corner alone, because
 # with several corners loaded the fast model takes the slow corner's delays.
 # The sessions run one after another.
-handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.spef
+handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_LOGS)
 	rm -f $(HANDOFF_VIEWS)
 	printf '%-9s %-24s %s\n' view file source > $(HANDOFF_DIR)/MANIFEST
+	$(PINOUT_COMMAND) --csv $(HANDOFF_DIR)/$(DESIGN).pinout.csv
+	printf '%-9s %-24s %s\n' pinout $(DESIGN).pinout.csv "$(PINOUT_COMMAND) --csv $(DESIGN).pinout.csv" >> $(HANDOFF_DIR)/MANIFEST
 	$(call handoff_copy,$(BUILD)/6_final.gds,$(DESIGN).gds,gds)
 	$(call handoff_copy,$(BUILD)/6_final.v,$(DESIGN).v,netlist)
 	$(call handoff_copy,$(BUILD)/6_final.spef,$(DESIGN).spef,spef)
@@ -42,4 +52,4 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6
 	done
 	cat $(HANDOFF_DIR)/MANIFEST
 
-.PHONY: handoff
+.PHONY: handoff pinout
