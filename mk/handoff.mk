@@ -27,7 +27,8 @@ pinout: $(BUILD)/6_final.def
 
 # Every Liberty model comes from a session with its corner alone, because
 # with several corners loaded the fast model takes the slow corner's delays.
-# The sessions run one after another.
+# Each is read back in a session of its own. The sessions run one after
+# another.
 handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_LOGS)
 	rm -f $(HANDOFF_VIEWS)
@@ -40,6 +41,7 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)
 	$(call handoff_session,abstract,func,$(firstword $(HANDOFF_CORNERS)))
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,liberty,func,$$corner); \
+	  $(call handoff_session,liberty_check,func,$$corner); \
 	done
 	for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_session,sdc,$$mode,$(firstword $(HANDOFF_CORNERS))); \
