@@ -7,13 +7,22 @@ HANDOFF_MODES := func shift capture
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
   MANIFEST $(DESIGN).pinout.csv $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pg.v $(DESIGN).spef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc constraints/$(mode).sdc))
 
 # Pinout of the routed pad ring, checked against the design plan's pad order
 PINOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef)
 PINOUT_COMMAND = python3 $(FLOW_DIR)/pinout.py --def $(BUILD)/6_final.def $(addprefix --lef ,$(PINOUT_LEFS)) \
   --spec doc/specification.rst --rst doc/pinout.rst
+
+# Sign-off's RC corners. The kit's extraction rules are nominal only, and
+# sign-off makes max RC (slow corner) and min RC (fast corner) by scaling
+# every capacitance of the nominal extraction, with resistance unchanged.
+SPEF_NOMINAL := typ
+handoff_scale = python3 $(FLOW_DIR)/scale_spef.py $(HANDOFF_DIR)/$(DESIGN).$(SPEF_NOMINAL).spef \
+  $(HANDOFF_DIR)/$(DESIGN).$(1).spef --capacitance $(2) --note "$(3)" \
+  && printf '%-9s %-24s %s\n' spef $(DESIGN).$(1).spef "$(DESIGN).$(SPEF_NOMINAL).spef with every capacitance times $(2) by $(FLOW_DIR)/scale_spef.py ($(3))" \
+  >> $(HANDOFF_DIR)/MANIFEST
 
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && printf '%-9s %-24s %s\n' $(3) $(2) "copy of $(1)" >> $(HANDOFF_DIR)/MANIFEST
 
@@ -43,6 +52,9 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)
 	  $(call handoff_session,liberty,func,$$corner); \
 	  $(call handoff_session,liberty_check,func,$$corner); \
 	done
+	$(call handoff_session,parasitics,func,$(SPEF_NOMINAL))
+	$(call handoff_scale,slow,1.12,max RC as sign-off's slow corner)
+	$(call handoff_scale,fast,0.88,min RC as sign-off's fast corner)
 	for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_session,sdc,$$mode,$(firstword $(HANDOFF_CORNERS))); \
 	done

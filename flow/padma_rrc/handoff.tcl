@@ -158,6 +158,29 @@ switch $view {
     }
     puts "$model: cell $library/$design with [llength $model_ports] ports, voltages as [file tail $pad_library]"
   }
+  parasitics {
+    # The database keeps the flow's via resistances from setRC.tcl, a tenth
+    # of the technology LEF's. Sign-off extracts with the LEF's, and so do we.
+    set tech_lef [regsub -all -line {#.*$} [read_text $platform/lef/sg13g2_tech.lef] ""]
+    set set_cuts {}
+    foreach {- layer body} [regexp -all -inline {LAYER (\w+)\s+TYPE\s+CUT\s*;((?:[^E]|E(?!ND))*)END \1} $tech_lef] {
+      if {[regexp {RESISTANCE\s+([\d.]+)\s*;} $body -> ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        lappend set_cuts $layer
+      }
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "CUT" && [$layer getName] ni $set_cuts} {
+        error "sg13g2_tech.lef gives no resistance for the cut layer [$layer getName]"
+      }
+    }
+
+    set rules $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $handoff_dir/$design.$corner.spef
+    add_to_manifest spef $design.$corner.spef \
+      "extract_parasitics -ext_model_file $rules and write_spef, via resistances of sg13g2_tech.lef, from $result_dir/6_final.odb (nominal RC as sign-off's typical corner)"
+  }
   sdc {
     write_view sdc $design.$mode.sdc write_sdc
   }
