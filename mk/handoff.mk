@@ -48,13 +48,13 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)
 	$(call handoff_copy,$(BUILD)/6_final.v,$(DESIGN).v,netlist)
 	$(call handoff_copy,$(BUILD)/6_final.spef,$(DESIGN).spef,spef)
 	$(call handoff_session,abstract,func,$(firstword $(HANDOFF_CORNERS)))
+	$(call handoff_session,parasitics,func,$(SPEF_NOMINAL))
+	$(call handoff_scale,slow,1.12,max RC as sign-off's slow corner)
+	$(call handoff_scale,fast,0.88,min RC as sign-off's fast corner)
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,liberty,func,$$corner); \
 	  $(call handoff_session,liberty_check,func,$$corner); \
 	done
-	$(call handoff_session,parasitics,func,$(SPEF_NOMINAL))
-	$(call handoff_scale,slow,1.12,max RC as sign-off's slow corner)
-	$(call handoff_scale,fast,0.88,min RC as sign-off's fast corner)
 	for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_session,sdc,$$mode,$(firstword $(HANDOFF_CORNERS))); \
 	done

@@ -71,8 +71,9 @@ switch $view {
       error "$sdc sets a driving cell, write the model from a copy without it"
     }
 
-    read_spef $result_dir/6_final.spef
-    lappend sources $result_dir/6_final.spef
+    # Each model is timed with its own corner's parasitics, as sign-off does
+    read_spef $handoff_dir/$design.$corner.spef
+    lappend sources $handoff_dir/$design.$corner.spef
     set model $handoff_dir/$design.$corner.lib
     write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $model
 
