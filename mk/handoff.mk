@@ -61,6 +61,15 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)
 	for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_copy,constraints/$$mode.sdc,constraints/$$mode.sdc,sdc) || exit 1; \
 	done
+	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(FLOW_DIR)/readback_timing.tcl \
+	    > $(HANDOFF_LOGS)/handoff.readback.$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/handoff.readback.$$mode.$$corner.log; exit 1; }; \
+	  cat $(HANDOFF_DIR)/readback.$$mode.$$corner.txt; \
+	done; done
+	$(FILL_PYTHON) $(FLOW_DIR)/readback_layout.py --gds $(HANDOFF_DIR)/$(DESIGN).gds --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	  --netlist $(HANDOFF_DIR)/$(DESIGN).v --die $(DIE_SIZE) > $(HANDOFF_DIR)/readback.layout.txt; \
+	  status=$$?; cat $(HANDOFF_DIR)/readback.layout.txt; exit $$status
 	for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
