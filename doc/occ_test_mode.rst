@@ -22,8 +22,8 @@ Set-up
   chain 5 are held in reset and the chain breaks there.
 * ``obj_clk`` and ``sclk`` are not used: their domains take ``scan_clk``.
 
-The chain lengths below are taken from the placed netlist of run 015
-(``LINKS`` = 48). They change with every netlist, and the scan shift
+The chain lengths below are taken from the placed netlist of the release run,
+run 018 (``LINKS`` = 48). They change with every netlist, and the scan shift
 simulation reads them from the netlist it checks.
 
 =======  ================  ============  =============  ======  ============
@@ -42,6 +42,23 @@ chain that has any, and a bit passes from its last falling-edge flop to the
 first rising-edge flop within one ``scan_clk`` cycle, so it loads in one cycle
 fewer than it has flops. The flops of the two controllers and of every
 synchronizer are not on any chain, so a pattern never sets their state.
+
+
+Pins in each mode
+=================
+
+============  =========  =========  ===========  ==========================  ===========
+mode          test_mode  scan_en    rst_n        core_clk, req_clk           scan_clk
+============  =========  =========  ===========  ==========================  ===========
+func          low        low        as needed    running                     low
+shift         high       high       high         running                     pulses
+capture       high       low        high         running                     low, one
+                                                                             pulse after
+                                                                             the wait
+============  =========  =========  ===========  ==========================  ===========
+
+``spi_cs_n`` is held low in shift, and ``obj_clk`` and ``sclk`` may stay low in
+both test modes.
 
 
 Tester timing
@@ -92,8 +109,10 @@ Capture
    own functional clock, waits for the functional select, and then lets
    exactly two functional cycles through: the launch and the capture pulse.
    It then stays closed.
-#. Wait at least 200 ns, which covers both controllers with margin (the
-   request side needs about six ``req_clk`` cycles, 75 ns).
+#. Wait at least 250 ns. The request side needs about six ``req_clk``
+   cycles (75 ns) for the synchronizer, the select's return and its two
+   pulses, and the OCC simulation waits 250 to 350 ns, so shorter waits are
+   not covered.
 #. Give one ``scan_clk`` pulse if the pattern captures in the ``obj_clk`` and
    ``sclk`` domains.
 #. With ``scan_clk`` low, raise ``scan_en`` and shift the response out while
@@ -108,10 +127,14 @@ masks the flops that capture from another domain.
 Checks
 ======
 
-A short simulation of the controllers (``make occ-sim``) checks that each
-gives exactly two functional-rate pulses per capture request over several
-requests, none while ``scan_en`` is high, and an unbroken clock with
-``test_mode`` low, including through periods in which the idle gate is
-closed. The scan shift simulation (``make scan-sim``) takes the chain lengths
+The OCC simulation (``make occ-sim``, testbench ``tests/occ_tb.sv`` on the
+chip RTL with the kit's cell models) checks that each controller gives
+exactly two functional-rate pulses in consecutive cycles for each of eight
+capture requests, each at another phase of the functional clocks and one
+after a 3 us wait, that exactly the given ``scan_clk`` pulses pass in shift
+and no functional pulse, and that the clock is unbroken with ``test_mode``
+low, including through periods in which the idle gate is closed. It runs at
+the functional clock rates and a 25 MHz ``scan_clk``, with ``scan_en``
+changed only while ``scan_clk`` is low. The scan shift simulation (``make scan-sim``) takes the chain lengths
 from the placed netlist, shifts a pattern through every chain with
 ``spi_cs_n`` low and compares it at ``scan_out``.
