@@ -11,3 +11,4 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 014-first-signoff,signoff,48,0.253,0.000,0.049,4509 tracks over the reserve (0 over tracks),0,1743923,46987,first whole sign-off: electrical (3 caps over 300 fF) routing (ports on TopMetal2) gatesim (test=spi) mutants drc (density) record fail
 015-signoff-metal5-ports,signoff,48,0.205,0.000,0.020,285 tracks over the reserve (0 over tracks),0,835114,47547,26 checks pass; drc fails on density only (no fill yet); mutants 25 of 30 (bar 26); record written with --record
 016-signoff-fill-seal,signoff,48,0.205,0.000,0.020,285 tracks over the reserve (0 over tracks),0,835114,47547,SIGNOFF PASS: seal ring and density fill (drc 0); drain steps catch 26 of 30 mutants; own checks pass
+017-occ-reset-window,signoff,48,0.466,0.000,0.024,1299 tracks over the reserve (0 over tracks),0,849321,47086,OCC registers balanced (0.075 ns) and held to the skew limit; reset trees; 8-cell request delay kept; all pass but record (setup and power moved)

@@ -8,16 +8,16 @@ padma_rrc,bench_req_cycles_per_packet,4
 padma_rrc,bench_sustained_end_ns,847790
 padma_rrc,bench_sustained_start_ns,830325
 padma_rrc,bench_updates_per_cycle,2
-padma_rrc,cell_area_um2,835114
+padma_rrc,cell_area_um2,849321
 padma_rrc,core_area_um2,4.15536e+06
 padma_rrc,die_area_um2,7.84e+06
 padma_rrc,excepted_endpoints,1160
 padma_rrc,exceptions,34
-padma_rrc,hold_slack_ns,0.01991
+padma_rrc,hold_slack_ns,0.024013
 padma_rrc,max_delays_ns,8.3167
 padma_rrc,period_ns,8.3167
-padma_rrc,power_mw,17.6419
-padma_rrc,setup_slack_ns,0.205114
-padma_rrc,synth_cells,39259
-padma_rrc,timed_endpoints,61532
-padma_rrc,wire_length_um,2.9617e+06
+padma_rrc,power_mw,18.0507
+padma_rrc,setup_slack_ns,0.465932
+padma_rrc,synth_cells,39249
+padma_rrc,timed_endpoints,61536
+padma_rrc,wire_length_um,3.01302e+06
