@@ -198,8 +198,8 @@ target, or a sign-off item.
      - medium
      - The rising-edge registers are buffered to meet the falling-edge select
        flops, and the group is held to 0.6 ns like every other.
-     - ``make clock-report``: ``core_clk/occ`` 0.074 ns, ``req_clk/occ``
-       0.075 ns (slow), 0.250 and 0.246 ns (fast), run 017
+     - ``make clock-report``: ``core_clk/occ`` and ``req_clk/occ`` 0.075 ns
+       (slow), 0.251 and 0.246 ns (fast), runs 017 and 018
    * - C3
      - The core reset reached its sinks through a repair-built chain of up
        to 20 buffers, with arrival spread set by the chain's route.
@@ -207,7 +207,7 @@ target, or a sign-off item.
      - A planned buffer tree for each reset net, fanout 8, held against
        repair, derived in the design plan under *Resets*.
      - ``make reset-report``: depth 5 for all 3,605 core sinks, no other
-       buffer, recovery and removal from sign-off, run 017
+       buffer, recovery and removal from sign-off, runs 017 and 018
    * - C4
      - Repair stripped the request delay line at placement and hold repair
        chose the outputs' window.

@@ -56,8 +56,8 @@ Sign-off extracts once with the kit's nominal rules and the technology LEF's
 via resistances, and takes max RC and min RC as that capacitance times 1.12
 and 0.88, with resistance unchanged. ``padma_rrc.slow.spef``,
 ``padma_rrc.typ.spef`` and ``padma_rrc.fast.spef`` follow that recipe with
-the layout tool's extractor, whose capacitance on this die is 2.6% above
-sign-off's own and whose resistance is within 0.5%. ``padma_rrc.spef`` is the
+the layout tool's extractor, whose capacitance on the run 016 layout was
+2.6% above sign-off's own and whose resistance was within 0.5%. ``padma_rrc.spef`` is the
 layout flow's own nominal extraction, which takes via resistance at a tenth of
 the LEF's value. No SPEF includes the density fill, which is in the GDS only.
 
@@ -73,7 +73,7 @@ Read-back
   supply pins and the pad library's voltages at its corner.
 * Each mode's written SDC in the timer, against the hand-off netlist and the
   slow and the fast SPEF: worst slack and the parasitics' coverage go to
-  ``readback.MODE.CORNER.txt``. In the release run the drivers without
+  ``readback.MODE.CORNER.txt``. In the release run (run 018) the drivers without
   parasitics are 202 SRAM data outputs that drive no load.
 * The pinout against the design plan's pad order.
 

@@ -404,8 +404,9 @@ less than the flow's 0.1 ns hold margin, and the flow's repair then padded
 every output with its own cells. Nine would leave no setup margin. Eight
 cells give 1.97 to 2.19 ns at the fast corner and 4.69 to 5.06 ns at the slow
 one, for hold slack of +0.47 ns and setup slack of +0.46 ns, the most even
-split (``make request-window``, run 017). The flow's own checks fail if any request output reaches its pad
-through other cells than its own eight delay cells.
+split (``make request-window``, run 017). The flow's own checks fail if any
+request output reaches its pad through other cells than its own eight delay
+cells.
 
 Lookup to bitmap write
 ----------------------
@@ -673,8 +674,9 @@ limits. Two of them are falling-edge registers that select the clock
 glitch-free, and the pad passes the falling edge about 0.9 ns after the rising
 one at the slow corner (0.6 ns at the fast corner). The layout therefore
 delays the six rising-edge registers with buffers until the gap is under
-0.1 ns at the slow corner, which leaves about 0.25 ns at the fast corner. The
-object receiver's falling-edge registers are balanced the same way.
+0.1 ns at the slow corner, which leaves about 0.25 ns at the fast corner
+(run 017). The object receiver's falling-edge registers are balanced the
+same way.
 
 Resets
 ======
@@ -693,10 +695,11 @@ that the layout builds after global placement. Sinks are grouped by place,
 at most eight to a buffer, and each level up groups the buffers of the level
 below within twice the span, so every net of the tree is short for its
 driver and every sink sits the same number of buffers below its
-synchronizer. The last buffer stands next to the synchronizer. The core
-reset reaches its 3,605 sinks through five levels, the configuration reset
-its 1,114 sinks through four, and the ``rst_n`` pad net its 43 loads through
-two. Repair steps may resize neither the buffers nor buffer their nets.
+synchronizer. The last buffer stands next to the synchronizer. In run 017
+the core reset reaches its 3,605 sinks through five levels, the
+configuration reset its 1,114 sinks through four, and the ``rst_n`` pad net
+its 43 loads through two. Repair steps may neither resize the buffers nor
+buffer their nets.
 Recovery and removal are timed by sign-off at both corners, and
 ``make reset-report`` lists the depth, arrival and slacks of every tree.
 

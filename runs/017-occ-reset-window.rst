@@ -81,14 +81,14 @@ moved beyond their tolerance, and the release run writes them anew.
 =====================================================  ===============  ===============
 figure                                                 run 016          run 017
 =====================================================  ===============  ===============
-OCC register skew, core_clk and req_clk, slow          0.902, 0.900 ns  0.074, 0.075 ns
-OCC register skew, core_clk and req_clk, fast          0.597, 0.593 ns  0.250, 0.246 ns
+OCC register skew, core_clk and req_clk, slow          0.902, 0.900 ns  0.075, 0.075 ns
+OCC register skew, core_clk and req_clk, fast          0.597, 0.593 ns  0.251, 0.246 ns
 core reset: buffers on the way, depth                  689 repair, 2-18 648 tree, 5
 core reset arrival at the sinks, slow                  3.09-7.62 ns     3.59-4.24 ns
 core reset recovery and removal slack, slow            +2.54, +0.71 ns  +5.87, +1.32 ns
 core reset recovery and removal slack, fast            +5.77, +0.27 ns  +7.13, +0.51 ns
 request outputs off their designed cells               18               0
-request outputs, worst setup (slow) and hold (fast)    +0.278, +0.514   +0.456, +0.471
+request outputs, worst setup (slow) and hold (fast)    +0.278, +0.514   +0.462, +0.471
 setup slack, all paths (slow)                          +0.205 ns        +0.466 ns
 hold slack, all paths (fast)                           +0.020 ns        +0.024 ns
 power (workload)                                       17.64 mW         18.05 mW

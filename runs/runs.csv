@@ -12,3 +12,4 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 015-signoff-metal5-ports,signoff,48,0.205,0.000,0.020,285 tracks over the reserve (0 over tracks),0,835114,47547,26 checks pass; drc fails on density only (no fill yet); mutants 25 of 30 (bar 26); record written with --record
 016-signoff-fill-seal,signoff,48,0.205,0.000,0.020,285 tracks over the reserve (0 over tracks),0,835114,47547,SIGNOFF PASS: seal ring and density fill (drc 0); drain steps catch 26 of 30 mutants; own checks pass
 017-occ-reset-window,signoff,48,0.466,0.000,0.024,1299 tracks over the reserve (0 over tracks),0,849321,47086,OCC registers balanced (0.075 ns) and held to the skew limit; reset trees; 8-cell request delay kept; all pass but record (setup and power moved)
+018-release-1.0,signoff --release,48,0.466,0.000,0.024,1299 tracks over the reserve (0 over tracks),0,849321,47086,SIGNOFF PASS with --release on a clean clone of 5e3b386 (30 checks); own checks 8 of 8; make handoff with read-back passes
