@@ -35,6 +35,9 @@ by the east pad edge, see *Pad ring and die*), is held as a goal of sign-off.
 The RTL is frozen at commit c948c02. Coverage of the testbench runs in CI from
 the freeze on, and any later change to ``rtl/`` names its reason (a report, a
 review finding or a failing test) in its commit message and in ``runs/``.
+One such change followed: the request delay line grew from six to eight
+cells (commit d940d40), for the window derived under *Request output delay*
+(run 017).
 
 
 Data flow
