@@ -74,7 +74,7 @@ CLOCK_CORNERS := slow fast
 clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
+	  RESULT_DIR=$(BUILD) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
 	    > $(BUILD)/logs/$(CLOCK_STAGE).clocks.$$mode.$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(CLOCK_STAGE).clocks.$$mode.$$corner.log; exit 1; }; \
 	done; done
@@ -89,7 +89,7 @@ RESET_STAGE ?= 6_final
 reset-report: $(BUILD)/$(RESET_STAGE).odb
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	for corner in $(CLOCK_CORNERS); do \
-	  RESET_STAGE=$(RESET_STAGE) RESET_CORNER=$$corner $(PNR) scripts/reset_report.tcl \
+	  RESULT_DIR=$(BUILD) RESET_STAGE=$(RESET_STAGE) RESET_CORNER=$$corner $(PNR) scripts/reset_report.tcl \
 	    > $(BUILD)/logs/$(RESET_STAGE).resets.$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(RESET_STAGE).resets.$$corner.log; exit 1; }; \
 	done
@@ -112,7 +112,7 @@ WINDOW_STAGE ?= 6_final
 request-window: $(BUILD)/$(WINDOW_STAGE).odb
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	for corner in $(CLOCK_CORNERS); do \
-	  WINDOW_STAGE=$(WINDOW_STAGE) WINDOW_CORNER=$$corner $(PNR) scripts/request_window.tcl \
+	  RESULT_DIR=$(BUILD) WINDOW_STAGE=$(WINDOW_STAGE) WINDOW_CORNER=$$corner $(PNR) scripts/request_window.tcl \
 	    > $(BUILD)/logs/$(WINDOW_STAGE).window.$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(WINDOW_STAGE).window.$$corner.log; exit 1; }; \
 	  cat $(BUILD)/reports/$(WINDOW_STAGE).window.$$corner.clock.txt; \

@@ -27,7 +27,7 @@ handoff_scale = python3 $(FLOW_DIR)/scale_spef.py $(HANDOFF_DIR)/$(DESIGN).$(SPE
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && printf '%-9s %-24s %s\n' $(3) $(2) "copy of $(1)" >> $(HANDOFF_DIR)/MANIFEST
 
 # One layout session: view, mode, corner
-handoff_session = HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
+handoff_session = RESULT_DIR=$(BUILD) HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
   $(PNR) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_LOGS)/handoff.$(1).$(2).$(3).log 2>&1 \
   || { tail -20 $(HANDOFF_LOGS)/handoff.$(1).$(2).$(3).log; exit 1; }
 
@@ -38,10 +38,24 @@ pinout: $(BUILD)/6_final.def
 # with several corners loaded the fast model takes the slow corner's delays.
 # Each is read back in a session of its own. The sessions run one after
 # another.
-handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef
+# RELEASE selects the database: 1.0 is the release's own, 1.1 the CRC ECO's
+RELEASE ?= 1.0
+
+ifeq ($(RELEASE),1.0)
+handoff: handoff-views
+else ifeq ($(RELEASE),1.1)
+handoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef
+	$(ECO_ON_FOLDER) handoff-views RELEASE=1.1
+else
+handoff:
+	@echo "handoff: RELEASE must be 1.0 or 1.1, not $(RELEASE)"; exit 1
+endif
+
+handoff-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_LOGS)
 	rm -f $(HANDOFF_VIEWS)
-	printf '%-9s %-24s %s\n' view file source > $(HANDOFF_DIR)/MANIFEST
+	printf '%s\n' "# release $(RELEASE), from $(BUILD)/6_final.odb" > $(HANDOFF_DIR)/MANIFEST
+	printf '%-9s %-24s %s\n' view file source >> $(HANDOFF_DIR)/MANIFEST
 	$(PINOUT_COMMAND) --csv $(HANDOFF_DIR)/$(DESIGN).pinout.csv
 	printf '%-9s %-24s %s\n' pinout $(DESIGN).pinout.csv "$(PINOUT_COMMAND) --csv $(DESIGN).pinout.csv" >> $(HANDOFF_DIR)/MANIFEST
 	$(call handoff_copy,$(BUILD)/6_final.gds,$(DESIGN).gds,gds)
@@ -62,7 +76,7 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)
 	  $(call handoff_copy,constraints/$$mode.sdc,constraints/$$mode.sdc,sdc) || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(FLOW_DIR)/readback_timing.tcl \
+	  RESULT_DIR=$(BUILD) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(FLOW_DIR)/readback_timing.tcl \
 	    > $(HANDOFF_LOGS)/handoff.readback.$$mode.$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/handoff.readback.$$mode.$$corner.log; exit 1; }; \
 	  cat $(HANDOFF_DIR)/readback.$$mode.$$corner.txt; \
@@ -75,4 +89,4 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)
 	done
 	cat $(HANDOFF_DIR)/MANIFEST
 
-.PHONY: handoff pinout
+.PHONY: handoff handoff-views pinout

@@ -3,7 +3,8 @@
 POWER_FINAL ?= $(BUILD)
 POWER_OUT ?= build/power
 POWER_SIM_TIMEOUT ?= 1800
-POWER_FILES = $(KIT_MODELS) $(POWER_FINAL)/6_final.v tb/padma_rrc_tb.sv tests/idle_power_tb.sv
+POWER_BENCH ?= tb/padma_rrc_tb.sv
+POWER_FILES = $(KIT_MODELS) $(POWER_FINAL)/6_final.v $(POWER_BENCH) tests/idle_power_tb.sv
 
 # The chip testbench runs its workload on the final netlist, and the dump
 # covers its sustained and idle windows. The simulator's exit status goes to

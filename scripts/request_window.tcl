@@ -3,6 +3,12 @@
 source flow/lib/common.tcl
 source flow/padma_rrc/setup.tcl
 
+# Another level's folder, such as an ECO's
+if {[info exists ::env(RESULT_DIR)]} {
+  set result_dir $::env(RESULT_DIR)
+  set report_dir $result_dir/reports
+}
+
 set stage $::env(WINDOW_STAGE)
 set corner $::env(WINDOW_CORNER)
 set ::clock_tree_built 1

@@ -4,6 +4,12 @@ source flow/lib/common.tcl
 source flow/lib/reset_tree.tcl
 source flow/padma_rrc/setup.tcl
 
+# Another level's folder, such as an ECO's
+if {[info exists ::env(RESULT_DIR)]} {
+  set result_dir $::env(RESULT_DIR)
+  set report_dir $result_dir/reports
+}
+
 set stage $::env(RESET_STAGE)
 set corner $::env(RESET_CORNER)
 set ::clock_tree_built 1

@@ -3,6 +3,12 @@
 source flow/lib/common.tcl
 source flow/padma_rrc/setup.tcl
 
+# Another level's folder, such as an ECO's
+if {[info exists ::env(RESULT_DIR)]} {
+  set result_dir $::env(RESULT_DIR)
+  set report_dir $result_dir/reports
+}
+
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
