@@ -128,6 +128,11 @@ eco-bench-netlists: $(BUILD)/6_final.v $(ECO_BUILD)/6_final.v $(ECO_SOURCE)/appl
 	done
 	python3 scripts/eco_bench.py $(ECO_BENCH_OUT)
 
+# Free standard-cell area by region for later ECOs, on both levels
+free-area: $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def
+	python3 scripts/free_area.py $(BUILD)/6_final.def --label "release 1.0"
+	python3 scripts/free_area.py $(ECO_BUILD)/6_final.def --label "release 1.1"
+
 # Sign-off of the ECO level and the project's own checks on its database
 ECO_SIGNOFF_CHECKS := eco-signoff-run eco-flow-checks eco-clock-report eco-reset-report \
   eco-occ-sim eco-scan-sim eco-reset-x eco-idle-power eco-bench-netlists
@@ -172,5 +177,5 @@ eco-signoff: $(ECO_BUILD)/6_final.gds
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: eco eco-source eco-synth eco-bench-signoff eco-cases-patch eco-model-test eco-paths eco-bench-netlists eco-signoff \
+.PHONY: eco eco-source eco-synth eco-bench-signoff free-area eco-cases-patch eco-model-test eco-paths eco-bench-netlists eco-signoff \
   $(ECO_SIGNOFF_CHECKS)

@@ -19,3 +19,12 @@ idle-power: $(POWER_FINAL)/6_final.v
 	  --final $(POWER_FINAL) --out $(POWER_OUT) --router '$(PNR)'
 
 .PHONY: idle-power
+
+# Timeline of the workload run on the RTL: SPI traffic and object phases,
+# which set how far the sign-off's whole-run power lies below the sustained
+# window's
+workload-timeline:
+	$(call run_test,workload_timeline,$(KIT_MODELS) $(RTL_FILES) tb/padma_rrc_tb.sv tests/workload_timeline_tb.sv,workload_timeline_tb +test=workload +period_ns=8.3167,BENCH)
+	grep '^FIGURE' $(TESTS_OUT)/workload_timeline.log
+
+.PHONY: workload-timeline
