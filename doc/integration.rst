@@ -12,8 +12,13 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from a clean checkout, after ``make gds``,
-into ``build/padma_rrc/handoff``. Its ``MANIFEST`` names the command and the
-inputs of each file.
+into ``build/padma_rrc/handoff``. Its ``MANIFEST`` names the release on its
+first line, then the command and the inputs of each file. ``RELEASE`` selects
+the database: ``make handoff RELEASE=1.0`` (the default) takes release 1.0's,
+and ``make handoff RELEASE=1.1`` takes the CRC ECO's and writes into
+``build/padma_rrc_crc/handoff``. The two releases differ only in the packet
+CRC's initial value (0x00 and 0xFF) and in two cells of the netlist, so their
+LEF, pinout and SDC are the same.
 
 ========  ============================================================  ========================================
 view      contents                                                      use
@@ -176,3 +181,41 @@ Test pins on the board
 on the board, and ``scan_out[5:0]`` left open or taken to test points. With
 ``test_mode`` low the clock controllers pass the functional clocks unbroken
 and the soft-reset bits act.
+
+
+Later changes and free area
+===========================
+
+The base layers hold no spare cells, so any later fix of the logic changes
+the base layers, and a change in the metal layers alone is possible only
+where the netlist already holds the needed gate. Release 1.1 is such a fix.
+Its CRC change inverts two CRC bits, and the ECO swaps the last XNOR of each
+bit's tree for an XOR of the same footprint, in place, and routes their six
+nets and one neighbour again.
+
+A later ECO can place new cells on the sites that fill cells hold now.
+``make free-area`` sums them over a 3 x 3 grid of the core (regions of about
+680 um square, macros included in each region's area). For release 1.1:
+
+======  ========  =========  ================  =============
+band    column    free um2   of region's area  fill_8 sites
+======  ========  =========  ================  =============
+upper   west        147,629  32.0%              7,929
+upper   centre      157,412  34.1%              8,974
+upper   east        212,278  46.0%             13,069
+middle  west         90,096  19.5%              5,692
+middle  centre       75,949  16.4%              4,760
+middle  east        151,604  32.8%              9,216
+lower   west        443,784  96.1%             30,368
+lower   centre      425,600  92.2%             28,940
+lower   east        382,722  82.9%             25,483
+======  ========  =========  ================  =============
+
+The lower third of the core is almost empty, because placement keeps the
+logic near the macros that it serves. The middle band, which holds the
+bitmap banks' merge channel, the slot table and the scoreboard, has the
+least room, about 76,000 um2 in its centre region, spread over many short
+gaps between the cells. A fix there that needs more should take cells from
+the lower band and accept the longer wires, or add spare cells in a later
+base-layer revision.
+

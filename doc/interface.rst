@@ -89,7 +89,9 @@ cells, 1.97 to 2.19 ns at the fast corner, for the hold side (design plan,
 *Request output delay*).
 
 A packet is four words in consecutive cycles with ``req_valid`` high, word 0
-first (format and CRC in the design plan under *Packet*). Packets may follow
+first (format and CRC in the design plan under *Packet*). The CRC starts from
+0x00 in release 1.0 and from 0xFF in release 1.1, which gives 0x01D4 for word
+3 of the worked example there, against 0x0190 in release 1.0. Packets may follow
 back to back, so ``req_valid`` can stay high for any multiple of four cycles.
 A receiver counts words modulo four from the first cycle with ``req_valid``
 high after a cycle with it low. ``req_data`` is 0 while ``req_valid`` is low.

@@ -253,24 +253,39 @@ word     bits [15:0]
 =======  ==========================================
 
 Crossing is the slot's first crossing and length its window length. The CRC is
-CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial value 0, no final
-inversion, over the 56 bits from word 0 bit 15 to word 3 bit 8, most
-significant bit first. With these settings the CRC of the ASCII string
-"123456789" is 0xF4.
+CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), no final inversion, over the
+56 bits from word 0 bit 15 to word 3 bit 8, most significant bit first. Its
+initial value depends on the release:
+
+=======  =============  =====================  ==================
+release  initial value  CRC of "123456789"     CRC of 56 zero bits
+=======  =============  =====================  ==================
+1.0      0x00           0xF4                   0x00
+1.1      0xFF           0xFB                   0x44
+=======  =============  =====================  ==================
+
+With a zero start, a packet whose 56 covered bits are all zero carries CRC 0,
+so an all-zero word stream from a stuck or unpowered request bus passes a
+receiver's check. Release 1.1 starts from 0xFF, so such a stream fails it.
+The CRC is affine in its data, and the release 1.1 CRC of any packet is the
+release 1.0 CRC XOR 0x44. Only bits 6 and 2 differ.
 
 Worked example, link 10, crossing 1203 (0x4B3), length 2, mask 0x80000101:
 
-=======  ==========================================  ========
-word     fields                                       value
-=======  ==========================================  ========
-0        link 001010, length 000010, crossing 0100   0x2824
-1        crossing 10110011, mask[31:24] 10000000      0xB380
-2        mask[23:8]                                   0x0001
-3        mask[7:0] 00000001, crc                      0x0190
-=======  ==========================================  ========
+=======  ==========================================  ===========  ===========
+word     fields                                       release 1.0  release 1.1
+=======  ==========================================  ===========  ===========
+0        link 001010, length 000010, crossing 0100   0x2824       0x2824
+1        crossing 10110011, mask[31:24] 10000000      0xB380       0xB380
+2        mask[23:8]                                   0x0001       0x0001
+3        mask[7:0] 00000001, crc                      0x0190       0x01D4
+=======  ==========================================  ===========  ===========
 
-The CRC runs over the bytes 28 24 B3 80 00 01 01 and gives 0x90. The model
-computes this in ``packet_words`` and its tests check it.
+The CRC runs over the bytes 28 24 B3 80 00 01 01 and gives 0x90 in release
+1.0 and 0xD4 in release 1.1. The model computes this in ``packet_words`` and
+its tests check it. Release 1.1 is built as an ECO on the routed release 1.0
+database, and its RTL, model and testbench changes are the patch in
+``eco/crc/``.
 
 Credit, drain and throttle
 --------------------------
@@ -1013,3 +1028,46 @@ burst to the last word of the 50th packet, while at least 50 packets are
 still queued. The windows of an object burst must average three positions or
 fewer for the walk to keep up with one object per crossing, and the object FIFO
 (256 words) absorbs a burst of larger windows for a while.
+
+
+Power
+=====
+
+While the chip waits between fills, its standard cells must draw at most 15%
+of their sustained-workload power. The sustained workload is the fourth
+phase of the testbench's workload run: 40 events, one every 20 crossings,
+each a header and four objects. Its window runs from the phase's 80th to its
+780th ``obj_clk`` cycle (830.35 to 847.81 us, 17.5 us), once the pipeline is
+full.
+The idle window is the 6 us after that phase, once every credit has refilled
+and both idle gates are closed (887.17 to 893.17 us). ``make idle-power``
+measures both windows, and its ratio takes the sustained window as the
+denominator.
+
+Three power figures are reported, and each covers something different. The
+values are those of run 018 (release 1.0).
+
+==========================  ======================  ========  ==========================  =====================  ========
+figure                      window                  corner    activity                    cells counted          value
+==========================  ======================  ========  ==========================  =====================  ========
+sign-off workload power     whole workload run,     typical   sign-off's zero-delay run   standard cells, SRAMs  18.05 mW
+                            0 to 921.0 us                     of the routed netlist       and pads
+sustained cell power        830.35 to 847.81 us     typical   zero-delay VCD of the       standard cells only    40.04 mW
+                                                              routed netlist
+idle cell power             887.17 to 893.17 us     typical   same                        standard cells only    1.53 mW
+==========================  ======================  ========  ==========================  =====================  ========
+
+The idle cell power is 3.83% of the sustained cell power. Of the sign-off
+figure, 10.98 mW is in the pads and 0.04 mW in the SRAMs, so the standard
+cells average 7.02 mW over the whole run.
+
+That average lies far below the sustained window's 40.04 mW because the
+workload run is mostly configuration. ``make workload-timeline`` shows that
+103 SPI frames hold the bus for 762.8 us of the 921.0 us (82.8%), and that the
+first object arrives only at 687.8 us, after the initial table load (74.7% of
+the run). During a frame the core clock runs only while the SPI request is
+pending, so most of the run is close to idle. The sustained window is 1.9%
+of the run but carries 0.70 uJ of the 6.47 uJ that the standard cells use in
+it (10.8%). The other 903.5 us average 6.4 mW. That figure is derived from the
+three measured ones, not measured in a window of its own, and it includes the
+three shorter object phases.
