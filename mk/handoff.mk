@@ -12,8 +12,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
 
 # Pinout of the routed pad ring, checked against the design plan's pad order
 PINOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef)
+PINOUT_RST ?= doc/pinout.rst
 PINOUT_COMMAND = python3 $(FLOW_DIR)/pinout.py --def $(BUILD)/6_final.def $(addprefix --lef ,$(PINOUT_LEFS)) \
-  --spec doc/specification.rst --rst doc/pinout.rst
+  --spec doc/specification.rst --rst $(PINOUT_RST)
 
 # Sign-off's RC corners. The kit's extraction rules are nominal only, and
 # sign-off makes max RC (slow corner) and min RC (fast corner) by scaling
@@ -44,8 +45,13 @@ RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 handoff: handoff-views
 else ifeq ($(RELEASE),1.1)
+# The committed pinout page is release 1.0's, and release 1.1's must match it
 handoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef
-	$(ECO_ON_FOLDER) handoff-views RELEASE=1.1
+	mkdir -p $(ECO_BUILD)/handoff
+	$(ECO_ON_FOLDER) handoff-views RELEASE=1.1 PINOUT_RST=$(ECO_BUILD)/handoff/pinout.rst
+	tail -n +2 doc/pinout.rst > $(ECO_BUILD)/handoff/pinout.release_1.0.body
+	tail -n +2 $(ECO_BUILD)/handoff/pinout.rst | diff - $(ECO_BUILD)/handoff/pinout.release_1.0.body \
+	  && echo "handoff: release 1.1 pinout equals doc/pinout.rst"
 else
 handoff:
 	@echo "handoff: RELEASE must be 1.0 or 1.1, not $(RELEASE)"; exit 1
