@@ -25,7 +25,7 @@ The release 1.0 figures come from run 018, the release run: `make signoff
 SIGNOFF_ARGS=--release` and `make handoff` on a fresh clone of commit
 5e3b386 beside the project's checkout, so that the locked limits are
 compared. The release 1.1 column comes from run 019, `make signoff` on a
-fresh clone of commit c2ae811, which rebuilt release 1.0 and signed off both
+fresh clone of commit 3f18cdc, which rebuilt release 1.0 and signed off both
 levels. Timing is sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty.
 
@@ -65,13 +65,16 @@ testbench on both levels' netlists. Run 018 signed release 1.0 off with
 
 ## Release 1.1
 
-Release 1.1 is commit c2ae811, signed off by run 019
+Release 1.1 is commit 3f18cdc, signed off by run 019
 (`runs/019-release-1.1-crc-eco.rst`). It changes the packet CRC's initial
 value from 0x00 to 0xFF, so that an all-zero word stream from a stuck or
 unpowered request bus fails the receivers' CRC check. Polynomial, covered
 bits, bit order and the missing final inversion stay, and the new CRC is the
 old one XOR 0x44. The specification and the interface give the CRC of each
 release and the worked example of both (word 3 is 0x01D4 in release 1.1).
+The patched model's tests and testbench check the three check values, and
+the patched testbench fails on the CRC with release 1.0's routed netlist and
+passes with release 1.1's.
 
 The change is an ECO on the routed release 1.0 database, which `make` still
 rebuilds and `signoff/padma_rrc.toml` still signs off. The RTL, model,
@@ -141,7 +144,7 @@ Open or listed, each written up in `runs/` or the specification:
 To rebuild every view from a clean checkout: link `build/` to an empty
 folder, then `make gds` (layout, about 2 minutes, then GDS merge, seal ring
 and fill, about 5), `make signoff` (both levels, with the ECO and its GDS,
-the sign-off command and the project's own checks, 39 minutes from an
+the sign-off command and the project's own checks, 37 minutes from an
 empty build folder in run 019),
 `make handoff` or `make handoff RELEASE=1.1` (the hand-off views and their
 read-back, under a minute) and `make doc-picture`.
