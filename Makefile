@@ -9,6 +9,13 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 FLOW_DIR := flow/$(DESIGN)
 OPENROAD ?= openroad
 
+# A derivative runs the same stages with its own settings file over these
+# (mk/derivative.mk), and every stage reads all its files
+FLOW_DERIVATIVE ?=
+FLOW_DERIVATIVE_FILES ?=
+FLOW_SETUP_FILES = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DERIVATIVE_FILES)
+export FLOW_DERIVATIVE
+
 MODES := func capture shift
 MODE_CHECKS := $(foreach mode,$(MODES),$(BUILD)/reports/3_place.$(mode).checks.rpt)
 
@@ -28,11 +35,11 @@ $(STAMPS)/synth.stamp: FORCE
 	@python3 scripts/stamp.py $@ tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 
 $(STAMPS)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl \
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_SETUP_FILES) \
 	  $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/pdn.tcl
 
 $(STAMPS)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_SETUP_FILES) $(FLOW_DIR)/place.tcl
 
 # Floorplan, scan flops and power grid
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.stamp
@@ -68,8 +75,12 @@ doc-picture: $(BUILD)/6_final.def $(FLOW_DIR)/picture_units.py
 check-floorplan: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings $(FLOW_DIR)/setup.tcl
 
+# The sign-off configuration and level of the folder's design
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_LEVEL ?= $(DESIGN)
+
 early: $(BUILD)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN).placed-early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/$(SIGNOFF_LEVEL).placed-early
 
 # Constraints of every mode on the placed design
 $(BUILD)/reports/3_place.%.checks.rpt: $(BUILD)/3_place.odb constraints/%.sdc $(FLOW_LIB)

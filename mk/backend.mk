@@ -8,13 +8,13 @@ route: $(BUILD)/5_route.odb
 gds: $(BUILD)/6_final.gds
 
 $(STAMPS)/cts.stamp: $(BUILD)/3_place.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_SETUP_FILES) $(FLOW_DIR)/cts.tcl
 
 $(STAMPS)/route.stamp: $(BUILD)/4_cts.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_SETUP_FILES) $(FLOW_DIR)/route.tcl
 
 $(STAMPS)/finish.stamp: $(BUILD)/5_route.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_SETUP_FILES) $(FLOW_DIR)/finish.tcl
 
 # Clock trees and repair at the slow and fast corners
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.stamp

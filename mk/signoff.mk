@@ -7,7 +7,7 @@ SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(SIGNOFF_LEVEL) $(SIGNOFF_ARGS)
 
 signoff: $(BUILD)/6_final.gds
 	@passed=0; failed=0; \

@@ -33,27 +33,32 @@ foreach inst [[ord::get_db_block] getInsts] {
 # deep keeps most of it in the channel or beside the row. The tree builder
 # stops on soft blockages (CTS-0900), so it is taken off after global
 # placement.
-set lower_row {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
-    set box [$inst getBBox]
-    lappend lower_row [$box xMin] [$box yMin] [$box xMax]
+set behind_row ""
+if {$behind_row_depth > 0} {
+  set lower_row {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+      set box [$inst getBBox]
+      lappend lower_row [$box xMin] [$box yMin] [$box xMax]
+    }
   }
+  set behind_depth [ord::microns_to_dbu $behind_row_depth]
+  set row_left [tcl::mathfunc::min {*}[lmap {x0 y0 x1} $lower_row {set x0}]]
+  set row_right [tcl::mathfunc::max {*}[lmap {x0 y0 x1} $lower_row {set x1}]]
+  set row_bottom [tcl::mathfunc::min {*}[lmap {x0 y0 x1} $lower_row {set y0}]]
+  set behind_row [odb::dbBlockage_create [ord::get_db_block] $row_left \
+    [expr {$row_bottom - $behind_depth}] $row_right $row_bottom]
+  $behind_row setSoft
 }
-set behind_depth [ord::microns_to_dbu 120.0]
-set row_left [tcl::mathfunc::min {*}[lmap {x0 y0 x1} $lower_row {set x0}]]
-set row_right [tcl::mathfunc::max {*}[lmap {x0 y0 x1} $lower_row {set x1}]]
-set row_bottom [tcl::mathfunc::min {*}[lmap {x0 y0 x1} $lower_row {set y0}]]
-set behind_row [odb::dbBlockage_create [ord::get_db_block] $row_left \
-  [expr {$row_bottom - $behind_depth}] $row_right $row_bottom]
-$behind_row setSoft
 
 # Global placement
 # Its timing repairs are kept out of the netlist: they ignore the holds on
 # the delay line and string buffers along the reset nets, and the repair
 # steps below do that work once the reset trees are built
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed 1
-odb::dbBlockage_destroy $behind_row
+if {$behind_row ne ""} {
+  odb::dbBlockage_destroy $behind_row
+}
 
 # Each request output's delay cells go in a row at its pad, so that the last
 # cell drives a short wire into the pad and the window does not hang on

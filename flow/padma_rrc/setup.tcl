@@ -41,6 +41,10 @@ set die_size 2800.0
 set core_box {380.16 381.78 2419.68 2419.20}
 set macro_halo 20.0
 set channel_height 150.0
+# Macro positions: the plan that the floorplan stage sources
+set macro_plan flow/padma_rrc/macros.tcl
+set channel_middle 1450.0
+set block_gap 60.0
 
 # Pads by edge, west to east and south to north
 set pads(north) {
@@ -82,3 +86,16 @@ set scan_skip_patterns {*u_occ_* *u_sync_* *u_reset_sync*}
 # logic about 0.8 mm2. At 0.45 a third of the cells spread out below the
 # lower row, and their wires to the channel crowded the gaps of that row.
 set place_density 0.6
+# Depth of the soft blockage behind the lower bitmap row during global
+# placement (0: none)
+set behind_row_depth 120.0
+
+# Spare cells: the plan that the scan stage sources after the swap (none in
+# release 1.x)
+set spare_plan ""
+
+# A derivative's settings over these: FLOW_DERIVATIVE names its setup file,
+# which also moves the results to its own folder
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) ne ""} {
+  source $::env(FLOW_DERIVATIVE)
+}
