@@ -55,6 +55,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.stamp
 	grep -E '^(tns|wns|worst slack)' $(BUILD)/reports/3_place.timing.rpt
 
 $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
+	@test -s $@
 
 $(BUILD)/%.png: $(BUILD)/%.def $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/logs/$*.picture.log 2>&1

@@ -34,8 +34,11 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish.stamp
 	$(PNR) $(FLOW_DIR)/finish.tcl > $(BUILD)/logs/6_finish.log 2>&1
 
 $(BUILD)/4_cts.def: $(BUILD)/4_cts.odb
+	@test -s $@
 $(BUILD)/5_route.def: $(BUILD)/5_route.odb
+	@test -s $@
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	@test -s $@
 
 # Layout with the cells', SRAMs', pads' and bond pads' own GDS
 $(BUILD)/6_merged.gds: $(BUILD)/6_final.def $(FLOW_DIR)/merge_gds.py
@@ -120,3 +123,14 @@ request-window: $(BUILD)/$(WINDOW_STAGE).odb
 	done
 
 .PHONY: request-window
+
+# Worst paths into the credit arbiter and the throttle OR at both corners
+wide-paths: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	for corner in $(CLOCK_CORNERS); do \
+	  PATHS_CORNER=$$corner $(PNR) scripts/wide_paths.tcl > $(BUILD)/logs/6_final.wide_paths.$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/6_final.wide_paths.$$corner.log; exit 1; }; \
+	  cat $(BUILD)/reports/6_final.wide_paths.$$corner.txt; \
+	done
+
+.PHONY: wide-paths

@@ -40,6 +40,7 @@ pinout: $(BUILD)/6_final.def
 # Each is read back in a session of its own. The sessions run one after
 # another.
 # RELEASE selects the database: 1.0 is the release's own, 1.1 the CRC ECO's
+# and 2.0 the 64-link derivative's
 RELEASE ?= 1.0
 
 ifeq ($(RELEASE),1.0)
@@ -52,9 +53,18 @@ handoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef
 	tail -n +2 doc/pinout.rst > $(ECO_BUILD)/handoff/pinout.release_1.0.body
 	tail -n +2 $(ECO_BUILD)/handoff/pinout.rst | diff - $(ECO_BUILD)/handoff/pinout.release_1.0.body \
 	  && echo "handoff: release 1.1 pinout equals doc/pinout.rst"
+else ifeq ($(RELEASE),2.0)
+# The derivative keeps release 1.x's pads, so its pinout must match the
+# committed page too
+handoff: $(DERIVATIVE_SOURCE)/applied
+	mkdir -p $(DERIVATIVE_BUILD)/handoff
+	$(DERIVATIVE_ON_FOLDER) handoff-views RELEASE=2.0 PINOUT_RST=$(DERIVATIVE_BUILD)/handoff/pinout.rst
+	tail -n +2 doc/pinout.rst > $(DERIVATIVE_BUILD)/handoff/pinout.release_1.0.body
+	tail -n +2 $(DERIVATIVE_BUILD)/handoff/pinout.rst | diff - $(DERIVATIVE_BUILD)/handoff/pinout.release_1.0.body \
+	  && echo "handoff: release 2.0 pinout equals doc/pinout.rst"
 else
 handoff:
-	@echo "handoff: RELEASE must be 1.0 or 1.1, not $(RELEASE)"; exit 1
+	@echo "handoff: RELEASE must be 1.0, 1.1 or 2.0, not $(RELEASE)"; exit 1
 endif
 
 handoff-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef
