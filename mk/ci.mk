@@ -1,9 +1,12 @@
-# Landing checks: the reference model, the bench under sign-off (release 1.0
-# and the CRC ECO's patched copy), the flow through placement with its
-# checks, equivalence and the project's own simulations. Every check runs,
-# and the summary line counts them.
+# Landing checks: the reference model, the bench under sign-off (release 1.0,
+# the CRC ECO's patched copy and the 64-link derivative's), the flow through
+# placement with its checks, equivalence and the project's own simulations,
+# for release 1.0 and the derivative. Every check runs, and the summary line
+# counts them.
 
-CI_CHECKS := model-test bench-signoff eco-model-test eco-bench-signoff ci-flow check-floorplan early equivalence occ-sim reset-x scan-sim
+CI_CHECKS := model-test bench-signoff eco-model-test eco-bench-signoff ci-flow check-floorplan early equivalence \
+  occ-sim reset-x scan-sim derivative-model-test derivative-bench-signoff derivative-ci-flow \
+  derivative-check-floorplan derivative-early derivative-equivalence
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
