@@ -63,10 +63,11 @@ $(BUILD)/6_sealring.gds: $(FLOW_DIR)/setup.tcl
 # the reports.
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FILL_THREADS := 8
+FILL_ARGS ?=
 
 $(BUILD)/6_final.gds: $(BUILD)/6_merged.gds $(BUILD)/6_sealring.gds $(FLOW_DIR)/fill.py
 	$(FILL_PYTHON) $(FLOW_DIR)/fill.py $< $@ --seal $(BUILD)/6_sealring.gds \
-	  --threads $(FILL_THREADS) --report $(BUILD)/reports/6_fill.rpt \
+	  --threads $(FILL_THREADS) --report $(BUILD)/reports/6_fill.rpt $(FILL_ARGS) \
 	  > $(BUILD)/logs/6_fill.log 2>&1 || (tail -20 $(BUILD)/logs/6_fill.log; exit 1)
 	cat $(BUILD)/reports/6_fill.rpt
 

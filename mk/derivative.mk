@@ -37,11 +37,13 @@ $(DERIVATIVE_SOURCE)/applied: $(DERIVATIVE_STAMPS)/source.stamp
 	touch $@
 
 # The release's stages in the derivative's folder, from its sources and with
-# its settings
+# its settings. Its logic spreads over more of the core than release 1.x's,
+# and the 800 um windows of the north-east hold logic and little else, so
+# Metal2 and Metal3 get the fine fill to stay above the 25% density rule.
 DERIVATIVE_ON_FOLDER = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD) \
   RTL_FILES="$(DERIVATIVE_RTL_FILES)" FLOW_DERIVATIVE=$(DERIVATIVE_SETUP) \
   FLOW_DERIVATIVE_FILES="$(DERIVATIVE_FLOW_FILES)" SIGNOFF_LEVEL=$(DERIVATIVE_DESIGN) \
-  SIGNOFF_CONFIG=$(DERIVATIVE_CONFIG)
+  SIGNOFF_CONFIG=$(DERIVATIVE_CONFIG) FILL_ARGS=--fine=Metal2,Metal3
 
 DERIVATIVE_STAGES := synth floorplan place cts route gds check-floorplan early equivalence ci-flow \
   flow-checks clock-report reset-report request-window picture wide-paths

@@ -97,6 +97,13 @@ def fill_specs() -> list[dict]:
         "Metal4": [squares, small, upright],
         "Metal5": [squares, small, flat],
     }
+    # Fine fill: the least squares again on three shifted grids, for the
+    # holes between routed wires that the first grid misses
+    if FINE_LAYERS:
+        shifted = [(1.0, 1.0, 1.44, 1.44, x, y) for x, y in ((0.72, 0.0), (0.0, 0.72), (0.72, 0.72))]
+        for name in FINE_LAYERS:
+            passes = metal_passes[name]
+            metal_passes[name] = passes + ([] if least in passes else [least]) + shifted
     for name, layer in METALS.items():
         passes = metal_passes[name]
         specs.append({
@@ -129,6 +136,7 @@ TILE_MARGIN = 20.0         # um of neighbouring layout that each tile reads
 
 # Set in the parent before the workers fork
 LAYOUT: db.Layout | None = None
+FINE_LAYERS: tuple[str, ...] = ()
 ZONE: db.Region | None = None
 
 
@@ -237,14 +245,19 @@ def density(layout: db.Layout, region: db.Region, window: float) -> tuple[float,
 
 
 def main() -> int:
-    global LAYOUT, ZONE
+    global LAYOUT, ZONE, FINE_LAYERS
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("gds_in")
     parser.add_argument("gds_out")
     parser.add_argument("--seal", help="seal ring GDS to place in the top cell")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--report", help="density report file")
+    parser.add_argument("--fine", default="", help="metal layers, comma-separated, that get the fine fill too")
     args = parser.parse_args()
+    FINE_LAYERS = tuple(name for name in args.fine.split(",") if name)
+    unknown = [name for name in FINE_LAYERS if name not in METALS]
+    if unknown:
+        parser.error(f"--fine names no metal layer: {', '.join(unknown)}")
 
     start = time.time()
     LAYOUT = db.Layout()
