@@ -63,10 +63,11 @@ $(BUILD)/%.png: $(BUILD)/%.def $(FLOW_DIR)/picture.tcl
 # Picture of the routed chip for the README, standard cells coloured by
 # unit. It needs a Python with the klayout module.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_FILE ?= doc/layout.png
 
 doc-picture: $(BUILD)/6_final.def $(FLOW_DIR)/picture_units.py
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(PICTURE_PYTHON) $(FLOW_DIR)/picture_units.py $< doc/layout.png \
+	$(PICTURE_PYTHON) $(FLOW_DIR)/picture_units.py $< $(PICTURE_FILE) \
 	  --platform $(FLOW_HOME)/platforms/ihp-sg13g2 --kit $(PDK_ROOT)/ihp-sg13g2/libs.ref \
 	  --report $(BUILD)/reports/6_final.units.rpt \
 	  > $(BUILD)/logs/doc_picture.log 2>&1 || (tail -20 $(BUILD)/logs/doc_picture.log; exit 1)

@@ -5,8 +5,9 @@ Padma-RRC plan review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. Rows R1 to
 R11 are the faults of the first review, rows S1 to S6 the cases of a second
-review, and rows C1 to C6 shortfalls of the run 016 layout against the
-specification and a production hand-off. Every row has been taken into the design plan, and the last column
+review, rows C1 to C6 shortfalls of the run 016 layout against the
+specification and a production hand-off, and rows D1 to D3 the faults found
+in the plan of the 64-link derivative, release 2.0. Every row has been taken into the design plan, and the last column
 names what covers it: a run of the chip testbench by its ``test=`` argument,
 an assertion in the RTL by its label, one of the project's checks by its make
 target, or a sign-off item.
@@ -231,3 +232,41 @@ target, or a sign-off item.
      - Target renamed ``equivalence``, and the picture is drawn by unit with
        the macros labelled (``make doc-picture``).
      - ``make ci`` (target list), ``doc/layout.png``
+   * - D1
+     - The case generator, its drain steps and random cases and the
+       testbench's round-robin check stopped at link 47, so at 64 links every
+       run passed without one packet for links 48 to 63.
+     - high
+     - The derivative's bench patch takes the link count from ``LINKS_CFG``
+       and names links 48 to 63 in the workload, the random runs, the
+       round-robin check and the drain steps (arbiter groups 6 and 7), with
+       one slot that names all 64 links. Link 63's credit stuck fails 5 of
+       the 12 runs, where release 1.1's bench passes all 12.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` of ``padma_rrc64``
+       and ``make derivative-model-test``, run 020
+   * - D2
+     - A release 1.x configuration left ``DRAIN`` of links 48 to 63 at its
+       reset value, one crossing, so those links hardly ever throttled.
+     - medium
+     - The configuration programs ``DRAIN`` for every link below
+       ``LINKS_CFG`` before traffic, as the design plan and the interface
+       state for release 2.0. Every derivative case does so, and the bench
+       fails a phase that starts with one left unwritten.
+     - run ``test=credit`` of the derivative's bench: ``req_throttle`` for
+       link 63 with ``DRAIN`` 700 rises before its packet leaves and falls
+       1,399 to 1,416 ``req_clk_out`` cycles after it
+   * - D3
+     - Spare flops tied off before the scan swap stopped scan stitching and
+       left unconstrained endpoints, and tied spare gates were expected to
+       fail the structure check.
+     - medium
+     - 37 spare groups are placed after the scan swap as scan flops on the
+       core's gated clock with their data input tied, stitched and timed like
+       core flops. The structure check reports none of their constant
+       outputs, and an ``[[allow]]`` entry for them fails as matching no
+       finding, so they are listed in the derivative's sign-off
+       configuration as comments.
+     - ``make derivative-scan-sim``, ``derivative-equivalence``,
+       ``derivative-reset-x`` and ``derivative-early`` (no unconstrained
+       endpoint); sign-off ``structure``, ``constrained`` and ``slack`` of
+       ``padma_rrc64``, run 020

@@ -92,4 +92,8 @@ derivative-free-area: $(DERIVATIVE_SOURCE)/applied
 	$(DERIVATIVE_ON_FOLDER) build/padma_rrc64/6_final.def
 	python3 scripts/free_area.py $(DERIVATIVE_BUILD)/6_final.def --label "release 2.0"
 
-.PHONY: derivative derivative-signoff derivative-free-area $(DERIVATIVE_SIGNOFF_CHECKS)
+# Picture of the routed derivative for the README
+derivative-doc-picture: $(DERIVATIVE_SOURCE)/applied
+	$(DERIVATIVE_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-2.0.png
+
+.PHONY: derivative derivative-signoff derivative-free-area derivative-doc-picture $(DERIVATIVE_SIGNOFF_CHECKS)

@@ -10,6 +10,17 @@ synth = "build/padma_rrc64/1_synth.v"
 def = "build/padma_rrc64/6_final.def"
 gds = "build/padma_rrc64/6_final.gds"
 
+# Spare cells: 37 groups named spare_<row>_<column>_<kind>, kept through the
+# flow (flow/padma_rrc64/spares.tcl). Their constant outputs and open pins:
+#   - every gate's inputs are tied low, and its output (X or Y) has no load;
+#   - the flop's D is tied low and RESET_B high, its Q feeds only the next
+#     flop's scan input, and its Q_N is open;
+#   - the ties (spare_*_tie_low_*, spare_*_tie_high) drive only their group.
+# They wait for a metal-only fix. The structure check reports none of them,
+# because its constant outputs and unread inputs are the chip's own ports, and
+# an [[allow]] entry for them fails as matching no finding (run 020), so they
+# are listed here rather than under [[allow]].
+
 # The layout export needs the pad and bond-pad views besides the kit's tech
 # and cell LEFs, the same files that the flow reads
 [platform]

@@ -28,6 +28,7 @@ UNITS = [
         "u_core.u_occ_", "u_core.u_idle_gate_", "u_core.u_obj_clk_mux.",
         "u_core.u_sclk_mux.", "u_core.u_reset_sync_",
     ]),
+    ("spare cells", "#00ffc0", ["spare_"]),
 ]
 NEUTRAL_COLOR = "#6e6e6e"
 
@@ -340,7 +341,10 @@ def draw(die, rows, components, sizes, cells, kinds, labels, out_path, width_px)
     layer("#000000", "#d0d0d0", fill=False, line=2).insert(die_box)
 
     # Legend, right of the die
-    entries = [(name, shapes) for (name, _, _), shapes in zip(UNITS, unit_shapes)]
+    # Units without cells (release 1.x has no spare cells) stay out of it
+    present = set(np.unique(labels).tolist())
+    entries = [(name, shapes) for index, ((name, _, _), shapes) in enumerate(zip(UNITS, unit_shapes))
+               if index in present]
     entries.append(("clock tree and repair", neutral))
     text_height = 38.0
     pitch = 76.0
