@@ -15,10 +15,13 @@ Hand-off views
 into ``build/padma_rrc/handoff``. Its ``MANIFEST`` names the release on its
 first line, then the command and the inputs of each file. ``RELEASE`` selects
 the database: ``make handoff RELEASE=1.0`` (the default) takes release 1.0's,
-and ``make handoff RELEASE=1.1`` takes the CRC ECO's and writes into
-``build/padma_rrc_crc/handoff``. The two releases differ only in the packet
-CRC's initial value (0x00 and 0xFF) and in two cells of the netlist, so their
-LEF, pinout and SDC are the same.
+``make handoff RELEASE=1.1`` takes the CRC ECO's and writes into
+``build/padma_rrc_crc/handoff``, and ``make handoff RELEASE=2.0`` takes the
+64-link derivative's and writes into ``build/padma_rrc64/handoff`` (see
+*Release 2.0*). Releases 1.0 and 1.1 differ only in the packet CRC's initial
+value (0x00 and 0xFF) and in two cells of the netlist, so their LEF, pinout
+and SDC are the same. Release 2.0 keeps their pads and pinout, and its
+other views are its own.
 
 ========  ============================================================  ========================================
 view      contents                                                      use
@@ -106,16 +109,16 @@ into 10 pF. The design asks for no order between the two supplies, but
 Clocks
 ======
 
-==========  ===========  ===============================  =========================================
-clock       frequency    source                           notes
-==========  ===========  ===============================  =========================================
-core_clk    120.24 MHz   board jitter cleaner             three times the bunch clock
-req_clk     80.16 MHz    board jitter cleaner             forwarded as ``req_clk_out``
-obj_clk     40.08 MHz    trigger processor, with the      edge-aligned DDR
-                         object bus
-sclk        up to 10 MHz SPI master                       runs only inside frames
-scan_clk    up to 25 MHz tester                           tied low on the board
-==========  ===========  ===============================  =========================================
+==========  ============  ===============================  =========================================
+clock       frequency     source                           notes
+==========  ============  ===============================  =========================================
+core_clk    120.24 MHz    board jitter cleaner             three times the bunch clock
+req_clk     80.16 MHz     board jitter cleaner             forwarded as ``req_clk_out``
+obj_clk     40.08 MHz     trigger processor, with the      edge-aligned DDR
+                          object bus
+sclk        up to 10 MHz  SPI master                       runs only inside frames
+scan_clk    up to 25 MHz  tester                           tied low on the board
+==========  ============  ===============================  =========================================
 
 The clocks need no phase relation to each other.
 
@@ -134,6 +137,10 @@ Reset and start-up
 #. The chip clears its region and bitmap banks and holds ``req_throttle``
    high until the clear ends. The trigger processor should send objects only
    after ``req_throttle`` has fallen.
+#. Configure the chip before the trigger processor sends objects. Read
+   ``LINKS_CFG`` and write ``DRAIN`` for every link below it, together with
+   the other registers and the region entries, in the order that the design
+   plan gives under *Resets* (configuration after ``rst_n``).
 
 
 Request bus at the pads
@@ -149,8 +156,8 @@ eight delay cells, which carry the hold at the fast corner (design plan,
 
 The receiver must restart its word count whenever ``req_valid`` is low, and
 it needs no copy of the credit scheme: the chip never sends a link more
-requests than its derandomizer holds, as long as ``DEPTH`` and ``DRAIN`` are
-programmed to match the front ends. The one exception is a soft reset of the
+requests than its derandomizer holds, as long as ``DEPTH`` and the ``DRAIN``
+of every link below ``LINKS_CFG`` are programmed to match the front ends. The one exception is a soft reset of the
 request domain. A packet that left in the few core cycles before it gets its
 credit back at once, so the front end can receive one request more than it
 holds. Software should therefore reset the request domain only while the
@@ -186,8 +193,8 @@ and the soft-reset bits act.
 Later changes and free area
 ===========================
 
-The base layers hold no spare cells, so any later fix of the logic changes
-the base layers, and a change in the metal layers alone is possible only
+The base layers of release 1.x hold no spare cells, so any later fix of the
+logic changes the base layers, and a change in the metal layers alone is possible only
 where the netlist already holds the needed gate. Release 1.1 is such a fix.
 Its CRC change inverts two CRC bits, and the ECO swaps the last XNOR of each
 bit's tree for an XOR of the same footprint, in place, and routes their six
@@ -219,3 +226,128 @@ gaps between the cells. A fix there that needs more should take cells from
 the lower band and accept the longer wires, or add spare cells in a later
 base-layer revision.
 
+
+Release 2.0
+===========
+
+Release 2.0 serves 64 links on release 1.x's die, pad ring, pad order and
+pinout, with the same supplies, clocks, modes, timing budgets and board
+loads, and with release 1.1's packet CRC (start 0xFF). A board built for
+release 1.x takes it without change. That is all that drop-in means here.
+The board, its pads, timing and loads stay, but a release 1.x configuration
+is not enough.
+
+Configuration
+-------------
+
+``LINKS_CFG`` reads 64 (0x0040) in release 2.0, and links 48 to 63 are
+served. A release 1.x configuration needs two changes:
+
+* ``DRAIN`` must be written for links 48 to 63 at least, and better for
+  every link below ``LINKS_CFG``, before traffic. At its reset value a
+  link's drain time is one crossing, so its credit returns almost at once,
+  it hardly ever throttles and its front end can be sent more requests than
+  it holds.
+* Region entries that name links 48 to 63 now make packets. In release 1.x
+  their updates were dropped and counted in ``IGNORED_LINK``, which stays 0
+  in release 2.0. An entry that should make no packet must be written
+  invalid.
+
+The configuration sequence in the design plan (*Resets*, configuration after
+``rst_n``) takes the link count from ``LINKS_CFG`` and serves every release.
+The derivative's testbench fails any phase that starts with a ``DRAIN`` below
+``LINKS_CFG`` not written since ``rst_n``.
+
+Spare cells and free area
+-------------------------
+
+The base layers of release 2.0 hold 37 groups of spare cells, so that a
+later fix of the logic can be made in the metal layers alone. Each group
+stands in one row and holds ten gates with their inputs tied low, one scan
+flop with reset, three tie-low cells and one tie-high cell (design plan,
+*Spare cells of release 2.0*). The cells are fixed and named
+``spare_<row>_<column>_<kind>``, and the flow lists every group with its
+coordinates in ``build/padma_rrc64/reports/2_2_spares.rpt``.
+
+=================  =====  =====================================
+cell               count  use in a group
+=================  =====  =====================================
+sg13g2_inv_2       37     gate
+sg13g2_buf_2       37     gate
+sg13g2_nand2_2     37     gate
+sg13g2_nor2_2      37     gate
+sg13g2_and2_2      37     gate
+sg13g2_or2_2       37     gate
+sg13g2_xor2_1      37     gate
+sg13g2_mux2_2      37     gate
+sg13g2_a21oi_2     37     gate
+sg13g2_o21ai_1     37     gate
+sg13g2_sdfrbp_1    37     scan flop with reset
+sg13g2_tielo       111    inputs of the gates and the flop's D
+sg13g2_tiehi       37     the flop's ``RESET_B``
+=================  =====  =====================================
+
+A metal-only fix takes the nearest group that holds the gates it needs. It
+cuts a gate's inputs from the group's tie-low net, connects them to the
+logic and routes the gate's output to its loads, in the metal layers and
+vias only. Gates left unused keep their tied inputs.
+
+The spare flops are clocked by the core's gated clock, the output of the
+core idle gate, and the clock tree balances them with the core flops, so a
+fix in the core domain can use one without a new clock wire. A fix in
+another clock domain has to bring its own clock. Each spare flop is also
+stitched by location into one of the four core scan chains, its ``Q``
+driving the next flop's scan input. A fix that uses a flop must keep that
+chain, taking ``Q`` to its new loads as well, or re-stitch the chain around
+the flop and give the tester program the new chain length (*Padma-RRC OCC
+test mode*). The flop's ``RESET_B`` is tied high, so a fix that needs the
+flop reset moves that pin to a core reset net.
+
+A fix that needs more than the spare cells can place new cells where fill
+cells stand, which changes the base layers. ``make derivative-free-area``
+sums the fill-cell area over the same 3 x 3 grid of the core as for release
+1.1 above. The spare groups are counted over the same regions (the spares
+report names the bands north, middle and south):
+
+======  ========  ============  =========  ================  =============
+band    column    spare groups  free um2   of region's area  fill_8 sites
+======  ========  ============  =========  ================  =============
+upper   west      4               253,985  55.0%              16,257
+upper   centre    6               197,058  42.7%              11,418
+upper   east      4               280,650  60.8%              18,222
+middle  west      4               333,971  72.3%              20,739
+middle  centre    6               291,815  63.2%              17,813
+middle  east      4               304,676  66.0%              18,676
+lower   west      2                77,807  16.9%               5,116
+lower   centre    3                71,770  15.5%               4,231
+lower   east      4               216,004  46.8%              14,138
+total             37            2,027,737  48.8%             126,610
+======  ========  ============  =========  ================  =============
+
+The logic of release 2.0 spreads over the upper and middle bands, and each
+of their regions keeps 43 to 72% of its area free. The middle centre region,
+the tightest of release 1.1 with 16.4%, has 63.2% free in release 2.0. The
+lower west and centre regions have the least room, because the bitmap banks
+take most of that band, and they hold the fewest spare groups for the same
+reason.
+
+Building
+--------
+
+=============================  ==============================================================
+command                        what it does
+=============================  ==============================================================
+``make derivative-gds``        the patched copy of the sources, synthesis, floorplan, scan,
+                               spare cells, placement, clock trees, routing, GDS merge, seal
+                               ring and fill into ``build/padma_rrc64``
+``make derivative-signoff``    the sign-off command on level ``padma_rrc64`` and the
+                               project's own checks on its database, ending with a line
+                               ``N passed, N failed``
+``make handoff RELEASE=2.0``   the hand-off views into ``build/padma_rrc64/handoff``, each
+                               read back once, and a check that the pinout equals the
+                               committed *Padma-RRC pinout*
+=============================  ==============================================================
+
+The hand-off views keep the file names of release 1.x (``padma_rrc.gds``,
+``padma_rrc.lef`` and so on), because the top cell and its ports are the
+same, and the first line of the ``MANIFEST`` names release 2.0.

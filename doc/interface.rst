@@ -7,6 +7,20 @@ protocols and budgets, the registers behind the SPI slave, and the outcome
 wherever two requests can meet on one address or resource. How the chip
 arrives at its packets is in *Padma-RRC design plan*.
 
+Releases 1.0, 1.1 and 2.0 have the same ports, budgets and register map.
+They differ in the packet CRC's start value and in the number of links
+served, which sets ``LINKS_CFG`` and the ``DRAIN`` registers in use:
+
+=========================  ===========  ===========  ===========
+item                       release 1.0  release 1.1  release 2.0
+=========================  ===========  ===========  ===========
+``LINKS_CFG``              48 (0x0030)  48 (0x0030)  64 (0x0040)
+links served               0 to 47      0 to 47      0 to 63
+``DRAIN[l]`` addresses     0x0100 to    0x0100 to    0x0100 to
+                           0x012F       0x012F       0x013F
+packet CRC start           0x00         0xFF         0xFF
+=========================  ===========  ===========  ===========
+
 
 Ports
 =====
@@ -90,9 +104,10 @@ cells, 1.97 to 2.19 ns at the fast corner, for the hold side (design plan,
 
 A packet is four words in consecutive cycles with ``req_valid`` high, word 0
 first (format and CRC in the design plan under *Packet*). The CRC starts from
-0x00 in release 1.0 and from 0xFF in release 1.1, which gives 0x01D4 for word
-3 of the worked example there, against 0x0190 in release 1.0. Packets may follow
-back to back, so ``req_valid`` can stay high for any multiple of four cycles.
+0x00 in release 1.0 and from 0xFF in releases 1.1 and 2.0, which gives
+0x01D4 for word 3 of the worked example there, against 0x0190 in release
+1.0. Packets may follow back to back, so ``req_valid`` can stay high for any
+multiple of four cycles.
 A receiver counts words modulo four from the first cycle with ``req_valid``
 high after a cycle with it low. ``req_data`` is 0 while ``req_valid`` is low.
 
@@ -173,10 +188,12 @@ address                     name           access              reset    fields
 0x0002                      MERGE_WINDOW   RW                  0        [3:0] merge window in crossings
 0x0003                      HOLD_TIME      RW                  16       [7:0] hold time in crossings, taken by a slot when it opens
 0x0004                      DEPTH          RW                  8        [3:0] derandomizer depth, 0 acts as 1
-0x0005                      LINKS_CFG      RO                  LINKS    the parameter ``LINKS``
+0x0005                      LINKS_CFG      RO                  LINKS    the parameter ``LINKS``, the number of links served: 48 (0x0030) in
+                                                                        release 1.x, 64 (0x0040) in release 2.0
 0x0011 to 0x001F            WINDOW[t]      RW                  0        [1:0] eta half-width, [3:2] phi half-width of type t
 0x0020                      DROPPED_WORDS  RO, clear on write  0        object FIFO drops and discards, objects the expander discards
-0x0021                      IGNORED_LINK   RO, clear on write  0        updates with a link at or above ``LINKS``
+0x0021                      IGNORED_LINK   RO, clear on write  0        updates with a link at or above ``LINKS``. Release 2.0 has none, so
+                                                                        it stays 0
 0x0022                      BAD_HEADER     RO, clear on write  0        headers with a crossing above 3563
 0x0023                      FRAMING        RO, clear on write  0        object bus cycles with unequal valid halves
 0x0030, 0x0031              LOOKUP_COUNT   RO                  0        region lookups, low and high word
@@ -186,11 +203,14 @@ address                     name           access              reset    fields
 0x0038, 0x0039              UPDATE_FIRST   RO                  0        cycle counter at the first bitmap write
 0x003A, 0x003B              UPDATE_LAST    RO                  0        cycle counter at the latest bitmap write
 0x003C, 0x003D              PACKET_COUNT   RO                  0        packets published into the packet FIFO
-0x0100 + l                  DRAIN[l]       RW                  0        [9:0] drain time of link l < ``LINKS`` in crossings, 0 acts as 1
+0x0100 + l                  DRAIN[l]       RW                  0        [9:0] drain time of link l < ``LINKS`` in crossings, 0 acts as 1.
+                                                                        Must be written for every l < ``LINKS_CFG`` before traffic (below)
 0x4000 + 0x400 b + 4 r + w  region entry   RW                  invalid  bank b (0 = A, 1 = B), region r, word w
 ==========================  =============  ==================  =======  =====================================================================
 
-Address 0x0010 (type 0) reads 0. The error counters saturate at 0xFFFF.
+Address 0x0010 (type 0) reads 0, and so do the ``DRAIN`` addresses from
+0x0100 + ``LINKS`` to 0x01FF, which are unmapped. The error counters
+saturate at 0xFFFF.
 ``DROPPED_WORDS`` and ``FRAMING`` count events of the object bus. Events that
 happen while the object FIFO's reset handshake runs are held in 16-bit
 saturating counts on the write side and added, one per ``obj_clk`` cycle, once
@@ -208,6 +228,17 @@ events are registered first (LAST - FIRST is not affected). The count runs on
 the gated core clock, so it stands still while the idle gate is closed and
 LAST - FIRST spans only the cycles in which the core was awake. UPDATE_COUNT
 counts two in a cycle with two bitmap writes.
+
+``DRAIN`` of every link below ``LINKS_CFG`` must be written after ``rst_n``
+and before the trigger processor sends traffic. Its reset value 0 acts as one
+crossing, so a link left at it gets its credit back almost as soon as its
+packet has left and hardly ever throttles. In release 2.0 this concerns
+links 48 to 63 above all. A region map written for release 1.x that names
+them made no packets for them in release 1.x but does in release 2.0, and a
+release 1.x configuration leaves their ``DRAIN`` at 0. Software should read
+``LINKS_CFG`` and write ``DRAIN`` from 0 to ``LINKS_CFG`` - 1. The whole
+sequence is in the design plan under *Resets* (configuration after
+``rst_n``).
 
 Region entries
 --------------
@@ -258,7 +289,7 @@ header when no slot is free                                               waits,
 header match and a slot close waiting together                            they take turns, so the order is free: the header merges or opens a new slot
 object loading onto a slot proposed for closing                           waits one cycle, then matches again if the slot has closed
 slot closed before its header's objects arrive                            the header does not match again. The next object of the event matches and opens or merges a slot
-link at or above ``LINKS`` in a region entry                              the update is dropped and counted in ``IGNORED_LINK``
+link at or above ``LINKS`` in a region entry                              the update is dropped and counted in ``IGNORED_LINK``. Only release 1.x has such links (48 to 63)
 object FIFO full                                                          the word is dropped, then words are discarded until the next header, all counted in ``DROPPED_WORDS``
 packet FIFO full                                                          the scoreboard waits, no packet is lost
 link without credit while later slots have closed                         every later slot waits, because one slot is retired at a time

@@ -11,33 +11,94 @@ emulates the derandomizer of every front end, so that it never asks a front end
 for more than it can hold, and raises ``req_throttle`` towards the trigger
 processor when any link has run out of room.
 
-The chip is one flat die in IHP SG13G2 with its pad ring: about 31,000 placed
-cells and eight SRAM macros, with the core clock at 120.24 MHz (three times the
-bunch clock). The ports and registers, and everything a testbench can observe,
-are in the interface specification (*Padma-RRC interface*). The Python
-reference model (``model/rrc_model.py``) implements this document and is the
-testbench's expected output. Where the two disagree the document is right and
-the model is fixed.
+The chip is one flat die in IHP SG13G2 with its pad ring and eight SRAM
+macros, with the core clock at 120.24 MHz (three times the bunch clock). The
+plan started from an estimate of about 31,000 placed cells, and the cell
+counts of each release are in the table below. The ports and registers, and
+everything a testbench can observe, are in the interface specification
+(*Padma-RRC interface*). The Python reference model (``model/rrc_model.py``)
+implements this document and is the testbench's expected output. Where the
+two disagree the document is right and the model is fixed.
 
 The number of links is the parameter ``LINKS`` on ``rrc_core`` and
-``padma_rrc``, legal from 48 to 64. It stays at 64 until the first synthesis,
-after which it is set to the value whose placed cell count comes nearest
-31,000. Link numbers at or above ``LINKS`` are ignored and counted.
-The first synthesis chose ``LINKS`` = 48 (run 002).
+``padma_rrc``, legal from 48 to 64. It stayed at 64 until the first
+synthesis, which was to set it to the value whose placed cell count came
+nearest 31,000, and that synthesis chose ``LINKS`` = 48 (run 002). Releases
+1.0 and 1.1 serve 48 links. Link numbers at or above ``LINKS`` are ignored
+and counted, which can happen in release 1.x only.
 
-The planned size is therefore corrected from the estimate of about 31,000 to
-the trial synthesis at 48 links, the lowest legal link count: 38,000 cells as
-sign-off counts them (without buffers, inverters on clock nets and ties),
-against 37,992 in the layout of run 016. Sign-off holds the layout to 1.5
-times the planned size. The die outline, 2800 um square (7,840,000 um2, set
-by the east pad edge, see *Pad ring and die*), is held as a goal of sign-off.
+Release 2.0 is a 64-link derivative on the same die, core, pad ring, pad
+order and pinout as release 1.x, with the same SRAMs, clocks, modes, ports,
+resets, six scan chains, OCCs, request delay line, register map and reset
+values, and with release 1.1's function (CRC start 0xFF). It is a new
+base-layer design, with a macro plan of its own and spare cells (*Floorplan
+of release 2.0*, *Spare cells of release 2.0*). Its sign-off level is
+``padma_rrc64`` and its build folder ``build/padma_rrc64``.
 
-The RTL is frozen at commit c948c02. Coverage of the testbench runs in CI from
-the freeze on, and any later change to ``rtl/`` names its reason (a report, a
-review finding or a failing test) in its commit message and in ``runs/``.
+===============================================  ===================  ===================  ====================
+figure                                           release 1.0          release 1.1          release 2.0
+===============================================  ===================  ===================  ====================
+``LINKS``                                        48                   48                   64
+``LINKS_CFG`` reads                              48 (0x0030)          48 (0x0030)          64 (0x0040)
+links served                                     0 to 47              0 to 47              0 to 63
+updates with a link at or above ``LINKS``        dropped, counted in  dropped, counted in  none exist (the link
+                                                 ``IGNORED_LINK``     ``IGNORED_LINK``     field is 6 bits)
+packet CRC start                                 0x00                 0xFF                 0xFF
+built as                                         full flow            ECO on release       new base layers
+                                                                      1.0's routed         with spare cells
+                                                                      database
+sign-off level                                   ``padma_rrc``        ``padma_rrc-crc``    ``padma_rrc64``
+logic cells as sign-off counts them (planned)    37,738 (38,000)      37,796 in the        41,064 (41,000)
+                                                                      patched synthesis
+placed cells                                     47,086               47,086               51,430
+standard-cell area (um2)                         849,321              849,321              910,457
+utilization (cells and SRAMs over the core)      42.8%                42.8%                44.3%
+synthesis cells                                  39,249                                    42,320
+run                                              018                  019                  020
+===============================================  ===================  ===================  ====================
+
+For release 1.x the planned size is corrected from the estimate of about
+31,000 to the trial synthesis at 48 links, the lowest legal link count:
+38,000 cells as sign-off counts them (without buffers, inverters on clock
+nets and ties), against 37,992 in the layout of run 016. Release 2.0 is
+planned at 41,000 by the same count, release 1.0's 37,738 scaled by the 8.5%
+more cells that the trial syntheses gave at 64 links than at 48. Sign-off
+holds each layout to 1.5 times its planned size. The die outline, 2800 um
+square (7,840,000 um2, set by the east pad edge, see *Pad ring and die*), is
+held as a goal of sign-off in every release.
+
+The RTL of release 1.0 is frozen at commit c948c02. Coverage of the
+testbench runs in CI from the freeze on, and any later change to ``rtl/``
+names its reason (a report, a review finding or a failing test) in its
+commit message and in ``runs/``.
 One such change followed: the request delay line grew from six to eight
 cells (commit d940d40), for the window derived under *Request output delay*
 (run 017).
+
+Release 2.0 is built from a copy of release 1.0's locked RTL, model,
+testbench and cases in ``build/padma_rrc64/src``, which ``make
+derivative-source`` makes and patches. The patches are applied in this
+order:
+
+#. release 1.1's RTL and case patches (``eco/crc/crc_start.patch``,
+   ``eco/crc/cases.patch``), for the CRC start 0xFF;
+#. ``derivative/links64.patch``, one line in ``padma_rrc.sv`` that sets
+   ``LINKS`` from 48 to 64;
+#. ``derivative/bench.patch``, the testbench, case generator and model for
+   64 links;
+#. ``derivative/cases.patch``, the cases generated from it.
+
+We chose the patched copy over a derivative top file. The locked release
+1.0 RTL cannot change, and release 1.1's change already comes as a patch to
+a copy. A top file that wraps ``padma_rrc #(.LINKS(64))`` would add a level
+of hierarchy and rename every pad, scan port, clock controller and
+synchronizer instance, so the constraints, the floorplan script, the scan
+domains and sign-off's crossing entries would each need a second copy. The
+one-line patch keeps every instance name of release 1.x. No other RTL change
+was needed at 64 links, because the RTL already sizes the scoreboard (64
+credit counts, drain timers and pending bits, and the 640-bit bus of drain
+times), the configuration (64 drain times) and the arbiter (eight groups of
+eight) for 64 links, and serves the links below ``LINKS``.
 
 
 Data flow
@@ -137,8 +198,11 @@ A lookup gives updates as follows:
   leaves a bubble after it (below).
 
 An update whose link is at or above ``LINKS`` is dropped and counted in
-``IGNORED_LINK``. The bank-pair property is computed from the two entries
-alone, without regard to ``LINKS``.
+``IGNORED_LINK``. In release 1.x these are the entries that name links 48 to
+63. In release 2.0 the 6-bit link field names no link at or above ``LINKS``,
+so every valid entry gives an update and ``IGNORED_LINK`` stays 0. The
+bank-pair property is computed from the two entries alone, without regard to
+``LINKS``.
 
 The region lookup keeps a 256-bit bank-pair map in flops, one bit per region,
 set when the region's two committed entries form a bank pair. It is rebuilt
@@ -150,8 +214,9 @@ Bitmap rows
 
 The bitmap holds one 32-bit row per (slot, link): 32 slots x 64 links = 2048
 rows in four two-port 512 x 32 banks. The bank is link[1:0] and the row address
-is {slot[4:0], link[5:2]}. With ``LINKS`` below 64 the top rows of each slot are
-never written.
+is {slot[4:0], link[5:2]}. In release 1.x (``LINKS`` = 48) rows 12 to 15 of
+each slot, those of links 48 to 63, are never written. Release 2.0 uses every
+row.
 
 Slots
 -----
@@ -257,35 +322,35 @@ CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), no final inversion, over the
 56 bits from word 0 bit 15 to word 3 bit 8, most significant bit first. Its
 initial value depends on the release:
 
-=======  =============  =====================  ==================
-release  initial value  CRC of "123456789"     CRC of 56 zero bits
-=======  =============  =====================  ==================
-1.0      0x00           0xF4                   0x00
-1.1      0xFF           0xFB                   0x44
-=======  =============  =====================  ==================
+========  =============  =====================  ==================
+release   initial value  CRC of "123456789"     CRC of 56 zero bits
+========  =============  =====================  ==================
+1.0       0x00           0xF4                   0x00
+1.1, 2.0  0xFF           0xFB                   0x44
+========  =============  =====================  ==================
 
 With a zero start, a packet whose 56 covered bits are all zero carries CRC 0,
 so an all-zero word stream from a stuck or unpowered request bus passes a
-receiver's check. Release 1.1 starts from 0xFF, so such a stream fails it.
-The CRC is affine in its data, and the release 1.1 CRC of any packet is the
-release 1.0 CRC XOR 0x44. Only bits 6 and 2 differ.
+receiver's check. Releases 1.1 and 2.0 start from 0xFF, so such a stream
+fails it. The CRC is affine in its data, and the release 1.1 CRC of any packet
+is the release 1.0 CRC XOR 0x44. Only bits 6 and 2 differ.
 
 Worked example, link 10, crossing 1203 (0x4B3), length 2, mask 0x80000101:
 
 =======  ==========================================  ===========  ===========
-word     fields                                       release 1.0  release 1.1
+word     fields                                      release 1.0  1.1 and 2.0
 =======  ==========================================  ===========  ===========
 0        link 001010, length 000010, crossing 0100   0x2824       0x2824
-1        crossing 10110011, mask[31:24] 10000000      0xB380       0xB380
-2        mask[23:8]                                   0x0001       0x0001
-3        mask[7:0] 00000001, crc                      0x0190       0x01D4
+1        crossing 10110011, mask[31:24] 10000000     0xB380       0xB380
+2        mask[23:8]                                  0x0001       0x0001
+3        mask[7:0] 00000001, crc                     0x0190       0x01D4
 =======  ==========================================  ===========  ===========
 
 The CRC runs over the bytes 28 24 B3 80 00 01 01 and gives 0x90 in release
-1.0 and 0xD4 in release 1.1. The model computes this in ``packet_words`` and
-its tests check it. Release 1.1 is built as an ECO on the routed release 1.0
-database, and its RTL, model and testbench changes are the patch in
-``eco/crc/``.
+1.0 and 0xD4 in releases 1.1 and 2.0. The model computes this in
+``packet_words`` and its tests check it. Release 1.1 is built as an ECO on
+the routed release 1.0 database, and its RTL, model and testbench changes are
+the patch in ``eco/crc/``, which release 2.0's sources take as well.
 
 Credit, drain and throttle
 --------------------------
@@ -311,7 +376,9 @@ number is below ``DEPTH`` (1 to 15).
   appeared on ``req_data`` and no later than ``DRAIN[link]`` + 2 crossings
   after. The core must not count a packet as gone before its last word has
   reached the pins.
-* ``DEPTH`` 0 acts as 1, ``DRAIN`` 0 acts as 1.
+* ``DEPTH`` 0 acts as 1, ``DRAIN`` 0 acts as 1. ``DRAIN`` resets to 0, so
+  every served link's drain time must be programmed before traffic (see
+  *Configuration after rst_n* under *Resets*).
 * Because the scoreboard counts credits in use, a write of ``DEPTH`` acts at
   once. Raising it frees credits at once. Lowering it below the number in use
   keeps the link without credit until enough credits have returned.
@@ -495,6 +562,27 @@ most one every four cycles while the request stays high), and the empty
 port-A cycle reaches the banks four cycles later. An update in flight is never
 displaced. The scoreboard touches closed slots only, which take no updates, so
 its rows never meet an update's row.
+
+Arbiter and throttle at 64 links
+--------------------------------
+
+At 64 links the scoreboard's credit arbiter and the OR of the links' credit
+states into ``req_throttle`` are the core's widest fanouts, and the
+requirements list them as a risk. In release 2.0 they meet timing with
+margin, so nothing was done to them. ``make derivative-wide-paths`` gives
+their worst setup slack at the slow corner, against the 8.3167 ns period:
+
+=====================  ===========
+path end               setup slack
+=====================  ===========
+arbiter, first stage   +2.746 ns
+arbiter, second stage  +4.888 ns
+priority mask          +2.682 ns
+throttle OR            +2.307 ns
+=====================  ===========
+
+The chip's worst setup slack is +0.517 ns, into the SRAM inputs, and its
+worst hold slack +0.044 ns (run 020).
 
 Cycle budget of a walk
 ----------------------
@@ -714,7 +802,7 @@ at most eight to a buffer, and each level up groups the buffers of the level
 below within twice the span, so every net of the tree is short for its
 driver and every sink sits the same number of buffers below its
 synchronizer. The last buffer stands next to the synchronizer. In run 017
-the core reset reaches its 3,605 sinks through five levels, the
+(release 1.0) the core reset reaches its 3,605 sinks through five levels, the
 configuration reset its 1,114 sinks through four, and the ``rst_n`` pad net
 its 43 loads through two. Repair steps may neither resize the buffers nor
 buffer their nets.
@@ -789,6 +877,36 @@ initialization (256 core cycles, 2.1 us) and the write after the bitmap clear
 (512 cycles, 4.3 us). Register accesses are served during the clear. A
 region entry commit waits until the region bank initialization after
 ``rst_n`` has ended, and reads are served during it.
+
+**Configuration after rst_n.** After ``rst_n`` every register holds its
+reset value and every region entry is invalid. Software configures the chip
+over SPI before the trigger processor sends objects:
+
+#. Read ``LINKS_CFG``, the number of links served (48 in release 1.x, 64 in
+   release 2.0).
+#. Write ``WINDOW`` of every object type in use, ``MERGE_WINDOW``,
+   ``HOLD_TIME`` and ``DEPTH``.
+#. Write ``DRAIN[l]`` for every link l from 0 to ``LINKS_CFG`` - 1. One frame
+   from address 0x0100 does it.
+#. Write the region entries.
+#. Wait until ``req_throttle`` is low, which it is once the bank clear has
+   ended, then let the trigger processor send traffic.
+
+``DRAIN`` resets to 0, which acts as one crossing. A link whose ``DRAIN`` is
+left at its reset value gets its credit back almost as soon as its packet
+has left, so it hardly ever throttles, and its front end can be sent more
+requests than it holds. This matters when a release 1.x configuration is
+loaded into release 2.0. A region map written for release 1.x that names
+links 48 to 63 made no packets for them in release 1.x (the updates were
+counted in ``IGNORED_LINK``), but it makes packets for them in release 2.0,
+and a
+configuration that programs ``DRAIN`` of links 0 to 47 only leaves those
+links unthrottled. A release 1.x configuration is therefore not enough for
+release 2.0. Taking the link count from ``LINKS_CFG`` gives one sequence for
+every release. The derivative's testbench fails any phase that starts with a
+``DRAIN`` below ``LINKS_CFG`` not written since ``rst_n``, and its credit
+case shows ``req_throttle`` for link 63 (``DEPTH`` 1, ``DRAIN`` 700) falling
+one programmed drain time after the link's packet has left.
 
 **Region entries during a core soft reset.** The configuration path, region
 entry access included, is reset by ``rst_n`` alone. Entries can therefore be
@@ -872,7 +990,8 @@ corner 180 um square, and the bond pads and seal ring take 140 um on each side:
 For comparison, a square core at the starting utilization of 53% would hold
 about 0.55 mm2 of cells and 0.93 mm2 of macros in 2.79 mm2, 1.67 mm wide, for a
 die near 2.43 mm. So the pad ring sets the die, and the 2.04 mm core runs at
-about 36% overall. The macro area is:
+about 36% overall. The layouts measure 42.8% in release 1.0 and 44.3% in
+release 2.0, with more cells than the estimate. The macro area is:
 
 =====================  ================================  ==================  ======  ==========
 instance               macro                             size (um)           count   area (mm2)
@@ -897,6 +1016,11 @@ has all its signal pins on one long edge (Metal2, the bottom edge at R0) and
 its supply pins on vertical Metal4 stripes. Each is therefore placed at R0
 (pins down) or MX (pins up) only, never turned by 90 degrees: turned, its
 Metal4 pins would run parallel to the Metal5 grid stripes and never meet them.
+Every macro has a 20 um keep-out on each side, and the standard cell rows are
+cut back by it.
+
+Floorplan of release 1.x
+------------------------
 
 ================  ===========  ============  ==========  =========================================
 macro             row          orientation   pins face   serves
@@ -929,8 +1053,110 @@ The objects thus come in on the west side, go up into the object FIFO, run
 east under the top row through the expander and lookup, turn down into the
 merge channel, and leave from the scoreboard's east end through the packet FIFO
 to the east pads. Cells stay near the macros they serve, so the core domain
-spans less than the core and its tree stays within 3.5 ns. Every macro has a
-20 um keep-out on each side, and the standard cell rows are cut back by it.
+spans less than the core and its tree stays within 3.5 ns.
+
+Placement runs at a density of 0.6, with a soft blockage behind the lower
+row during global placement. The logic fills the upper two thirds of the
+core, and the lower third stays 83 to 96% free (*Padma-RRC integration
+notes*, *Later changes and free area*). Global route of release 1.0 ends
+1,299 tracks over the routing reserve (run 018), at the 60 um gaps between
+the banks, through which the logic above and below the block reaches the
+channel.
+
+Floorplan of release 2.0
+------------------------
+
+At 64 links on the release 1.x floorplan, global route of the derivative
+ended 76 tracks over the reserve. Release 2.0 therefore has a macro plan of
+its own, in which the channel opens to the east and no logic lies below the
+block, so that few of the channel's wires pass between the banks. The top
+row (object FIFO, region banks A and B under the north pads) stays where it
+is. The bitmap block moves into the south-west corner, against the core's
+halo, with 100 um between its two bank columns. The channel's west end is
+closed, its east end lies open to the scoreboard, and nothing reaches the
+channel from below. The packet FIFO moves to the south-east corner, mirrored
+with its pins up to the scoreboard and its read side near the east request
+pads. Placement runs at a density of 0.45 without the soft blockage, so the
+logic spreads over the band between the top row and the block, about
+1.25 mm tall, and over the column east of the block.
+
+Positions are the lower-left corners of the placed macros:
+
+=============  ===============================  ===============  ========  ========  ===========
+instance       macro                            size (um)        x (um)    y (um)    orientation
+=============  ===============================  ===============  ========  ========  ===========
+object FIFO    RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  400.40    2262.23   R0
+region bank A  RM_IHPSG13_1P_256x48_c2_bm_bist  596.48 x 118.78  1155.30   2280.42   R0
+region bank B  RM_IHPSG13_1P_256x48_c2_bm_bist  596.48 x 118.78  1803.30   2280.42   R0
+bitmap bank 0  RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  400.40    771.50    R0
+bitmap bank 1  RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  1185.68   771.50    R0
+bitmap bank 2  RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  400.40    401.73    MX
+bitmap bank 3  RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  1185.68   401.73    MX
+packet FIFO    RM_IHPSG13_2P_512x16_c2_bm_bist  402.61 x 219.77  1997.36   401.83    MX
+=============  ===============================  ===============  ========  ========  ===========
+
+The top row is that of release 1.x. The rest follows from the core box
+(380.16, 381.78 to 2419.68, 2419.20 um) and the 20 um halo:
+
+* lower bitmap row: core bottom + halo = 401.78, placed at 401.73 on the
+  placement grid;
+* channel: from the lower row's pin edge at 401.73 + 219.77 = 621.50 to
+  771.50, 150 um high with its middle at 696.5;
+* upper bitmap row: from 771.50 to 991.27;
+* west bank column: core left + halo = 400.16, placed at 400.40 like the
+  object FIFO above it;
+* east bank column: 400.40 + 685.49 + 100 = 1185.89, placed at 1185.68;
+* packet FIFO: core right - halo - width = 2419.68 - 20 - 402.61 = 1997.07,
+  placed at 1997.36, its pin edge at 621.60, level with the lower row's.
+
+The expected utilization follows from release 1.0. Its 0.849 mm2 of
+standard cells grows by about 0.06 mm2 at 64 links, to about 0.91 mm2, and
+with the SRAMs' 0.929 mm2 over the core's 4.155 mm2 that gives about 44%. Sign-off measures 44.3%
+(run 020).
+
+Global route at 64 links on this plan ends 1 track over the reserve (run
+020), against 1,299 in release 1.0. The one track is on one gcell edge on
+Metal2, at the mouth of the gap between banks 0 and 1, where channel wires
+turn north. The
+routing layers (Metal1 to Metal5), the power grid and the routing reserve
+are those of release 1.x.
+
+Spare cells of release 2.0
+--------------------------
+
+Release 2.0 holds 37 groups of spare cells, so that a later fix of the logic
+can be made in the metal layers alone. Their gates and flops are about 1% of
+the logic cells (407 of 41,064 as sign-off counts them). The groups are
+placed after the scan swap and before global placement, on a 7 x 6 grid over
+the core with 150 um margins, and a grid point inside a macro gets no group.
+Each group stands in one row, is fixed (FIRM) and keeps its place and names
+through the flow. A group holds:
+
+* ten gates, every input tied low and the output unloaded:
+  ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+  ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_xor2_1``, ``sg13g2_mux2_2``,
+  ``sg13g2_a21oi_2`` and ``sg13g2_o21ai_1``;
+* one scan flop with reset, ``sg13g2_sdfrbp_1``, with D tied low and
+  ``RESET_B`` tied high;
+* three ``sg13g2_tielo`` cells, at most 8 loads each, and one
+  ``sg13g2_tiehi``.
+
+Cells are named ``spare_<row>_<column>_<kind>``, with the kinds ``inv``,
+``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``, ``mux2``,
+``a21oi``, ``o21ai``, ``flop``, ``tie_high`` and ``tie_low_0`` to
+``tie_low_2``. The flow lists every group with its coordinates and region in
+``build/padma_rrc64/reports/2_2_spares.rpt``.
+
+The flop's clock is the core's gated clock, the output of the core idle gate
+(``u_core.u_idle_gate_core``), so the tree builder balances it with the core
+flops and a fix that uses it needs no new clock wire. Its ``SCE`` is on
+``scan_en``, and it is stitched by location into the four core scan chains,
+so it is timed and scanned like any core flop. A tied-off flop left out of
+the scan swap would instead stop the stitching and leave an unconstrained
+endpoint. Scan stitching, the scan shift simulation, the equivalence proof
+and the four-state reset simulation pass with the spare cells in (run 020).
+How a fix uses them, and how many stand in each region, is in *Padma-RRC
+integration notes*.
 
 
 Power grid
@@ -967,6 +1193,15 @@ between the rails of each row. Activ and GatPoly fill only fits outside the
 standard-cell rows, because it must keep 1 um from every NWell edge, so it
 lies between the pad ring and the core and in the macros' keep-outs.
 
+Release 2.0 adds a fine fill on Metal2 and Metal3 (``fill.py --fine``),
+which places the 1 um squares again on three shifted grids, in the holes
+between routed wires that the first grid misses. The derivative's logic
+spreads over more of the core, and the 800 um window in the north-east holds
+logic and little else. With the
+release 1.x fill that window fell to 24.7% on Metal2 and 24.4% on Metal3,
+below the 25% density rule. With the fine fill it holds 27.0% and 28.5%
+(run 020).
+
 Sign-off extracts its parasitics from the routed database, which holds no
 fill, so the coupling between fill and signal wires (at least 0.5 um apart on
 every metal) is not in the timing figures.
@@ -988,9 +1223,9 @@ chain    domain               ports
 
 Flops are swapped to scan flops after the floorplan and stitched by location
 after global placement. The four core chains take equal shares of the core
-flops, rounded up, so the last one can be up to three flops shorter. The
-falling-edge flops of a domain lead its chain, so every flop shifts once per
-cycle. The OCC flops and every synchronizer and reset-synchronizer flop
+flops, rounded up, so the last one can be up to three flops shorter. In
+release 2.0 the 37 spare flops are among them. The falling-edge flops of a
+domain lead its chain, so every flop shifts once per cycle. The OCC flops and every synchronizer and reset-synchronizer flop
 (instances ``u_occ_*``, ``u_sync_*``, ``u_reset_sync*``) are left off the
 chains, because in capture a synchronizer's first stage samples another
 domain and can go metastable. The idle gates are forced open by
