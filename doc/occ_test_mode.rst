@@ -22,20 +22,24 @@ Set-up
   chain 5 are held in reset and the chain breaks there.
 * ``obj_clk`` and ``sclk`` are not used: their domains take ``scan_clk``.
 
-The chain lengths below are taken from the placed netlist of the release run,
-run 018 (``LINKS`` = 48). They change with every netlist, and the scan shift
-simulation reads them from the netlist it checks.
+The chain lengths below are taken from the placed netlists of the release
+runs, run 018 for releases 1.0 and 1.1 (``LINKS`` = 48) and run 021 for
+release 2.0 (``LINKS`` = 64, with the 37 spare flops on the core chains).
+They change with every netlist, and the scan shift simulation reads them from
+the netlist it checks. Shift cycles equal the flop count on every chain but
+chain 5.
 
-=======  ================  ============  =============  ======  ============
-chain    domain            scan in       scan out       flops   shift cycles
-=======  ================  ============  =============  ======  ============
-0        core_clk          scan_in[0]    scan_out[0]    1774    1774
-1        core_clk          scan_in[1]    scan_out[1]    1774    1774
-2        core_clk          scan_in[2]    scan_out[2]    1774    1774
-3        core_clk          scan_in[3]    scan_out[3]    1774    1774
-4        req_clk           scan_in[4]    scan_out[4]    133     133
-5        obj_clk and sclk  scan_in[5]    scan_out[5]    240     239
-=======  ================  ============  =============  ======  ============
+=======  ================  ============  =============  ==============  ==============
+chain    domain            scan in       scan out       flops, 1.x      flops, 2.0
+=======  ================  ============  =============  ==============  ==============
+0        core_clk          scan_in[0]    scan_out[0]    1774            1908
+1        core_clk          scan_in[1]    scan_out[1]    1774            1908
+2        core_clk          scan_in[2]    scan_out[2]    1774            1908
+3        core_clk          scan_in[3]    scan_out[3]    1774            1906
+4        req_clk           scan_in[4]    scan_out[4]    133             133
+5        obj_clk and sclk  scan_in[5]    scan_out[5]    240 (239        240 (239
+                                                        cycles)         cycles)
+=======  ================  ============  =============  ==============  ==============
 
 The falling-edge flops of each domain lead its chain. Chain 5 is the only
 chain that has any, and a bit passes from its last falling-edge flop to the
