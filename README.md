@@ -9,15 +9,23 @@ front end's derandomizer and raises `req_throttle` when a link runs out of
 credit. The chip is one flat die in IHP SG13G2 with its pad ring: eight SRAM
 macros, a 120.24 MHz core clock, and the modes func, shift and capture.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 2.0](doc/layout-2.0.png)
 
-The picture is the routed chip of the release 1.0 run, run 018 (`make
-doc-picture`, drawn from the routed DEF, so without seal ring and fill), with
-the standard cells coloured by unit: the object FIFO and the two region
-banks under the north pads, the four bitmap banks around their merge
-channel, and the packet FIFO east of the lower row. The request delay lines
-are the short rows at the east pads. Release 1.1 differs from it in two
-cells of the scoreboard, which do not show at this scale.
+The picture is the routed chip of release 2.0, the 64-link derivative, from
+run 021 (`make derivative-doc-picture`, drawn from the routed DEF, so without
+seal ring and fill), with the standard cells coloured by unit. The object
+FIFO and the two region banks stay under the north pads. The four bitmap
+banks sit around their merge channel in the south-west corner, with the
+channel open to the east, and the packet FIFO in the south-east corner. The
+37 spare-cell groups are the short green-blue rows, and the request delay
+lines the short rows at the east pads.
+
+![Routed layout of release 1.0](doc/layout.png)
+
+Release 1.0's routed chip, from run 018 (`make doc-picture`), places the
+bitmap block in the middle of the core with the packet FIFO east of its
+lower row. Release 1.1 differs from it in two cells of the scoreboard, which
+do not show at this scale.
 
 ## Targets and results
 
@@ -26,42 +34,106 @@ SIGNOFF_ARGS=--release` and `make handoff` on a fresh clone of commit
 5e3b386 beside the project's checkout, so that the locked limits are
 compared. The release 1.1 column comes from run 019, `make signoff` on a
 fresh clone of commit 3f18cdc, which rebuilt release 1.0 and signed off both
+levels. The release 2.0 column comes from run 021, `make signoff` on a fresh
+clone of the release 2.0 commit, which rebuilt and signed off all three
 levels. Timing is sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty.
 
-| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | |
-|---|---|---|---|---|
-| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | met |
-| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | met |
-| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | met |
-| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | met |
-| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | met |
-| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | met |
-| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | met |
-| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | met |
-| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | | sign-off routing check pass, detailed route 0 violations | same | met |
-| static IR drop per rail | <= 3% | 0.24% | same | met |
-| crossings per object (object bus) | <= 1.0 | 1.0 | same | met |
-| region lookups per core cycle | >= 1.0 | 1.0 | same | met |
-| bitmap updates per core cycle | >= 2.0 | 2.0 | same | met |
-| req_clk cycles per packet | <= 4.0 | 4.0 | same | met |
-| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | met |
-| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | met |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | met |
-| standard cells as sign-off counts them | planned 38,000 (about 31,000 corrected to the trial synthesis at 48 links), at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | met |
-| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 | | 0, 0, 0 | met |
-| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) | | 2 (two gates swapped in place), 7 | met |
+| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | release 2.0 (run 021) | |
+|---|---|---|---|---|---|
+| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | +0.517 ns worst | met |
+| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | +0.044 ns worst (fast) | met |
+| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | +0.517 ns setup (slow), +0.414 ns hold (fast) | met |
+| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | 0.357 ns worst (core_clk in func and shift, slow); OCC registers 0.085 ns (slow), 0.253 ns (fast) | met |
+| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | 2.545 ns core_clk, 1.875 ns req_clk (slow) | met |
+| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | 3.82% (1.53 of 40.11 mW, typical corner) | met |
+| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | pass | met |
+| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | same die and core, 44.3% utilization | met |
+| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | | sign-off routing check pass, detailed route 0 violations | same | sign-off routing check pass, detailed route 0 violations, global route 1 track over the reserve (release 1.0: 1,299) | met |
+| static IR drop per rail | <= 3% | 0.24% | same | 0.24% | met |
+| crossings per object (object bus) | <= 1.0 | 1.0 | same | 1.0 | met |
+| region lookups per core cycle | >= 1.0 | 1.0 | same | 1.0 | met |
+| bitmap updates per core cycle | >= 2.0 | 2.0 | same | 2.0 | met |
+| req_clk cycles per packet | <= 4.0 | 4.0 | same | 4.0 | met |
+| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass (fine Metal2 and Metal3 fill) | met |
+| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% at 64 links | met |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20 at 64 links | met |
+| standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | met |
+| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 | | 0, 0, 0 |  | met |
+| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) | | 2 (two gates swapped in place), 7 |  | met |
 
 ## Status
 
-Run 019 gives `SIGNOFF PASS` for both levels, `padma_rrc` (release 1.0,
-rebuilt from a clean checkout) and `padma_rrc-crc` (release 1.1, the CRC ECO
-on it), and the project's own checks pass on both builds: the flow's layout
-checks (request outputs through their own delay cells), the clock report
-(OCC registers held to the skew limit), the reset trees, the OCC, scan shift
-and four-state reset simulations, idle power, and on release 1.1 the patched
-testbench on both levels' netlists. Run 018 signed release 1.0 off with
-`--release`. `signoff/pending` is empty.
+Run 021 gives `SIGNOFF PASS` for all three levels from a clean checkout:
+`padma_rrc` (release 1.0), `padma_rrc-crc` (release 1.1, the CRC ECO on it)
+and `padma_rrc64` (release 2.0, the 64-link derivative). The project's own
+checks pass on each build: the flow's layout checks (request outputs through
+their own delay cells), the clock report (OCC registers held to the skew
+limit), the reset trees, the OCC, scan shift and four-state reset
+simulations, idle power, and on release 1.1 the patched testbench on both
+levels' netlists. Run 018 signed release 1.0 off with `--release`.
+`signoff/pending` is empty.
+
+## Release 2.0
+
+Release 2.0 serves 64 links, the specification's planned count, on release
+1.x's die, pad ring, pinout and SRAMs, so a board built for release 1.x takes
+it without change. Its function is release 1.1's (CRC start 0xFF). A release
+1.x configuration is not enough, because links 48 to 63 are now served: the
+configuration must write `DRAIN` for every link below `LINKS_CFG` before
+traffic (the specification's *Configuration after rst_n* and the integration
+notes). The specification and the interface give every figure that differs
+by release.
+
+Release 2.0 is commit 8d3f921, signed off by run 021
+(`runs/021-release-2.0.rst`). Its sources are release 1.0's locked RTL in a
+copy under `build/padma_rrc64/src`, with release 1.1's patches and those in
+`derivative/`: `LINKS` set to 64, and the testbench, case generator and model
+for 64 links. The bench takes the link count from `LINKS_CFG`, reaches links
+48 to 63 in the workload, the random runs, the round-robin check and the
+drain steps, shows throttle on link 63 after its programmed drain time, and fails on a derivative whose link 63 credit is
+stuck, which release 1.1's bench passes (design review rows D1 and D2).
+
+It is a new base-layer design (run 020). The bitmap block moved into the
+south-west corner with its channel open to the east, and the packet FIFO to
+the south-east corner, so the logic uses the whole core and global route
+ends 1 track over the routing reserve, against 1,299 in release 1.0. 37
+spare-cell groups of ten gates and one scan flop on the core's gated clock,
+407 logic cells, are spread over the core and listed by region in the integration
+notes (row D3). The 64-link credit arbiter and throttle OR meet with 2.3 ns
+or more at the slow corner. The level is `padma_rrc64`, configured in
+`signoff/padma_rrc64.toml` with the locked `signoff/padma_rrc64.limits.toml`;
+`make handoff RELEASE=2.0` builds its views and checks that its pinout equals
+`doc/pinout.rst`.
+
+Verdict lines of run 021:
+
+    SIGNOFF PASS padma_rrc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc-crc: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The open items of release 1.0 below carry over. Release 2.0 adds these,
+each written up in run 020 or the specification:
+
+- Global route ends 1 track over the reserve on one Metal2 edge, at the
+  mouth of the gap between bitmap banks 0 and 1. Each variant tried in run
+  020 moved that edge rather than removing it. Detailed routing is clean.
+- In 5 of 19 trial placements the tree builder stopped on the scan clock
+  (`CTS-0900`), with and without spare cells, and the cause was not found.
+  The chosen placement builds its trees, and the flow repeats it exactly,
+  but a change of placement can bring the stop back.
+- The structure check reports none of the spare cells' constant outputs, and
+  an `[[allow]]` entry for them fails as matching no finding, so they are
+  listed in the configuration as comments.
+- The derivative's north-east 800 um window needs the fine Metal2 and Metal3
+  fill to meet the 25% density rule (27.0% and 28.5% with it).
+- The random runs reach links 48 to 60, and link 63 only in directed cases.
+  Five of the bench's twelve runs catch link 63's credit stuck.
+- The reference model's runs used to end before the last drain time; the
+  fix lives in the derivative's bench patch, since release 1.x's model stays
+  as it is.
+- Sign-off's `rtl` check rests 25 of release 2.0's 26,533 compare points on
+  random cycles; its `equiv` check against the synthesis proves every point.
 
 ## Release 1.1
 
@@ -143,11 +215,11 @@ Open or listed, each written up in `runs/` or the specification:
 
 To rebuild every view from a clean checkout: link `build/` to an empty
 folder, then `make gds` (layout, about 2 minutes, then GDS merge, seal ring
-and fill, about 5), `make signoff` (both levels, with the ECO and its GDS,
-the sign-off command and the project's own checks, 37 minutes from an
-empty build folder in run 019),
-`make handoff` or `make handoff RELEASE=1.1` (the hand-off views and their
-read-back, under a minute) and `make doc-picture`.
+and fill, about 5), `make signoff` (all three levels, with the ECO, the derivative and their
+GDS, the sign-off command and the project's own checks, 53 minutes from
+an empty build folder in run 021), `make handoff`, `make handoff RELEASE=1.1`
+or `make handoff RELEASE=2.0` (the hand-off views and their read-back, a few
+minutes each), `make doc-picture` and `make derivative-doc-picture`.
 
 The sign-off command is `signoff`, installed on the build machine; only its
 `SIGNOFF PASS` counts as signed off. The synthesis, layout, simulation and
@@ -157,10 +229,13 @@ equivalence tools and their versions are in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, the ECO's patched model tests and its lock, design and bench under sign-off, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off, equivalence, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
+| `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, the ECO's and the derivative's patched model tests and their lock, design and bench under sign-off, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off and equivalence for release 1.0 and the derivative, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
 | `make gds` | synthesis, floorplan, scan, grid, placement, clock trees, routing, GDS merge, seal ring and density fill into `build/padma_rrc/` |
-| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the ECO's database |
-| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0 and then the CRC ECO |
+| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the ECO's database and `RELEASE=2.0` the derivative's, whose pinout must equal `doc/pinout.rst` |
+| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO and the 64-link derivative |
+| `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
+| `make derivative-signoff` | sign-off of the derivative and the project's own checks on its database |
+| `make derivative-wide-paths`, `make derivative-free-area` | the worst paths into the 64-link credit arbiter and the throttle OR at both corners; free standard-cell area by region |
 | `make eco` | release 1.1: the patched copy, its synthesis, the ECO stage on the routed release 1.0 database, GDS merge and fill into `build/padma_rrc_crc/` |
 | `make eco-signoff` | sign-off of the ECO level and the project's own checks on its database |
 | `make eco-paths`, `make eco-bench-netlists` | setup and hold through the swapped gates on both levels; the patched testbench on both levels' netlists |
@@ -179,13 +254,14 @@ pytest (`.ci/run` installs it).
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, review table, integration notes and the OCC test-mode note |
+| `doc/` | specification, interface, review table, integration notes, the OCC test-mode note and the layout pictures |
 | `rtl/` | SystemVerilog, one module per file; the chip top is `padma_rrc` |
 | `tb/`, `tests/` | the chip testbench, generated cases, own simulations |
 | `model/` | the Python reference model |
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | the layout scripts, by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration of both levels, locked limits and the open items |
+| `signoff/` | sign-off configuration of the three levels, locked limits and the open items |
 | `eco/` | release 1.1's patches and the ECO level's design description |
+| `derivative/` | release 2.0's patches (64 links, bench, generated cases) and its design description |
 | `runs/` | the run table and the record of each run that decided something |
