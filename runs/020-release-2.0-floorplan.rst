@@ -105,8 +105,8 @@ failed as ``names that match no finding``. The configuration lists them as
 comments instead.
 
 Five of the 19 trial placements that reached the clock tree stage stopped in
-the tree builder with ``CTS-0900 Clock scan_clk: the tree does not reach its
-root``: routability-driven placement, 140 um column gaps at 0.45, spare grids
+the tree builder, which reported that the scan clock's tree did not reach its
+root: routability-driven placement, 140 um column gaps at 0.45, spare grids
 with 250 um margins at 0.45 and 0.5, and one without spare cells. The scan
 clock's four sinks sat in the same places in failing and passing runs. The
 chosen placement builds its trees, and the flow repeats it exactly. We did

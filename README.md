@@ -118,8 +118,9 @@ each written up in run 020 or the specification:
 - Global route ends 1 track over the reserve on one Metal2 edge, at the
   mouth of the gap between bitmap banks 0 and 1. Each variant tried in run
   020 moved that edge rather than removing it. Detailed routing is clean.
-- In 5 of 19 trial placements the tree builder stopped on the scan clock
-  (`CTS-0900`), with and without spare cells, and the cause was not found.
+- In 5 of 19 trial placements the tree builder stopped on the scan clock,
+  whose tree did not reach its root, with and without spare cells, and the
+  cause was not found.
   The chosen placement builds its trees, and the flow repeats it exactly,
   but a change of placement can bring the stop back.
 - The structure check reports none of the spare cells' constant outputs, and
