@@ -22,11 +22,8 @@ With release 1.x's floorplan, the 64-link netlist routes with +0.473 ns setup
 and +0.030 ns hold in the flow, and global route ends 76 tracks over the
 reserve (release 1.0: 1,299). The hot spots are again the 60 um gaps between
 the bitmap banks, where the scoreboard and the lookup reach the merge channel
-from above and below::
-
-  violation type: Vertical congestion
-    comment: capacity:12 usage:15 congestion:3
-    bbox = (1173.6000, 1519.2000) - (1180.8000, 1526.4000)
+from above and below. The worst edge, at (1173.6, 1519.2) um in the gap
+between banks 0 and 1, holds 15 vertical tracks against a capacity of 12.
 
 The logic sat in the upper two thirds, as in release 1.0. Lowering the
 placement density to 0.45 on this plan spread the scoreboard below the lower
@@ -68,10 +65,7 @@ detailed route at the slow corner. With the west block at mid height the
 logic still filled only the upper two thirds, so the block went to the
 corner. The chosen plan leaves 1 track over the reserve on one Metal2 edge,
 at the mouth of the gap between banks 0 and 1 where channel wires turn
-north::
-
-  comment: capacity:17 usage:18 congestion:1
-  bbox = (1101.6000, 770.4000) - (1108.8000, 777.6000)
+north: 18 vertical tracks against a capacity of 17 at (1101.6, 770.4) um.
 
 The variants that followed each moved the last edge rather than removing it
 (the slot table's read muxes and the region banks' pins took it), so the
