@@ -10,7 +10,8 @@ DERIVATIVE_STAMPS := $(DERIVATIVE_BUILD)/stamps
 DERIVATIVE_SOURCE := $(DERIVATIVE_BUILD)/src
 DERIVATIVE_FLOW := flow/$(DERIVATIVE_DESIGN)
 DERIVATIVE_SETUP := $(DERIVATIVE_FLOW)/setup.tcl
-DERIVATIVE_FLOW_FILES := $(sort $(wildcard $(DERIVATIVE_FLOW)/*.tcl))
+# Release 2.1's ECO stage lives beside them and is not one of its stages
+DERIVATIVE_FLOW_FILES := $(sort $(filter-out $(DERIVATIVE_FLOW)/eco_%.tcl,$(wildcard $(DERIVATIVE_FLOW)/*.tcl)))
 # In order: release 1.1's RTL and case patches, then the derivative's RTL,
 # bench and case patches
 DERIVATIVE_PATCHES := eco/crc/crc_start.patch eco/crc/cases.patch derivative/links64.patch derivative/bench.patch \
