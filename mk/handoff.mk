@@ -39,8 +39,8 @@ pinout: $(BUILD)/6_final.def
 # with several corners loaded the fast model takes the slow corner's delays.
 # Each is read back in a session of its own. The sessions run one after
 # another.
-# RELEASE selects the database: 1.0 is the release's own, 1.1 the CRC ECO's
-# and 2.0 the 64-link derivative's
+# RELEASE selects the database: 1.0 is the release's own, 1.1 the CRC ECO's,
+# 2.0 the 64-link derivative's and 2.1 the slot throttle ECO's
 RELEASE ?= 1.0
 
 ifeq ($(RELEASE),1.0)
@@ -62,9 +62,17 @@ handoff: $(DERIVATIVE_SOURCE)/applied
 	tail -n +2 doc/pinout.rst > $(DERIVATIVE_BUILD)/handoff/pinout.release_1.0.body
 	tail -n +2 $(DERIVATIVE_BUILD)/handoff/pinout.rst | diff - $(DERIVATIVE_BUILD)/handoff/pinout.release_1.0.body \
 	  && echo "handoff: release 2.0 pinout equals doc/pinout.rst"
+else ifeq ($(RELEASE),2.1)
+# Release 2.1 is the derivative's die and pads with a metal-only ECO
+handoff: $(SLOTS_BUILD)/6_final.gds $(SLOTS_BUILD)/6_final.spef
+	mkdir -p $(SLOTS_BUILD)/handoff
+	$(SLOTS_ON_FOLDER) handoff-views RELEASE=2.1 PINOUT_RST=$(SLOTS_BUILD)/handoff/pinout.rst
+	tail -n +2 doc/pinout.rst > $(SLOTS_BUILD)/handoff/pinout.release_1.0.body
+	tail -n +2 $(SLOTS_BUILD)/handoff/pinout.rst | diff - $(SLOTS_BUILD)/handoff/pinout.release_1.0.body \
+	  && echo "handoff: release 2.1 pinout equals doc/pinout.rst"
 else
 handoff:
-	@echo "handoff: RELEASE must be 1.0, 1.1 or 2.0, not $(RELEASE)"; exit 1
+	@echo "handoff: RELEASE must be 1.0, 1.1, 2.0 or 2.1, not $(RELEASE)"; exit 1
 endif
 
 handoff-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef

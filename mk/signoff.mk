@@ -1,9 +1,10 @@
-# Whole sign-off of the three levels, release 1.0, the CRC ECO on it and the
-# 64-link derivative: the layout to GDS, the sign-off command on it, and the
-# project's own checks of the targets that the command does not measure
+# Whole sign-off of the four levels, release 1.0, the CRC ECO on it, the
+# 64-link derivative and the slot throttle ECO on it: the layout to GDS, the
+# sign-off command on it, and the project's own checks of the targets that
+# the command does not measure
 
 SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-sim reset-x idle-power \
-  $(ECO_SIGNOFF_CHECKS) $(DERIVATIVE_SIGNOFF_CHECKS)
+  $(ECO_SIGNOFF_CHECKS) $(DERIVATIVE_SIGNOFF_CHECKS) $(SLOTS_SIGNOFF_CHECKS)
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: $(BUILD)/6_final.gds

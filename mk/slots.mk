@@ -108,3 +108,88 @@ slots-paths: $(DERIVATIVE_BUILD)/6_final.odb $(SLOTS_BUILD)/6_final.odb
 	cat $(SLOTS_BUILD)/reports/6_eco.paths.*.txt
 
 .PHONY: slots-paths
+
+# The release's check recipes on the ECO's folder, with the derivative's
+# settings, and never remaking its database there
+SLOTS_ON_FOLDER = $(MAKE) --no-print-directory BUILD=$(SLOTS_BUILD) RTL_FILES="$(SLOTS_RTL_FILES)" \
+  FLOW_DERIVATIVE=$(DERIVATIVE_SETUP) FLOW_DERIVATIVE_FILES="$(DERIVATIVE_FLOW_FILES)" \
+  SIGNOFF_LEVEL=$(SLOTS_LEVEL) SIGNOFF_CONFIG=$(SLOTS_CONFIG) -o $(SLOTS_BUILD)/6_final.odb \
+  -o $(SLOTS_BUILD)/6_final.v -o $(SLOTS_BUILD)/6_final.def -o $(SLOTS_BUILD)/6_final.spef -o $(SLOTS_BUILD)/6_final.gds
+
+# The patched testbench on netlists: its slot case must fail with release
+# 2.0's routed netlist and pass with the ECO's
+SLOTS_BENCH_TEST ?= slots_full
+SLOTS_TESTS_OUT := build/tests64_slots
+
+slots-bench-netlists: $(DERIVATIVE_BUILD)/6_final.v $(SLOTS_BUILD)/6_final.v $(SLOTS_SOURCE)/applied
+	$(if $(value sim_run),,$(error slots-bench-netlists: no simulator command, tools/tools.mk must define sim_run))
+	mkdir -p $(SLOTS_TESTS_OUT)
+	for level in release eco; do \
+	  netlist=$$( [ $$level = release ] && echo $(DERIVATIVE_BUILD)/6_final.v || echo $(SLOTS_BUILD)/6_final.v ); \
+	  printf '%s\n' $(KIT_MODELS) $$netlist $(SLOTS_SOURCE)/tb/padma_rrc_tb.sv > $(SLOTS_TESTS_OUT)/bench_$$level.f; \
+	  $(call sim_run,$(SLOTS_TESTS_OUT)/bench_$$level.f,padma_rrc_tb) +test=$(SLOTS_BENCH_TEST) \
+	    > $(SLOTS_TESTS_OUT)/bench_$$level.log 2>&1; echo $$? > $(SLOTS_TESTS_OUT)/bench_$$level.status; \
+	done
+	python3 scripts/slots_bench.py $(SLOTS_TESTS_OUT)
+
+# Sign-off of the ECO level and the project's own checks on its database
+SLOTS_SIGNOFF_CHECKS := slots-signoff-run slots-flow-checks slots-clock-report slots-reset-report \
+  slots-occ-sim slots-scan-sim slots-reset-x slots-idle-power slots-bench-netlists
+
+slots-signoff-run: $(SLOTS_BUILD)/6_final.gds $(SLOTS_BUILD)/1_synth.v
+	signoff run $(SLOTS_CONFIG) --out build/signoff/$(SLOTS_LEVEL) $(SIGNOFF_ARGS)
+
+slots-flow-checks: $(SLOTS_BUILD)/6_final.odb
+	$(SLOTS_ON_FOLDER) flow-checks
+
+slots-clock-report: $(SLOTS_BUILD)/6_final.odb
+	$(SLOTS_ON_FOLDER) clock-report
+
+slots-reset-report: $(SLOTS_BUILD)/6_final.odb
+	$(SLOTS_ON_FOLDER) reset-report
+
+slots-occ-sim: $(SLOTS_SOURCE)/applied
+	$(MAKE) --no-print-directory occ-sim TESTS_RTL="$(SLOTS_RTL_FILES)" TESTS_OUT=$(SLOTS_TESTS_OUT)
+
+slots-reset-x: $(SLOTS_SOURCE)/applied
+	$(MAKE) --no-print-directory reset-x TESTS_RTL="$(SLOTS_RTL_FILES)" TESTS_OUT=$(SLOTS_TESTS_OUT)
+
+slots-scan-sim: $(SLOTS_BUILD)/6_final.v
+	$(SLOTS_ON_FOLDER) scan-sim SCAN_NETLIST=$(SLOTS_BUILD)/6_final.v TESTS_OUT=$(SLOTS_TESTS_OUT)
+
+slots-idle-power: $(SLOTS_BUILD)/6_final.v $(SLOTS_BUILD)/6_final.spef $(SLOTS_SOURCE)/applied
+	$(SLOTS_ON_FOLDER) idle-power POWER_FINAL=$(SLOTS_BUILD) POWER_OUT=build/power64_slots \
+	  POWER_BENCH=$(SLOTS_SOURCE)/tb/padma_rrc_tb.sv
+
+slots-signoff: $(SLOTS_BUILD)/6_final.gds
+	@passed=0; failed=0; \
+	for check in $(SLOTS_SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); echo "signoff: $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$check FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off's drc check with the kit's extra rules, which the level leaves
+# out, on the release 2.1 GDS. It takes about an hour on one core, so it is
+# run on its own and not by make signoff. The configuration is the level's
+# with that one setting turned on, in the build folder.
+SLOTS_EXTRA_CONFIG := $(SLOTS_BUILD)/padma_rrc64_slots.extra_rules.toml
+
+slots-extra-drc: $(SLOTS_BUILD)/6_final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SLOTS_CONFIG) > $(SLOTS_EXTRA_CONFIG)
+	grep -q '^extra_rules = true$$' $(SLOTS_EXTRA_CONFIG)
+	signoff run $(SLOTS_EXTRA_CONFIG) --only drc --out build/signoff/$(SLOTS_LEVEL).extra-drc
+
+.PHONY: slots-bench-netlists slots-signoff slots-extra-drc $(SLOTS_SIGNOFF_CHECKS)
+
+# Spare cells left by region, and the free area, after the ECO
+slots-spares: $(SLOTS_BUILD)/6_final.def
+	python3 scripts/spares_left.py $(DERIVATIVE_BUILD)/reports/2_2_spares.rpt $(SLOTS_BUILD)/reports/6_eco.changes.rpt \
+	  --label "release 2.1"
+	python3 scripts/free_area.py $(SLOTS_BUILD)/6_final.def --label "release 2.1"
+
+.PHONY: slots-spares
