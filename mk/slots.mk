@@ -55,7 +55,7 @@ slots-synth: $(SLOTS_BUILD)/1_synth.v
 # made again. The check targets below run the release's recipes on the
 # ECO's folder, and must not remake its database there.
 SLOTS_FLOW := $(DERIVATIVE_FLOW)/eco_slots.tcl
-SLOTS_SEARCH := $(DERIVATIVE_FLOW)/free_slot_net.py
+SLOTS_SCRIPTS := $(DERIVATIVE_FLOW)/free_slot_net.py $(DERIVATIVE_FLOW)/keep_wires.py scripts/slots_paths.tcl
 
 ifneq ($(BUILD),$(SLOTS_BUILD))
 
@@ -65,13 +65,14 @@ $(DERIVATIVE_BUILD)/6_final.odb $(DERIVATIVE_BUILD)/6_sealring.gds: $(DERIVATIVE
 endif
 
 $(SLOTS_STAMPS)/layout.stamp: $(DERIVATIVE_BUILD)/6_final.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(FLOW_LIB) $(FLOW_SETUP_FILES) $(DERIVATIVE_FLOW_FILES) $(SLOTS_FLOW) $(SLOTS_SEARCH)
+	@python3 scripts/stamp.py $@ $< $(FLOW_LIB) $(FLOW_SETUP_FILES) $(DERIVATIVE_FLOW_FILES) $(SLOTS_FLOW) $(SLOTS_SCRIPTS)
 
 $(SLOTS_BUILD)/6_final.odb: $(SLOTS_STAMPS)/layout.stamp
 	mkdir -p $(SLOTS_BUILD)/logs $(SLOTS_BUILD)/reports
 	FLOW_DERIVATIVE=$(DERIVATIVE_SETUP) ECO_DIR=$(SLOTS_BUILD) $(PNR) $(SLOTS_FLOW) > $(SLOTS_BUILD)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $(SLOTS_BUILD)/logs/6_eco.log; exit 1; }
 	cat $(SLOTS_BUILD)/reports/6_eco.changes.rpt
+	$(slots_paths)
 
 $(SLOTS_BUILD)/6_final.def $(SLOTS_BUILD)/6_final.v $(SLOTS_BUILD)/6_final.spef: $(SLOTS_BUILD)/6_final.odb
 	@test -s $@
@@ -97,15 +98,18 @@ slots-layout: $(SLOTS_BUILD)/6_final.odb
 .PHONY: slots slots-layout
 
 # Setup and hold into the throttle register, on release 2.0 and on the ECO,
-# at both corners in every mode. Each corner is timed in a session of its own.
-slots-paths: $(DERIVATIVE_BUILD)/6_final.odb $(SLOTS_BUILD)/6_final.odb
-	rm -f $(SLOTS_BUILD)/reports/6_eco.paths.*.txt
+# at both corners in every mode. Each corner is timed in a session of its
+# own. The ECO stage's recipe runs it too, so that its report has them.
+slots_paths = rm -f $(SLOTS_BUILD)/reports/6_eco.paths.*.txt; \
 	for level in release eco; do for corner in slow fast; do for mode in $(MODES); do \
 	  FLOW_DERIVATIVE=$(DERIVATIVE_SETUP) ECO_DIR=$(SLOTS_BUILD) PATHS_LEVEL=$$level PATHS_CORNER=$$corner \
 	    PATHS_MODE=$$mode $(PNR) scripts/slots_paths.tcl > $(SLOTS_BUILD)/logs/paths.$$level.$$corner.$$mode.log 2>&1 \
 	    || { tail -20 $(SLOTS_BUILD)/logs/paths.$$level.$$corner.$$mode.log; exit 1; }; \
-	done; done; done
+	done; done; done; \
 	cat $(SLOTS_BUILD)/reports/6_eco.paths.*.txt
+
+slots-paths: $(DERIVATIVE_BUILD)/6_final.odb $(SLOTS_BUILD)/6_final.odb
+	$(slots_paths)
 
 .PHONY: slots-paths
 
@@ -193,3 +197,11 @@ slots-spares: $(SLOTS_BUILD)/6_final.def
 	python3 scripts/free_area.py $(SLOTS_BUILD)/6_final.def --label "release 2.1"
 
 .PHONY: slots-spares
+
+# Picture of the ECO's wiring for the README
+slots-doc-picture: $(SLOTS_BUILD)/6_final.def $(DERIVATIVE_FLOW)/picture_eco.py
+	$(PICTURE_PYTHON) $(DERIVATIVE_FLOW)/picture_eco.py $< doc/layout-2.1-eco.png \
+	  --changes $(SLOTS_BUILD)/reports/6_eco.changes.rpt \
+	  --platform $(FLOW_HOME)/platforms/ihp-sg13g2 --kit $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+.PHONY: slots-doc-picture

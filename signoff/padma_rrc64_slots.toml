@@ -43,7 +43,17 @@ max = 0
 figure = "nets_rerouted"
 max = 9
 
-# Spare cells: SPARE_LIST_PLAN
+# Spare cells: release 2.0's 37 groups named spare_<row>_<column>_<kind>,
+# less the three gates that this ECO uses, spare_3_2_or2, spare_3_2_mux2 and
+# spare_3_4_and2, which now drive the free-slot search and the throttle
+# register's D. The rest stay as in release 2.0:
+#   - every unused gate's inputs are tied low, and its output (X or Y) has
+#     no load;
+#   - each flop's D is tied low and RESET_B high, its Q feeds only the next
+#     flop's scan input, and its Q_N is open;
+#   - the ties (spare_*_tie_low_*, spare_*_tie_high) drive only their group.
+# The structure check reports none of them, and an [[allow]] entry for them
+# fails as matching no finding (run 020), so they are listed here.
 
 # The layout export needs the pad and bond-pad views besides the kit's tech
 # and cell LEFs, the same files that the flow reads
