@@ -6,8 +6,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. Rows R1 to
 R11 are the faults of the first review, rows S1 to S6 the cases of a second
 review, rows C1 to C6 shortfalls of the run 016 layout against the
-specification and a production hand-off, and rows D1 to D3 the faults found
-in the plan of the 64-link derivative, release 2.0. Every row has been taken into the design plan, and the last column
+specification and a production hand-off, rows D1 to D3 the faults found
+in the plan of the 64-link derivative, release 2.0, and rows E1 and E2 those
+found in the plan of release 2.1's metal-only ECO. Every row has been taken
+into the design plan, and the last column
 names what covers it: a run of the chip testbench by its ``test=`` argument,
 an assertion in the RTL by its label, one of the project's checks by its make
 target, or a sign-off item.
@@ -270,3 +272,32 @@ target, or a sign-off item.
        ``derivative-reset-x`` and ``derivative-early`` (no unconstrained
        endpoint); sign-off ``structure``, ``constrained`` and ``slack`` of
        ``padma_rrc64``, run 020
+   * - E1
+     - The directed case expected throttle to fall when the first slot of a
+       full table frees, but a waiting header retakes that slot 1 to 3 core
+       cycles later, so the pin shows no fall or a dip of one or two
+       ``req_clk_out`` cycles by chance of phase.
+     - high
+     - The specification and the interface state the dip. The ``slots_full``
+       case allows at most two low ``req_clk_out`` cycles where a slot frees
+       with a header waiting, and checks the fall within the bound where the
+       second slot frees with none waiting. The freeing times are bounded
+       from the stimulus, because sign-off's bench may not reach into the
+       design.
+     - run ``test=bank_pair`` and ``test=slots_full`` of the release 2.1
+       bench on the RTL and on both routed netlists (``make
+       slots-bench-netlists``: release 2.0 fails, release 2.1 passes),
+       run 022
+   * - E2
+     - The planned OR2 in front of the throttle register assumed that it
+       stores throttle itself, but it resets high on a clear-pin flop and
+       stores the complement, so an OR2 would hold throttle low exactly
+       while no slot is free.
+     - medium
+     - The ECO stage reads the stored polarity from the database (the RTL
+       reset value in the register's name against the cell's reset pin)
+       and takes an AND2 of the next-state net and "some slot is free" for
+       a complement-storing register.
+     - sign-off ``equiv`` of ``padma_rrc64-slots`` against the patched RTL's
+       synthesis, and ``test=slots_full`` on the ECO's routed netlist, run
+       022

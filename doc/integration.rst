@@ -351,3 +351,87 @@ command                        what it does
 The hand-off views keep the file names of release 1.x (``padma_rrc.gds``,
 ``padma_rrc.lef`` and so on), because the top cell and its ports are the
 same, and the first line of the ``MANIFEST`` names release 2.0.
+
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with one change in the metal layers:
+``req_throttle`` is also high while none of the 32 slots is free. Die, pads,
+pinout, supplies, clocks, modes, timing budgets, register map and reset
+values are those of release 2.0, and so is its configuration.
+
+For the board and the trigger processor
+---------------------------------------
+
+``req_throttle`` may now rise while every link has credit. In release 2.0 a
+full slot table stalled the walk with throttle low, and the first sign was
+words dropped from the object FIFO and counted in ``DROPPED_WORDS``. In
+release 2.1 throttle rises once the last free slot is taken, within 4
+``req_clk`` cycles plus 8 core cycles, and the trigger processor can hold
+back before data is lost. A trigger processor that takes throttle as "some
+front end is full" must take it as "the chip can accept no more for now".
+
+While the table stays full, a header that waits takes each slot as it
+frees, so ``req_throttle`` may dip for one or two ``req_clk_out`` cycles
+there, or show no dip at all. It falls once a slot frees with no header
+waiting and no other condition holds (*Padma-RRC interface*, request bus).
+
+Spare cells used and left
+-------------------------
+
+The ECO used three spare gates of release 2.0, two in the group next to the
+slot table and one next to the throttle register, both groups in the middle
+centre region:
+
+================  ==============  ==============================================
+cell              master          use
+================  ==============  ==============================================
+spare_3_2_or2     sg13g2_or2_2    slots 0 to 15 or slots 24 to 31 free
+spare_3_2_mux2    sg13g2_mux2_2   that or slots 16 to 23 free: some slot is free
+spare_3_4_and2    sg13g2_and2_2   new D of the throttle register
+================  ==============  ==============================================
+
+No spare flop was used, so the scan chains and their lengths are those of
+release 2.0. ``make slots-spares`` counts what is left by region:
+
+================  ======  =====  ====  ====  ==========
+region            groups  gates  used  left  flops left
+================  ======  =====  ====  ====  ==========
+north-west        4       40     0     40    4
+north-centre      6       60     0     60    6
+north-east        4       40     0     40    4
+middle-west       4       40     0     40    4
+middle-centre     6       60     3     57    6
+middle-east       4       40     0     40    4
+south-west        2       20     0     20    2
+south-centre      3       30     0     30    3
+south-east        4       40     0     40    4
+total             37      370    3     367   37
+================  ======  =====  ====  ====  ==========
+
+Group ``spare_3_2`` keeps its inverter, buffer, NAND2, NOR2, AND2, XOR2,
+A21OI, O21AI and flop, and ``spare_3_4`` keeps all but its AND2. The free
+area is that of release 2.0, because no cell moved.
+
+Building
+--------
+
+=============================  ==============================================================
+command                        what it does
+=============================  ==============================================================
+``make slots``                 the patched copy of release 2.0's sources, synthesis of it,
+                               the ECO stage on the routed release 2.0 database, GDS merge
+                               and fill into ``build/padma_rrc64_slots``
+``make slots-signoff``         the sign-off command on level ``padma_rrc64-slots`` and the
+                               project's own checks on its database, ending with a line
+                               ``N passed, N failed``
+``make slots-paths``           setup and hold into the throttle register on release 2.0 and
+                               2.1, at both corners in every mode
+``make slots-extra-drc``       sign-off's drc check with the kit's extra rules on the
+                               release 2.1 GDS (about an hour)
+``make handoff RELEASE=2.1``   the hand-off views into ``build/padma_rrc64_slots/handoff``,
+                               each read back once, and a check that the pinout equals the
+                               committed *Padma-RRC pinout*
+=============================  ==============================================================
+

@@ -122,9 +122,29 @@ cycle, so that ``req_valid`` falls in between.
 
 ``req_throttle`` is a level. It is high while any link has no credit and while
 the core is in reset or clearing its banks, and it is high while the request
-domain is in reset. It follows the core's condition within 4 ``req_clk``
-cycles plus 8 core cycles. Credit rules are in the design plan under *Credit,
+domain is in reset. From release 2.1 on it is also high while none of the 32
+slots is free. It follows the core's condition within 4 ``req_clk`` cycles
+plus 8 core cycles. Credit rules are in the design plan under *Credit,
 drain and throttle*.
+
+=======================================  ============  ============
+``req_throttle`` is high while           release 1.x   release 2.1
+                                         and 2.0
+=======================================  ============  ============
+a link below ``LINKS`` has no credit     yes           yes
+the core is in reset or clearing banks   yes           yes
+the request domain is in reset           yes           yes
+none of the 32 slots is free             no            yes
+=======================================  ============  ============
+
+In release 2.1 a header that finds every slot taken waits, and takes the
+first slot that is freed 1 to 3 core cycles later. The slot condition
+therefore drops for those 1 to 3 cycles while the table stays full, and
+``req_throttle`` may show that as one or two low ``req_clk_out`` cycles, or
+not at all, depending on the phase of ``req_clk``. A receiver should treat
+such a dip like any other change of the level. Once a slot frees with no
+header waiting, ``req_throttle`` falls within the same bound, unless another
+condition holds it. ``STATUS[0]`` reads the same throttle in every release.
 
 The bus sends one packet per four ``req_clk`` cycles when packets are queued.
 

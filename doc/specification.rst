@@ -404,9 +404,26 @@ number is below ``DEPTH`` (1 to 15).
 
 ``req_throttle`` is high while any link below ``LINKS`` has ``DEPTH`` or more
 credits in use, and while the core domain is in reset or clearing its banks.
-It is synchronized into ``req_clk`` on the always-on branch and leaves through
-the same delay line and output flop arrangement as the data. It follows a change of the core's
-condition within 4 ``req_clk`` cycles plus 8 core cycles.
+From release 2.1 on it is also high while none of the 32 slots is free. A
+slot counts as taken from the cycle in which a header opens it until the
+scoreboard frees it after its last packet. The conditions are ORed in front
+of the scoreboard's throttle register (``throttle_core``) in the core domain,
+which is synchronized into ``req_clk`` on the always-on branch and leaves
+through the same delay line and output flop arrangement as the data. It
+follows a change of the core's condition within 4 ``req_clk`` cycles plus 8
+core cycles, and ``STATUS[0]`` reads the same register.
+
+In release 2.1 a header that finds every slot taken waits (see *Cycle budget
+of a walk*) and takes the first slot that is freed, 1 to 3 core cycles
+later, so the table is full again. The slot condition drops for those 1 to 3
+cycles (8 to 25 ns), and the synchronizer may pass that dip to the pin as one
+or two low ``req_clk`` cycles or not at all. The testbench allows the dip
+where a slot frees with a header waiting, and checks the fall within the
+bound only where a slot frees with none waiting.
+
+Release 1.x and 2.0 raise no throttle for a full slot table. The walk then
+stalls, the object FIFO fills, and words are dropped and counted in
+``DROPPED_WORDS`` before the trigger processor is told anything.
 
 Why drain on leave: with ``DEPTH`` 1, ``DRAIN`` 60 and fifty packets queued
 ahead (two crossings each), a credit that returned 60 crossings after the build
@@ -599,6 +616,9 @@ header after an object of 3 or more positions       0
 header after a header or an object of 1 or 2        up to 3
 header with no free slot                            until a slot frees
 ==================================================  =======================
+
+From release 2.1 on, ``req_throttle`` is high while a header waits for a
+slot (*Credit, drain and throttle*).
 
 
 
@@ -1157,6 +1177,56 @@ endpoint. Scan stitching, the scan shift simulation, the equivalence proof
 and the four-state reset simulation pass with the spare cells in (run 020).
 How a fix uses them, and how many stand in each region, is in *Padma-RRC
 integration notes*.
+
+
+Metal-only ECO of release 2.1
+-----------------------------
+
+Release 2.1 adds the slot condition to ``req_throttle`` on the routed
+release 2.0 database, in the metal layers and vias alone, with spare cells.
+Every cell of release 2.0 keeps its master and place, filler cells
+included. The RTL change is ``eco/slots/no_free_slot.patch``: the slot table
+gives ``no_free_slot``, the inverse of its free-slot search, to the
+scoreboard, which ORs it into the next state of ``throttle_core``. Its
+model, bench and case patches lie beside it, and ``make slots-source``
+applies all four to a copy of release 2.0's sources in
+``build/padma_rrc64_slots/src``. The level is ``padma_rrc64-slots``.
+
+The ECO stage, ``flow/padma_rrc64/eco_slots.tcl``, finds every object by
+query on the release 2.0 database:
+
+* The throttle register is found by its name in the scoreboard. Its name
+  carries the RTL reset value (1) and its cell, ``sg13g2_sdfrbpq_1``, has a
+  clear pin only, so it stores the complement of throttle. The gate in front
+  of its D is therefore an AND2 of the existing next-state net and "some slot
+  is free". A register that stored the true value would take an OR2 with
+  "no slot is free".
+* The free-slot search is found by its function.
+  ``flow/padma_rrc64/free_slot_net.py`` simulates every net whose cone
+  reaches only the 64 slot-state registers, over slot states with all slots
+  taken, with one slot free and at random. Synthesis merged the whole search
+  into the slot table's priority logic, and the widest nets left cover slots
+  0 to 15, 16 to 23 and 24 to 31, each true when one of its slots is free.
+* The spare gates come from the groups nearest each end. An OR2 and a MUX2
+  of group ``spare_3_2``, next to the slot table, join the three parts (the
+  MUX2 selects its first input by itself, which ORs the pair). An AND2 of
+  group ``spare_3_4``, 66 um from the register, makes its new D.
+
+The new wire from ``spare_3_2`` to ``spare_3_4`` is 568 um long, 552 um of
+it on Metal5, and is driven by the MUX2. No buffer was needed: the path from
+the slot states through the new gates has 4.66 ns of setup slack at the slow
+corner, and the register's other input lost 0.32 ns, from +2.307 to
++1.988 ns (run 022).
+
+Only the planned nets are routed again: the three parts of the search and
+the next-state net, which gain a pin, the three new gate outputs, and the two
+tie-low nets that lose spare inputs, nine nets in all. The router cures the
+loops that it finds on nine other nets of release 2.0 when it runs, and can
+move a neighbour aside for a new pin. The stage therefore puts the release
+2.0 wiring back on every net outside the plan and reads the layout again.
+Should that leave a violation, it gives up the spare gate next to it and
+makes the change again with the next nearest one. Sign-off holds the ECO to release 2.0's base layers, clock
+tree, ports, pins, pin order and outline, and to nine rerouted nets.
 
 
 Power grid
