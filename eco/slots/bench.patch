@@ -4,9 +4,21 @@ throttle, the dip where the waiting header takes the freed slot and the fall
 once a slot frees with no header waiting. The bank_pair run ends with it, and
 +test=slots_full runs it alone.
 
+The case generator also writes each case's model throttle (NAME.thr: every
+early and late run of every phase, with its throttle and full-table
+intervals), and the testbench compares req_throttle with it in every phase.
+
 --- a/tb/padma_rrc_tb.sv
 +++ b/tb/padma_rrc_tb.sv
-@@ -31,6 +31,21 @@
+@@ -15,6 +15,7 @@
+   localparam int CLEAR_CYCLES = 512;
+   localparam int STIM_MAX = 4096;
+   localparam int EXP_MAX = 4096;
++  localparam int THROTTLE_MAX = 2048;
+   localparam int MESSAGE_LIMIT = 40;
+   localparam real WATCHDOG_NS = 4.0e6;
+ 
+@@ -31,6 +32,34 @@
    // rounded up, and the sampling edge
    localparam int THROTTLE_LEAD_CYCLES = 17 + 1;
  
@@ -25,10 +37,36 @@ once a slot frees with no header waiting. The bank_pair run ends with it, and
 +  localparam real SLOT_DIP = 3 * CORE_PERIOD;
 +  localparam int SLOT_DIP_CYCLES = 2;
 +
++  // Throttle against the model's runs. A model cycle is a third of a
++  // crossing from the obj_clk edge that starts the phase's first word. The
++  // pin follows the condition within the throttle path and is seen on the
++  // next sampling edge.
++  localparam real MODEL_CYCLE = CROSSING / 3.0;
++  localparam real THROTTLE_LAG = THROTTLE_PATH + REQ_PERIOD;
++
++  // Both ends of a compared stretch move in by one crossing for the phase of
++  // the core's crossing tick, which the model puts on its own cycle 0, and by
++  // two for the spread of a credit return (DRAIN to DRAIN + 2 crossings after
++  // the last word), which the model's fixed leave latency does not give
++  localparam real THROTTLE_MARGIN = 3 * CROSSING;
++
    // The last link of release 2.0 and its drain time in the credit case
    localparam int TOP_LINK = 63;
    localparam int TOP_DRAIN = 700;
-@@ -185,6 +200,10 @@
+@@ -49,6 +78,12 @@
+   localparam logic [7:0] OP_TIMED_STATUS = 8'h17;
+   localparam logic [7:0] OP_PHASE_END = 8'h1F;
+ 
++  // Throttle records: a model run of a phase, an interval of it with throttle
++  // high, and one with every slot taken
++  localparam logic [3:0] THROTTLE_RUN = 4'd1;
++  localparam logic [3:0] THROTTLE_HIGH = 4'd2;
++  localparam logic [3:0] THROTTLE_FULL = 4'd3;
++
+   // Register addresses
+   localparam logic [15:0] CTRL = 16'h0000;
+   localparam logic [15:0] STATUS = 16'h0001;
+@@ -185,6 +220,10 @@
    bit word_framing[$];
    int words_sent = 0;
  
@@ -39,7 +77,7 @@ once a slot frees with no header waiting. The bank_pair run ends with it, and
    bit obj_pins_held = 1'b0;
  
    initial begin
-@@ -202,6 +221,10 @@
+@@ -202,6 +241,10 @@
          #3.0;
          obj_valid = 1'b1;
          obj_data = word[31:16];
@@ -50,16 +88,30 @@ once a slot frees with no header waiting. The bank_pair run ends with it, and
          @(negedge obj_clk);
          #3.0;
          obj_valid = !framing;
-@@ -395,15 +418,15 @@
+@@ -374,6 +417,8 @@
+ 
+   logic [63:0] stim[STIM_MAX];
+   logic [91:0] expected_mem[EXP_MAX];
++  logic [63:0] throttle_mem[THROTTLE_MAX];
++  string loaded_case = "";
+   int stim_pc = 0;
+   int load_id = 0;
+   int phase_index = 0;
+@@ -395,15 +440,20 @@
        stim[index] = 64'd0;
      for (int index = 0; index < EXP_MAX; index++)
        expected_mem[index] = 92'd0;
 -    path = {"build/padma_rrc64/src/tests/cases/", name, ".stim"};
++    for (int index = 0; index < THROTTLE_MAX; index++)
++      throttle_mem[index] = 64'd0;
 +    path = {"build/padma_rrc64_slots/src/tests/cases/", name, ".stim"};
      $readmemh(path, stim);
 -    path = {"build/padma_rrc64/src/tests/cases/", name, ".exp"};
 +    path = {"build/padma_rrc64_slots/src/tests/cases/", name, ".exp"};
      $readmemh(path, expected_mem);
++    path = {"build/padma_rrc64_slots/src/tests/cases/", name, ".thr"};
++    $readmemh(path, throttle_mem);
++    loaded_case = name;
      load_id++;
      phase_index = 0;
      stim_pc = 0;
@@ -69,7 +121,7 @@ once a slot frees with no header waiting. The bank_pair run ends with it, and
      for (int index = 0; index < EXP_MAX; index++) begin
        logic [91:0] line;
        int key;
-@@ -594,6 +617,30 @@
+@@ -594,6 +644,30 @@
      return 1'b0;
    endfunction
  
@@ -100,7 +152,208 @@ once a slot frees with no header waiting. The bank_pair run ends with it, and
    function automatic bit throttle_changed_between(realtime start, realtime stop);
      foreach (throttle_change_time[index])
        if (throttle_change_time[index] > start && throttle_change_time[index] <= stop)
-@@ -1669,6 +1716,99 @@
+@@ -659,6 +733,11 @@
+   realtime phase_start_time = 0;
+   logic [15:0] shadow[int];
+ 
++  // Where the pin is not compared with the model in the current phase
++  realtime unjudged_start[$];
++  realtime unjudged_end[$];
++  realtime req_reset_start = 0;
++
+   task automatic timed_worker();
+     logic [63:0] entry;
+     logic [15:0] value;
+@@ -670,8 +749,17 @@
+       case (entry[63:56])
+         OP_TIMED_WRITE: begin
+           timed_write_start.push_back($realtime);
++          if (entry[31:16] == CTRL && entry[2])
++            req_reset_start = $realtime;
+           spi_write(entry[31:16], entry[15:0]);
+           timed_write_end.push_back(spi_frame_end);
++
++          // A request-domain reset sets the throttle flops, which the model leaves out
++          if (entry[31:16] == CTRL && !entry[2] && req_reset_start > phase_start_time) begin
++            unjudged_start.push_back(req_reset_start);
++            unjudged_end.push_back(spi_frame_end + THROTTLE_LAG);
++            req_reset_start = 0;
++          end
+         end
+         OP_TIMED_STATUS: begin
+           spi_read(STATUS, value);
+@@ -689,6 +777,8 @@
+           measure_armed = measure_packets > 0;
+           req_run = 1'b1;
+           req_start_time = $realtime;
++          unjudged_start.push_back(req_stop_time);
++          unjudged_end.push_back(req_start_time + THROTTLE_LAG);
+         end
+         default: fail($sformatf("bad timed entry %h", entry));
+       endcase
+@@ -794,6 +884,14 @@
+     phase_abort = 1'b0;
+     phase_base = obj_cycle + 4;
+     timed_queue.delete();
++    unjudged_start.delete();
++    unjudged_end.delete();
++    fork
++      begin
++        wait (obj_cycle >= phase_base);
++        phase_origin = $realtime;
++      end
++    join_none
+     while (stim[stim_pc][63:56] != OP_PHASE_END && stim[stim_pc][63:56] != OP_END) begin
+       entry = stim[stim_pc];
+       case (entry[63:56])
+@@ -834,9 +932,137 @@
+       // The phase lasts until the model has every credit back
+       fail($sformatf("throttle still high at the end of phase %0d of case %0d", phase_index, load_id));
+     end
++    check_throttle_model(reset_fall_time > phase_origin ? reset_fall_time : $realtime);
+     phase_index++;
+   endtask
+ 
++  // Throttle at the pins against the model's runs of the phase: early and
++  // late timing, and each placement of a soft reset. Where every run agrees
++  // on a level, the pin must show it from the later start plus the throttle
++  // lag to the earlier end, both moved in by the margin. Shorter stretches,
++  // such as the dip where a waiting header takes a freed slot, are not judged.
++  //
++  // The expander matches a header while the previous object still walks,
++  // and the model matches it after that walk. With a short hold time the
++  // early slot can close before its object walks, and the object then takes
++  // a second one, so the table can fill long before the model's does (about
++  // 370 cycles in the bank-pair case). Low stretches are therefore judged
++  // only after every run's last full table.
++  realtime phase_origin = 0;
++  realtime reset_fall_time = 0;
++  int throttle_windows[2] = '{0, 0};
++  int throttle_phases = 0;
++
++  always @(negedge rst_n)
++    reset_fall_time = $realtime;
++
++  function automatic void check_throttle_model(realtime limit);
++    bit [15:0] runs = 16'd0;
++    int high_run[$];
++    longint high_start[$];
++    longint high_end[$];
++    longint bounds[$];
++    int level = -1;
++    longint level_start = 0;
++    longint full_end = 0;
++    foreach (throttle_mem[index]) begin
++      logic [63:0] line = throttle_mem[index];
++      if (int'(line[63:56]) != phase_index)
++        continue;
++      if (line[55:52] == THROTTLE_RUN)
++        runs[line[51:48]] = 1'b1;
++      else if (line[55:52] == THROTTLE_HIGH) begin
++        high_run.push_back(int'(line[51:48]));
++        high_start.push_back(longint'(line[47:24]));
++        high_end.push_back(longint'(line[23:0]));
++        bounds.push_back(longint'(line[47:24]));
++        bounds.push_back(longint'(line[23:0]));
++      end else if (line[55:52] == THROTTLE_FULL && longint'(line[23:0]) > full_end)
++        full_end = longint'(line[23:0]);
++    end
++    if (runs == 16'd0) begin
++      fail($sformatf("no model throttle for phase %0d of %s", phase_index, loaded_case));
++      return;
++    end
++    if (trace)
++      $display("[%0t ps] throttle check of %s phase %0d: origin %0.3f ns, limit %0.3f ns, %0d unjudged", $time,
++               loaded_case, phase_index, phase_origin, limit, unjudged_start.size());
++    throttle_phases++;
++
++    // Stretches in which the runs agree
++    bounds.push_back(0);
++    bounds.sort();
++    bounds = bounds.unique();
++    foreach (bounds[step]) begin
++      bit [15:0] high = 16'd0;
++      int now;
++      foreach (high_run[index])
++        if (high_start[index] <= bounds[step] && bounds[step] < high_end[index])
++          high[high_run[index]] = 1'b1;
++      now = high == runs ? 1 : high == 16'd0 ? 0 : -1;
++      if (now == level)
++        continue;
++      if (level == 1 || (level == 0 && bounds[step] > full_end))
++        judge_throttle(level, level == 0 && level_start < full_end ? full_end : level_start, bounds[step], 1'b0, limit);
++      level = now;
++      level_start = bounds[step];
++    end
++    if (level >= 0)
++      judge_throttle(level, level == 0 && level_start < full_end ? full_end : level_start, 0, 1'b1, limit);
++  endfunction
++
++  // First sample in [from, to] away from level, or -1. A low pulse of at most
++  // SLOT_DIP_CYCLES inside a high stretch is passed over: a freed slot or a
++  // returned credit that is taken again 1 to 3 core cycles later gives that
++  // dip, where the model frees and takes in the same cycle.
++  function automatic realtime throttle_departure(bit level, realtime from, realtime to);
++    int index = 0;
++    while (index < throttle_change_time.size() && throttle_change_time[index] <= from)
++      index++;
++    if (index == 0 && !level)
++      return from;
++    for (index = index == 0 ? 0 : index - 1; index < throttle_change_time.size(); index++) begin
++      if (throttle_change_time[index] > to)
++        break;
++      if (throttle_change_value[index] == level)
++        continue;
++      if (!level || (index + 1 < throttle_change_time.size() ? throttle_change_edges[index + 1] : req_out_edges)
++                    - throttle_change_edges[index] > SLOT_DIP_CYCLES)
++        return throttle_change_time[index] > from ? throttle_change_time[index] : from;
++    end
++    return -1.0;
++  endfunction
++
++  // One stretch, from model cycle first to last or to the limit, less the
++  // unjudged spans
++  function automatic void judge_throttle(int level, longint first, longint last, bit open, realtime limit);
++    realtime from = phase_origin + first * MODEL_CYCLE + THROTTLE_LAG + THROTTLE_MARGIN;
++    realtime to = open ? limit : phase_origin + last * MODEL_CYCLE - THROTTLE_MARGIN;
++    realtime departure;
++    if (to > limit)
++      to = limit;
++    while (from < to) begin
++      realtime piece_end = to;
++      realtime next_from = to;
++      foreach (unjudged_start[index])
++        if (unjudged_end[index] > from && unjudged_start[index] < piece_end) begin
++          piece_end = unjudged_start[index] > from ? unjudged_start[index] : from;
++          next_from = unjudged_end[index];
++        end
++      if (piece_end > from) begin
++        throttle_windows[level]++;
++        departure = throttle_departure(level, from, piece_end);
++        if (departure >= 0) begin
++          fail($sformatf("throttle %s at %0.1f ns in phase %0d of %s, where every model run has it %s from cycle %0d %s (judged %0.1f to %0.1f ns)",
++                         level == 1 ? "low" : "high", departure, phase_index, loaded_case,
++                         level == 1 ? "high" : "low", first, open ? "on" : $sformatf("to %0d", last), from, piece_end));
++          return;
++        end
++      end
++      from = next_from;
++    end
++  endfunction
++
+   // Power-up and the first frame after rst_n, which is a read
+ 
+   realtime release_time = 0;
+@@ -972,6 +1198,8 @@
+                      REQ_HOLD, REQ_PERIOD - REQ_SETUP));
+     else if (changes_delayed != 0)
+       $display("note: request outputs change at least %0.3f ns after req_clk_out", change_min);
++    $display("note: throttle compared with the model in %0d phases, %0d stretches high and %0d low", throttle_phases,
++             throttle_windows[1], throttle_windows[0]);
+     $display("%0d packets received, %0d partial, %0d expected packets above LINKS_CFG left out", packets_received,
+              partial_packets, filtered);
+     if (errors == 0)
+@@ -1669,6 +1897,99 @@
      return count == 0 ? 0 : sum / count;
    endfunction
  
@@ -200,7 +453,7 @@ once a slot frees with no header waiting. The bank_pair run ends with it, and
    task automatic test_overflow();
      logic [15:0] value;
      load_case("overflow");
-@@ -1713,6 +1853,7 @@
+@@ -1713,6 +2034,7 @@
          test_plain("bank_pair");
          test_plain("slots");
          check_perf(1'b1, "after the bank-pair and slot cases");
@@ -208,7 +461,7 @@ once a slot frees with no header waiting. The bank_pair run ends with it, and
        end
        "overflow": test_overflow();
        "merge_hold": begin
-@@ -1723,6 +1864,7 @@
+@@ -1723,6 +2045,7 @@
          test_plain($sformatf("random_s%0d", seed));
          check_perf(1'b1, "after the random traffic");
        end
@@ -218,7 +471,70 @@ once a slot frees with no header waiting. The bank_pair run ends with it, and
      endcase
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -662,6 +662,41 @@
+@@ -1,5 +1,5 @@
+ #!/usr/bin/env python3
+-"""Write the testbench's stimulus and expected packets into tests/cases/ from the reference model."""
++"""Write the testbench's stimulus, expected packets and throttle into tests/cases/ from the reference model."""
+ 
+ from __future__ import annotations
+ 
+@@ -32,6 +32,12 @@
+ REQUIRED = 1
+ OPTIONAL = 2
+ 
++# Throttle records: a model run of a phase, an interval of it with throttle
++# high, and one with every slot taken
++THROTTLE_RUN = 1
++THROTTLE_HIGH = 2
++THROTTLE_FULL = 3
++
+ SCRIPT = "tests/gen_cases.py"
+ SCLK_NS = 100.0
+ CROSSING_NS = 24.95
+@@ -135,6 +141,7 @@
+         self.expected: list[tuple[int, int, int, tuple[int, int, int, int]]] = []
+         self.required = 0
+         self.phase_count = 0
++        self.throttle: list[tuple[int, int, int, int, int]] = []
+ 
+     # Configuration over SPI, ahead of a phase
+ 
+@@ -167,8 +174,10 @@
+         certain = None
+         possible = Counter()
+         end_cycle = 0
++        runs = []
+         for shift in shifts:
+             expectation = phase.model(shift).expect()
++            runs += [expectation.early, expectation.late]
+             sure = expectation.certain
+             if required_after is not None:
+                 sure = expectation.early.multiset(required_after) & expectation.late.multiset(required_after)
+@@ -188,6 +197,12 @@
+         for packet, count in sorted(optional.items()):
+             self.expected += [(OPTIONAL, 0, self.phase_count, packet.words())] * count
+         self.required += sum(certain.values())
++        for run, result in enumerate(runs):
++            self.throttle.append((self.phase_count, THROTTLE_RUN, run, 0, result.end_cycle))
++            for start, end in result.throttle:
++                self.throttle.append((self.phase_count, THROTTLE_HIGH, run, start, end))
++            for start, end in result.slots_full:
++                self.throttle.append((self.phase_count, THROTTLE_FULL, run, start, end))
+         for group, crossing, objects in phase.prefixes:
+             for count in range(1, len(objects) + 1):
+                 model = rm.RrcModel(copy.deepcopy(self.config), dict(self.regions))
+@@ -224,6 +239,10 @@
+         for flag, group, phase, words in self.expected:
+             lines.append(f"{phase:02x}{group:04x}{flag:01x}" + "".join(f"{word:04x}" for word in words) + "\n")
+         (folder / f"{self.name}.exp").write_text("".join(lines))
++        lines = [heading]
++        for phase, kind, run, start, end in self.throttle:
++            lines.append(f"{phase:02x}{kind:01x}{run:01x}{start:06x}{end:06x}\n")
++        (folder / f"{self.name}.thr").write_text("".join(lines))
+ 
+ 
+ def entry(link: int, mask: int) -> rm.RegionEntry:
+@@ -662,6 +681,41 @@
      return case
  
  
@@ -260,7 +576,7 @@ once a slot frees with no header waiting. The bank_pair run ends with it, and
  # Every link: round-robin order within one slot, then one drain time per link
  
  LINK_SPACING = 40
-@@ -747,7 +782,7 @@
+@@ -747,7 +801,7 @@
      folder.mkdir(parents=True, exist_ok=True)
      cases = [make_workload(), make_reset_pin(), make_reset_after_pin(), make_reset_obj(),
               make_reset_core(), make_reset_req(), make_spi(), make_credit(), make_bank_pair(),

@@ -1,22 +1,58 @@
 Release 2.1 model: throttle is also high while every slot is taken, joined
 with the credit and clear conditions in the same cycle, and model tests of it
-with and without a header that waits for a slot.
+with and without a header that waits for a slot. Each run also lists the
+intervals with every slot taken (Result.slots_full), for the testbench's
+throttle comparison.
 
 --- a/model/rrc_model.py
 +++ b/model/rrc_model.py
-@@ -729,7 +729,8 @@
+@@ -254,6 +254,7 @@
+     lookup_first: int | None
+     lookup_last: int | None
+     near_misses: list[str]
++    slots_full: list[tuple[int, int]] = field(default_factory=list)
+ 
+     def multiset(self, after: float | None = None) -> Counter:
+         return Counter(sent.packet for sent in self.packets
+@@ -389,6 +390,8 @@
+         self.drain_end: list[int | None] = [None] * 64
+         self.throttle_intervals: list[tuple[int, int]] = []
+         self.throttle_since: int | None = None
++        self.full_intervals: list[tuple[int, int]] = []
++        self.full_since: int | None = None
+ 
+     def entry(self, bank: int, region: int) -> RegionEntry:
+         return self.regions.get((bank, region), INVALID)
+@@ -402,8 +405,10 @@
+             cycle += 1
+         if self.throttle_since is not None:
+             self.throttle_intervals.append((self.throttle_since, cycle))
++        if self.full_since is not None:
++            self.full_intervals.append((self.full_since, cycle))
+         return Result(self.sent, self.counters, self.throttle_intervals, cycle,
+-                      self.lookup_first, self.lookup_last, self.near_misses)
++                      self.lookup_first, self.lookup_last, self.near_misses, self.full_intervals)
+ 
+     def near(self, cycle: int, limit: int, what: str) -> None:
+         if abs(cycle - limit) <= GUARD_CYCLES:
+@@ -729,7 +734,13 @@
  
      def update_throttle(self, cycle: int) -> None:
          depth = self.config.depth_value()
 -        high = cycle < self.clear_until or max(self.used[:self.config.links]) >= depth
-+        high = (cycle < self.clear_until or max(self.used[:self.config.links]) >= depth
-+                or all(slot.state != "free" for slot in self.slots))
++        full = all(slot.state != "free" for slot in self.slots)
++        if full and self.full_since is None:
++            self.full_since = cycle
++        elif not full and self.full_since is not None:
++            self.full_intervals.append((self.full_since, cycle))
++            self.full_since = None
++        high = cycle < self.clear_until or max(self.used[:self.config.links]) >= depth or full
          if high and self.throttle_since is None:
              self.throttle_since = cycle
          elif not high and self.throttle_since is not None:
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -285,6 +285,44 @@
+@@ -285,6 +285,45 @@
          assert leave + 511 <= result.throttle[0][1] / 3 <= leave + 514
  
  
@@ -46,6 +82,7 @@ with and without a header that waits for a slot.
 +        [(start, end)] = result.throttle
 +        assert last_header <= start <= last_header + timing.word_latency + timing.header_cycles
 +        assert end == freed(result, 100)
++        assert result.slots_full == result.throttle
 +
 +
 +def test_waiting_header_takes_the_first_free_slot():
