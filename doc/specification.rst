@@ -35,27 +35,27 @@ base-layer design, with a macro plan of its own and spare cells (*Floorplan
 of release 2.0*, *Spare cells of release 2.0*). Its sign-off level is
 ``padma_rrc64`` and its build folder ``build/padma_rrc64``.
 
-===============================================  ===================  ===================  ====================
-figure                                           release 1.0          release 1.1          release 2.0
-===============================================  ===================  ===================  ====================
-``LINKS``                                        48                   48                   64
-``LINKS_CFG`` reads                              48 (0x0030)          48 (0x0030)          64 (0x0040)
-links served                                     0 to 47              0 to 47              0 to 63
-updates with a link at or above ``LINKS``        dropped, counted in  dropped, counted in  none exist (the link
+===============================================  ===================  ===================  ====================  ====================
+figure                                           release 1.0          release 1.1          release 2.0           release 2.1
+===============================================  ===================  ===================  ====================  ====================
+``LINKS``                                        48                   48                   64                    64
+``LINKS_CFG`` reads                              48 (0x0030)          48 (0x0030)          64 (0x0040)           64 (0x0040)
+links served                                     0 to 47              0 to 47              0 to 63               0 to 63
+updates with a link at or above ``LINKS``        dropped, counted in  dropped, counted in  none exist (the link  none exist
                                                  ``IGNORED_LINK``     ``IGNORED_LINK``     field is 6 bits)
-packet CRC start                                 0x00                 0xFF                 0xFF
-built as                                         full flow            ECO on release       new base layers
-                                                                      1.0's routed         with spare cells
-                                                                      database
-sign-off level                                   ``padma_rrc``        ``padma_rrc-crc``    ``padma_rrc64``
-logic cells as sign-off counts them (planned)    37,738 (38,000)      37,796 in the        41,064 (41,000)
-                                                                      patched synthesis
-placed cells                                     47,086               47,086               51,430
-standard-cell area (um2)                         849,321              849,321              910,457
-utilization (cells and SRAMs over the core)      42.8%                42.8%                44.3%
-synthesis cells                                  39,249                                    42,320
-run                                              018                  019                  020
-===============================================  ===================  ===================  ====================
+packet CRC start                                 0x00                 0xFF                 0xFF                  0xFF
+built as                                         full flow            ECO on release       new base layers       metal-only ECO
+                                                                      1.0's routed         with spare cells      on release 2.0's
+                                                                      database                                   routed database
+sign-off level                                   ``padma_rrc``        ``padma_rrc-crc``    ``padma_rrc64``       ``padma_rrc64-slots``
+logic cells as sign-off counts them (planned)    37,738 (38,000)      37,796 in the        41,064 (41,000)       41,080 in the
+                                                                      patched synthesis                          patched synthesis
+placed cells                                     47,086               47,086               51,430                51,430
+standard-cell area (um2)                         849,321              849,321              910,457               910,457
+utilization (cells and SRAMs over the core)      42.8%                42.8%                44.3%                 44.3%
+synthesis cells                                  39,249                                    42,320                42,396
+run                                              018                  019                  020                   022, 024
+===============================================  ===================  ===================  ====================  ====================
 
 For release 1.x the planned size is corrected from the estimate of about
 31,000 to the trial synthesis at 48 links, the lowest legal link count:

@@ -1,5 +1,5 @@
 Run 022: release 2.1, throttle while every slot is taken, as a metal-only ECO
-============================================================================
+=============================================================================
 
 When all 32 slots are taken, a new header waits for one and the walk stalls.
 The object FIFO then fills and words are dropped, while ``req_throttle``
@@ -98,19 +98,19 @@ goes back on the nine loop nets and the check finds 0 violations. The DEF
 then differs from release 2.0's in exactly the nine planned nets, and a
 second run of the stage into another folder gives a byte-identical DEF.
 
-=====================  ===========  ==========  ==========================================
+=====================  ===========  ===========  ==========================================
 net                    release 2.0  release 2.1  why routed again
-=====================  ===========  ==========  ==========================================
-``_02213_``            66.8 um      268.9 um    slots 0 to 15 free, to the OR2
-``_02167_``            10.3 um      210.1 um    slots 24 to 31 free, to the OR2
-``_02180_``            47.6 um      219.9 um    slots 16 to 23 free, to the MUX2 (A1, S)
-``_31764_``            253.5 um     283.2 um    next state, now to the AND2
-``spare_3_2_zero_1``   43.1 um      37.9 um     tie-low net, lost the spare inputs
-``spare_3_4_zero_0``   24.7 um      20.8 um     tie-low net, lost the AND2's inputs
-``eco_slots_1``        new          8.8 um      OR2 to MUX2
-``eco_slots_2``        new          567.8 um    some slot is free, MUX2 to AND2
-``eco_slots_3``        new          71.9 um     AND2 to the register's D
-=====================  ===========  ==========  ==========================================
+=====================  ===========  ===========  ==========================================
+``_02213_``            66.8 um      268.9 um     slots 0 to 15 free, to the OR2
+``_02167_``            10.3 um      210.1 um     slots 24 to 31 free, to the OR2
+``_02180_``            47.6 um      219.9 um     slots 16 to 23 free, to the MUX2 (A1, S)
+``_31764_``            253.5 um     283.2 um     next state, now to the AND2
+``spare_3_2_zero_1``   43.1 um      37.9 um      tie-low net, lost the spare inputs
+``spare_3_4_zero_0``   24.7 um      20.8 um      tie-low net, lost the AND2's inputs
+``eco_slots_1``        new          8.8 um       OR2 to MUX2
+``eco_slots_2``        new          567.8 um     some slot is free, MUX2 to AND2
+``eco_slots_3``        new          71.9 um      AND2 to the register's D
+=====================  ===========  ===========  ==========================================
 
 The long wire ``eco_slots_2`` runs 552.5 um on Metal5, 1.7 um on Metal4,
 12.8 um on Metal3 and under 1 um on Metal2 and Metal1. It is driven by the
@@ -125,16 +125,16 @@ The stage's recipe times the register's D in every mode, one corner a
 session, with the flow's extraction and the sign-off derates
 (``make slots-paths``). Slack in ns:
 
-=======  ======  ==================  ==================  =========================
+=======  ======  ===================  ===================  ===========================
 mode     corner  release 2.0, into D  release 2.1, into D  release 2.1, through search
-=======  ======  ==================  ==================  =========================
-func     slow    setup +2.307        setup +1.988        setup +4.662
-capture  slow    setup +2.307        setup +1.988        setup +4.662
-shift    slow    setup +33.039       setup +32.721       setup +35.395
-func     fast    hold +0.391         hold +0.476         hold +0.665
-capture  fast    hold +0.391         hold +0.476         hold +0.665
-shift    fast    hold +0.391         hold +0.476         hold +0.665
-=======  ======  ==================  ==================  =========================
+=======  ======  ===================  ===================  ===========================
+func     slow    setup +2.307         setup +1.988         setup +4.662
+capture  slow    setup +2.307         setup +1.988         setup +4.662
+shift    slow    setup +33.039        setup +32.721        setup +35.395
+func     fast    hold +0.391          hold +0.476          hold +0.665
+capture  fast    hold +0.391          hold +0.476          hold +0.665
+shift    fast    hold +0.391          hold +0.476          hold +0.665
+=======  ======  ===================  ===================  ===========================
 
 The AND2 and its wire cost the old next-state path 0.32 ns at the slow
 corner. The search path, from the slot-state registers through the new
@@ -146,11 +146,18 @@ Sign-off of the ECO database
 ----------------------------
 
 ``signoff/padma_rrc64_slots.toml`` holds ports, base layers, clock tree,
-pins, pin order and outline to the release 2.0 DEF. On this database,
-sign-off's logic, timing, layout and deck groups pass (24 checks, with
-``--only``), equiv among them against the patched RTL's synthesis and rtl
-against the patched RTL (25 of 26,533 compare points on random cycles, as
-for release 2.0).
+pins, pin order and outline to the release 2.0 DEF. ``make
+slots-signoff-run SIGNOFF_ARGS=--record`` in the work tree, with the final
+bench, wrote the level's rows of ``runs/signoff.csv``::
+
+  SIGNOFF PASS padma_rrc64-slots: 30 passed; not applicable: rebuilt, levels, faults, record
+
+equiv compares the ECO database with the patched RTL's synthesis, and rtl
+with the patched RTL (25 of 26,533 compare points on random cycles, as for
+release 2.0). Sign-off counts 41,080 logic cells in the patched synthesis
+(42,396 synthesis cells), and the layout keeps release 2.0's 51,430 placed
+cells, 910,457 um2 of cell area, setup +0.517 ns, hold +0.044 ns, 0.24% IR
+drop and 17.67 mW on the workload.
 
 ==============  ====  ========
 figure          goal  measured
@@ -197,12 +204,47 @@ Three hand-made mutants of the change (open slots only counted as taken,
 handed-off slots counted as free, the condition delayed 32 cycles) each fail
 the case.
 
+The bench also compares ``req_throttle`` with the model in every case. The
+case generator writes each case's throttle intervals from every model run
+(early and late timing, and each soft-reset shift) into
+``tests/cases/NAME.thr``, and after every phase the bench judges each
+stretch on which all runs agree. Model cycle 0 is the ``obj_clk`` edge that
+launches the phase's first word, and one model cycle is 8.3167 ns. A
+stretch is judged from its later start plus 203.75 ns to its earlier end
+less 74.85 ns: 128.9 ns of lag (the 49.9 ns and 66.5 ns of the bound and a
+12.5 ns sampling edge) and three crossings of margin at each end, one for
+the phase of the crossing tick and two for the spread of a credit return.
+Stretches shorter than about 279 ns are not judged. With a scratch RTL whose
+throttle ignores credit, the comparison fails ``credit``, ``reset_core`` and
+the ``links`` phase of ``merge_hold``, for example "throttle low at
+262175.9 ns in phase 0 of credit, where every model run has it high from
+cycle 82 to 666". On the release 2.0 netlist it adds four throttle errors
+in ``slots_full``.
+
 What was not checked
 --------------------
 
 * A slot's freeing time is bounded from the stimulus, because sign-off's
   bench may not reach into the design. The rise bound has about 127 ns in
   hand and the fall bound about 180 ns, so a latency regression of up to
-  about 12 core cycles would pass.
-* The gate-level runs of the case start from X with the kit's cell models;
-  sign-off's own gate-level simulation covers the twelve runs.
+  about 12 core cycles would pass ``slots_full``.
+* The model comparison lets dips of up to two ``req_clk_out`` cycles inside
+  a high stretch pass, because the chip shows them where a credit returns
+  or a slot is freed and retaken and the model does not, so a glitch of
+  that length goes unseen.
+* The RTL matches a header while the previous object is still walking,
+  and the model after the walk. With a hold time of 2 (``bank_pair``) the
+  chip's table fills at core cycle 276, against 643 and 761 in the early
+  and late model runs. The comparison therefore judges low stretches only
+  after each phase's last full table in ``bank_pair``, ``slots``,
+  ``slots_full`` and ``spi``, and a throttle that rises too early before a
+  full table there goes unseen. The difference between model and RTL is
+  listed, not resolved.
+* The margin of three crossings is partly empirical: ``reset_core`` fails
+  the comparison with two (the chip holds a short credit throttle longer
+  than the early model run, the only run that has it).
+* The five surviving mutants are those of release 2.0, none in the new
+  logic: three lost resets (``u_obj_fifo.rd_active_free``, a synchronizer's
+  second stage and a bitmap bank's ``issue_scan``), a region bank's write
+  enable stuck in its read logic, and the object FIFO's publish condition
+  stuck at 1 for ``event_gray``.

@@ -16,3 +16,4 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 019-release-1.1-crc-eco,signoff (both levels),48,0.466,0.000,0.024,1299 tracks over the reserve (0 over tracks); the ECO routes 7 nets incrementally,0,849321,47086,"SIGNOFF PASS padma_rrc and padma_rrc-crc on a clean clone of 3f18cdc; ECO swaps 2 gates in place, 7 nets rerouted, 0 cells moved; own checks 17 of 17; make handoff RELEASE=1.1 read back"
 020-release-2.0-floorplan,signoff (padma_rrc64),64,0.517,0.000,0.044,1 track over the reserve (release 1.x plan at 64 links: 76),0,910457,51430,"bitmap block to the south-west corner, packet FIFO to the south-east, density 0.45, 37 spare groups; DRC density fixed by fine Metal2/Metal3 fill; all other checks pass"
 021-release-2.0,signoff (all three levels),64,0.517,0.000,0.044,1 track over the reserve,0,910457,51430,"SIGNOFF PASS padma_rrc, padma_rrc-crc and padma_rrc64 on a clean clone of 8d3f921; own checks 25 of 25; make handoff RELEASE=2.0 read back, pinout equal"
+022-release-2.1-slot-throttle-eco,signoff (padma_rrc64-slots),64,0.517,0.000,0.044,1 track over the reserve (release 2.0 unchanged); the ECO routes 9 nets,0,910457,51430,"metal-only ECO on release 2.0: 3 spare gates (OR2, MUX2, AND2), 9 nets, 0 cells added/moved/resized; new path setup +4.662 ns, hold +0.665 ns; SIGNOFF PASS padma_rrc64-slots in the work tree"
