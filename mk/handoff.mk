@@ -63,8 +63,9 @@ handoff: $(DERIVATIVE_SOURCE)/applied
 	tail -n +2 $(DERIVATIVE_BUILD)/handoff/pinout.rst | diff - $(DERIVATIVE_BUILD)/handoff/pinout.release_1.0.body \
 	  && echo "handoff: release 2.0 pinout equals doc/pinout.rst"
 else ifeq ($(RELEASE),2.1)
-# Release 2.1 is the derivative's die and pads with a metal-only ECO
-handoff: $(SLOTS_BUILD)/6_final.gds $(SLOTS_BUILD)/6_final.spef
+# Release 2.1 is the derivative's die and pads with a metal-only ECO. Its
+# make file comes after this one, so the prerequisites name the folder.
+handoff: build/$(DESIGN)64_slots/6_final.gds build/$(DESIGN)64_slots/6_final.spef
 	mkdir -p $(SLOTS_BUILD)/handoff
 	$(SLOTS_ON_FOLDER) handoff-views RELEASE=2.1 PINOUT_RST=$(SLOTS_BUILD)/handoff/pinout.rst
 	tail -n +2 doc/pinout.rst > $(SLOTS_BUILD)/handoff/pinout.release_1.0.body
