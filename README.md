@@ -6,7 +6,8 @@ processor, looks up the detector regions around each object, collects the
 modules to be read out on each of its front-end links, and sends one request
 packet per link and crossing window on the request bus. It also emulates every
 front end's derandomizer and raises `req_throttle` when a link runs out of
-credit. The chip is one flat die in IHP SG13G2 with its pad ring: eight SRAM
+credit, and from release 2.1 on also while every slot of its event table is
+taken. The chip is one flat die in IHP SG13G2 with its pad ring: eight SRAM
 macros, a 120.24 MHz core clock, and the modes func, shift and capture.
 
 ![Routed layout of release 2.0](doc/layout-2.0.png)
@@ -19,6 +20,15 @@ banks sit around their merge channel in the south-west corner, with the
 channel open to the east, and the packet FIFO in the south-east corner. The
 37 spare-cell groups are the short green-blue rows, and the request delay
 lines the short rows at the east pads.
+
+![Release 2.1's ECO wiring](doc/layout-2.1-eco.png)
+
+Release 2.1 is release 2.0 with three spare gates joined by nine rerouted
+nets. The picture, from run 022 (`make slots-doc-picture`), shows them over
+the cells around the change, shaded by unit as above: the slot table's three
+search nets run to an OR2 and a MUX2 of the spare group next to the slot
+table (green, left), and 568 um of Metal5 take "some slot is free" to an
+AND2 in front of the scoreboard's throttle register (blue, right).
 
 ![Routed layout of release 1.0](doc/layout.png)
 
@@ -36,43 +46,121 @@ compared. The release 1.1 column comes from run 019, `make signoff` on a
 fresh clone of commit 3f18cdc, which rebuilt release 1.0 and signed off both
 levels. The release 2.0 column comes from run 021, `make signoff` on a fresh
 clone of the release 2.0 commit, which rebuilt and signed off all three
-levels. Timing is sign-off's, with extracted parasitics, 5% OCV and the
+levels, and the release 2.1 column from run 024, the same on the release
+2.1 commit for all four levels. Timing is sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty.
 
-| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | release 2.0 (run 021) | |
-|---|---|---|---|---|---|
-| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | +0.517 ns worst | met |
-| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | +0.044 ns worst (fast) | met |
-| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | +0.517 ns setup (slow), +0.414 ns hold (fast) | met |
-| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | 0.357 ns worst (core_clk in func and shift, slow); OCC registers 0.085 ns (slow), 0.253 ns (fast) | met |
-| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | 2.545 ns core_clk, 1.875 ns req_clk (slow) | met |
-| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | 3.82% (1.53 of 40.11 mW, typical corner) | met |
-| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | pass | met |
-| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | same die and core, 44.3% utilization | met |
-| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | | sign-off routing check pass, detailed route 0 violations | same | sign-off routing check pass, detailed route 0 violations, global route 1 track over the reserve (release 1.0: 1,299) | met |
-| static IR drop per rail | <= 3% | 0.24% | same | 0.24% | met |
-| crossings per object (object bus) | <= 1.0 | 1.0 | same | 1.0 | met |
-| region lookups per core cycle | >= 1.0 | 1.0 | same | 1.0 | met |
-| bitmap updates per core cycle | >= 2.0 | 2.0 | same | 2.0 | met |
-| req_clk cycles per packet | <= 4.0 | 4.0 | same | 4.0 | met |
-| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass (fine Metal2 and Metal3 fill) | met |
-| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% at 64 links | met |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20 at 64 links | met |
-| standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | met |
-| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 | | 0, 0, 0 |  | met |
-| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) | | 2 (two gates swapped in place), 7 |  | met |
+| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | release 2.0 (run 021) | release 2.1 (run 024) | |
+|---|---|---|---|---|---|---|
+| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | +0.517 ns worst | same | met |
+| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | +0.044 ns worst (fast) | same | met |
+| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | +0.517 ns setup (slow), +0.414 ns hold (fast) | same | met |
+| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | 0.357 ns worst (core_clk in func and shift, slow); OCC registers 0.085 ns (slow), 0.253 ns (fast) | same | met |
+| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | 2.545 ns core_clk, 1.875 ns req_clk (slow) | same | met |
+| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | 3.82% (1.53 of 40.11 mW, typical corner) | 3.82% (1.53 of 40.11 mW) | met |
+| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | pass | pass | met |
+| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | same die and core, 44.3% utilization | same | met |
+| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | | sign-off routing check pass, detailed route 0 violations | same | sign-off routing check pass, detailed route 0 violations, global route 1 track over the reserve (release 1.0: 1,299) | same, and 0 violations after the ECO | met |
+| static IR drop per rail | <= 3% | 0.24% | same | 0.24% | 0.24% | met |
+| crossings per object (object bus) | <= 1.0 | 1.0 | same | 1.0 | 1.0 | met |
+| region lookups per core cycle | >= 1.0 | 1.0 | same | 1.0 | 1.0 | met |
+| bitmap updates per core cycle | >= 2.0 | 2.0 | same | 2.0 | 2.0 | met |
+| req_clk cycles per packet | <= 4.0 | 4.0 | same | 4.0 | 4.0 | met |
+| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass (fine Metal2 and Metal3 fill) | pass, pass | met |
+| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% at 64 links | 99.4%, 98.4% with the slot-full case | met |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | met |
+| standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | 41,080 logic cells in the patched synthesis; 51,430 placed, 3 of the spare gates now used | met |
+| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 | | 0, 0, 0 |  |  | met |
+| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) | | 2 (two gates swapped in place), 7 |  |  | met |
+| ECO on release 2.0: cells added, removed, moved and resized | 0 each | | | | 0, 0, 0, 0 | met |
+| ECO on release 2.0: nets rerouted | at most 9, the stage's plan (run 022) | | | | 9 | met |
+| kit's extra DRC rules, once on the release 2.1 GDS (sign-off leaves them out above 10,000 cells) | no violation in the ECO's wires | | | | none in the ECO's wires; 23,832 GFil.j in the Activ and GatPoly fill, the same as release 2.0's (run 023) | listed |
 
 ## Status
 
-Run 021 gives `SIGNOFF PASS` for all three levels from a clean checkout:
-`padma_rrc` (release 1.0), `padma_rrc-crc` (release 1.1, the CRC ECO on it)
-and `padma_rrc64` (release 2.0, the 64-link derivative). The project's own
-checks pass on each build: the flow's layout checks (request outputs through
-their own delay cells), the clock report (OCC registers held to the skew
-limit), the reset trees, the OCC, scan shift and four-state reset
-simulations, idle power, and on release 1.1 the patched testbench on both
-levels' netlists. Run 018 signed release 1.0 off with `--release`.
+Run 024 gives `SIGNOFF PASS` for all four levels from a clean checkout:
+`padma_rrc` (release 1.0), `padma_rrc-crc` (release 1.1, the CRC ECO on it),
+`padma_rrc64` (release 2.0, the 64-link derivative) and `padma_rrc64-slots`
+(release 2.1, the slot throttle ECO on it). The project's own checks pass on
+each build: the flow's layout checks (request outputs through their own
+delay cells), the clock report (OCC registers held to the skew limit), the
+reset trees, the OCC, scan shift and four-state reset simulations, idle
+power, and on releases 1.1 and 2.1 the patched testbench on both levels'
+netlists. Run 018 signed release 1.0 off with `--release`.
 `signoff/pending` is empty.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with `req_throttle` also high while none of the
+32 slots is free. In release 2.0 a full slot table stalled the walk with
+throttle low, so the object FIFO filled and words were dropped before the
+trigger processor was told anything. Die, pads, pinout, clocks, modes,
+register map, reset values, packets and CRC are release 2.0's, and a board
+must only take throttle as "the chip can accept no more for now" rather than
+"some front end is full" (integration notes, *Release 2.1*).
+
+Release 2.1 is commit 4c0fa0d, signed off by run 024
+(`runs/024-release-2.1.rst`). It is a metal-only ECO with spare cells on the
+routed release 2.0 database (run 022). The patches in `eco/slots/` add the
+condition in front of the scoreboard's throttle register, and make the
+model, bench and cases for it. The ECO stage (`flow/padma_rrc64/eco_slots.tcl`)
+finds the register and the polarity it stores, finds the free-slot search by
+simulating the slot-state cones, and joins its three parts with an OR2 and a
+MUX2 next to the slot table and an AND2 next to the register. It then keeps
+release 2.0's wiring on every net outside its plan. The level is
+`padma_rrc64-slots`, configured in `signoff/padma_rrc64_slots.toml` with
+the locked `signoff/padma_rrc64.limits.toml` and a `[frozen]` table against
+release 2.0. `make handoff RELEASE=2.1` builds its views and checks that its
+pinout equals `doc/pinout.rst`.
+
+Verdict lines of run 024:
+
+    SIGNOFF PASS padma_rrc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc-crc: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc64-slots: 31 passed; not applicable: rebuilt, levels, faults
+
+Frozen figures against release 2.0: 0 cells added, 0 removed, 0 moved, 0
+resized, and 9 nets rerouted, the stage's plan. The spare cells used are
+`spare_3_2_or2`, `spare_3_2_mux2` and `spare_3_4_and2`, all in the middle
+centre region, and 367 spare gates and all 37 spare flops remain. The new
+path from the slot-state registers has +4.662 ns of setup slack at the slow
+corner and +0.665 ns of hold at the fast corner in all three modes, and the
+register's old input lost 0.32 ns (+1.988 ns). The chip's worst slacks are
+unchanged.
+
+- E1: the bench's `slots_full` case allows the dip where a waiting header
+  retakes a freed slot (at most two low `req_clk_out` cycles) and checks
+  the fall only where a slot frees with no header waiting. It fails on
+  release 2.0's routed netlist and passes on release 2.1's.
+- E2: the throttle register resets high on a clear-pin flop, so it stores
+  the complement, and the stage, reading that from the database, put an
+  AND2 of the next state and "some slot is free" in front of it. Sign-off's
+  equiv proves the ECO database equal to the patched RTL's synthesis.
+
+The kit's extra DRC rules ran once on the release 2.1 GDS (run 023, 40
+minutes). Nothing in the ECO's wires breaks them. They find 23,832 GFil.j
+markers where the fill's GatPoly bars overlap its Activ squares. Release
+2.0's GDS has as many Activ and GatPoly fill shapes (51,286 and 50,147),
+and release 1.x takes the same fill script. Activ and GatPoly are base
+layers, so the fault is listed for the next base-layer revision and not
+mended in this metal-only release. The kit's recommended pad exit rules
+(Pad.fR) mark 939 spots inside the pad and bond-pad cells, which sign-off
+does not count.
+
+Release 2.0's open items carry over. Release 2.1 adds these, written up in
+run 022:
+
+- The bench bounds a slot's freeing time from the stimulus, since sign-off's
+  bench may not reach into the design, so a latency regression of up to
+  about 12 core cycles would pass the slot-full case.
+- The bench compares throttle with the model in every case, but lets dips
+  of up to two `req_clk_out` cycles inside a high stretch pass, and judges
+  low stretches only after a phase's last full slot table, because the RTL
+  takes a slot for a header earlier than the model does (core cycle 276
+  against 643 and 761 in `bank_pair`). That difference between model and
+  RTL is listed, not resolved.
+- GFil.j in the Activ and GatPoly fill, above.
 
 ## Release 2.0
 
@@ -201,8 +289,11 @@ Open or listed, each written up in `runs/` or the specification:
   loads the object FIFO's event Gray count in every cycle, which gives the
   same count from the first active cycle on. That they change nothing at the
   pins is reasoned, not proved.
-- Sign-off runs the kit's main and density DRC rules. The extra rules are not
-  run on this die, as sign-off leaves them out above 10,000 cells.
+- Sign-off runs the kit's main and density DRC rules, and leaves the extra
+  rules out above 10,000 cells. They ran once, on the release 2.1 GDS
+  (run 023), and found the GFil.j fault of the Activ and GatPoly fill. The
+  fill script is the one that release 1.x uses, but release 1.x's GDS was
+  not checked against the extra rules.
 - Fill is in the GDS only, so neither timing nor the SPEF includes its
   coupling to the wires.
 - The Liberty models leave out the SDC's exceptions with `-through` or `-to`,
@@ -216,11 +307,12 @@ Open or listed, each written up in `runs/` or the specification:
 
 To rebuild every view from a clean checkout: link `build/` to an empty
 folder, then `make gds` (layout, about 2 minutes, then GDS merge, seal ring
-and fill, about 5), `make signoff` (all three levels, with the ECO, the derivative and their
-GDS, the sign-off command and the project's own checks, 53 minutes from
-an empty build folder in run 021), `make handoff`, `make handoff RELEASE=1.1`
-or `make handoff RELEASE=2.0` (the hand-off views and their read-back, a few
-minutes each), `make doc-picture` and `make derivative-doc-picture`.
+and fill, about 5), `make signoff` (all four levels, with the two ECOs, the derivative and their
+GDS, the sign-off command and the project's own checks, 73 minutes from
+an empty build folder in run 024), `make handoff`, `make handoff RELEASE=1.1`,
+`make handoff RELEASE=2.0` or `make handoff RELEASE=2.1` (the hand-off views
+and their read-back, a few minutes each), `make doc-picture`, `make
+derivative-doc-picture` and `make slots-doc-picture`.
 
 The sign-off command is `signoff`, installed on the build machine; only its
 `SIGNOFF PASS` counts as signed off. The synthesis, layout, simulation and
@@ -230,13 +322,16 @@ equivalence tools and their versions are in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, the ECO's and the derivative's patched model tests and their lock, design and bench under sign-off, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off and equivalence for release 1.0 and the derivative, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
+| `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, the two ECOs' and the derivative's patched model tests and their lock, design and bench under sign-off, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off and equivalence for release 1.0 and the derivative, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
 | `make gds` | synthesis, floorplan, scan, grid, placement, clock trees, routing, GDS merge, seal ring and density fill into `build/padma_rrc/` |
-| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the ECO's database and `RELEASE=2.0` the derivative's, whose pinout must equal `doc/pinout.rst` |
-| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO and the 64-link derivative |
+| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the CRC ECO's database, `RELEASE=2.0` the derivative's and `RELEASE=2.1` the slot throttle ECO's, whose pinouts must equal `doc/pinout.rst` |
+| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO, the 64-link derivative and the slot throttle ECO on it |
 | `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
 | `make derivative-signoff` | sign-off of the derivative and the project's own checks on its database |
 | `make derivative-wide-paths`, `make derivative-free-area` | the worst paths into the 64-link credit arbiter and the throttle OR at both corners; free standard-cell area by region |
+| `make slots` | release 2.1: the patched copy of release 2.0's sources, its synthesis, the ECO stage on the routed release 2.0 database, GDS merge and fill into `build/padma_rrc64_slots/` |
+| `make slots-signoff` | sign-off of the slot throttle ECO and the project's own checks on its database |
+| `make slots-paths`, `make slots-bench-netlists`, `make slots-spares`, `make slots-extra-drc` | setup and hold into the throttle register on both levels in every mode; the release 2.1 testbench's slot-full case on both levels' netlists; spare cells left and free area by region; sign-off's drc check with the kit's extra rules (about 40 minutes) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the ECO stage on the routed release 1.0 database, GDS merge and fill into `build/padma_rrc_crc/` |
 | `make eco-signoff` | sign-off of the ECO level and the project's own checks on its database |
 | `make eco-paths`, `make eco-bench-netlists` | setup and hold through the swapped gates on both levels; the patched testbench on both levels' netlists |
@@ -262,7 +357,7 @@ pytest (`.ci/run` installs it).
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | the layout scripts, by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration of the three levels, locked limits and the open items |
-| `eco/` | release 1.1's patches and the ECO level's design description |
+| `signoff/` | sign-off configuration of the four levels, locked limits and the open items |
+| `eco/` | the two ECOs' patches and design descriptions: `eco/crc/` for release 1.1, `eco/slots/` for release 2.1 |
 | `derivative/` | release 2.0's patches (64 links, bench, generated cases) and its design description |
 | `runs/` | the run table and the record of each run that decided something |
