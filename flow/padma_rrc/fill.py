@@ -14,6 +14,7 @@ With --seal, the seal ring's GDS (a top cell the size of the die) is placed
 in the chip's top cell first, and the fill stays inside it.
 
 Usage: fill.py IN.gds OUT.gds [--seal SEAL.gds] [--threads N] [--report FILE]
+               [--fine LAYERS] [--gatpoly pairs|crossing]
 """
 
 from __future__ import annotations
@@ -71,10 +72,7 @@ def fill_specs() -> list[dict]:
         {
             "name": "GatPoly",
             "layer": (5, FILLER),
-            # 5.0 x 1.4 um bars, 5.0 um apart along a row, 1.1 um between rows.
-            # Offset by 0.8 um from the Activ grid, a bar that crosses an Activ
-            # filler square extends 0.8 um beyond it on both ends (GFil.j).
-            "passes": [(5.0, 1.4, 10.0, 2.5, -0.8, 0.0)],
+            "passes": [GATPOLY_PATTERNS[GATPOLY_PATTERN]],
             # GFil.d Activ, GatPoly, Cont, pSD, nSD:block, SalBlock 1.1; TRANS 1.1
             "keepout": [(ACTIV, 1.1), (ACTIV_MASK, 1.1), (GATPOLY, 1.1), (CONT, 1.1), (PSD, 1.1),
                         (NSD_BLOCK, 1.1), (SALBLOCK, 1.1), (TRANS, 1.1), ((5, NOFILL), 0.0)],
@@ -131,12 +129,32 @@ def fill_specs() -> list[dict]:
     return specs
 
 
+# GatPoly filler bars (w, h, pitch x, pitch y, offset x, offset y) against
+# the Activ filler's 3.4 um squares on their 5 um grid, which both patterns
+# keep.
+GATPOLY_PATTERNS = {
+    # Releases 1.0 to 2.1: 5.0 x 1.4 um bars on a 10 x 2.5 um grid, two bars
+    # on each row of squares. The bar that starts on a square's lower edge
+    # shares that edge with it and breaks the end-cap rule (GFil.j); these
+    # releases' GDS keep it so that they rebuild as released.
+    "pairs": (5.0, 1.4, 10.0, 2.5, -0.8, 0.0),
+    # Release 2.2: one 4.0 x 1.4 um bar on the Activ grid's every place,
+    # across the middle of its square. It reaches 0.3 um beyond both side
+    # edges (GFil.j end cap 0.18), its long edges lie 1.0 um inside the
+    # square's, and bars stand 1.0 um apart along a row (GFil.c 0.8) and
+    # 3.6 um between rows. A bar whose square was kept out stands 1.3 um from
+    # the squares beside it and 2.6 um from those above and below, so it
+    # touches no square.
+    "crossing": (4.0, 1.4, 5.0, 5.0, -0.3, 1.0),
+}
+
 TILE = 200.0               # um
 TILE_MARGIN = 20.0         # um of neighbouring layout that each tile reads
 
 # Set in the parent before the workers fork
 LAYOUT: db.Layout | None = None
 FINE_LAYERS: tuple[str, ...] = ()
+GATPOLY_PATTERN = "pairs"
 ZONE: db.Region | None = None
 
 
@@ -241,11 +259,14 @@ def density(layout: db.Layout, region: db.Region, window: float) -> tuple[float,
             values.append(region.area(box) / box.area())
             x += step
         y += step
+    # A clip smaller than a window is one window
+    if not values:
+        values.append(total)
     return total, min(values), max(values)
 
 
 def main() -> int:
-    global LAYOUT, ZONE, FINE_LAYERS
+    global LAYOUT, ZONE, FINE_LAYERS, GATPOLY_PATTERN
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("gds_in")
     parser.add_argument("gds_out")
@@ -253,7 +274,10 @@ def main() -> int:
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--report", help="density report file")
     parser.add_argument("--fine", default="", help="metal layers, comma-separated, that get the fine fill too")
+    parser.add_argument("--gatpoly", choices=sorted(GATPOLY_PATTERNS), default="pairs",
+                        help="GatPoly filler pattern: pairs (releases 1.0 to 2.1, the default) or crossing (release 2.2)")
     args = parser.parse_args()
+    GATPOLY_PATTERN = args.gatpoly
     FINE_LAYERS = tuple(name for name in args.fine.split(",") if name)
     unknown = [name for name in FINE_LAYERS if name not in METALS]
     if unknown:
@@ -291,20 +315,24 @@ def main() -> int:
             counts[index] += len(boxes)
     print(f"fill: {len(tasks)} tiles in {time.time() - start:.0f} s", flush=True)
 
-    lines = ["layer      fillers   global %  window min %  window max %  (800 um windows, 400 um steps)"]
-    groups = {"Activ": [(1, 0), (1, 20), (1, FILLER)], "GatPoly": [(5, 0), (5, FILLER)]}
+    columns = ["drawn glob %", "drawn min %", "drawn max %", "filled glob %", "filled min %", "filled max %"]
+    lines = ["# drawn: before fill, seal ring included; min and max: over 800 um windows at 400 um steps",
+             f"{'layer':9s} {'fillers':>9s}   " + "   ".join(f"{column:>13s}" for column in columns)]
+    groups = {"Activ": [(1, 0), (1, 20)], "GatPoly": [(5, 0)]}
     for name, layer in METALS.items():
-        groups[name] = [(layer, 0), (layer, FILLER)]
-    groups["TopMetal2"] = [(TOP_METAL2, 0), (TOP_METAL2, FILLER)]
+        groups[name] = [(layer, 0)]
+    groups["TopMetal2"] = [(TOP_METAL2, 0)]
     for spec, count in zip(specs, counts):
-        region = db.Region()
-        for key in groups[spec["name"]]:
-            index = LAYOUT.find_layer(*key)
-            if index is not None:
-                region += db.Region(top.begin_shapes_rec(index))
-        region.merge()
-        total, low, high = density(LAYOUT, region, 800.0)
-        lines.append(f"{spec['name']:9s} {count:9d}   {100 * total:7.2f}   {100 * low:10.2f}   {100 * high:10.2f}")
+        figures = []
+        for keys in (groups[spec["name"]], groups[spec["name"]] + [spec["layer"]]):
+            region = db.Region()
+            for key in keys:
+                index = LAYOUT.find_layer(*key)
+                if index is not None:
+                    region += db.Region(top.begin_shapes_rec(index))
+            region.merge()
+            figures.extend(100 * value for value in density(LAYOUT, region, 800.0))
+        lines.append(f"{spec['name']:9s} {count:9d}   " + "   ".join(f"{value:13.2f}" for value in figures))
     report = "\n".join(lines) + "\n"
     print(report, end="")
     if args.report:
