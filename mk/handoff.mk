@@ -40,7 +40,8 @@ pinout: $(BUILD)/6_final.def
 # Each is read back in a session of its own. The sessions run one after
 # another.
 # RELEASE selects the database: 1.0 is the release's own, 1.1 the CRC ECO's,
-# 2.0 the 64-link derivative's and 2.1 the slot throttle ECO's
+# 2.0 the 64-link derivative's, 2.1 the slot throttle ECO's and 2.2 the
+# slot throttle ECO's with the corrected front-end fill
 RELEASE ?= 1.0
 
 ifeq ($(RELEASE),1.0)
@@ -71,9 +72,20 @@ handoff: build/$(DESIGN)64_slots/6_final.gds build/$(DESIGN)64_slots/6_final.spe
 	tail -n +2 doc/pinout.rst > $(SLOTS_BUILD)/handoff/pinout.release_1.0.body
 	tail -n +2 $(SLOTS_BUILD)/handoff/pinout.rst | diff - $(SLOTS_BUILD)/handoff/pinout.release_1.0.body \
 	  && echo "handoff: release 2.1 pinout equals doc/pinout.rst"
+else ifeq ($(RELEASE),2.2)
+# Release 2.2 is release 2.1's database with a new GDS, so every other view
+# must equal release 2.1's, which are made first
+handoff: build/$(DESIGN)64_fill/6_final.gds $(addprefix build/$(DESIGN)64_fill/,6_final.odb 6_final.def 6_final.v 6_final.spef)
+	$(MAKE) --no-print-directory handoff RELEASE=2.1
+	mkdir -p $(FILL_BUILD)/handoff
+	$(FILL_ON_FOLDER) handoff-views RELEASE=2.2 PINOUT_RST=$(FILL_BUILD)/handoff/pinout.rst
+	tail -n +2 doc/pinout.rst > $(FILL_BUILD)/handoff/pinout.release_1.0.body
+	tail -n +2 $(FILL_BUILD)/handoff/pinout.rst | diff - $(FILL_BUILD)/handoff/pinout.release_1.0.body \
+	  && echo "handoff: release 2.2 pinout equals doc/pinout.rst"
+	python3 scripts/handoff_compare.py build/$(DESIGN)64_slots/handoff $(FILL_BUILD)/handoff --design $(DESIGN)
 else
 handoff:
-	@echo "handoff: RELEASE must be 1.0, 1.1, 2.0 or 2.1, not $(RELEASE)"; exit 1
+	@echo "handoff: RELEASE must be 1.0, 1.1, 2.0, 2.1 or 2.2, not $(RELEASE)"; exit 1
 endif
 
 handoff-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef

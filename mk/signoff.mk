@@ -1,25 +1,56 @@
-# Whole sign-off of the four levels, release 1.0, the CRC ECO on it, the
-# 64-link derivative and the slot throttle ECO on it: the layout to GDS, the
-# sign-off command on it, and the project's own checks of the targets that
-# the command does not measure
+# Whole sign-off of the five levels, release 1.0, the CRC ECO on it, the
+# 64-link derivative, the slot throttle ECO on it and its corrected fill:
+# the layout to GDS, the sign-off command on it, and the project's own
+# checks of the targets that the command does not measure
 
 SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-sim reset-x idle-power \
   $(ECO_SIGNOFF_CHECKS) $(DERIVATIVE_SIGNOFF_CHECKS) $(SLOTS_SIGNOFF_CHECKS)
+
+# The fill level's drc with the kit's extra rules takes most of an hour on
+# one core, so its checks run beside the others once every GDS is built.
+# Recording runs write one table, so they run one lane after the other.
+SIGNOFF_SIDE_CHECKS = $(FILL_SIGNOFF_CHECKS)
+SIGNOFF_INPUTS = $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v derivative-gds \
+  $(FILL_FROM)/6_final.gds $(FILL_FROM)/1_synth.v fill-inputs
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(SIGNOFF_LEVEL) $(SIGNOFF_ARGS)
 
-signoff: $(BUILD)/6_final.gds
-	@passed=0; failed=0; \
-	for check in $(SIGNOFF_CHECKS); do \
+# Runs the checks in $(1) one after another and writes the numbers passed
+# and failed to $(2)
+run_checks = passed=0; failed=0; \
+	for check in $(1); do \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    passed=$$((passed + 1)); echo "signoff: $$check passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "signoff: $$check FAILED"; \
 	  fi; \
 	done; \
+	echo "$$passed $$failed" > $(2)
+
+SIGNOFF_LANES := build/signoff/lanes
+side_lane = ( $(call run_checks,$(SIGNOFF_SIDE_CHECKS),$(SIGNOFF_LANES)/side.counts) ) > $(SIGNOFF_LANES)/side.log 2>&1
+
+signoff-inputs: $(SIGNOFF_INPUTS)
+
+signoff: signoff-inputs
+	@rm -rf $(SIGNOFF_LANES) && mkdir -p $(SIGNOFF_LANES)
+	@$(if $(findstring --record,$(SIGNOFF_ARGS)),,$(side_lane) &) \
+	$(call run_checks,$(SIGNOFF_CHECKS),$(SIGNOFF_LANES)/main.counts); \
+	$(if $(findstring --record,$(SIGNOFF_ARGS)),$(side_lane),wait); \
+	echo "signoff: checks run beside the others ($(SIGNOFF_LANES)/side.log):"; \
+	cat $(SIGNOFF_LANES)/side.log; \
+	passed=0; failed=0; \
+	for lane in main side; do \
+	  if [ -s $(SIGNOFF_LANES)/$$lane.counts ]; then \
+	    read lane_passed lane_failed < $(SIGNOFF_LANES)/$$lane.counts; \
+	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	  else \
+	    echo "signoff: the $$lane lane wrote no counts"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-inputs

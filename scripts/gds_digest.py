@@ -36,6 +36,8 @@ import klayout.db as db
 
 # Between a polygon's hull and each of its holes in its key
 HOLE = -(2 ** 63)
+# Entries that are not layers: the database unit and the top cell's name
+PSEUDO = {"dbu", "top_cell"}
 HEADER = ("layer", "shapes", "texts", "area_dbu2", "sha256")
 
 
@@ -200,7 +202,7 @@ def main() -> int:
     if args.command == "write":
         result = gds_digest(args.gds)
         write_digest(result, args.digest, args.title or f"Digest of {args.gds}")
-        print(f"gds_digest: {len(result) - 2} layers of {args.gds} written to {args.digest}")
+        print(f"gds_digest: {len(result.keys() - PSEUDO)} layers of {args.gds} written to {args.digest}")
         return 0
 
     if args.command == "check":
@@ -211,7 +213,7 @@ def main() -> int:
         if found:
             print(f"gds_digest: FAIL: {args.gds} differs from {args.digest} on {len(found)} layers")
             return 1
-        print(f"gds_digest: PASS: {args.gds} equals {args.digest} on all {len(expected) - 2} layers")
+        print(f"gds_digest: PASS: {args.gds} equals {args.digest} on all {len(expected.keys() - PSEUDO)} layers")
         return 0
 
     may = layer_list(args.may_differ)
@@ -227,12 +229,14 @@ def main() -> int:
         elif name in must:
             failed = True
             print(f"gds_digest: layer {name}: SAME, but it must differ")
+        elif name in PSEUDO:
+            print(f"gds_digest: {name}: same ({old[name]['sha256']})")
         else:
             print(f"gds_digest: layer {name}: same ({old[name]['shapes']} shapes)")
     for name in sorted(must - set(old) - set(new)):
         failed = True
         print(f"gds_digest: layer {name}: in neither file, but it must differ")
-    same = len(set(old) | set(new)) - len(found)
+    same = len((set(old) | set(new)) - PSEUDO) - len(found.keys() - PSEUDO)
     if failed:
         print(f"gds_digest: FAIL: {args.new} against {args.old}: {len(found)} layers differ, "
               f"{len(found) - len(found.keys() & may)} of them outside {','.join(sorted(may)) or 'none'}")
