@@ -59,12 +59,11 @@ def main() -> int:
             failed += 1
             print(f"{str(view):34s} MISSING in {new}")
             continue
-        if view.suffix == ".sdc":
+        same = (old / view).read_bytes() == target.read_bytes()
+        how = "equal byte for byte"
+        if not same and view.suffix == ".sdc":
             same = sdc_body(old / view) == sdc_body(target)
             how = "equal after the header comment"
-        else:
-            same = (old / view).read_bytes() == target.read_bytes()
-            how = "equal byte for byte"
         if not same:
             failed += 1
             how = "DIFFERS"
