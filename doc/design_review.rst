@@ -7,8 +7,9 @@ requirements and the plan, each working concrete cases through it. Rows R1 to
 R11 are the faults of the first review, rows S1 to S6 the cases of a second
 review, rows C1 to C6 shortfalls of the run 016 layout against the
 specification and a production hand-off, rows D1 to D3 the faults found
-in the plan of the 64-link derivative, release 2.0, and rows E1 and E2 those
-found in the plan of release 2.1's metal-only ECO. Every row has been taken
+in the plan of the 64-link derivative, release 2.0, rows E1 and E2 those
+found in the plan of release 2.1's metal-only ECO, and rows F1 to F4 those
+found in the plan of release 2.2's corrected front-end fill. Every row has been taken
 into the design plan, and the last column
 names what covers it: a run of the chip testbench by its ``test=`` argument,
 an assertion in the RTL by its label, one of the project's checks by its make
@@ -301,3 +302,45 @@ target, or a sign-off item.
      - sign-off ``equiv`` of ``padma_rrc64-slots`` against the patched RTL's
        synthesis, and ``test=slots_full`` on the ECO's routed netlist, run
        022
+   * - F1
+     - A ``[frozen]`` table on release 2.2's level would compare release
+       2.1's DEF with itself. The frozen check then stops because its start
+       is the final layout, a check that cannot run fails, and goals on its
+       figures would have no figure.
+     - high
+     - Level ``padma_rrc64-fill`` has no ``[frozen]`` table and no frozen
+       goals, and its configuration says why. A project step shows the
+       database, DEF, netlists and SPEF byte-identical to release 2.1's and
+       compares the two GDS layer by layer, passing only if they differ on
+       the Activ and GatPoly filler datatypes alone. It is seen to fail on a
+       copy of the release 2.2 GDS with one Metal3 shape moved.
+     - sign-off of ``padma_rrc64-fill``; ``make fill-compare`` and ``make
+       fill-compare-trial`` in ``make signoff``, runs 025 and 026
+   * - F2
+     - A ``--release`` run leaves the kit's extra rules out above 10,000
+       cells whatever the configuration says, so a fill that still broke
+       GFil.j would pass a release run.
+     - high
+     - Release 2.2 is signed off by a plain ``make signoff``, and the level
+       turns the extra rules on. Its drc report must not carry the note that
+       they were not run.
+     - the drc item of ``padma_rrc64-fill`` in the release run, run 026
+   * - F3
+     - The hand-off SDC cannot equal release 2.1's byte for byte where the
+       writer stamps the date into its header.
+     - medium
+     - LEF, Liberty, netlists, SPEF and pinout are compared byte for byte,
+       the SDC files after their leading comment lines.
+     - ``make handoff RELEASE=2.2`` (``scripts/handoff_compare.py``), run 026
+   * - F4
+     - "Rebuild as released, GDS included" cannot be shown by bytes, since
+       the GDS writer stamps the time and the fill tiles come back in any
+       order, and no GDS is committed, so a fill change that slipped into the
+       default would go unseen.
+     - medium
+     - The corrected pattern is a setting that only release 2.2 uses.
+       ``digests/`` holds a digest per layer and datatype of each earlier
+       release's GDS (shape count, area, hash of the sorted shapes), taken
+       before the fill script changed, and each rebuild is compared with it.
+     - ``make gds-digest-1.0``, ``-1.1``, ``-2.0`` and ``-2.1`` in ``make
+       signoff``, runs 025 and 026

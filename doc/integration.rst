@@ -435,3 +435,55 @@ command                        what it does
                                committed *Padma-RRC pinout*
 =============================  ==============================================================
 
+
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with a corrected front-end fill in its GDS. The
+function, netlist, routed database, parasitics, die, pads and pinout are
+release 2.1's, and every view but the GDS is release 2.1's byte for byte.
+Release 2.2's GDS is the one to hand off for the 64-link product.
+
+The GDS of releases 1.0 to 2.1 break the kit's GFil.j rule (end cap of a
+GatPoly filler bar over an Activ filler square, 0.18 um), which is one of the
+extra rules that a foundry runs. Their fill puts two GatPoly bars on each row
+of Activ filler squares, and the bar that starts on a square's lower edge
+shares that edge with it. Release 2.1's GDS has 23,832 such markers (run
+023). Release 2.2's fill puts one bar across the middle of each square
+instead (*Padma-RRC block specification*, *Front-end fill of release 2.2*),
+and its GDS passes the extra rules. The 48-link line (releases 1.0 and 1.1)
+has no corrected GDS.
+
+Releases 1.0 to 2.1 still rebuild as released. Their fill is the fill
+script's default, and every rebuild of their GDS is compared with a digest
+per layer and datatype in ``digests/`` (shape count, area and a hash of the
+sorted shapes). A GDS file itself differs between builds, because the
+layout writer stamps the date into it and the fill tiles come back in any
+order.
+
+Building
+--------
+
+=============================  ==============================================================
+command                        what it does
+=============================  ==============================================================
+``make fill-inputs``           release 2.1's database, netlists and parasitics copied into
+                               ``build/padma_rrc64_fill``, and its GDS filled again with the
+                               crossing GatPoly pattern
+``make fill-clips``            the pattern trial: a core clip and a fill-ring clip, each
+                               filled with both patterns and run through the kit's DRC
+``make fill-compare``          the database, netlists and parasitics against release 2.1's
+                               byte for byte, and the GDS layer by layer
+``make gds-digest-2.1``        one release's rebuilt GDS against its digest (also 1.0, 1.1,
+                               2.0)
+``make handoff RELEASE=2.2``   release 2.1's views, then release 2.2's into
+                               ``build/padma_rrc64_fill/handoff``, each read back once, and
+                               a comparison of every view but the GDS with release 2.1's
+=============================  ==============================================================
+
+The hand-off compares the LEF, the Liberty models, both netlists, every
+SPEF and the pinout byte for byte, and the SDC files after their leading
+comment lines. The GDS is compared by ``make fill-compare``, which passes
+only if release 2.2 differs from release 2.1 on the Activ and GatPoly filler
+datatypes (1/22 and 5/22) alone.

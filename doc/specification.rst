@@ -1276,6 +1276,75 @@ Sign-off extracts its parasitics from the routed database, which holds no
 fill, so the coupling between fill and signal wires (at least 0.5 um apart on
 every metal) is not in the timing figures.
 
+Front-end fill of release 2.2
+-----------------------------
+
+Releases 1.0 to 2.1 put the GatPoly filler as 5.0 x 1.4 um bars on a 10 x
+2.5 um grid over the Activ filler's 3.4 um squares on their 5 um grid. That
+gives two bars on every other square of a row. The upper bar crosses the
+square's upper edge, and the lower one starts on the square's lower edge and
+shares it, which the kit's end-cap rule GFil.j flags (23,832 markers on the
+release 2.1 GDS, run 023). The rule is one of the kit's extra rules, which
+sign-off leaves out of a release run above 10,000 cells.
+
+Release 2.2 keeps the Activ squares and puts one 4.0 x 1.4 um GatPoly bar
+across the middle of every square (``fill.py --gatpoly crossing``). In die
+coordinates a square spans (5i, 5j) to (5i + 3.4, 5j + 3.4) um and its bar
+(5i - 0.3, 5j + 1.0) to (5i + 3.7, 5j + 2.4) um. The bar crosses the square
+from side to side with 0.3 um beyond each side edge, and its long edges lie
+1.0 um inside the square's lower and upper edges. Both layers keep their own
+keep-outs, so a square near drawn Activ may have no bar, and a bar may stand
+where its square was kept out. Such a bar lies 1.3 um from the squares
+beside it and 2.6 um from those above and below, so it touches none.
+
+The pattern against every Activ and GatPoly filler rule of the kit's deck:
+
+================  =======================================================  =============  =======================================
+rule              what it bounds                                           limit (um, %)  release 2.2
+================  =======================================================  =============  =======================================
+AFil.a, AFil.a1   Activ filler width                                       1.0 to 5.0     3.4 um squares, as before
+AFil.b            Activ filler space                                       0.42           1.6 um
+AFil.c, AFil.c1   space to Cont and GatPoly, to Activ                      1.1, 0.42      keep-out of the limit plus 0.08 um
+AFil.d, AFil.e    space to NWell and nBuLay, to TRANS                      1.0, 1.0       keep-out of the limit plus 0.08 um
+AFil.i, AFil.j    space to PWell:block edges, blocks inside it             1.5, 0.25      no filler within 1.58 um of PWell:block
+AFil.g, AFil.g1   global Activ density                                     35 to 55%      37.93%
+AFil.g2, AFil.g3  Activ density in every 800 um window                     25 to 65%      31.59 to 43.79%
+GFil.a, GFil.b    GatPoly filler width                                     0.7 to 5.0     1.4 um, 4.0 um long
+GFil.c            GatPoly filler space                                     0.8            1.0 um in a row, 3.6 um between rows
+GFil.d            space to Activ, GatPoly, Cont, pSD, nSD:block, SalBlock  1.1            keep-out of 1.18 um
+GFil.e, GFil.f    space to NWell and nBuLay, to TRANS                      1.1            keep-out of 1.18 um
+GFil.i            largest GatPoly:nofill area                              400 x 400      no nofill shape drawn
+GFil.j            GatPoly filler end cap over Activ filler                 0.18           0.3 um, long edges 1.0 um inside
+GFil.g            global GatPoly density                                   15%            17.17%
+================  =======================================================  =============  =======================================
+
+The GatPoly density is the tight one. Drawn GatPoly gives 13.56% of the die,
+and most of the fillable area lies outside the core, because the Activ and
+GatPoly filler must keep 1 um or more from every NWell edge and so finds no
+room in the standard-cell rows. A bar on every other square would add half
+as much, about 15.4%. The 4.0 um bar is 0.2 um shorter than GFil.c allows
+on the 5 um pitch. It keeps 0.2 um on the space rule and 0.12 um on the end
+cap, and reaches 17.17%. Every other layer keeps release 2.1's fill exactly.
+
+The fill report of each build gives the densities before and after fill.
+For the 64-link product (release 2.1's merged layout, run 025):
+
+=======  ======================  ======================  ======================
+layer    drawn only              release 2.1 fill        release 2.2 fill
+=======  ======================  ======================  ======================
+Activ    30.60% (24.82, 34.04)   37.93% (31.59, 43.79)   37.93% (31.59, 43.79)
+GatPoly  13.56% (5.65, 28.92)    18.00% (13.18, 28.92)   17.17% (11.78, 28.92)
+=======  ======================  ======================  ======================
+
+Each entry is the global density with the least and greatest 800 um window
+(at 400 um steps) in parentheses. GatPoly has no window rule. Release 2.2
+places 51,286 Activ squares and 50,548 GatPoly bars, against release 2.1's
+51,286 and 50,147.
+
+Releases 1.0 to 2.1 keep the old pattern, the fill script's default, so that
+they rebuild as released. Their GDS break GFil.j, and the 48-link line has no
+corrected GDS.
+
 
 Test
 ====
