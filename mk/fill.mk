@@ -132,3 +132,13 @@ fill-signoff-run: fill-inputs
 	signoff run $(FILL_CONFIG) --out build/signoff/$(FILL_LEVEL) $(SIGNOFF_ARGS)
 
 .PHONY: fill-compare fill-compare-trial fill-signoff-run $(addprefix gds-digest-,$(DIGEST_RELEASES))
+
+# Close-up of the front-end fill of releases 2.1 and 2.2 in the fill ring,
+# west of the core, for the README
+FILL_PICTURE_BOX := 330,1400,360,1430
+
+fill-doc-picture: $(FILL_FROM)/6_final.gds $(FILL_BUILD)/6_final.gds $(FLOW_DIR)/picture_fill.py
+	QT_QPA_PLATFORM=offscreen $(FILL_PYTHON) $(FLOW_DIR)/picture_fill.py doc/fill-2.2.png \
+	  --gds 2.1=$(FILL_FROM)/6_final.gds --gds 2.2=$(FILL_BUILD)/6_final.gds --box $(FILL_PICTURE_BOX)
+
+.PHONY: fill-doc-picture
