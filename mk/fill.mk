@@ -124,9 +124,9 @@ digest_gds_2.1 := build/$(DESIGN)64_slots/6_final.gds
 $(addprefix gds-digest-,$(DIGEST_RELEASES)): gds-digest-%:
 	$(FILL_PYTHON) scripts/gds_digest.py --threads $(DIGEST_THREADS) check $(digest_gds_$*) digests/release-$*.tsv
 
-# Sign-off of the level and the project's own checks. The database is
-# release 2.1's, whose own checks run on its folder.
-FILL_SIGNOFF_CHECKS := fill-signoff-run fill-compare fill-compare-trial $(addprefix gds-digest-,$(DIGEST_RELEASES))
+# Sign-off of the level and the project's own checks, the short ones first.
+# The database is release 2.1's, whose own checks run on its folder.
+FILL_SIGNOFF_CHECKS := fill-compare fill-compare-trial $(addprefix gds-digest-,$(DIGEST_RELEASES)) fill-signoff-run
 
 fill-signoff-run: fill-inputs
 	signoff run $(FILL_CONFIG) --out build/signoff/$(FILL_LEVEL) $(SIGNOFF_ARGS)

@@ -65,6 +65,28 @@ padma_rrc64,setup_slack_ns,0.517011
 padma_rrc64,synth_cells,42320
 padma_rrc64,timed_endpoints,66160
 padma_rrc64,wire_length_um,3.27963e+06
+padma_rrc64-fill,bench_crossings_per_object,1
+padma_rrc64-fill,bench_cycles,115960
+padma_rrc64-fill,bench_idle_end_ns,964403
+padma_rrc64-fill,bench_idle_start_ns,958403
+padma_rrc64-fill,bench_lookups_per_cycle,1
+padma_rrc64-fill,bench_req_cycles_per_packet,4
+padma_rrc64-fill,bench_sustained_end_ns,918947
+padma_rrc64-fill,bench_sustained_start_ns,901482
+padma_rrc64-fill,bench_updates_per_cycle,2
+padma_rrc64-fill,cell_area_um2,910457
+padma_rrc64-fill,core_area_um2,4.15536e+06
+padma_rrc64-fill,die_area_um2,7.84e+06
+padma_rrc64-fill,excepted_endpoints,1168
+padma_rrc64-fill,exceptions,34
+padma_rrc64-fill,hold_slack_ns,0.043608
+padma_rrc64-fill,max_delays_ns,8.3167
+padma_rrc64-fill,period_ns,8.3167
+padma_rrc64-fill,power_mw,17.6713
+padma_rrc64-fill,setup_slack_ns,0.517011
+padma_rrc64-fill,synth_cells,42396
+padma_rrc64-fill,timed_endpoints,66160
+padma_rrc64-fill,wire_length_um,3.28087e+06
 padma_rrc64-slots,bench_crossings_per_object,1
 padma_rrc64-slots,bench_cycles,115960
 padma_rrc64-slots,bench_idle_end_ns,964403
