@@ -19,3 +19,5 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 022-release-2.1-slot-throttle-eco,signoff (padma_rrc64-slots),64,0.517,0.000,0.044,1 track over the reserve (release 2.0 unchanged); the ECO routes 9 nets,0,910457,51430,"metal-only ECO on release 2.0: 3 spare gates (OR2, MUX2, AND2), 9 nets, 0 cells added/moved/resized; new path setup +4.662 ns, hold +0.665 ns; SIGNOFF PASS padma_rrc64-slots in the work tree"
 023-release-2.1-extra-drc,signoff --only drc with the extra rules (padma_rrc64-slots),64,n/a,n/a,n/a,n/a,23832 GFil.j,910457,51430,"the kit's extra DRC rules once on the release 2.1 GDS, 40 min: GFil.j 23,832 in the Activ/GatPoly fill (base layers, as release 2.0), 939 Pad.fR inside pad cells not counted; none in the ECO's wires"
 024-release-2.1,signoff (all four levels),64,0.517,0.000,0.044,1 track over the reserve; the ECO routes 9 nets,0,910457,51430,"SIGNOFF PASS padma_rrc, padma_rrc-crc, padma_rrc64 and padma_rrc64-slots on a clean clone of 4c0fa0d in 73 min; own checks 34 of 34; releases 1.0 to 2.0 DEFs byte-identical to run 021; make handoff RELEASE=2.1 read back, pinout equal"
+025-release-2.2-fill,signoff (padma_rrc64-fill) in the work tree,64,0.517,0.000,0.044,as release 2.1,0,910457,51430,"crossing GatPoly fill: clip trials GFil.j 0 (old pattern 255 and 532); GatPoly 17.17% global (release 2.1 18.00%); drc with the extra rules 863 rules 0 markers; comparison and its failing trial; record written"
+026-release-2.2,signoff (all five levels),64,0.517,0.000,0.044,as release 2.1,0,910457,51430,"SIGNOFF PASS on all five levels on a clean clone of e5a2134 in 85 min; own checks 41 of 41; four earlier GDS equal their digests; make handoff RELEASE=2.2: 17 views equal release 2.1's"

@@ -9,6 +9,8 @@ front end's derandomizer and raises `req_throttle` when a link runs out of
 credit, and from release 2.1 on also while every slot of its event table is
 taken. The chip is one flat die in IHP SG13G2 with its pad ring: eight SRAM
 macros, a 120.24 MHz core clock, and the modes func, shift and capture.
+Release 2.2's GDS is the one to hand off for the 64-link product: it is
+release 2.1 with a front-end fill that passes the kit's full DRC rule set.
 
 ![Routed layout of release 2.0](doc/layout-2.0.png)
 
@@ -30,6 +32,16 @@ search nets run to an OR2 and a MUX2 of the spare group next to the slot
 table (green, left), and 568 um of Metal5 take "some slot is free" to an
 AND2 in front of the scoreboard's throttle register (blue, right).
 
+![Front-end fill of releases 2.1 and 2.2](doc/fill-2.2.png)
+
+Release 2.2 changes only the Activ and GatPoly filler of release 2.1's GDS.
+The picture, from run 025 (`make fill-doc-picture`), shows 30 um of the
+fill ring west of the core in release 2.1 (left) and 2.2 (right): Activ
+filler squares in green, GatPoly filler bars hatched in red. Release 2.1
+puts two bars on every other square, and the lower one shares the square's
+edge, which the end-cap rule GFil.j forbids. Release 2.2 puts one bar across
+the middle of every square.
+
 ![Routed layout of release 1.0](doc/layout.png)
 
 Release 1.0's routed chip, from run 018 (`make doc-picture`), places the
@@ -46,48 +58,113 @@ compared. The release 1.1 column comes from run 019, `make signoff` on a
 fresh clone of commit 3f18cdc, which rebuilt release 1.0 and signed off both
 levels. The release 2.0 column comes from run 021, `make signoff` on a fresh
 clone of the release 2.0 commit, which rebuilt and signed off all three
-levels, and the release 2.1 column from run 024, the same on the release
-2.1 commit for all four levels. Timing is sign-off's, with extracted parasitics, 5% OCV and the
+levels, the release 2.1 column from run 024, the same on the release
+2.1 commit for all four levels, and the release 2.2 column from run 026, the
+same on the release 2.2 commit for all five. Release 2.2's database is
+release 2.1's, so its figures are release 2.1's except for the GDS. Timing is sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty.
 
-| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | release 2.0 (run 021) | release 2.1 (run 024) | |
-|---|---|---|---|---|---|---|
-| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | +0.517 ns worst | same | met |
-| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | +0.044 ns worst (fast) | same | met |
-| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | +0.517 ns setup (slow), +0.414 ns hold (fast) | same | met |
-| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | 0.357 ns worst (core_clk in func and shift, slow); OCC registers 0.085 ns (slow), 0.253 ns (fast) | same | met |
-| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | 2.545 ns core_clk, 1.875 ns req_clk (slow) | same | met |
-| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | 3.82% (1.53 of 40.11 mW, typical corner) | 3.82% (1.53 of 40.11 mW) | met |
-| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | pass | pass | met |
-| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | same die and core, 44.3% utilization | same | met |
-| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | | sign-off routing check pass, detailed route 0 violations | same | sign-off routing check pass, detailed route 0 violations, global route 1 track over the reserve (release 1.0: 1,299) | same, and 0 violations after the ECO | met |
-| static IR drop per rail | <= 3% | 0.24% | same | 0.24% | 0.24% | met |
-| crossings per object (object bus) | <= 1.0 | 1.0 | same | 1.0 | 1.0 | met |
-| region lookups per core cycle | >= 1.0 | 1.0 | same | 1.0 | 1.0 | met |
-| bitmap updates per core cycle | >= 2.0 | 2.0 | same | 2.0 | 2.0 | met |
-| req_clk cycles per packet | <= 4.0 | 4.0 | same | 4.0 | 4.0 | met |
-| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass (fine Metal2 and Metal3 fill) | pass, pass | met |
-| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% at 64 links | 99.4%, 98.4% with the slot-full case | met |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | met |
-| standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | 41,080 logic cells in the patched synthesis; 51,430 placed, 3 of the spare gates now used | met |
-| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 | | 0, 0, 0 |  |  | met |
-| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) | | 2 (two gates swapped in place), 7 |  |  | met |
-| ECO on release 2.0: cells added, removed, moved and resized | 0 each | | | | 0, 0, 0, 0 | met |
-| ECO on release 2.0: nets rerouted | at most 9, the stage's plan (run 022) | | | | 9 | met |
-| kit's extra DRC rules, once on the release 2.1 GDS (sign-off leaves them out above 10,000 cells) | no violation in the ECO's wires | | | | none in the ECO's wires; 23,832 GFil.j in the Activ and GatPoly fill, the same as release 2.0's (run 023) | listed |
+| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | release 2.0 (run 021) | release 2.1 (run 024) | release 2.2 (run 026) | |
+|---|---|---|---|---|---|---|---|
+| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | +0.517 ns worst | same | same | met |
+| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | +0.044 ns worst (fast) | same | same | met |
+| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | +0.517 ns setup (slow), +0.414 ns hold (fast) | same | same | met |
+| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | 0.357 ns worst (core_clk in func and shift, slow); OCC registers 0.085 ns (slow), 0.253 ns (fast) | same | same | met |
+| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | 2.545 ns core_clk, 1.875 ns req_clk (slow) | same | same | met |
+| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | 3.82% (1.53 of 40.11 mW, typical corner) | 3.82% (1.53 of 40.11 mW) | same | met |
+| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | pass | pass | same | met |
+| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | same die and core, 44.3% utilization | same | same | met |
+| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 |  | sign-off routing check pass, detailed route 0 violations | same | sign-off routing check pass, detailed route 0 violations, global route 1 track over the reserve (release 1.0: 1,299) | same, and 0 violations after the ECO | same | met |
+| static IR drop per rail | <= 3% | 0.24% | same | 0.24% | 0.24% | same | met |
+| crossings per object (object bus) | <= 1.0 | 1.0 | same | 1.0 | 1.0 | same | met |
+| region lookups per core cycle | >= 1.0 | 1.0 | same | 1.0 | 1.0 | same | met |
+| bitmap updates per core cycle | >= 2.0 | 2.0 | same | 2.0 | 2.0 | same | met |
+| req_clk cycles per packet | <= 4.0 | 4.0 | same | 4.0 | 4.0 | same | met |
+| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass (fine Metal2 and Metal3 fill) | pass, pass | pass, pass | met |
+| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% at 64 links | 99.4%, 98.4% with the slot-full case | same | met |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | same | met |
+| standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | 41,080 logic cells in the patched synthesis; 51,430 placed, 3 of the spare gates now used | same | met |
+| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 |  | 0, 0, 0 |  |  |  | met |
+| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) |  | 2 (two gates swapped in place), 7 |  |  |  | met |
+| ECO on release 2.0: cells added, removed, moved and resized | 0 each |  |  |  | 0, 0, 0, 0 | no [frozen] table; DEF byte-identical to 2.1's | met |
+| ECO on release 2.0: nets rerouted | at most 9, the stage's plan (run 022) |  |  |  | 9 | no [frozen] table; DEF byte-identical to 2.1's | met |
+| kit's extra DRC rules (sign-off leaves them out of a release run above 10,000 cells; ran once on release 2.1, on every run of release 2.2) | no violation (release 2.1: in the ECO's wires) |  |  |  | none in the ECO's wires; 23,832 GFil.j in the Activ and GatPoly fill, the same as release 2.0's (run 023) | none; GFil.j 0 with the crossing GatPoly pattern (sign-off drc of `padma_rrc64-fill`) | met in 2.2, listed in 2.1 |
 
 ## Status
 
-Run 024 gives `SIGNOFF PASS` for all four levels from a clean checkout:
+Run 026 gives `SIGNOFF PASS` for all five levels from a clean checkout:
 `padma_rrc` (release 1.0), `padma_rrc-crc` (release 1.1, the CRC ECO on it),
-`padma_rrc64` (release 2.0, the 64-link derivative) and `padma_rrc64-slots`
-(release 2.1, the slot throttle ECO on it). The project's own checks pass on
+`padma_rrc64` (release 2.0, the 64-link derivative), `padma_rrc64-slots`
+(release 2.1, the slot throttle ECO on it) and `padma_rrc64-fill` (release
+2.2, release 2.1 with the corrected front-end fill, with the kit's extra DRC
+rules). The project's own checks pass on
 each build: the flow's layout checks (request outputs through their own
 delay cells), the clock report (OCC registers held to the skew limit), the
 reset trees, the OCC, scan shift and four-state reset simulations, idle
-power, and on releases 1.1 and 2.1 the patched testbench on both levels'
-netlists. Run 018 signed release 1.0 off with `--release`.
+power, on releases 1.1 and 2.1 the patched testbench on both levels'
+netlists, and on release 2.2 the comparison with release 2.1, its failing
+trial and the digests of the four earlier GDS. Run 018 signed release 1.0 off with `--release`.
 `signoff/pending` is empty.
+
+## Release 2.2
+
+Release 2.2 is release 2.1 with a corrected Activ and GatPoly fill in its
+GDS. Function, netlist, routed database, parasitics, die, pads and pinout
+are release 2.1's, and every hand-off view but the GDS equals release 2.1's
+byte for byte. The GDS of releases 1.0 to 2.1 break the kit's GFil.j rule,
+one of the extra rules that a foundry runs, so release 2.2's GDS is the one
+to hand off for the 64-link product. The 48-link line (releases 1.0 and
+1.1) has no corrected GDS.
+
+Release 2.2 is commit e5a2134, signed off by run 026
+(`runs/026-release-2.2.rst`). The fill script's new setting `--gatpoly
+crossing` puts one 4.0 x 1.4 um GatPoly bar across the middle of every 3.4
+um Activ square, with 0.3 um beyond each side edge and the long edges 1.0
+um inside the square (specification, *Front-end fill of release 2.2*). The
+level is `padma_rrc64-fill` (`signoff/padma_rrc64_fill.toml`, with the
+locked `signoff/padma_rrc64.limits.toml` unchanged and the kit's extra
+rules on). It has no `[frozen]` table, because sign-off cannot compare a
+layout with itself, and `make fill-compare` stands in. `make handoff
+RELEASE=2.2` builds its views and compares them with release 2.1's.
+
+Verdict lines of run 026:
+
+    SIGNOFF PASS padma_rrc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc-crc: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc64-slots: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc64-fill: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks passed, 41 of 41. The drc item of
+`padma_rrc64-fill` ran 863 KLayout rules with density, the extra rules
+among them (591 without them), found no marker, and carries no note that
+the extra rules were not run. Its notes name the kit's black boxes and the
+939 Pad.fR markers inside the pad cells, which sign-off does not count.
+
+Densities from run 025, global with the least and greatest 800 um window:
+
+| layer | rule | release 2.1 | release 2.2 |
+|---|---|---|---|
+| Activ | 35 to 55% global, 25 to 65% per window | 37.93% (31.59, 43.79) | 37.93% (31.59, 43.79) |
+| GatPoly | at least 15% global | 18.00% (13.18, 28.92) | 17.17% (11.78, 28.92) |
+
+The pattern was tried first on a core clip and a fill-ring clip with the
+kit's DRC (run 025): GFil.j found 0 markers with it against 255 and 532
+with the old pattern, and every other rule the same count with both.
+
+`make fill-compare` found the database, DEF, netlists and SPEF
+byte-identical to release 2.1's, and the GDS equal on 55 layers and
+different on the GatPoly filler (5/22) alone. On a copy with one Metal3
+shape moved by 0.1 um it fails, as `make fill-compare-trial` checks in
+every run (runs 025 and 026). `make handoff RELEASE=2.2` read every view
+back, its pinout equals `doc/pinout.rst`, and all 17 views other than the
+GDS equal release 2.1's byte for byte, the SDC files included.
+
+Releases 1.0 to 2.1 keep the old pattern, the fill script's default. Each
+rebuilt GDS is compared with its digest in `digests/`, a shape count, area
+and hash of the sorted shapes per layer and datatype, made from run 024's
+GDS before the fill script changed. In run 026 all four rebuilt GDS equal
+their digests on all 56 layers.
 
 ## Release 2.1
 
@@ -160,7 +237,8 @@ run 022:
   takes a slot for a header earlier than the model does (core cycle 276
   against 643 and 761 in `bank_pair`). That difference between model and
   RTL is listed, not resolved.
-- GFil.j in the Activ and GatPoly fill, above.
+- GFil.j in the Activ and GatPoly fill, above, stays in release 2.1's GDS.
+  Release 2.2 is the GDS without it.
 
 ## Release 2.0
 
@@ -290,10 +368,11 @@ Open or listed, each written up in `runs/` or the specification:
   same count from the first active cycle on. That they change nothing at the
   pins is reasoned, not proved.
 - Sign-off runs the kit's main and density DRC rules, and leaves the extra
-  rules out above 10,000 cells. They ran once, on the release 2.1 GDS
-  (run 023), and found the GFil.j fault of the Activ and GatPoly fill. The
-  fill script is the one that release 1.x uses, but release 1.x's GDS was
-  not checked against the extra rules.
+  rules out above 10,000 cells unless a level turns them on. They ran once
+  on the release 2.1 GDS (run 023) and found the GFil.j fault of the Activ
+  and GatPoly fill, which every GDS of releases 1.0 to 2.1 holds. Release
+  2.2 mends it for the 64-link product; the 48-link line has no corrected
+  GDS.
 - Fill is in the GDS only, so neither timing nor the SPEF includes its
   coupling to the wires.
 - The Liberty models leave out the SDC's exceptions with `-through` or `-to`,
@@ -307,12 +386,13 @@ Open or listed, each written up in `runs/` or the specification:
 
 To rebuild every view from a clean checkout: link `build/` to an empty
 folder, then `make gds` (layout, about 2 minutes, then GDS merge, seal ring
-and fill, about 5), `make signoff` (all four levels, with the two ECOs, the derivative and their
-GDS, the sign-off command and the project's own checks, 73 minutes from
-an empty build folder in run 024), `make handoff`, `make handoff RELEASE=1.1`,
-`make handoff RELEASE=2.0` or `make handoff RELEASE=2.1` (the hand-off views
-and their read-back, a few minutes each), `make doc-picture`, `make
-derivative-doc-picture` and `make slots-doc-picture`.
+and fill, about 5), `make signoff` (all five levels, with the two ECOs, the derivative, the
+corrected fill and their GDS, the sign-off command and the project's own
+checks, 85 minutes from an empty build folder in run 026), `make handoff`, `make
+handoff RELEASE=1.1`, `2.0`, `2.1` or `2.2` (the hand-off views and their
+read-back, a few minutes each), `make doc-picture`, `make
+derivative-doc-picture`, `make slots-doc-picture` and `make
+fill-doc-picture`.
 
 The sign-off command is `signoff`, installed on the build machine; only its
 `SIGNOFF PASS` counts as signed off. The synthesis, layout, simulation and
@@ -324,14 +404,16 @@ equivalence tools and their versions are in `tools/README.rst`.
 |---|---|
 | `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, the two ECOs' and the derivative's patched model tests and their lock, design and bench under sign-off, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off and equivalence for release 1.0 and the derivative, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
 | `make gds` | synthesis, floorplan, scan, grid, placement, clock trees, routing, GDS merge, seal ring and density fill into `build/padma_rrc/` |
-| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the CRC ECO's database, `RELEASE=2.0` the derivative's and `RELEASE=2.1` the slot throttle ECO's, whose pinouts must equal `doc/pinout.rst` |
-| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO, the 64-link derivative and the slot throttle ECO on it |
+| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the CRC ECO's database, `RELEASE=2.0` the derivative's, `RELEASE=2.1` the slot throttle ECO's and `RELEASE=2.2` the same with the corrected fill, whose pinouts must equal `doc/pinout.rst`; release 2.2's views but the GDS must equal release 2.1's |
+| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO, the 64-link derivative, the slot throttle ECO on it and its corrected fill; the fill level's checks run beside the others once every GDS is built |
 | `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
 | `make derivative-signoff` | sign-off of the derivative and the project's own checks on its database |
 | `make derivative-wide-paths`, `make derivative-free-area` | the worst paths into the 64-link credit arbiter and the throttle OR at both corners; free standard-cell area by region |
 | `make slots` | release 2.1: the patched copy of release 2.0's sources, its synthesis, the ECO stage on the routed release 2.0 database, GDS merge and fill into `build/padma_rrc64_slots/` |
 | `make slots-signoff` | sign-off of the slot throttle ECO and the project's own checks on its database |
 | `make slots-paths`, `make slots-bench-netlists`, `make slots-spares`, `make slots-extra-drc` | setup and hold into the throttle register on both levels in every mode; the release 2.1 testbench's slot-full case on both levels' netlists; spare cells left and free area by region; sign-off's drc check with the kit's extra rules (about 40 minutes) |
+| `make fill-inputs`, `make fill-signoff-run` | release 2.2: release 2.1's database and netlists copied and its merged layout filled with the crossing GatPoly pattern into `build/padma_rrc64_fill/`; sign-off of the level with the kit's extra rules (about 50 minutes) |
+| `make fill-clips`, `make fill-compare`, `make fill-compare-trial`, `make gds-digest-1.0` (and `-1.1`, `-2.0`, `-2.1`) | the pattern on a core clip and a fill-ring clip with the kit's DRC; release 2.2 against release 2.1, byte for byte and layer by layer; the comparison on a copy with a moved Metal3 shape, which must fail; a rebuilt earlier GDS against its digest |
 | `make eco` | release 1.1: the patched copy, its synthesis, the ECO stage on the routed release 1.0 database, GDS merge and fill into `build/padma_rrc_crc/` |
 | `make eco-signoff` | sign-off of the ECO level and the project's own checks on its database |
 | `make eco-paths`, `make eco-bench-netlists` | setup and hold through the swapped gates on both levels; the patched testbench on both levels' netlists |
@@ -357,7 +439,8 @@ pytest (`.ci/run` installs it).
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | the layout scripts, by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration of the four levels, locked limits and the open items |
+| `signoff/` | sign-off configuration of the five levels, locked limits and the open items |
+| `digests/` | per layer and datatype, the shape count, area and hash of the sorted shapes of the GDS of releases 1.0 to 2.1, written by `scripts/gds_digest.py` |
 | `eco/` | the two ECOs' patches and design descriptions: `eco/crc/` for release 1.1, `eco/slots/` for release 2.1 |
 | `derivative/` | release 2.0's patches (64 links, bench, generated cases) and its design description |
 | `runs/` | the run table and the record of each run that decided something |
