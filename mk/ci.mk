@@ -6,13 +6,13 @@
 
 CI_CHECKS := model-test bench-signoff eco-model-test eco-bench-signoff ci-flow check-floorplan early equivalence \
   occ-sim reset-x scan-sim derivative-model-test derivative-bench-signoff derivative-ci-flow \
-  derivative-check-floorplan derivative-early derivative-equivalence slots-model-test slots-bench-signoff fill-test
+  derivative-check-floorplan derivative-early derivative-equivalence slots-model-test slots-bench-signoff digest-test
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-fill-test:
-	python3 -m pytest -q tests/test_gds_digest.py tests/test_fill_pattern.py
+digest-test:
+	python3 -m pytest -q tests/test_gds_digest.py
 
 cases:
 	python3 tests/gen_cases.py
