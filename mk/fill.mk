@@ -114,12 +114,13 @@ fill-compare-trial: $(FILL_BUILD)/6_final.gds $(FILL_FROM)/6_final.gds
 	    echo "fill-compare-trial: FAIL: the comparison did not fail on layer 30/0 (exit $$status)"; exit 1; \
 	  fi
 
-# Every rebuilt GDS of releases 1.0 to 2.1 against its committed digest
-DIGEST_RELEASES := 1.0 1.1 2.0 2.1
+# Every rebuilt GDS of releases 1.0 to 2.2 against its committed digest
+DIGEST_RELEASES := 1.0 1.1 2.0 2.1 2.2
 digest_gds_1.0 := build/$(DESIGN)/6_final.gds
 digest_gds_1.1 := build/$(DESIGN)_crc/6_final.gds
 digest_gds_2.0 := build/$(DESIGN)64/6_final.gds
 digest_gds_2.1 := build/$(DESIGN)64_slots/6_final.gds
+digest_gds_2.2 := $(FILL_BUILD)/6_final.gds
 
 $(addprefix gds-digest-,$(DIGEST_RELEASES)): gds-digest-%:
 	$(FILL_PYTHON) scripts/gds_digest.py --threads $(DIGEST_THREADS) check $(digest_gds_$*) digests/release-$*.tsv
