@@ -40,8 +40,9 @@ pinout: $(BUILD)/6_final.def
 # Each is read back in a session of its own. The sessions run one after
 # another.
 # RELEASE selects the database: 1.0 is the release's own, 1.1 the CRC ECO's,
-# 2.0 the 64-link derivative's, 2.1 the slot throttle ECO's and 2.2 the
-# slot throttle ECO's with the corrected front-end fill
+# 1.2 the CRC ECO's with the corrected front-end fill, 2.0 the 64-link
+# derivative's, 2.1 the slot throttle ECO's and 2.2 the slot throttle ECO's
+# with the corrected front-end fill
 RELEASE ?= 1.0
 
 ifeq ($(RELEASE),1.0)
@@ -54,6 +55,17 @@ handoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef
 	tail -n +2 doc/pinout.rst > $(ECO_BUILD)/handoff/pinout.release_1.0.body
 	tail -n +2 $(ECO_BUILD)/handoff/pinout.rst | diff - $(ECO_BUILD)/handoff/pinout.release_1.0.body \
 	  && echo "handoff: release 1.1 pinout equals doc/pinout.rst"
+else ifeq ($(RELEASE),1.2)
+# Release 1.2 is release 1.1's database with a new GDS, so every other view
+# must equal release 1.1's, which are made first
+handoff: $(FILL48_BUILD)/6_final.gds $(addprefix $(FILL48_BUILD)/,6_final.odb 6_final.def 6_final.v 6_final.spef)
+	$(MAKE) --no-print-directory handoff RELEASE=1.1
+	mkdir -p $(FILL48_BUILD)/handoff
+	$(FILL48_ON_FOLDER) handoff-views RELEASE=1.2 PINOUT_RST=$(FILL48_BUILD)/handoff/pinout.rst
+	tail -n +2 doc/pinout.rst > $(FILL48_BUILD)/handoff/pinout.release_1.0.body
+	tail -n +2 $(FILL48_BUILD)/handoff/pinout.rst | diff - $(FILL48_BUILD)/handoff/pinout.release_1.0.body \
+	  && echo "handoff: release 1.2 pinout equals doc/pinout.rst"
+	python3 scripts/handoff_compare.py $(ECO_BUILD)/handoff $(FILL48_BUILD)/handoff --design $(DESIGN)
 else ifeq ($(RELEASE),2.0)
 # The derivative keeps release 1.x's pads, so its pinout must match the
 # committed page too
@@ -85,7 +97,7 @@ handoff: build/$(DESIGN)64_fill/6_final.gds $(addprefix build/$(DESIGN)64_fill/,
 	python3 scripts/handoff_compare.py build/$(DESIGN)64_slots/handoff $(FILL_BUILD)/handoff --design $(DESIGN)
 else
 handoff:
-	@echo "handoff: RELEASE must be 1.0, 1.1, 2.0, 2.1 or 2.2, not $(RELEASE)"; exit 1
+	@echo "handoff: RELEASE must be 1.0, 1.1, 1.2, 2.0, 2.1 or 2.2, not $(RELEASE)"; exit 1
 endif
 
 handoff-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef

@@ -1,17 +1,21 @@
-# Whole sign-off of the five levels, release 1.0, the CRC ECO on it, the
-# 64-link derivative, the slot throttle ECO on it and its corrected fill:
+# Whole sign-off of the six levels, release 1.0, the CRC ECO on it and its
+# corrected fill, the 64-link derivative, the slot throttle ECO on it and
+# its corrected fill:
 # the layout to GDS, the sign-off command on it, and the project's own
 # checks of the targets that the command does not measure
 
 SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-sim reset-x idle-power \
   $(ECO_SIGNOFF_CHECKS) $(DERIVATIVE_SIGNOFF_CHECKS) $(SLOTS_SIGNOFF_CHECKS)
 
-# The fill level's drc with the kit's extra rules takes most of an hour on
-# one core, so its checks run beside the others once every GDS is built.
-# Recording runs write one table, so they run one lane after the other.
-SIGNOFF_SIDE_CHECKS = $(FILL_SIGNOFF_CHECKS)
+# Each fill level's drc with the kit's extra rules takes most of an hour on
+# one core, so their checks run in two lanes beside the others once every
+# GDS is built. Recording runs write one table, so they run one lane after
+# the other.
+SIGNOFF_SIDE_LANES := fill fill48
+SIGNOFF_LANE_CHECKS_fill = $(FILL_SIGNOFF_CHECKS)
+SIGNOFF_LANE_CHECKS_fill48 = $(FILL48_SIGNOFF_CHECKS)
 SIGNOFF_INPUTS = $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v derivative-gds \
-  $(FILL_FROM)/6_final.gds $(FILL_FROM)/1_synth.v fill-inputs
+  $(FILL_FROM)/6_final.gds $(FILL_FROM)/1_synth.v fill-inputs fill48-inputs
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: $(BUILD)/6_final.gds
@@ -30,19 +34,23 @@ run_checks = passed=0; failed=0; \
 	echo "$$passed $$failed" > $(2)
 
 SIGNOFF_LANES := build/signoff/lanes
-side_lane = ( $(call run_checks,$(SIGNOFF_SIDE_CHECKS),$(SIGNOFF_LANES)/side.counts) ) > $(SIGNOFF_LANES)/side.log 2>&1
+side_lane = ( $(call run_checks,$(SIGNOFF_LANE_CHECKS_$(1)),$(SIGNOFF_LANES)/$(1).counts) ) > $(SIGNOFF_LANES)/$(1).log 2>&1
+side_lanes_beside = $(foreach lane,$(SIGNOFF_SIDE_LANES),$(call side_lane,$(lane)) &)
+side_lanes_after = $(foreach lane,$(SIGNOFF_SIDE_LANES),$(call side_lane,$(lane));)
 
 signoff-inputs: $(SIGNOFF_INPUTS)
 
 signoff: signoff-inputs
 	@rm -rf $(SIGNOFF_LANES) && mkdir -p $(SIGNOFF_LANES)
-	@$(if $(findstring --record,$(SIGNOFF_ARGS)),,$(side_lane) &) \
+	@$(if $(findstring --record,$(SIGNOFF_ARGS)),,$(side_lanes_beside)) \
 	$(call run_checks,$(SIGNOFF_CHECKS),$(SIGNOFF_LANES)/main.counts); \
-	$(if $(findstring --record,$(SIGNOFF_ARGS)),$(side_lane),wait); \
-	echo "signoff: checks run beside the others ($(SIGNOFF_LANES)/side.log):"; \
-	cat $(SIGNOFF_LANES)/side.log; \
+	$(if $(findstring --record,$(SIGNOFF_ARGS)),$(side_lanes_after),wait); \
+	for lane in $(SIGNOFF_SIDE_LANES); do \
+	  echo "signoff: checks run beside the others ($(SIGNOFF_LANES)/$$lane.log):"; \
+	  cat $(SIGNOFF_LANES)/$$lane.log; \
+	done; \
 	passed=0; failed=0; \
-	for lane in main side; do \
+	for lane in main $(SIGNOFF_SIDE_LANES); do \
 	  if [ -s $(SIGNOFF_LANES)/$$lane.counts ]; then \
 	    read lane_passed lane_failed < $(SIGNOFF_LANES)/$$lane.counts; \
 	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
