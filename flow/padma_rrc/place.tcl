@@ -31,7 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # placement puts the rest right behind the lower row, where its wires to the
 # channel turn round the macros through the 60 um gaps. A soft blockage 120 um
 # deep keeps most of it in the channel or beside the row. The tree builder
-# stops on soft blockages (CTS-0900), so it is taken off after global
+# stops on soft blockages (its tree does not reach its root), so it is taken off after global
 # placement.
 set behind_row ""
 if {$behind_row_depth > 0} {
@@ -51,11 +51,24 @@ if {$behind_row_depth > 0} {
   $behind_row setSoft
 }
 
+# Routability-driven placement, off in every release. A trial can turn it on
+# and give the ratio of routing demand to capacity that it aims at.
+if {![info exists place_routability_driven]} {
+  set place_routability_driven 0
+}
+set place_options {}
+if {$place_routability_driven} {
+  lappend place_options -routability_driven
+  if {[info exists place_routability_target]} {
+    lappend place_options -routability_target_rc_metric $place_routability_target
+  }
+}
+
 # Global placement
 # Its timing repairs are kept out of the netlist: they ignore the holds on
 # the delay line and string buffers along the reset nets, and the repair
 # steps below do that work once the reset trees are built
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed 1
+global_placement -timing_driven {*}$place_options -keep_resize_below_overflow 0 -density $place_density -random_seed 1
 if {$behind_row ne ""} {
   odb::dbBlockage_destroy $behind_row
 }
