@@ -183,8 +183,22 @@ set request_island [pad_island u_pad_req_clk]
 # inverter tree passes both edges alike, which the falling-edge registers of
 # the object receiver need, and it has fewer levels than a buffer tree.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
-  -max_skew 0.25 -no_gate_clones -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+  -max_skew 0.25 -no_gate_clones -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}}
+if {[catch {clock_tree_synthesis {*}$tree_options} message]} {
+  # In some placements the tree builder stops on scan_clk, whose tree it
+  # reports as not reaching its root, while it balances the clock's four
+  # sinks (the OCC scan gates and the clock muxes) against the trees already
+  # built behind them, and it leaves the database as it was. The trees are
+  # then built again with the scan pad's net left out, so the four sinks stay
+  # on that net and hold repair in the test modes takes up the skew between
+  # them. A second stop ends the stage. The released levels never stop here,
+  # so their trees do not change.
+  set scan_root [[[[ord::get_db_block] findInst u_pad_scan_clk] findITerm p2c] getNet]
+  set_cts_config -skip_nets [$scan_root getName]
+  puts "clock trees: the tree builder stopped ($message), built again without a tree on [$scan_root getName] of scan_clk"
+  clock_tree_synthesis {*}$tree_options
+}
 set_propagated_clock [all_clocks]
 
 # The tree builder balances the controller's registers against the whole
