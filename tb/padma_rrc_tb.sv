@@ -26,6 +26,7 @@ module padma_rrc_tb;
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_CHECK = 8'h02;
+  localparam logic [7:0] OP_CHECK_RANGE = 8'h03;
   localparam logic [7:0] OP_PHASE = 8'h10;
   localparam logic [7:0] OP_WORD = 8'h11;
   localparam logic [7:0] OP_TIMED_WRITE = 8'h12;
@@ -675,6 +676,13 @@ module padma_rrc_tb;
             fail($sformatf("register %h reads %h, the model gives %h", entry[31:16], value, entry[15:0]));
           stim_pc++;
         end
+        OP_CHECK_RANGE: begin
+          spi_read(entry[31:16], value);
+          if (value < entry[15:0] || value > entry[55:32])
+            fail($sformatf("register %h reads %0d, the model gives %0d to %0d", entry[31:16], value, entry[15:0],
+                           entry[55:32]));
+          stim_pc++;
+        end
         OP_LOST_EVENTS: begin
           int lost = 0;
           for (int group = int'(entry[31:16]); group <= int'(entry[15:0]); group++)
@@ -1084,6 +1092,60 @@ module padma_rrc_tb;
     run_config();
     run_phase();
     test_mode_checks();
+    short_reset_pin(1'b0);
+    short_reset_pin(1'b1);
+  endtask
+
+  // rst_n low for 4 ns, less than half of every clock period, on an idle bus
+  // or right after a stream of words. From the first obj_clk cycle after it:
+  // objects without a header and framing errors in turn, a bad header with
+  // an object, then six events of one object each.
+  localparam real SHORT_RESET_NS = 4.0;
+
+  task automatic short_reset_pin(input bit busy);
+    int unsigned start;
+    int unsigned first_cycle;
+    longint lookups;
+    logic [15:0] value;
+    string when;
+    when = busy ? "after a short rst_n under words" : "after a short rst_n";
+    start = obj_cycle + 2;
+    if (busy)
+      for (int index = 0; index < 20; index++)
+        queue_word(start + index, index[0] ? object(1, 16 + index) : header(3300 + index), 1'b0);
+    wait (obj_cycle == start + (busy ? 19 : 0));
+    #7.1;
+    rst_n = 1'b0;
+    #(SHORT_RESET_NS);
+    release_reset();
+    first_cycle = obj_cycle + 1;
+    for (int step = 0; step < 12; step++)
+      queue_word(first_cycle + step, object(1, 32 + step), step[0]);
+    queue_word(first_cycle + 12, header(3600), 1'b0);
+    queue_word(first_cycle + 13, object(1, 48), 1'b0);
+    for (int index = 0; index < 6; index++) begin
+      queue_word(first_cycle + 16 + 2 * index, header(3400 + index), 1'b0);
+      queue_word(first_cycle + 17 + 2 * index, object(1, 64 + index), 1'b0);
+    end
+    #(1000.0 - SHORT_RESET_NS);
+    spi_read(STATUS, value);
+    if (value[1:0] !== 2'b11)
+      fail($sformatf("STATUS %h 1 us %s: clearing and throttle must be set", value, when));
+    wait_clear_done();
+    wait_ns(2000.0);
+
+    // The domain's reset synchronizer ignores the words of the first two
+    // cycles at most, and every later word counts
+    spi_read_burst(DROPPED_WORDS, 4);
+    if (spi_result[0] < 16'd5 || spi_result[0] > 16'd7)
+      fail($sformatf("DROPPED_WORDS %0d %s, expected 5 to 7", spi_result[0], when));
+    expect_word(IGNORED_LINK, spi_result[1], 16'd0, when);
+    expect_word(BAD_HEADER, spi_result[2], 16'd1, when);
+    if (spi_result[3] < 16'd4 || spi_result[3] > 16'd6)
+      fail($sformatf("FRAMING %0d %s, expected 4 to 6", spi_result[3], when));
+    read_perf(0, lookups);
+    if (lookups != 6)
+      fail($sformatf("%0d lookups %s, expected one for each of the 6 events", lookups, when));
   endtask
 
   // Test modes at the pins. In capture the object domain runs on scan_clk, and
@@ -1182,9 +1244,10 @@ module padma_rrc_tb;
     load_case("reset_obj");
     run_config();
     allow_partial = 1'b0;
-    run_phase();
-    run_config();
-    run_phase();
+    while (stim[stim_pc][63:56] == OP_PHASE) begin
+      run_phase();
+      run_config();
+    end
     check_perf(1'b1, "after the object-side resets");
   endtask
 
@@ -1209,6 +1272,15 @@ module padma_rrc_tb;
                        first_throttle_fall(timed_write_end[0]) - clear_end));
     end
     check_perf(1'b0, "after the core reset");
+
+    // Shortest core resets, idle and in traffic
+    run_config();
+    allow_partial = 1'b1;
+    while (stim[stim_pc][63:56] == OP_PHASE) begin
+      run_phase();
+      run_config();
+    end
+    allow_partial = 1'b0;
   endtask
 
   task automatic test_reset_req();
@@ -1312,6 +1384,10 @@ module padma_rrc_tb;
       run_phase();
       spi_exercise();
     join
+
+    // Bank A commit under 7 x 7 windows on its region
+    run_config();
+    run_phase();
 
     // A stray write of 0 to address 0 after any frame would clear this soft reset
     spi_write(CTRL, 16'h0001);

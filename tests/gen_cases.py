@@ -19,6 +19,7 @@ import rrc_model as rm  # noqa: E402
 OP_END = 0x00
 OP_WRITE = 0x01
 OP_CHECK = 0x02
+OP_CHECK_RANGE = 0x03
 OP_PHASE = 0x10
 OP_WORD = 0x11
 OP_TIMED_WRITE = 0x12
@@ -51,6 +52,8 @@ class Phase:
         self.registers: list[tuple[int, int, int]] = []
         self.resets: list[tuple[str, int, int]] = []
         self.req_stops: list[tuple[int, int]] = []
+        self.framings: list[int] = []
+        self.commits: list[tuple[int, int, int, rm.RegionEntry]] = []
         self.prefixes: list[tuple[int, int, list]] = []
         self.groups: list[int] = []
         self.next_time = 0
@@ -64,6 +67,7 @@ class Phase:
     def framing_error(self, time: int, word: int) -> None:
         assert time >= self.next_time
         self.ops.append((OP_FRAMING, time, word))
+        self.framings.append(time)
         self.next_time = time + 1
 
     def event(self, time: int, crossing: int, objects) -> int:
@@ -94,6 +98,20 @@ class Phase:
         self.registers.append((landing, address, value))
         return landing
 
+    def commit(self, time: int, bank: int, region: int, entry: rm.RegionEntry) -> int:
+        """Word 2 of a region entry, whose mask the case has staged before the phase."""
+        address = rm.region_address(bank, region, 2)
+        self.ops.append((OP_TIMED_WRITE, time, address << 16 | entry.spi_words()[2]))
+        landing = time + write_frame_crossings()
+        self.commits.append((landing, bank, region, entry))
+        return landing
+
+    def framing_counted(self, shift: int) -> int:
+        """Framing errors outside every object-domain reset, with the resets moved by shift."""
+        windows = [(start + shift, end + shift) for domain, start, end in self.resets if domain == "obj"]
+        return sum(1 for time in self.framings
+                   if not any(rm.to_cycle(start) <= rm.to_cycle(time) <= rm.to_cycle(end) for start, end in windows))
+
     def soft_reset(self, domain: str, start: int, end: int) -> tuple[int, int]:
         bit = {"obj": 1, "core": 2, "req": 4}[domain]
         first = self.timed_write(start, rm.REGISTER_CTRL, bit)
@@ -116,6 +134,8 @@ class Phase:
             model.add_word(time, word)
         for time, address, value in self.registers:
             model.write_register(time, address, value)
+        for time, bank, region, entry in self.commits:
+            model.commit_region(time, bank, region, entry)
         for domain, start, end in self.resets:
             model.reset(domain, start + shift, end + shift)
         for start, end in self.req_stops:
@@ -132,6 +152,8 @@ class Case:
         self.expected: list[tuple[int, int, int, tuple[int, int, int, int]]] = []
         self.required = 0
         self.phase_count = 0
+        self.counters = Counter()
+        self.counter_range: dict[str, tuple[int, int]] = {}
 
     # Configuration over SPI, ahead of a phase
 
@@ -141,6 +163,19 @@ class Case:
 
     def check(self, address: int, value: int) -> None:
         self.entries.append((OP_CHECK, 0, address << 16 | value))
+
+    def check_range(self, address: int, low: int, high: int) -> None:
+        self.entries.append((OP_CHECK_RANGE, high, address << 16 | low))
+
+    def check_counter(self, address: int, name: str) -> None:
+        """A counter of the latest phase, between the least and most that its model runs give."""
+        low, high = self.counter_range[name]
+        self.check_range(address, low, high)
+
+    def stage(self, entry: rm.RegionEntry) -> None:
+        """Words 0 and 1 of an entry, sent to an address whose word 2 is never written."""
+        for word, value in enumerate(entry.spi_words()[:2]):
+            self.entries.append((OP_WRITE, 0, rm.region_address(1, 0xFF, word) << 16 | value))
 
     def window(self, kind: int, eta_half: int, phi_half: int) -> None:
         self.write(rm.REGISTER_WINDOW + kind, phi_half << 2 | eta_half)
@@ -162,8 +197,11 @@ class Case:
         certain = None
         possible = Counter()
         end_cycle = 0
+        runs: list[Counter] = []
         for shift in shifts:
             expectation = phase.model(shift).expect()
+            for run in (expectation.early, expectation.late):
+                runs.append(Counter(run.counters, FRAMING=phase.framing_counted(shift)))
             sure = expectation.certain
             if required_after is not None:
                 sure = expectation.early.multiset(required_after) & expectation.late.multiset(required_after)
@@ -171,6 +209,9 @@ class Case:
             possible |= expectation.possible
             end_cycle = max(end_cycle, expectation.early.end_cycle, expectation.late.end_cycle)
             self.counters = expectation.late.counters
+        names = set().union(*runs)
+        self.counter_range = {name: (min(run[name] for run in runs), max(run[name] for run in runs))
+                              for name in names}
         if required_after is not None:
             undisturbed = phase.model(0)
             undisturbed.actions = [action for action in undisturbed.actions if action[2] != "reset"]
@@ -198,11 +239,17 @@ class Case:
         self.phase_count += 1
         for time, address, value in phase.registers:
             self.config.write_register(address, value)
+        for time, bank, region, entry in phase.commits:
+            self.regions[(bank, region)] = entry
         return phase
 
     def expect_optional_group(self, group: int, packets) -> None:
         for packet in packets:
             self.expected.append((OPTIONAL, group, self.phase_count, packet.words()))
+
+    def clear_counters(self) -> None:
+        for address in range(rm.REGISTER_DROPPED_WORDS, rm.REGISTER_FRAMING + 1):
+            self.write(address, 0)
 
     def lost_events(self, first: int, last: int) -> None:
         self.entries.append((OP_LOST_EVENTS, 0, first << 16 | last))
@@ -355,6 +402,19 @@ def make_reset_after_pin() -> Case:
     return case
 
 
+def countable_words(phase: Phase, time: int, regions) -> int:
+    """Objects without a header and framing errors in turn, then a bad header."""
+    for step in range(12):
+        word = rm.object_word(1, *centre(regions[step]), 0)
+        if step % 2:
+            phase.framing_error(time + step, word)
+        else:
+            phase.word(time + step, word)
+    phase.word(time + 12, rm.header_word(3600))
+    phase.word(time + 13, rm.object_word(1, *centre(regions[0]), 0))
+    return time + 14
+
+
 def make_reset_obj() -> Case:
     case, regions = directed_base("reset_obj", 22)
 
@@ -371,6 +431,24 @@ def make_reset_obj() -> Case:
         first, last = phase.soft_reset("obj", 0, 170)
         steady_traffic(phase, regions, last + 2, 8, 700)
     case.phase(idle, shifts=(-3, 0, 4))
+
+    # Countable words from the first crossing after the shortest reset, with
+    # the chip idle and then in traffic
+    def first_crossings(phase: Phase, busy: bool) -> None:
+        if busy:
+            steady_traffic(phase, regions, 0, 18, 1000, spacing=10, per_event=4)
+        first, last = phase.soft_reset("obj", 60, 230)
+        if busy:
+            for time in range(190, last + 1):
+                phase.word(time, rm.object_word(1, *centre(regions[time % 12]), 0))
+        time = countable_words(phase, last + 1, regions)
+        steady_traffic(phase, regions, time, 6, 1200, spacing=6)
+    for busy in (False, True):
+        case.clear_counters()
+        case.phase(lambda phase: first_crossings(phase, busy), shifts=(-3, 0, 4), required_after="reset")
+        case.check_counter(rm.REGISTER_DROPPED_WORDS, "DROPPED_WORDS")
+        case.check_counter(rm.REGISTER_FRAMING, "FRAMING")
+        case.check(rm.REGISTER_BAD_HEADER, 1)
     return case
 
 
@@ -398,6 +476,26 @@ def make_reset_core() -> Case:
         steady_traffic(phase, regions, time + 2, 8, 520)
     case.phase(mid_packet, shifts=(-3, 0, 4), required_after="reset")
     case.check(rm.REGISTER_DRAIN + 5, CORE_RESET_DRAIN)
+
+    # The shortest core reset, two frames back to back, with the chip idle
+    # and then in traffic. Words and a STATUS read follow from the first
+    # crossing after it, while the banks are still being cleared.
+    def first_crossings(phase: Phase, busy: bool) -> None:
+        if busy:
+            steady_traffic(phase, regions, 0, 24, 1000, spacing=8, per_event=4)
+        first, last = phase.soft_reset("core", 90, 260)
+        if busy:
+            for time in range(200, last + 1):
+                phase.word(time, rm.object_word(1, *centre(regions[time % 12]), 0))
+        phase.status(last + 1, 0x0007, 0x0003)
+        time = countable_words(phase, last + 1, regions)
+        steady_traffic(phase, regions, time, 6, 1200, spacing=6)
+    for busy in (False, True):
+        case.clear_counters()
+        case.phase(lambda phase: first_crossings(phase, busy), shifts=(-3, 0, 4), required_after="reset")
+        case.check_counter(rm.REGISTER_DROPPED_WORDS, "DROPPED_WORDS")
+        case.check_counter(rm.REGISTER_FRAMING, "FRAMING")
+        case.check(rm.REGISTER_BAD_HEADER, 1)
     return case
 
 
@@ -414,9 +512,26 @@ def make_reset_req() -> Case:
 
 # SPI under traffic
 
+COMMIT_REGION = region_of(8, 8)
+
+
 def make_spi() -> Case:
     case, regions = directed_base("spi", 25)
     case.phase(lambda phase: steady_traffic(phase, regions, 0, 60, 100, spacing=14))
+
+    # A bank A commit while 7 x 7 windows walk its region: events before it
+    # take the old entry, later ones the new, which forms a bank pair
+    case.window(5, 3, 3)
+    fast_drains(case, (9,))
+    case.region(COMMIT_REGION, entry(2, 0x0000_00FF), entry(9, 0x0003_0000))
+    new_entry = entry(5, 0xA500_0000)
+    case.stage(new_entry)
+
+    def commit(phase: Phase) -> None:
+        for index in range(28):
+            phase.event(20 * index, 1500 + 3 * index, [obj(5, COMMIT_REGION)])
+        phase.commit(200, 0, COMMIT_REGION, new_entry)
+    case.phase(commit)
     return case
 
 
