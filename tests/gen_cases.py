@@ -522,7 +522,7 @@ def make_spi() -> Case:
     # A bank A commit while 7 x 7 windows walk its region: events before it
     # take the old entry, later ones the new, which forms a bank pair
     case.window(5, 3, 3)
-    fast_drains(case, (9,))
+    case.write(rm.REGISTER_DRAIN + 9, 1)
     case.region(COMMIT_REGION, entry(2, 0x0000_00FF), entry(9, 0x0003_0000))
     new_entry = entry(5, 0xA500_0000)
     case.stage(new_entry)
