@@ -149,11 +149,11 @@ class Case:
         self.config = rm.Config()
         self.regions: dict[tuple[int, int], rm.RegionEntry] = {}
         self.entries: list[tuple[int, int, int]] = []
+        self.counters = Counter()
+        self.counter_range: dict[str, tuple[int, int]] = {}
         self.expected: list[tuple[int, int, int, tuple[int, int, int, int]]] = []
         self.required = 0
         self.phase_count = 0
-        self.counters = Counter()
-        self.counter_range: dict[str, tuple[int, int]] = {}
 
     # Configuration over SPI, ahead of a phase
 
@@ -194,24 +194,23 @@ class Case:
         build(phase)
         if required_after == "reset":
             required_after = max(end for _, _, end in phase.resets)
+        counts: list[Counter] = []
         certain = None
         possible = Counter()
         end_cycle = 0
-        runs: list[Counter] = []
         for shift in shifts:
             expectation = phase.model(shift).expect()
-            for run in (expectation.early, expectation.late):
-                runs.append(Counter(run.counters, FRAMING=phase.framing_counted(shift)))
             sure = expectation.certain
             if required_after is not None:
                 sure = expectation.early.multiset(required_after) & expectation.late.multiset(required_after)
             certain = sure if certain is None else certain & sure
+            counts += [Counter(run.counters, FRAMING=phase.framing_counted(shift))
+                       for run in (expectation.early, expectation.late)]
             possible |= expectation.possible
             end_cycle = max(end_cycle, expectation.early.end_cycle, expectation.late.end_cycle)
             self.counters = expectation.late.counters
-        names = set().union(*runs)
-        self.counter_range = {name: (min(run[name] for run in runs), max(run[name] for run in runs))
-                              for name in names}
+        self.counter_range = {name: (min(count[name] for count in counts), max(count[name] for count in counts))
+                              for name in set().union(*counts)}
         if required_after is not None:
             undisturbed = phase.model(0)
             undisturbed.actions = [action for action in undisturbed.actions if action[2] != "reset"]
