@@ -453,7 +453,7 @@ shares that edge with it. Release 2.1's GDS has 23,832 such markers (run
 023). Release 2.2's fill puts one bar across the middle of each square
 instead (*Padma-RRC block specification*, *Front-end fill of release 2.2*),
 and its GDS passes the extra rules. The 48-link line (releases 1.0 and 1.1)
-has no corrected GDS.
+has its corrected GDS in release 1.2, below.
 
 Releases 1.0 to 2.1 still rebuild as released. Their fill is the fill
 script's default, and every rebuild of their GDS is compared with a digest
@@ -487,3 +487,30 @@ SPEF and the pinout byte for byte, and the SDC files after their leading
 comment lines. The GDS is compared by ``make fill-compare``, which passes
 only if release 2.2 differs from release 2.1 on the Activ and GatPoly filler
 datatypes (1/22 and 5/22) alone.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with the same corrected front-end fill as release
+2.2. Function, netlist, routed database, parasitics, die, pads and pinout
+are release 1.1's, and every view but the GDS is release 1.1's byte for
+byte. Release 1.2's GDS is the one to hand off for the 48-link line. The
+GDS of releases 1.0 and 1.1 keep the old fill and its GFil.j markers.
+
+The kit's extra rules ran on a 48-link GDS for the first time with release
+1.2 (run 031). They find nothing outside the fill, and nothing in it. The
+same 939 markers of the recommended pad exit rules (Pad.fR) lie inside the
+pad and bond-pad cells, where sign-off does not count them.
+
+=============================  ==============================================================
+command                        what it does
+=============================  ==============================================================
+``make fill48-inputs``         release 1.1's database, netlists and parasitics copied into
+                               ``build/padma_rrc_fill``, and its GDS filled again with the
+                               crossing GatPoly pattern
+``make fill48-compare``        the database, netlists and parasitics against release 1.1's
+                               byte for byte, and the GDS layer by layer
+``make handoff RELEASE=1.2``   release 1.1's views, then release 1.2's into
+                               ``build/padma_rrc_fill/handoff``, each read back once, and a
+                               comparison of every view but the GDS with release 1.1's
+=============================  ==============================================================

@@ -43,6 +43,28 @@ padma_rrc-crc,setup_slack_ns,0.465932
 padma_rrc-crc,synth_cells,39224
 padma_rrc-crc,timed_endpoints,61536
 padma_rrc-crc,wire_length_um,3.01301e+06
+padma_rrc-fill,bench_crossings_per_object,1
+padma_rrc-fill,bench_cycles,107392
+padma_rrc-fill,bench_idle_end_ns,893146
+padma_rrc-fill,bench_idle_start_ns,887146
+padma_rrc-fill,bench_lookups_per_cycle,1
+padma_rrc-fill,bench_req_cycles_per_packet,4
+padma_rrc-fill,bench_sustained_end_ns,847790
+padma_rrc-fill,bench_sustained_start_ns,830325
+padma_rrc-fill,bench_updates_per_cycle,2
+padma_rrc-fill,cell_area_um2,849321
+padma_rrc-fill,core_area_um2,4.15536e+06
+padma_rrc-fill,die_area_um2,7.84e+06
+padma_rrc-fill,excepted_endpoints,1160
+padma_rrc-fill,exceptions,34
+padma_rrc-fill,hold_slack_ns,0.024013
+padma_rrc-fill,max_delays_ns,8.3167
+padma_rrc-fill,period_ns,8.3167
+padma_rrc-fill,power_mw,18.0501
+padma_rrc-fill,setup_slack_ns,0.465932
+padma_rrc-fill,synth_cells,39224
+padma_rrc-fill,timed_endpoints,61536
+padma_rrc-fill,wire_length_um,3.01301e+06
 padma_rrc64,bench_crossings_per_object,1
 padma_rrc64,bench_cycles,115960
 padma_rrc64,bench_idle_end_ns,964403
