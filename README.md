@@ -421,6 +421,7 @@ equivalence tools and their versions are in `tools/README.rst`.
 | `make bench` | all twelve bench runs in Verilator |
 | `make flow-checks`, `make clock-report`, `make reset-report`, `make occ-sim`, `make scan-sim`, `make reset-x`, `make idle-power` | the project's own checks of targets that the sign-off command does not measure |
 | `make request-window` | the parts of the request bus's output window at both corners |
+| `make load-enables` | release 2.1's registers grouped by load enable, from a flat copy of its RTL, with each group's load rate in the workload's sustained window, into `build/load_enables/load_enables.rpt` |
 
 The test command is `make ci`. It needs the installed `signoff` command (the
 project's sign-off, configured in `signoff/`), the synthesis, layout,
