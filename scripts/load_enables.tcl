@@ -16,6 +16,10 @@ yosys opt_clean
 # register, the reset included.
 yosys memory
 yosys opt_dff -nosdff
+
+# Enables of the same logic become one net, so they form one group. The
+# flip-flops are left out, because equal registers must still count apart.
+yosys opt_merge t:*dff* %n
 yosys opt_clean
 
 # Cells that the Verilog writer can't print are mapped here, before the
