@@ -86,7 +86,45 @@ clock pins most of the standard cells' power goes into clocking.
 Registers by load enable
 ------------------------
 
-LOAD_ENABLES
+``make load-enables`` groups release 2.1's 8,148 register bits by load
+enable and counts how often each group loads in the same sustained window.
+Synthesis writes every held register as a feedback mux, so the enables come
+from Yosys's reading of the flat RTL, where a register's enable is the
+condition in front of it (a synchronous reset counts as part of it).
+Registers that share a clock, edge, enable net and polarity form one group.
+The release 2.1 testbench runs its workload on that flat RTL with the kit's
+SRAM models, and the script reads each enable before every active edge of
+the group's own clock in the window (2,101 core edges, all of them open at
+the idle gate, 700 object edges, 842 of the gated request clock's 1,400).
+
+====  =====  =========  ======================  ==========================================================
+rank  regs   load rate  clock                   enable and registers
+====  =====  =========  ======================  ==========================================================
+1     3,724  1.000      gated core clock        none: scoreboard buffers and link counters, bitmap pipeline
+2     94     1.000      object clock            none: object FIFO pointers and synchronizers
+3     88     1.000      free core clock         none: FIFO synchronizers, configuration request
+4     40     1.000      gated request clock     none: request transmitter
+5     64     0.600      gated core clock        lookup or counter clear: ``lookup_count``, ``lookup_last``
+6     64     0.599      gated core clock        update or counter clear: ``update_count``, ``update_last``
+7     48     0.732      gated request clock     ``data_at_pins``: packet FIFO's read buffer
+8     26     1.000      request clock           none: throttle and pointer synchronizers
+9     17     1.000      object clock, falling   none: object receiver's falling-edge half
+10    20     0.732      gated request clock     packet FIFO read pointer
+11    96     0.083      gated core clock        ``data_at_pins``: object FIFO's read buffer
+12    16     0.367      gated core clock        packet write data
+13    70     0.074      gated core clock        ``take_accept``: scoreboard take link, priority mask
+====  =====  =========  ======================  ==========================================================
+
+Of 493 groups, 482 hold the 4,125 registers that have an enable, and these
+load on 5.6% of their clock's edges on average. The other 4,023 registers,
+in 11 groups, load on every edge; 3,724 of them are the scoreboard's
+buffers and per-link counters and the bitmap pipeline, which update by
+arithmetic every cycle (``owed <= owed + leave - expire``) and have no
+enable that Yosys can see. Over all registers the mean is 0.52 loads per
+edge, while every flip-flop's clock pin toggles on every edge of the gated
+core clock in this window. ``build/load_enables/load_enables.rpt`` lists
+all 493 groups. The SPI groups show no load, because sclk has no edge in
+the window.
 
 Failing input
 -------------
