@@ -249,6 +249,24 @@ cycle when the object before it has three or more positions. After shorter
 objects, or right after another header, a header costs up to 2 cycles, or
 3 when a slot closes at the same time (see below).
 
+In cycles, the prefetch register holds one word, and a header enters it in
+the cycle after the word before it leaves. An object leaves in the cycle n in
+which it is loaded onto the walker, and walks its first position in n + 1.
+The header behind it requests its match in n + 1, and its slot is open, and
+counts as taken, from n + 3. A header is thus matched as soon as the object
+ahead of it has started its walk, and does not wait for the walk to end. It
+is matched later only when it reaches the expander later, or when an earlier
+match or a close holds the slot table. The event's first object
+waits in the prefetch register and is loaded with the last position of the
+walk. Example: an object loaded in cycle 100 walks a 3 x 3 window in cycles
+101 to 109. The next header requests its match in cycle 101, its slot is
+taken from cycle 103, and the event's first object is loaded in cycle 109.
+If the header's slot reaches the end of its hold time before that load
+(``HOLD_TIME`` 2 allows it), the slot closes empty, the waiting object
+requests a new match in the cycle after the close, and the event takes a
+second slot from two cycles later. Under the bank-pair traffic of the
+testbench every event takes two slots in this way.
+
 **Hold and close.** A slot is due to close when its hold countdown has run
 out, and it closes only while no object is walking on it. So a slot closes
 only between objects: an object that has started on a slot finishes all its
