@@ -12,6 +12,10 @@ CYCLES_PER_CROSSING = 3
 CLEAR_CYCLES = 512
 CRC_POLY = 0x07
 GUARD_CYCLES = 12
+# Slot table: a match opens its slot two cycles after the request, and a
+# slot closes two cycles after the tick that ends its hold time
+MATCH_CYCLES = 2
+CLOSE_CYCLES = 2
 OBJECT_FIFO_WORDS = 256
 PACKET_FIFO_PACKETS = 128
 
@@ -364,6 +368,10 @@ class _Run:
         self.event_hold_cycle = -GUARD_CYCLES - 1
         self.seen: set[int] = set()
         self.walk: deque = deque()
+        self.walk_slot = 0
+        self.walk_seen: set[int] = set()
+        self.object_cycle = 0
+        self.rematch_cycle = 0
         self.stall = 0
         self.bubble_phase = 0
         self.pending_header: tuple[int, float] | None = None
@@ -484,6 +492,7 @@ class _Run:
             self.event_slot = None
             self.seen = set()
             self.walk.clear()
+            self.walk_seen = set()
             self.pending_header = None
             self.close_queue.clear()
             self.scoreboard_slot = None
@@ -527,6 +536,8 @@ class _Run:
     # Cone expander, slot match and region lookup
 
     def expander(self, cycle: int) -> None:
+        if self.walk:
+            self.prefetch(cycle)
         if self.stall:
             self.stall -= 1
             return
@@ -536,6 +547,8 @@ class _Run:
             self.pending_header = None
         while not self.walk:
             if not self.fifo or self.fifo[0][0] > cycle:
+                return
+            if word_type(self.fifo[0][2]) != 0 and cycle < self.object_cycle:
                 return
             _, time, word = self.fifo.popleft()
             if word_type(word) == 0:
@@ -557,18 +570,40 @@ class _Run:
                 self.near(cycle, self.slots[self.event_slot].hold_cycle, "object on an open slot")
             eta_half, phi_half = self.config.window(word_type(word))
             self.walk.extend(window_regions(word_region(word), eta_half, phi_half))
+            self.walk_slot = self.event_slot
+            self.walk_seen = self.seen
 
         if self.timing.scoreboard_bubbles and self.scoreboard_slot is not None:
             self.bubble_phase = (self.bubble_phase + 1) % 4
             if self.bubble_phase == 0:
                 return
         region = self.walk.popleft()
-        if region in self.seen:
+        if region in self.walk_seen:
             return
-        self.seen.add(region)
+        self.walk_seen.add(region)
         self.lookup(cycle, region)
         if region in self.bank_pairs:
             self.stall = 1
+
+    def prefetch(self, cycle: int) -> None:
+        # The word after a walking object waits in the prefetch register. A
+        # header there is matched at once, and the first object of an event
+        # whose slot closed meanwhile matches again at once, so an event can
+        # take a slot long before its first object walks.
+        if self.pending_header is not None:
+            if self.match_header(cycle, *self.pending_header):
+                self.pending_header = None
+            return
+        if not self.fifo or self.fifo[0][0] > cycle:
+            return
+        _, time, word = self.fifo[0]
+        if word_type(word) == 0:
+            self.fifo.popleft()
+            self.start_event(cycle, time, word & 0xFFF)
+            self.object_cycle = cycle + self.timing.header_cycles
+        elif self.event_crossing is not None and self.event_slot is None and cycle >= self.rematch_cycle:
+            self.near(cycle + len(self.walk), self.event_hold_cycle, "walk ahead of an object whose slot closed")
+            self.match_header(cycle, self.event_crossing, self.event_time)
 
     def start_event(self, cycle: int, time: float, crossing: int) -> bool:
         self.event_crossing = None
@@ -608,22 +643,22 @@ class _Run:
         if self.lookup_first is None:
             self.lookup_first = cycle
         self.lookup_last = cycle
-        slot = self.slots[self.event_slot]
+        slot = self.slots[self.walk_slot]
         slot.last_lookup = cycle
         updates, ignored = region_updates(self.entry(0, region), self.entry(1, region), self.config.links)
         self.counters["IGNORED_LINK"] += ignored
         for link, mask in updates:
             self.counters["UPDATES"] += 1
-            key = (self.event_slot, link)
+            key = (self.walk_slot, link)
             self.rows[key] = self.rows.get(key, 0) | mask
 
     # Slot closing, between objects only
 
     def close_slots(self, cycle: int) -> None:
         for number, slot in enumerate(self.slots):
-            if slot.state != "open" or slot.age < slot.hold:
+            if slot.state != "open" or slot.age < slot.hold or cycle < slot.hold_cycle + CLOSE_CYCLES:
                 continue
-            if number == self.event_slot and self.walk:
+            if number == self.walk_slot and self.walk:
                 continue
             slot.state = "closing"
             slot.handoff = max(cycle, slot.last_lookup + self.timing.update_drain)
@@ -631,6 +666,7 @@ class _Run:
             if number == self.event_slot:
                 self.event_slot = None
                 self.event_hold_cycle = slot.hold_cycle
+                self.rematch_cycle = cycle + MATCH_CYCLES
 
     # Scoreboard and packet builder
 

@@ -177,6 +177,28 @@ def test_object_near_hold_boundary_is_ambiguous():
         hold_model(10).expected_packets()
 
 
+def walk_and_header_model(hold_time: int) -> RrcModel:
+    regions = {(0, region(eta, phi)): RegionEntry(True, phi, 1 << eta) for eta in range(16) for phi in range(16)}
+    regions[(0, region(1, 1))] = RegionEntry(True, 20, 0x5)
+    model = RrcModel(Config(hold_time=hold_time, windows={3: (3, 2)}), regions)
+    time = model.add_event(0, 77, [(3, 0x80, 0x80, 0)])
+    model.add_event(time, 90, [(1, 0x10, 0x10, 0)])
+    return model
+
+
+def test_header_matched_while_previous_object_walks():
+    # The second header takes slot 1 early in the 35-cycle walk. With a hold
+    # time of 7 crossings that slot closes before its object walks, and the
+    # waiting object matches again at once, into slot 2.
+    for timing in (Timing.early(), Timing.late()):
+        for hold_time, slot in ((40, 1), (7, 2)):
+            result = walk_and_header_model(hold_time).run(timing)
+            [second] = [sent for sent in result.packets if sent.packet.crossing == 90]
+            assert second.packet == Packet(20, 90, 1, 0x5)
+            assert second.slot == slot
+            assert len(result.packets) == 6
+
+
 def test_hold_time_change_applies_to_new_slots():
     regions = {(0, region(1, 1)): RegionEntry(True, 6, 0x3), (0, region(1, 2)): RegionEntry(True, 6, 0xC)}
     model = RrcModel(Config(hold_time=40), regions)
