@@ -6,7 +6,7 @@ throttle comparison.
 
 --- a/model/rrc_model.py
 +++ b/model/rrc_model.py
-@@ -254,6 +254,7 @@
+@@ -258,6 +258,7 @@
      lookup_first: int | None
      lookup_last: int | None
      near_misses: list[str]
@@ -14,7 +14,7 @@ throttle comparison.
  
      def multiset(self, after: float | None = None) -> Counter:
          return Counter(sent.packet for sent in self.packets
-@@ -389,6 +390,8 @@
+@@ -397,6 +398,8 @@
          self.drain_end: list[int | None] = [None] * 64
          self.throttle_intervals: list[tuple[int, int]] = []
          self.throttle_since: int | None = None
@@ -23,7 +23,7 @@ throttle comparison.
  
      def entry(self, bank: int, region: int) -> RegionEntry:
          return self.regions.get((bank, region), INVALID)
-@@ -402,8 +405,10 @@
+@@ -410,8 +413,10 @@
              cycle += 1
          if self.throttle_since is not None:
              self.throttle_intervals.append((self.throttle_since, cycle))
@@ -35,7 +35,7 @@ throttle comparison.
  
      def near(self, cycle: int, limit: int, what: str) -> None:
          if abs(cycle - limit) <= GUARD_CYCLES:
-@@ -729,7 +734,13 @@
+@@ -765,7 +770,13 @@
  
      def update_throttle(self, cycle: int) -> None:
          depth = self.config.depth_value()
@@ -52,7 +52,7 @@ throttle comparison.
          elif not high and self.throttle_since is not None:
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -285,6 +285,45 @@
+@@ -307,6 +307,45 @@
          assert leave + 511 <= result.throttle[0][1] / 3 <= leave + 514
  
  
