@@ -4,9 +4,9 @@ throttle, the dip where the waiting header takes the freed slot and the fall
 once a slot frees with no header waiting. The bank_pair run ends with it, and
 +test=slots_full runs it alone.
 
-The case generator also writes each case's model throttle (NAME.thr: every
-early and late run of every phase, with its throttle and full-table
-intervals), and the testbench compares req_throttle with it in every phase.
+The case generator also writes each case's model throttle (NAME.thr: the
+throttle intervals of every early and late run of every phase), and the
+testbench compares req_throttle with it over every stretch of every phase.
 
 --- a/tb/padma_rrc_tb.sv
 +++ b/tb/padma_rrc_tb.sv
@@ -18,7 +18,7 @@ intervals), and the testbench compares req_throttle with it in every phase.
    localparam int MESSAGE_LIMIT = 40;
    localparam real WATCHDOG_NS = 4.0e6;
  
-@@ -31,6 +32,34 @@
+@@ -31,6 +32,35 @@
    // rounded up, and the sampling edge
    localparam int THROTTLE_LEAD_CYCLES = 17 + 1;
  
@@ -42,6 +42,7 @@ intervals), and the testbench compares req_throttle with it in every phase.
 +  // pin follows the condition within the throttle path and is seen on the
 +  // next sampling edge.
 +  localparam real MODEL_CYCLE = CROSSING / 3.0;
++  localparam int MODEL_DIP = 3;
 +  localparam real THROTTLE_LAG = THROTTLE_PATH + REQ_PERIOD;
 +
 +  // Both ends of a compared stretch move in by one crossing for the phase of
@@ -53,15 +54,14 @@ intervals), and the testbench compares req_throttle with it in every phase.
    // The last link of release 2.0 and its drain time in the credit case
    localparam int TOP_LINK = 63;
    localparam int TOP_DRAIN = 700;
-@@ -49,6 +78,12 @@
+@@ -49,6 +79,11 @@
    localparam logic [7:0] OP_TIMED_STATUS = 8'h17;
    localparam logic [7:0] OP_PHASE_END = 8'h1F;
  
-+  // Throttle records: a model run of a phase, an interval of it with throttle
-+  // high, and one with every slot taken
++  // Throttle records: a model run of a phase and an interval of it with
++  // throttle high
 +  localparam logic [3:0] THROTTLE_RUN = 4'd1;
 +  localparam logic [3:0] THROTTLE_HIGH = 4'd2;
-+  localparam logic [3:0] THROTTLE_FULL = 4'd3;
 +
    // Register addresses
    localparam logic [15:0] CTRL = 16'h0000;
@@ -206,7 +206,7 @@ intervals), and the testbench compares req_throttle with it in every phase.
      while (stim[stim_pc][63:56] != OP_PHASE_END && stim[stim_pc][63:56] != OP_END) begin
        entry = stim[stim_pc];
        case (entry[63:56])
-@@ -834,9 +932,137 @@
+@@ -834,9 +932,147 @@
        // The phase lasts until the model has every credit back
        fail($sformatf("throttle still high at the end of phase %0d of case %0d", phase_index, load_id));
      end
@@ -217,19 +217,18 @@ intervals), and the testbench compares req_throttle with it in every phase.
 +  // Throttle at the pins against the model's runs of the phase: early and
 +  // late timing, and each placement of a soft reset. Where every run agrees
 +  // on a level, the pin must show it from the later start plus the throttle
-+  // lag to the earlier end, both moved in by the margin. Shorter stretches,
-+  // such as the dip where a waiting header takes a freed slot, are not judged.
++  // lag to the earlier end, both moved in by the margin. Stretches too short
++  // for that are not judged.
 +  //
-+  // The expander matches a header while the previous object still walks,
-+  // and the model matches it after that walk. With a short hold time the
-+  // early slot can close before its object walks, and the object then takes
-+  // a second one, so the table can fill long before the model's does (about
-+  // 370 cycles in the bank-pair case). Low stretches are therefore judged
-+  // only after every run's last full table.
++  // A run's gap of at most MODEL_DIP cycles between two high intervals is
++  // taken as high. It is the dip where a freed slot or a returned credit is
++  // taken again 1 to 3 cycles later, which the pin shows as a short low pulse
++  // or not at all, and which throttle_departure passes over.
 +  realtime phase_origin = 0;
 +  realtime reset_fall_time = 0;
 +  int throttle_windows[2] = '{0, 0};
 +  int throttle_phases = 0;
++  int throttle_dips = 0;
 +
 +  always @(negedge rst_n)
 +    reset_fall_time = $realtime;
@@ -242,7 +241,6 @@ intervals), and the testbench compares req_throttle with it in every phase.
 +    longint bounds[$];
 +    int level = -1;
 +    longint level_start = 0;
-+    longint full_end = 0;
 +    foreach (throttle_mem[index]) begin
 +      logic [63:0] line = throttle_mem[index];
 +      if (int'(line[63:56]) != phase_index)
@@ -250,13 +248,19 @@ intervals), and the testbench compares req_throttle with it in every phase.
 +      if (line[55:52] == THROTTLE_RUN)
 +        runs[line[51:48]] = 1'b1;
 +      else if (line[55:52] == THROTTLE_HIGH) begin
-+        high_run.push_back(int'(line[51:48]));
-+        high_start.push_back(longint'(line[47:24]));
-+        high_end.push_back(longint'(line[23:0]));
-+        bounds.push_back(longint'(line[47:24]));
-+        bounds.push_back(longint'(line[23:0]));
-+      end else if (line[55:52] == THROTTLE_FULL && longint'(line[23:0]) > full_end)
-+        full_end = longint'(line[23:0]);
++        if (high_run.size() > 0 && high_run[$] == int'(line[51:48])
++            && longint'(line[47:24]) - high_end[$] <= MODEL_DIP)
++          high_end[$] = longint'(line[23:0]);
++        else begin
++          high_run.push_back(int'(line[51:48]));
++          high_start.push_back(longint'(line[47:24]));
++          high_end.push_back(longint'(line[23:0]));
++        end
++      end
++    end
++    foreach (high_run[index]) begin
++      bounds.push_back(high_start[index]);
++      bounds.push_back(high_end[index]);
 +    end
 +    if (runs == 16'd0) begin
 +      fail($sformatf("no model throttle for phase %0d of %s", phase_index, loaded_case));
@@ -280,13 +284,13 @@ intervals), and the testbench compares req_throttle with it in every phase.
 +      now = high == runs ? 1 : high == 16'd0 ? 0 : -1;
 +      if (now == level)
 +        continue;
-+      if (level == 1 || (level == 0 && bounds[step] > full_end))
-+        judge_throttle(level, level == 0 && level_start < full_end ? full_end : level_start, bounds[step], 1'b0, limit);
++      if (level >= 0)
++        judge_throttle(level, level_start, bounds[step], 1'b0, limit);
 +      level = now;
 +      level_start = bounds[step];
 +    end
 +    if (level >= 0)
-+      judge_throttle(level, level == 0 && level_start < full_end ? full_end : level_start, 0, 1'b1, limit);
++      judge_throttle(level, level_start, 0, 1'b1, limit);
 +  endfunction
 +
 +  // First sample in [from, to] away from level, or -1. A low pulse of at most
@@ -307,6 +311,10 @@ intervals), and the testbench compares req_throttle with it in every phase.
 +      if (!level || (index + 1 < throttle_change_time.size() ? throttle_change_edges[index + 1] : req_out_edges)
 +                    - throttle_change_edges[index] > SLOT_DIP_CYCLES)
 +        return throttle_change_time[index] > from ? throttle_change_time[index] : from;
++      throttle_dips++;
++      if (trace)
++        $display("[%0t ps] throttle dip passed over at %0.1f ns in phase %0d of %s", $time, throttle_change_time[index],
++                 phase_index, loaded_case);
 +    end
 +    return -1.0;
 +  endfunction
@@ -317,6 +325,8 @@ intervals), and the testbench compares req_throttle with it in every phase.
 +    realtime from = phase_origin + first * MODEL_CYCLE + THROTTLE_LAG + THROTTLE_MARGIN;
 +    realtime to = open ? limit : phase_origin + last * MODEL_CYCLE - THROTTLE_MARGIN;
 +    realtime departure;
++    string wanted = level == 1 ? "high" : "low";
++    string seen = level == 1 ? "low" : "high";
 +    if (to > limit)
 +      to = limit;
 +    while (from < to) begin
@@ -332,8 +342,8 @@ intervals), and the testbench compares req_throttle with it in every phase.
 +        departure = throttle_departure(level, from, piece_end);
 +        if (departure >= 0) begin
 +          fail($sformatf("throttle %s at %0.1f ns in phase %0d of %s, where every model run has it %s from cycle %0d %s (judged %0.1f to %0.1f ns)",
-+                         level == 1 ? "low" : "high", departure, phase_index, loaded_case,
-+                         level == 1 ? "high" : "low", first, open ? "on" : $sformatf("to %0d", last), from, piece_end));
++                         seen, departure, phase_index, loaded_case, wanted, first,
++                         open ? "on" : $sformatf("to %0d", last), from, piece_end));
 +          return;
 +        end
 +      end
@@ -344,16 +354,16 @@ intervals), and the testbench compares req_throttle with it in every phase.
    // Power-up and the first frame after rst_n, which is a read
  
    realtime release_time = 0;
-@@ -972,6 +1198,8 @@
+@@ -972,6 +1208,8 @@
                       REQ_HOLD, REQ_PERIOD - REQ_SETUP));
      else if (changes_delayed != 0)
        $display("note: request outputs change at least %0.3f ns after req_clk_out", change_min);
-+    $display("note: throttle compared with the model in %0d phases, %0d stretches high and %0d low", throttle_phases,
-+             throttle_windows[1], throttle_windows[0]);
++    $display("note: throttle compared with the model in %0d phases, %0d stretches high and %0d low, %0d short dips passed over",
++             throttle_phases, throttle_windows[1], throttle_windows[0], throttle_dips);
      $display("%0d packets received, %0d partial, %0d expected packets above LINKS_CFG left out", packets_received,
               partial_packets, filtered);
      if (errors == 0)
-@@ -1669,6 +1897,99 @@
+@@ -1669,6 +1907,99 @@
      return count == 0 ? 0 : sum / count;
    endfunction
  
@@ -453,7 +463,7 @@ intervals), and the testbench compares req_throttle with it in every phase.
    task automatic test_overflow();
      logic [15:0] value;
      load_case("overflow");
-@@ -1713,6 +2034,7 @@
+@@ -1713,6 +2044,7 @@
          test_plain("bank_pair");
          test_plain("slots");
          check_perf(1'b1, "after the bank-pair and slot cases");
@@ -461,7 +471,7 @@ intervals), and the testbench compares req_throttle with it in every phase.
        end
        "overflow": test_overflow();
        "merge_hold": begin
-@@ -1723,6 +2045,7 @@
+@@ -1723,6 +2055,7 @@
          test_plain($sformatf("random_s%0d", seed));
          check_perf(1'b1, "after the random traffic");
        end
@@ -478,20 +488,19 @@ intervals), and the testbench compares req_throttle with it in every phase.
  
  from __future__ import annotations
  
-@@ -32,6 +32,12 @@
+@@ -32,6 +32,11 @@
  REQUIRED = 1
  OPTIONAL = 2
  
-+# Throttle records: a model run of a phase, an interval of it with throttle
-+# high, and one with every slot taken
++# Throttle records: a model run of a phase and an interval of it with
++# throttle high
 +THROTTLE_RUN = 1
 +THROTTLE_HIGH = 2
-+THROTTLE_FULL = 3
 +
  SCRIPT = "tests/gen_cases.py"
  SCLK_NS = 100.0
  CROSSING_NS = 24.95
-@@ -135,6 +141,7 @@
+@@ -135,6 +140,7 @@
          self.expected: list[tuple[int, int, int, tuple[int, int, int, int]]] = []
          self.required = 0
          self.phase_count = 0
@@ -499,7 +508,7 @@ intervals), and the testbench compares req_throttle with it in every phase.
  
      # Configuration over SPI, ahead of a phase
  
-@@ -167,8 +174,10 @@
+@@ -167,8 +173,10 @@
          certain = None
          possible = Counter()
          end_cycle = 0
@@ -510,7 +519,7 @@ intervals), and the testbench compares req_throttle with it in every phase.
              sure = expectation.certain
              if required_after is not None:
                  sure = expectation.early.multiset(required_after) & expectation.late.multiset(required_after)
-@@ -188,6 +197,12 @@
+@@ -188,6 +196,10 @@
          for packet, count in sorted(optional.items()):
              self.expected += [(OPTIONAL, 0, self.phase_count, packet.words())] * count
          self.required += sum(certain.values())
@@ -518,12 +527,10 @@ intervals), and the testbench compares req_throttle with it in every phase.
 +            self.throttle.append((self.phase_count, THROTTLE_RUN, run, 0, result.end_cycle))
 +            for start, end in result.throttle:
 +                self.throttle.append((self.phase_count, THROTTLE_HIGH, run, start, end))
-+            for start, end in result.slots_full:
-+                self.throttle.append((self.phase_count, THROTTLE_FULL, run, start, end))
          for group, crossing, objects in phase.prefixes:
              for count in range(1, len(objects) + 1):
                  model = rm.RrcModel(copy.deepcopy(self.config), dict(self.regions))
-@@ -224,6 +239,10 @@
+@@ -224,6 +236,10 @@
          for flag, group, phase, words in self.expected:
              lines.append(f"{phase:02x}{group:04x}{flag:01x}" + "".join(f"{word:04x}" for word in words) + "\n")
          (folder / f"{self.name}.exp").write_text("".join(lines))
@@ -534,7 +541,7 @@ intervals), and the testbench compares req_throttle with it in every phase.
  
  
  def entry(link: int, mask: int) -> rm.RegionEntry:
-@@ -662,6 +681,41 @@
+@@ -662,6 +678,41 @@
      return case
  
  
@@ -576,7 +583,7 @@ intervals), and the testbench compares req_throttle with it in every phase.
  # Every link: round-robin order within one slot, then one drain time per link
  
  LINK_SPACING = 40
-@@ -747,7 +801,7 @@
+@@ -747,7 +798,7 @@
      folder.mkdir(parents=True, exist_ok=True)
      cases = [make_workload(), make_reset_pin(), make_reset_after_pin(), make_reset_obj(),
               make_reset_core(), make_reset_req(), make_spi(), make_credit(), make_bank_pair(),

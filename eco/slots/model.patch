@@ -1,8 +1,8 @@
 Release 2.1 model: throttle is also high while every slot is taken, joined
 with the credit and clear conditions in the same cycle, and model tests of it
-with and without a header that waits for a slot. Each run also lists the
-intervals with every slot taken (Result.slots_full), for the testbench's
-throttle comparison.
+with and without a header that waits for a slot, and with the last slot
+taken while the object before its header still walks. Each run also lists
+the intervals with every slot taken (Result.slots_full).
 
 --- a/model/rrc_model.py
 +++ b/model/rrc_model.py
@@ -52,7 +52,7 @@ throttle comparison.
          elif not high and self.throttle_since is not None:
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -307,6 +307,45 @@
+@@ -307,6 +307,60 @@
          assert leave + 511 <= result.throttle[0][1] / 3 <= leave + 514
  
  
@@ -93,6 +93,21 @@ throttle comparison.
 +        assert first_end == freed(result, 100)
 +        assert second_start == first_end + 1
 +        assert second_end == freed(result, 110)
++
++
++def test_table_fills_while_the_previous_object_walks():
++    # The 32nd header is matched three cycles into the 42-cycle walk of the
++    # object before it, so throttle rises long before that walk ends
++    regions = {(0, region(2, 2)): RegionEntry(True, 9, 0x1)}
++    model = RrcModel(Config(depth=15, hold_time=100, windows={3: (3, 3)}), regions)
++    time = 0
++    for index in range(31):
++        time = model.add_event(time, 100 + 10 * index, [(3 if index == 30 else 1, 0x28, 0x28, 0)])
++    model.add_event(time, 900, [(1, 0x28, 0x28, 0)])
++    for timing in (Timing.early(), Timing.late()):
++        result = model.run(timing)
++        assert len(result.packets) == 32
++        assert result.throttle[0][0] < result.lookup_last - 36
 +
 +
  # Every link of release 2.0
