@@ -44,4 +44,32 @@ slots-bench-signoff: $(SLOTS_SOURCE)/applied
 	signoff run $(SLOTS_CONFIG) --only $(SLOTS_BENCH_CHECKS) \
 	  --out build/signoff/$(SLOTS_DESIGN).bench $(SIGNOFF_ARGS)
 
-.PHONY: slots-cases-patch slots-model-test slots-bench-signoff
+# Latency trial: a scratch copy of the release 2.1 RTL whose words reach the
+# object FIFO 12 core cycles late. The target passes only if some run of the
+# bench, every sign-off run and slots_full, fails on it, and prints the
+# failures.
+SLOTS_TRIAL_PATCH := eco/slots/latency_trial.patch
+SLOTS_TRIAL := $(SLOTS_BUILD)_bench/latency_trial
+SLOTS_TRIAL_RUNS = $(shell python3 -c 'import json; \
+  print(" ".join(run.replace(" ", ",") for run in json.load(open("eco/slots/design.json"))["bench"]["plusargs"]))') \
+  +test=slots_full
+
+slots-latency-trial: $(SLOTS_SOURCE)/applied
+	$(if $(value sim_run),,$(error slots-latency-trial: no simulator command, tools/tools.mk must define sim_run))
+	rm -rf $(SLOTS_TRIAL) && mkdir -p $(SLOTS_TRIAL)
+	cp -r $(SLOTS_SOURCE)/rtl $(SLOTS_TRIAL)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(SLOTS_TRIAL) < $(SLOTS_TRIAL_PATCH)
+	printf '%s\n' $(KIT_MODELS) $(patsubst $(SLOTS_SOURCE)/%,$(SLOTS_TRIAL)/%,$(SLOTS_RTL_FILES)) \
+	  $(SLOTS_SOURCE)/tb/padma_rrc_tb.sv > $(SLOTS_TRIAL)/bench.f
+	@failed=0; \
+	for run in $(SLOTS_TRIAL_RUNS); do \
+	  name=$$(echo $$run | tr -d '+'); \
+	  $(call sim_run,$(SLOTS_TRIAL)/bench.f,padma_rrc_tb) $$(echo $$run | tr ',' ' ') > $(SLOTS_TRIAL)/$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SLOTS_TRIAL)/$$name.log | tail -1); \
+	  echo "$$name: $${verdict:-no verdict}"; \
+	  if [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); grep -h ' ERROR ' $(SLOTS_TRIAL)/$$name.log | head -3; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "slots-latency-trial: the bench passed the delayed RTL"; exit 1; fi; \
+	echo "slots-latency-trial: the bench failed the delayed RTL in $$failed of its runs, as it must"
+
+.PHONY: slots-cases-patch slots-model-test slots-bench-signoff slots-latency-trial
