@@ -1,12 +1,12 @@
 Release 2.1 model: throttle is also high while every slot is taken, joined
 with the credit and clear conditions in the same cycle, and model tests of it
-with and without a header that waits for a slot. Each run also lists the
-intervals with every slot taken (Result.slots_full), for the testbench's
-throttle comparison.
+with and without a header that waits for a slot, and with the last slot
+taken while the object before its header still walks. Each run also lists
+the intervals with every slot taken (Result.slots_full).
 
 --- a/model/rrc_model.py
 +++ b/model/rrc_model.py
-@@ -254,6 +254,7 @@
+@@ -258,6 +258,7 @@
      lookup_first: int | None
      lookup_last: int | None
      near_misses: list[str]
@@ -14,7 +14,7 @@ throttle comparison.
  
      def multiset(self, after: float | None = None) -> Counter:
          return Counter(sent.packet for sent in self.packets
-@@ -389,6 +390,8 @@
+@@ -397,6 +398,8 @@
          self.drain_end: list[int | None] = [None] * 64
          self.throttle_intervals: list[tuple[int, int]] = []
          self.throttle_since: int | None = None
@@ -23,7 +23,7 @@ throttle comparison.
  
      def entry(self, bank: int, region: int) -> RegionEntry:
          return self.regions.get((bank, region), INVALID)
-@@ -402,8 +405,10 @@
+@@ -410,8 +413,10 @@
              cycle += 1
          if self.throttle_since is not None:
              self.throttle_intervals.append((self.throttle_since, cycle))
@@ -35,7 +35,7 @@ throttle comparison.
  
      def near(self, cycle: int, limit: int, what: str) -> None:
          if abs(cycle - limit) <= GUARD_CYCLES:
-@@ -729,7 +734,13 @@
+@@ -765,7 +770,13 @@
  
      def update_throttle(self, cycle: int) -> None:
          depth = self.config.depth_value()
@@ -52,7 +52,7 @@ throttle comparison.
          elif not high and self.throttle_since is not None:
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -285,6 +285,45 @@
+@@ -307,6 +307,60 @@
          assert leave + 511 <= result.throttle[0][1] / 3 <= leave + 514
  
  
@@ -93,6 +93,21 @@ throttle comparison.
 +        assert first_end == freed(result, 100)
 +        assert second_start == first_end + 1
 +        assert second_end == freed(result, 110)
++
++
++def test_table_fills_while_the_previous_object_walks():
++    # The 32nd header is matched three cycles into the 42-cycle walk of the
++    # object before it, so throttle rises long before that walk ends
++    regions = {(0, region(2, 2)): RegionEntry(True, 9, 0x1)}
++    model = RrcModel(Config(depth=15, hold_time=100, windows={3: (3, 3)}), regions)
++    time = 0
++    for index in range(31):
++        time = model.add_event(time, 100 + 10 * index, [(3 if index == 30 else 1, 0x28, 0x28, 0)])
++    model.add_event(time, 900, [(1, 0x28, 0x28, 0)])
++    for timing in (Timing.early(), Timing.late()):
++        result = model.run(timing)
++        assert len(result.packets) == 32
++        assert result.throttle[0][0] < result.lookup_last - 36
 +
 +
  # Every link of release 2.0
