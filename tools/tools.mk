@@ -83,3 +83,5 @@ ci-flow-log: $(MODE_CHECKS)
 	@! grep -E 'STA-[0-9]+\] .* not found|STA-047[13]' $(BUILD)/logs/3_place.log $(BUILD)/logs/3_check_*.log
 
 .PHONY: ci-flow-log
+
+include tools/mutant_proofs.mk
