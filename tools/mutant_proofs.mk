@@ -4,7 +4,7 @@
 # through its reset_sync, as on the chip. The mutant is a patched copy of the
 # RTL, synthesized with its registers kept, and the reference is the RTL.
 
-MUTANT_DIR = $(realpath build)/mutants
+MUTANT_DIR = $(or $(realpath build),$(CURDIR)/build)/mutants
 MUTANT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MUTANT_LIBS = $(MUTANT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(MUTANT_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
