@@ -9,7 +9,10 @@ review, rows C1 to C6 shortfalls of the run 016 layout against the
 specification and a production hand-off, rows D1 to D3 the faults found
 in the plan of the 64-link derivative, release 2.0, rows E1 and E2 those
 found in the plan of release 2.1's metal-only ECO, and rows F1 to F4 those
-found in the plan of release 2.2's corrected front-end fill. Every row has been taken
+found in the plan of release 2.2's corrected front-end fill. Rows G1 to G7
+are the cases and proofs added for the five surviving mutants, the throttle
+comparison, the tree builder's stop and the power baseline ahead of release
+1.2. Every row has been taken
 into the design plan, and the last column
 names what covers it: a run of the chip testbench by its ``test=`` argument,
 an assertion in the RTL by its label, one of the project's checks by its make
@@ -344,3 +347,79 @@ target, or a sign-off item.
        before the fill script changed, and each rebuild is compared with it.
      - ``make gds-digest-1.0``, ``-1.1``, ``-2.0`` and ``-2.1`` in ``make
        signoff``, runs 025 and 026
+   * - G1
+     - A lost reset in the object FIFO or the bitmap engine could show only
+       after the shortest reset that a domain allows, with traffic right
+       after it, which no case applied.
+     - medium
+     - The object and core cases apply the shortest soft reset (two frames
+       back to back, 4.25 us), idle and in traffic, with words from the
+       first crossing after it and the counters held to the model's range,
+       and ``reset_pin`` applies a 4 ns ``rst_n`` pulse. They catch none of
+       mutants 6, 15 and 23, because every domain reset leaves its
+       ``reset_sync`` two edges of the flop's own clock later, and the
+       flop loads its reset value at the first. Mutant 6 is proved equal to
+       the RTL on the object FIFO behind its reset synchronizers; 15 and 23
+       are reasoned in ``tests/mutants/README.rst``, not proved.
+     - ``test=reset_obj``, ``test=reset_core``, ``test=reset_pin``;
+       ``make mutant-formal``; run 029
+   * - G2
+     - A lookup read and a configuration write on region bank A in one
+       cycle was never applied, so a read enable that stays high during
+       writes went unseen.
+     - medium
+     - ``spi`` commits a new entry to a bank A region while windows walk it,
+       and checks the old entry's packets before the commit and the new
+       one's after, the interface's outcome. Mutant 18 still survives: the
+       macro writes through, and no reader takes bank A's output after a
+       write without a fresh read (reasoned, not proved).
+     - ``test=spi``, run 029
+   * - G3
+     - The object FIFO's event Gray count loaded in every cycle delays
+       ``DROPPED_WORDS`` and ``FRAMING`` by one ``obj_clk`` cycle, which no
+       case saw.
+     - low
+     - Object traffic with dropped words and framing errors now follows
+       every short reset. The mutant (97) is visible at ``spi_miso`` only in
+       a read placed within one ``obj_clk`` cycle of an event, or in an
+       event a few core cycles before a CTRL write, and the specification
+       lets a read lag the bus and a CTRL write act 3 to 24 core cycles
+       after its last bit, so neither outcome is wrong by its rules. It is
+       listed, and the formal trial finds it different.
+     - ``make mutant-formal-trial``, ``make mutant-proofs-trial``, run 029
+   * - G4
+     - The model matched a header only after the walk ahead of it, the chip
+       as soon as the walk starts, so throttle's low stretches were judged
+       only after the last full table.
+     - medium
+     - The specification gives the chip's rule with an example, the model
+       follows it, and the bench compares throttle over every stretch of
+       every case.
+     - every run of the release 2.1 bench, ``make slots-model-test``,
+       run 030
+   * - G5
+     - A latency regression of about 12 core cycles between an object and
+       its requests passed the bench.
+     - medium
+     - ``make slots-latency-trial`` runs the bench on a copy of the RTL with
+       12 more core cycles and passes only if a case fails (it fails
+       ``bank_pair``). Nine cycles still pass.
+     - ``make slots-latency-trial``, run 030
+   * - G6
+     - The tree builder stopped on scan_clk in five trial placements, and a
+       new placement could bring the stop back.
+     - medium
+     - The five are committed as trials. The clock stage builds the trees
+       again without scan_clk's when the tree builder stops, and all five
+       route clean; the released layouts never stop and stay byte for byte.
+       The rule inside the tree builder was not found.
+     - ``make trials``, run 028
+   * - G7
+     - The project's idle-power check counts half of a flip-flop's
+       clock-pin internal power, because it runs in the layout tool, so its
+       sustained figure lies 18.3 mW below sign-off's.
+     - low
+     - The power baseline takes sign-off's power over the sustained window.
+       With OpenROAD's timer the check gives an idle ratio of 3.66% against
+       3.82%, within the 15% limit either way. The check is listed to move.
+     - ``make power-baseline``, run 027

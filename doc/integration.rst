@@ -451,7 +451,7 @@ extra rules that a foundry runs. Their fill puts two GatPoly bars on each row
 of Activ filler squares, and the bar that starts on a square's lower edge
 shares that edge with it. Release 2.1's GDS has 23,832 such markers (run
 023). Release 2.2's fill puts one bar across the middle of each square
-instead (*Padma-RRC block specification*, *Front-end fill of release 2.2*),
+instead (*Padma-RRC block specification*, *Front-end fill of releases 1.2 and 2.2*),
 and its GDS passes the extra rules. The 48-link line (releases 1.0 and 1.1)
 has its corrected GDS in release 1.2, below.
 

@@ -1294,8 +1294,8 @@ Sign-off extracts its parasitics from the routed database, which holds no
 fill, so the coupling between fill and signal wires (at least 0.5 um apart on
 every metal) is not in the timing figures.
 
-Front-end fill of release 2.2
------------------------------
+Front-end fill of releases 1.2 and 2.2
+--------------------------------------
 
 Releases 1.0 to 2.1 put the GatPoly filler as 5.0 x 1.4 um bars on a 10 x
 2.5 um grid over the Activ filler's 3.4 um squares on their 5 um grid. That
@@ -1305,7 +1305,7 @@ shares it, which the kit's end-cap rule GFil.j flags (23,832 markers on the
 release 2.1 GDS, run 023). The rule is one of the kit's extra rules, which
 sign-off leaves out of a release run above 10,000 cells.
 
-Release 2.2 keeps the Activ squares and puts one 4.0 x 1.4 um GatPoly bar
+Releases 1.2 and 2.2 keep the Activ squares and put one 4.0 x 1.4 um GatPoly bar
 across the middle of every square (``fill.py --gatpoly crossing``). In die
 coordinates a square spans (5i, 5j) to (5i + 3.4, 5j + 3.4) um and its bar
 (5i - 0.3, 5j + 1.0) to (5i + 3.7, 5j + 2.4) um. The bar crosses the square
@@ -1359,9 +1359,23 @@ Each entry is the global density with the least and greatest 800 um window
 places 51,286 Activ squares and 50,548 GatPoly bars, against release 2.1's
 51,286 and 50,147.
 
+For the 48-link line, release 1.2 takes release 1.1's merged layout
+(run 031):
+
+=======  ======================  ======================  ======================
+layer    drawn only              release 1.1 fill        release 1.2 fill
+=======  ======================  ======================  ======================
+Activ    30.54% (25.25, 34.99)   37.62% (29.58, 42.28)   37.62% (29.58, 42.28)
+GatPoly  13.79% (6.10, 33.36)    18.17% (12.43, 33.90)   17.36% (11.19, 33.93)
+=======  ======================  ======================  ======================
+
+Release 1.2 places 49,219 Activ squares and 49,949 GatPoly bars, against
+release 1.1's 49,219 and 49,324. The kit's extra rules find no marker in
+either corrected GDS.
+
 Releases 1.0 to 2.1 keep the old pattern, the fill script's default, so that
-they rebuild as released. Their GDS break GFil.j, and the 48-link line has no
-corrected GDS.
+they rebuild as released. Their GDS break GFil.j. Releases 1.2 and 2.2 are
+the GDS to hand off.
 
 
 Test

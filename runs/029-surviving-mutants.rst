@@ -105,7 +105,36 @@ Mutant 97 differed only in when ``spi_miso`` and packets moved.
 Proofs
 ------
 
-PROOFS
+The project's equivalence checker (``make mutant-proofs``, ``tools/``)
+left mutant 6 undecided on the whole chip and on the object FIFO behind its
+reset synchronizers, in every mode tried, and an undecided proof is no
+proof. Mutants 15, 18 and 23 were not tried there, because it compares the
+SRAM macros at their pins only, and 15 rests on the ratio of two clock
+periods, which it does not model. ``make mutant-proofs`` therefore fails,
+and ``make mutant-proofs-trial`` passes, finding mutant 97 different at
+``framing_core`` in under a second.
+
+Where the checker was seen to fail, an open formal tool stands in (``make
+mutant-formal``, ``tests/mutants/formal/``). A miter holds the mutated and
+the reference object FIFO, each behind its two reset synchronizers, with
+every clock free and unrelated, both resets asserted in the first tick and
+free after, and the kit's SRAM behaviour in a model of the macro. It asserts
+every output equal in every tick.
+
+====================  ========  ========================  ========  ===================================================
+mutant                result    engine                    time      note
+====================  ========  ========================  ========  ===================================================
+6, rd_active_free     proved    k-induction, depth 3      14 min    strengthened: every flop equal but the mutant's
+                                                                    own while its reset holds and before the first edge
+6, rd_active_free     none      property-directed         20 min    plain miter, stopped at its 1,200 s time-out
+97, trial             differs   property-directed         5 min     outputs differ at tick 30, as they must
+====================  ========  ========================  ========  ===================================================
+
+Mutant 6 is therefore proved equal to the RTL at the object FIFO's outputs
+under the rule that each domain reset reaches the FIFO through its
+``reset_sync``. Mutants 15, 18 and 23 have no proof: 18 and 23 need their
+whole unit with a model of its macro, and 15 needs the clock periods. They
+stay listed as survivors with the reasoning above.
 
 Not done
 --------

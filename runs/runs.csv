@@ -21,3 +21,8 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 024-release-2.1,signoff (all four levels),64,0.517,0.000,0.044,1 track over the reserve; the ECO routes 9 nets,0,910457,51430,"SIGNOFF PASS padma_rrc, padma_rrc-crc, padma_rrc64 and padma_rrc64-slots on a clean clone of 4c0fa0d in 73 min; own checks 34 of 34; releases 1.0 to 2.0 DEFs byte-identical to run 021; make handoff RELEASE=2.1 read back, pinout equal"
 025-release-2.2-fill,signoff (padma_rrc64-fill) in the work tree,64,0.517,0.000,0.044,as release 2.1,0,910457,51430,"crossing GatPoly fill: clip trials GFil.j 0 (old pattern 255 and 532); GatPoly 17.17% global (release 2.1 18.00%); drc with the extra rules 863 rules 0 markers; comparison and its failing trial; record written"
 026-release-2.2,signoff (all five levels),64,0.517,0.000,0.044,as release 2.1,0,910457,51430,"SIGNOFF PASS on all five levels on a clean clone of e5a2134 in 85 min; own checks 41 of 41; four earlier GDS equal their digests; make handoff RELEASE=2.2: 17 views equal release 2.1's"
+027-power-baseline-2.1,signoff --only power on the sustained window (padma_rrc64-slots),64,n/a,n/a,n/a,n/a,n/a,910457,51430,"99.96 mW: standard cells 58.39 (clock network 15.15; scoreboard 13.78), SRAMs 14.12, pads 27.46; own check 40.11 mW counts half the flops' clock-pin internal power in the layout tool; 4125 of 8148 registers have an enable, mean load rate 5.6%"
+028-tree-builder-stop,clock stage on five trial placements of release 2.0,64,n/a,n/a,+0.026 worst (trial),1 to 8 tracks,0,n/a,n/a,"five run 020 placements committed as trials; the stop comes from balancing scan_clk's sinks against the trees behind them; the stage builds again without scan_clk's tree and all five route clean; releases 1.0 and 2.0 DEFs byte-identical"
+029-surviving-mutants,signoff --only bench,coverage,mutants (four levels),48 and 64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"new shortest-reset and bank A commit cases catch none of mutants 6, 15, 18, 23, 97; mutant 6 proved by k-induction (14 min), equivalence checker undecided; 15, 18, 23 reasoned; 97 allowed by the spec's read timing; 26 of 30 and 19 of 20 on every level"
+030-throttle-stretches,signoff --only bench,coverage,mutants (four levels),64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"header-match rule in the spec and model (bank_pair full at model cycle 262/229, chip 276); throttle compared over every stretch; 12-cycle latency trial fails bank_pair, 9 cycles pass"
+031-release-1.2-fill,signoff (padma_rrc-fill) in the work tree,48,0.466,0.000,0.024,as release 1.1,0,849321,47086,"crossing GatPoly fill on release 1.1: GatPoly 17.36% global (1.1: 18.17%); extra rules on a 48-link GDS for the first time, 863 rules 0 markers; comparison and failing trial; record written; make handoff RELEASE=1.2 17 views equal 1.1's"

@@ -11,6 +11,8 @@ taken. The chip is one flat die in IHP SG13G2 with its pad ring: eight SRAM
 macros, a 120.24 MHz core clock, and the modes func, shift and capture.
 Release 2.2's GDS is the one to hand off for the 64-link product: it is
 release 2.1 with a front-end fill that passes the kit's full DRC rule set.
+Release 1.2's, release 1.1 with the same fill, is the one for the 48-link
+line.
 
 ![Routed layout of release 2.0](doc/layout-2.0.png)
 
@@ -64,47 +66,117 @@ same on the release 2.2 commit for all five. Release 2.2's database is
 release 2.1's, so its figures are release 2.1's except for the GDS. Timing is sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty.
 
-| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | release 2.0 (run 021) | release 2.1 (run 024) | release 2.2 (run 026) | |
-|---|---|---|---|---|---|---|---|
-| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | +0.517 ns worst | same | same | met |
-| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | +0.044 ns worst (fast) | same | same | met |
-| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | +0.517 ns setup (slow), +0.414 ns hold (fast) | same | same | met |
-| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | 0.357 ns worst (core_clk in func and shift, slow); OCC registers 0.085 ns (slow), 0.253 ns (fast) | same | same | met |
-| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | 2.545 ns core_clk, 1.875 ns req_clk (slow) | same | same | met |
-| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | 3.82% (1.53 of 40.11 mW, typical corner) | 3.82% (1.53 of 40.11 mW) | same | met |
-| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | pass | pass | same | met |
-| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | same die and core, 44.3% utilization | same | same | met |
-| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 |  | sign-off routing check pass, detailed route 0 violations | same | sign-off routing check pass, detailed route 0 violations, global route 1 track over the reserve (release 1.0: 1,299) | same, and 0 violations after the ECO | same | met |
-| static IR drop per rail | <= 3% | 0.24% | same | 0.24% | 0.24% | same | met |
-| crossings per object (object bus) | <= 1.0 | 1.0 | same | 1.0 | 1.0 | same | met |
-| region lookups per core cycle | >= 1.0 | 1.0 | same | 1.0 | 1.0 | same | met |
-| bitmap updates per core cycle | >= 2.0 | 2.0 | same | 2.0 | 2.0 | same | met |
-| req_clk cycles per packet | <= 4.0 | 4.0 | same | 4.0 | 4.0 | same | met |
-| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass (fine Metal2 and Metal3 fill) | pass, pass | pass, pass | met |
-| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% at 64 links | 99.4%, 98.4% with the slot-full case | same | met |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | same | met |
-| standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | 41,080 logic cells in the patched synthesis; 51,430 placed, 3 of the spare gates now used | same | met |
-| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 |  | 0, 0, 0 |  |  |  | met |
-| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) |  | 2 (two gates swapped in place), 7 |  |  |  | met |
-| ECO on release 2.0: cells added, removed, moved and resized | 0 each |  |  |  | 0, 0, 0, 0 | no [frozen] table; DEF byte-identical to 2.1's | met |
-| ECO on release 2.0: nets rerouted | at most 9, the stage's plan (run 022) |  |  |  | 9 | no [frozen] table; DEF byte-identical to 2.1's | met |
-| kit's extra DRC rules (sign-off leaves them out of a release run above 10,000 cells; ran once on release 2.1, on every run of release 2.2) | no violation (release 2.1: in the ECO's wires) |  |  |  | none in the ECO's wires; 23,832 GFil.j in the Activ and GatPoly fill, the same as release 2.0's (run 023) | none; GFil.j 0 with the crossing GatPoly pattern (sign-off drc of `padma_rrc64-fill`) | met in 2.2, listed in 2.1 |
+| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | release 1.2 (run 032) | release 2.0 (run 021) | release 2.1 (run 024) | release 2.2 (run 026) | |
+|---|---|---|---|---|---|---|---|---|
+| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | same | +0.517 ns worst | same | same | met |
+| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | same | +0.044 ns worst (fast) | same | same | met |
+| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | same | +0.517 ns setup (slow), +0.414 ns hold (fast) | same | same | met |
+| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | same | 0.357 ns worst (core_clk in func and shift, slow); OCC registers 0.085 ns (slow), 0.253 ns (fast) | same | same | met |
+| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | same | 2.545 ns core_clk, 1.875 ns req_clk (slow) | same | same | met |
+| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | same | 3.82% (1.53 of 40.11 mW, typical corner) | 3.82% (1.53 of 40.11 mW) | same | met |
+| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | same | pass | pass | same | met |
+| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | same | same die and core, 44.3% utilization | same | same | met |
+| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 |  | sign-off routing check pass, detailed route 0 violations | same | same | sign-off routing check pass, detailed route 0 violations, global route 1 track over the reserve (release 1.0: 1,299) | same, and 0 violations after the ECO | same | met |
+| static IR drop per rail | <= 3% | 0.24% | same | same | 0.24% | 0.24% | same | met |
+| crossings per object (object bus) | <= 1.0 | 1.0 | same | same | 1.0 | 1.0 | same | met |
+| region lookups per core cycle | >= 1.0 | 1.0 | same | same | 1.0 | 1.0 | same | met |
+| bitmap updates per core cycle | >= 2.0 | 2.0 | same | same | 2.0 | 2.0 | same | met |
+| req_clk cycles per packet | <= 4.0 | 4.0 | same | same | 4.0 | 4.0 | same | met |
+| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass, the kit's extra rules on | pass, pass (fine Metal2 and Metal3 fill) | pass, pass | pass, pass | met |
+| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% with the new reset and commit cases | 99.4%, 98.4% at 64 links | 99.4%, 98.4% with the slot-full case | same | met |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20; the five survivors read against the specification (run 029) | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | same | met |
+| standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | same | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | 41,080 logic cells in the patched synthesis; 51,430 placed, 3 of the spare gates now used | same | met |
+| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 |  | 0, 0, 0 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | met |
+| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) |  | 2 (two gates swapped in place), 7 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | met |
+| ECO on release 2.0: cells added, removed, moved and resized | 0 each |  |  |  |  | 0, 0, 0, 0 | no [frozen] table; DEF byte-identical to 2.1's | met |
+| ECO on release 2.0: nets rerouted | at most 9, the stage's plan (run 022) |  |  |  |  | 9 | no [frozen] table; DEF byte-identical to 2.1's | met |
+| kit's extra DRC rules (sign-off leaves them out of a release run above 10,000 cells; ran once on release 2.1, on every run of releases 1.2 and 2.2) | no violation (release 2.1: in the ECO's wires) |  |  | none; 0 markers, the first run on a 48-link GDS (run 031) |  | none in the ECO's wires; 23,832 GFil.j in the Activ and GatPoly fill, the same as release 2.0's (run 023) | none; GFil.j 0 with the crossing GatPoly pattern (sign-off drc of `padma_rrc64-fill`) | met in 2.2, listed in 2.1 |
 
 ## Status
 
-Run 026 gives `SIGNOFF PASS` for all five levels from a clean checkout:
+Run 032 gives `SIGNOFF PASS` for all six levels from a clean checkout:
 `padma_rrc` (release 1.0), `padma_rrc-crc` (release 1.1, the CRC ECO on it),
-`padma_rrc64` (release 2.0, the 64-link derivative), `padma_rrc64-slots`
-(release 2.1, the slot throttle ECO on it) and `padma_rrc64-fill` (release
-2.2, release 2.1 with the corrected front-end fill, with the kit's extra DRC
-rules). The project's own checks pass on
-each build: the flow's layout checks (request outputs through their own
-delay cells), the clock report (OCC registers held to the skew limit), the
-reset trees, the OCC, scan shift and four-state reset simulations, idle
-power, on releases 1.1 and 2.1 the patched testbench on both levels'
-netlists, and on release 2.2 the comparison with release 2.1, its failing
-trial and the digests of the four earlier GDS. Run 018 signed release 1.0 off with `--release`.
+`padma_rrc-fill` (release 1.2, release 1.1 with the corrected front-end
+fill), `padma_rrc64` (release 2.0, the 64-link derivative),
+`padma_rrc64-slots` (release 2.1, the slot throttle ECO on it) and
+`padma_rrc64-fill` (release 2.2, release 2.1 with the corrected front-end
+fill). Both fill levels run the kit's extra DRC rules. The project's own
+checks pass on each build: the flow's layout checks (request outputs
+through their own delay cells), the clock report (OCC registers held to the
+skew limit), the reset trees, the OCC, scan shift and four-state reset
+simulations, idle power, on releases 1.1 and 2.1 the patched testbench on
+both levels' netlists, and on releases 1.2 and 2.2 the comparison with the
+release they are made from, its failing trial and the digests of the five
+earlier GDS. Run 018 signed release 1.0 off with `--release`.
 `signoff/pending` is empty.
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with the corrected Activ and GatPoly fill of
+release 2.2 in its GDS. Function, netlist, routed database, parasitics, die,
+pads and pinout are release 1.1's, and every hand-off view but the GDS
+equals release 1.1's byte for byte. Release 1.2's GDS is the one to hand
+off for the 48-link line, as release 2.2's is for the 64-link product.
+
+Release 1.2 is signed off by run 032 (`runs/032-release-1.2.rst`). The level is `padma_rrc-fill`
+(`signoff/padma_rrc_fill.toml`, with the locked `signoff/padma_rrc.limits.toml`
+unchanged and the kit's extra rules on). It has no `[frozen]` table, for the
+reason given under release 2.2, and `make fill48-compare` stands in. `make
+handoff RELEASE=1.2` builds its views and compares them with release 1.1's.
+
+The kit's extra rules ran on a
+48-link GDS for the first time (run 031). The drc item of `padma_rrc-fill`
+ran 863 KLayout rules with density and found no marker, outside the fill or
+in it. Its notes name the kit's black boxes and the same 939 Pad.fR markers
+inside the pad cells as on the 64-link GDS, which sign-off does not count.
+
+`make fill48-compare` found the database, DEF, netlists and SPEF
+byte-identical to release 1.1's, and the GDS equal on 55 layers and
+different on the GatPoly filler (5/22) alone (49,324 bars before, 49,949
+after). GatPoly covers 17.36% of the die (release 1.1: 18.17%), above the
+15% rule, and Activ is unchanged at 37.62%. On a copy with one Metal3 shape
+moved by 0.1 um the comparison fails, as `make fill48-compare-trial` checks
+in every run. `make handoff RELEASE=1.2` read every view back, its pinout
+equals `doc/pinout.rst`, and all 17 views other than the GDS equal release
+1.1's byte for byte.
+
+Work done beside release 1.2, each written up in its run:
+
+- The five surviving mutants (run 029). New cases at the pins, written from
+  the specification: the shortest soft reset of the object and core
+  domains and a 4 ns `rst_n` pulse, each idle and in traffic with words
+  from the first crossing after it, with the counters checked against the
+  model's ranges; and a bank A commit under walks of that region, with the
+  old entry before and the new one after. They catch none of the five.
+  Side-by-side runs of each mutant against the RTL found no pin difference
+  for four of them, and mutant 97 shifts counter updates by one `obj_clk`
+  cycle, which the specification's read and CTRL timing allow.
+  Mutant 6 is proved equal to the RTL on the object FIFO behind its reset
+  synchronizers by an open formal tool (`make mutant-formal`), where the
+  equivalence checker stayed undecided (`make mutant-proofs` fails, and is
+  listed). Mutants 15, 18 and 23 are reasoned, not proved, and stay listed.
+- The throttle comparison (run 030). The specification now gives the
+  chip's header-match rule (a header is matched in the cycle after the
+  object ahead of it starts its walk), the model follows it, and release
+  2.1's bench compares `req_throttle` with the model over every stretch of
+  every case. A copy of the RTL with 12 more core cycles between an object
+  and its requests fails `bank_pair` (`make slots-latency-trial`), while 9
+  cycles still pass.
+- The power baseline of release 2.1 (run 027, `make power-baseline`):
+  sign-off gives 99.96 mW over the sustained window, 58.39 mW of it in the
+  standard cells, 14.12 mW in the SRAMs and 27.46 mW in the pads. The clock
+  network takes 15.15 mW (26% of the standard cells), the scoreboard 13.78
+  mW and the bitmap engine 7.14 mW. Of 8,148 registers, 4,125 have a load
+  enable and load on 5.6% of their clock edges; the rest load on every edge
+  (`make load-enables`). The project's own idle-power check reads 40.11 mW
+  for the same window, because the layout tool counts half of a
+  flip-flop's clock-pin internal power; OpenROAD's timer agrees with
+  sign-off, and with it the idle ratio is 3.66% against the 15% limit.
+- The tree builder's stop (run 028): five trial placements of release 2.0
+  are committed (`make trials`), and the clock stage now builds the trees
+  again without scan_clk's when the tree builder stops on it, so all five
+  build their trees and route with 0 violations. The released layouts are
+  unchanged.
 
 ## Release 2.2
 
@@ -113,14 +185,14 @@ GDS. Function, netlist, routed database, parasitics, die, pads and pinout
 are release 2.1's, and every hand-off view but the GDS equals release 2.1's
 byte for byte. The GDS of releases 1.0 to 2.1 break the kit's GFil.j rule,
 one of the extra rules that a foundry runs, so release 2.2's GDS is the one
-to hand off for the 64-link product. The 48-link line (releases 1.0 and
-1.1) has no corrected GDS.
+to hand off for the 64-link product. The 48-link line has its corrected GDS
+in release 1.2.
 
 Release 2.2 is commit e5a2134, signed off by run 026
 (`runs/026-release-2.2.rst`). The fill script's new setting `--gatpoly
 crossing` puts one 4.0 x 1.4 um GatPoly bar across the middle of every 3.4
 um Activ square, with 0.3 um beyond each side edge and the long edges 1.0
-um inside the square (specification, *Front-end fill of release 2.2*). The
+um inside the square (specification, *Front-end fill of releases 1.2 and 2.2*). The
 level is `padma_rrc64-fill` (`signoff/padma_rrc64_fill.toml`, with the
 locked `signoff/padma_rrc64.limits.toml` unchanged and the kit's extra
 rules on). It has no `[frozen]` table, because sign-off cannot compare a
@@ -229,14 +301,18 @@ Release 2.0's open items carry over. Release 2.1 adds these, written up in
 run 022:
 
 - The bench bounds a slot's freeing time from the stimulus, since sign-off's
-  bench may not reach into the design, so a latency regression of up to
-  about 12 core cycles would pass the slot-full case.
-- The bench compares throttle with the model in every case, but lets dips
-  of up to two `req_clk_out` cycles inside a high stretch pass, and judges
-  low stretches only after a phase's last full slot table, because the RTL
-  takes a slot for a header earlier than the model does (core cycle 276
-  against 643 and 761 in `bank_pair`). That difference between model and
-  RTL is listed, not resolved.
+  bench may not reach into the design. A copy of the RTL with 12 more core
+  cycles between an object and its requests fails `bank_pair` ("throttle
+  low at 353068.8 ns, where every model run has it high from cycle 262 to
+  1690"), as `make slots-latency-trial` checks (run 030).
+- The bench compares throttle with the model over every stretch of every
+  case. The model now matches a header as the chip does, in the cycle after
+  the object ahead of it starts its walk (specification, header matching),
+  so `bank_pair` fills at model cycles 262 and 229 against the chip's 276,
+  and low stretches are judged before a full table too. A gap of up to
+  three cycles inside a model run's high stretch counts as high, where a
+  freed slot or returned credit is taken again, so pin dips of that length
+  still pass (run 030).
 - GFil.j in the Activ and GatPoly fill, above, stays in release 2.1's GDS.
   Release 2.2 is the GDS without it.
 
@@ -285,10 +361,14 @@ each written up in run 020 or the specification:
   mouth of the gap between bitmap banks 0 and 1. Each variant tried in run
   020 moved that edge rather than removing it. Detailed routing is clean.
 - In 5 of 19 trial placements the tree builder stopped on the scan clock,
-  whose tree did not reach its root, with and without spare cells, and the
-  cause was not found.
-  The chosen placement builds its trees, and the flow repeats it exactly,
-  but a change of placement can bring the stop back.
+  whose tree did not reach its root. The five are committed as trials
+  (`make trials`, run 028). The stop comes from the tree builder balancing
+  scan_clk's four sinks against the trees behind them, and needs both
+  clock-root gathers of the stage; the rule inside the tree builder was not
+  found. The clock stage now builds the trees again without scan_clk's when
+  it stops, so all five trials build and route with 0 violations, with 627
+  to 709 hold buffers against 547 and up to 8 tracks of global-route
+  overflow. The released layouts never stop and are unchanged.
 - The structure check reports none of the spare cells' constant outputs, and
   an `[[allow]]` entry for them fails as matching no finding, so they are
   listed in the configuration as comments.
@@ -359,26 +439,38 @@ Release 1.0 is commit 5e3b386, signed off by run 018
 
 Open or listed, each written up in `runs/` or the specification:
 
-- Five mutants of the draw survive. Three are lost resets (`rd_active_free`
-  and a synchronizer stage of the object FIFO, `issue_scan` of bitmap bank
-  0), whose own inputs bring them to the reset value within a few clocks
-  while their domain is in reset. One holds region bank A's read enable high
-  during writes, and no reader takes that bank's data in a write cycle. One
-  loads the object FIFO's event Gray count in every cycle, which gives the
-  same count from the first active cycle on. That they change nothing at the
-  pins is reasoned, not proved.
+- Five mutants of the draw survive on every level. Three are lost resets
+  (`rd_active_free` and a synchronizer stage of the object FIFO,
+  `issue_scan` of bitmap bank 0), one holds region bank A's read enable high
+  during writes, and one loads the object FIFO's event Gray count in every
+  cycle. The bench's cases of the shortest resets, of traffic right after
+  them, and of a bank A commit under walks catch none of them (run 029).
+  Side-by-side runs against the RTL show no pin difference for the first
+  four, whose rules are listed in `tests/mutants/README.rst`, and the
+  fifth only delays counter updates by one `obj_clk` cycle, which the
+  specification's timing of register reads and CTRL writes allows.
+  Mutant 6 is proved equal to the RTL by an open formal tool (`make
+  mutant-formal`, 14 minutes), after the equivalence checker stayed
+  undecided (`make mutant-proofs` fails). Mutants 15, 18 and 23 have no
+  proof.
 - Sign-off runs the kit's main and density DRC rules, and leaves the extra
   rules out above 10,000 cells unless a level turns them on. They ran once
   on the release 2.1 GDS (run 023) and found the GFil.j fault of the Activ
-  and GatPoly fill, which every GDS of releases 1.0 to 2.1 holds. Release
-  2.2 mends it for the 64-link product; the 48-link line has no corrected
-  GDS.
+  and GatPoly fill, which every GDS of releases 1.0 to 2.1 holds. Releases
+  1.2 and 2.2 mend it and pass them (runs 031 and 026).
 - Fill is in the GDS only, so neither timing nor the SPEF includes its
   coupling to the wires.
 - The Liberty models leave out the SDC's exceptions with `-through` or `-to`,
   and are not timed against a board netlist.
 - The hand-off SPEF comes from the layout tool's extractor, 2.6% above
   sign-off's capacitance.
+- The project's idle-power check runs in the layout tool, which counts half
+  of a flip-flop's clock-pin internal power, so its sustained figure (40.11
+  mW on release 2.1) lies 18.3 mW below sign-off's standard-cell power for
+  the same window (run 027). OpenROAD's timer agrees with sign-off and gives
+  an idle ratio of 3.66% for release 2.1, against 3.82% in the table and the
+  15% limit. The check has not been moved yet, so the table keeps its
+  figures.
 - Sign-off's equivalence check rests 22 of its 25,044 compare points on
   random simulation rather than a proof, and its power leaves out glitches.
 - The placed cell count is 47,086, with 37,738 logic cells against the plan
@@ -386,10 +478,10 @@ Open or listed, each written up in `runs/` or the specification:
 
 To rebuild every view from a clean checkout: link `build/` to an empty
 folder, then `make gds` (layout, about 2 minutes, then GDS merge, seal ring
-and fill, about 5), `make signoff` (all five levels, with the two ECOs, the derivative, the
-corrected fill and their GDS, the sign-off command and the project's own
-checks, 85 minutes from an empty build folder in run 026), `make handoff`, `make
-handoff RELEASE=1.1`, `2.0`, `2.1` or `2.2` (the hand-off views and their
+and fill, about 5), `make signoff` (all six levels, with the two ECOs, the derivative, the two
+corrected fills and their GDS, the sign-off command and the project's own
+checks; run 026 took 85 minutes for the five levels it had), `make handoff`, `make
+handoff RELEASE=1.1`, `1.2`, `2.0`, `2.1` or `2.2` (the hand-off views and their
 read-back, a few minutes each), `make doc-picture`, `make
 derivative-doc-picture`, `make slots-doc-picture` and `make
 fill-doc-picture`.
@@ -404,8 +496,8 @@ equivalence tools and their versions are in `tools/README.rst`.
 |---|---|
 | `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, the two ECOs' and the derivative's patched model tests and their lock, design and bench under sign-off, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off and equivalence for release 1.0 and the derivative, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
 | `make gds` | synthesis, floorplan, scan, grid, placement, clock trees, routing, GDS merge, seal ring and density fill into `build/padma_rrc/` |
-| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the CRC ECO's database, `RELEASE=2.0` the derivative's, `RELEASE=2.1` the slot throttle ECO's and `RELEASE=2.2` the same with the corrected fill, whose pinouts must equal `doc/pinout.rst`; release 2.2's views but the GDS must equal release 2.1's |
-| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO, the 64-link derivative, the slot throttle ECO on it and its corrected fill; the fill level's checks run beside the others once every GDS is built |
+| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the CRC ECO's database, `RELEASE=2.0` the derivative's, `RELEASE=1.2` the CRC ECO's with the corrected fill, `RELEASE=2.1` the slot throttle ECO's and `RELEASE=2.2` the same with the corrected fill, whose pinouts must equal `doc/pinout.rst`; the views of releases 1.2 and 2.2 but the GDS must equal those of releases 1.1 and 2.1 |
+| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO and its corrected fill, the 64-link derivative, the slot throttle ECO on it and its corrected fill; the fill levels' checks run in two lanes beside the others once every GDS is built |
 | `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
 | `make derivative-signoff` | sign-off of the derivative and the project's own checks on its database |
 | `make derivative-wide-paths`, `make derivative-free-area` | the worst paths into the 64-link credit arbiter and the throttle OR at both corners; free standard-cell area by region |
@@ -413,10 +505,14 @@ equivalence tools and their versions are in `tools/README.rst`.
 | `make slots-signoff` | sign-off of the slot throttle ECO and the project's own checks on its database |
 | `make slots-paths`, `make slots-bench-netlists`, `make slots-spares`, `make slots-extra-drc` | setup and hold into the throttle register on both levels in every mode; the release 2.1 testbench's slot-full case on both levels' netlists; spare cells left and free area by region; sign-off's drc check with the kit's extra rules (about 40 minutes) |
 | `make fill-inputs`, `make fill-signoff-run` | release 2.2: release 2.1's database and netlists copied and its merged layout filled with the crossing GatPoly pattern into `build/padma_rrc64_fill/`; sign-off of the level with the kit's extra rules (about 50 minutes) |
-| `make fill-clips`, `make fill-compare`, `make fill-compare-trial`, `make gds-digest-1.0` (and `-1.1`, `-2.0`, `-2.1`) | the pattern on a core clip and a fill-ring clip with the kit's DRC; release 2.2 against release 2.1, byte for byte and layer by layer; the comparison on a copy with a moved Metal3 shape, which must fail; a rebuilt earlier GDS against its digest |
+| `make fill48-inputs`, `make fill48-compare`, `make fill48-compare-trial`, `make fill48-signoff-run` | release 1.2: the same for release 1.1's database into `build/padma_rrc_fill/`, its comparison with release 1.1, the failing trial and the sign-off with the kit's extra rules |
+| `make fill-clips`, `make fill-compare`, `make fill-compare-trial`, `make gds-digest-1.0` (and `-1.1`, `-2.0`, `-2.1`, `-2.2`) | the pattern on a core clip and a fill-ring clip with the kit's DRC; release 2.2 against release 2.1, byte for byte and layer by layer; the comparison on a copy with a moved Metal3 shape, which must fail; a rebuilt earlier GDS against its digest |
 | `make eco` | release 1.1: the patched copy, its synthesis, the ECO stage on the routed release 1.0 database, GDS merge and fill into `build/padma_rrc_crc/` |
 | `make eco-signoff` | sign-off of the ECO level and the project's own checks on its database |
 | `make eco-paths`, `make eco-bench-netlists` | setup and hold through the swapped gates on both levels; the patched testbench on both levels' netlists |
+| `make power-baseline`, `make load-enables` | sign-off's power over release 2.1's sustained window by part, unit and clock tree; its registers by load enable with their load rates |
+| `make trials`, `make cts-trial TRIAL=NAME` | the five layout trials of release 2.0 whose tree builder once stopped on scan_clk, each in `build/trials/NAME`, and a summary line for each |
+| `make slots-latency-trial` | release 2.1's bench on a copy of its RTL with 12 more core cycles of latency, which must fail |
 | `make free-area`, `make workload-timeline` | free standard-cell area by region; the workload run's SPI and object timeline behind the power figures |
 | `make bench` | all twelve bench runs in Verilator |
 | `make flow-checks`, `make clock-report`, `make reset-report`, `make occ-sim`, `make scan-sim`, `make reset-x`, `make idle-power` | the project's own checks of targets that the sign-off command does not measure |
@@ -435,13 +531,13 @@ pytest (`.ci/run` installs it).
 |---|---|
 | `doc/` | specification, interface, review table, integration notes, the OCC test-mode note and the layout pictures |
 | `rtl/` | SystemVerilog, one module per file; the chip top is `padma_rrc` |
-| `tb/`, `tests/` | the chip testbench, generated cases, own simulations |
+| `tb/`, `tests/` | the chip testbench, generated cases, own simulations; `tests/mutants/` holds the five surviving mutants as patches with their reading against the specification |
 | `model/` | the Python reference model |
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | the layout scripts, by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration of the five levels, locked limits and the open items |
-| `digests/` | per layer and datatype, the shape count, area and hash of the sorted shapes of the GDS of releases 1.0 to 2.1, written by `scripts/gds_digest.py` |
+| `signoff/` | sign-off configuration of the six levels and of the power baseline, locked limits and the open items |
+| `digests/` | per layer and datatype, the shape count, area and hash of the sorted shapes of the GDS of releases 1.0 to 2.2, written by `scripts/gds_digest.py` |
 | `eco/` | the two ECOs' patches and design descriptions: `eco/crc/` for release 1.1, `eco/slots/` for release 2.1 |
 | `derivative/` | release 2.0's patches (64 links, bench, generated cases) and its design description |
 | `runs/` | the run table and the record of each run that decided something |
