@@ -8,12 +8,12 @@ SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-
   $(ECO_SIGNOFF_CHECKS) $(DERIVATIVE_SIGNOFF_CHECKS) $(SLOTS_SIGNOFF_CHECKS)
 
 # Each fill level's drc with the kit's extra rules takes most of an hour on
-# one core, so their checks run in two lanes beside the others once every
-# GDS is built. Recording runs write one table, so they run one lane after
-# the other.
-SIGNOFF_SIDE_LANES := fill fill48
-SIGNOFF_LANE_CHECKS_fill = $(FILL_SIGNOFF_CHECKS)
-SIGNOFF_LANE_CHECKS_fill48 = $(FILL48_SIGNOFF_CHECKS)
+# one core, so their checks run in a lane beside the others once every GDS
+# is built. The two fill levels share that lane: three sign-off runs at once
+# ran out of the machine's 48 GB (run 032). Recording runs write one table,
+# so they run one lane after the other.
+SIGNOFF_SIDE_LANES := fill
+SIGNOFF_LANE_CHECKS_fill = $(FILL_SIGNOFF_CHECKS) $(FILL48_SIGNOFF_CHECKS)
 SIGNOFF_INPUTS = $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v derivative-gds \
   $(FILL_FROM)/6_final.gds $(FILL_FROM)/1_synth.v fill-inputs fill48-inputs
 

@@ -497,7 +497,7 @@ equivalence tools and their versions are in `tools/README.rst`.
 | `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, the two ECOs' and the derivative's patched model tests and their lock, design and bench under sign-off, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off and equivalence for release 1.0 and the derivative, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
 | `make gds` | synthesis, floorplan, scan, grid, placement, clock trees, routing, GDS merge, seal ring and density fill into `build/padma_rrc/` |
 | `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the CRC ECO's database, `RELEASE=2.0` the derivative's, `RELEASE=1.2` the CRC ECO's with the corrected fill, `RELEASE=2.1` the slot throttle ECO's and `RELEASE=2.2` the same with the corrected fill, whose pinouts must equal `doc/pinout.rst`; the views of releases 1.2 and 2.2 but the GDS must equal those of releases 1.1 and 2.1 |
-| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO and its corrected fill, the 64-link derivative, the slot throttle ECO on it and its corrected fill; the fill levels' checks run in two lanes beside the others once every GDS is built |
+| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO and its corrected fill, the 64-link derivative, the slot throttle ECO on it and its corrected fill; the fill levels' checks run one after the other in a lane beside the others once every GDS is built |
 | `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
 | `make derivative-signoff` | sign-off of the derivative and the project's own checks on its database |
 | `make derivative-wide-paths`, `make derivative-free-area` | the worst paths into the 64-link credit arbiter and the throttle OR at both corners; free standard-cell area by region |
