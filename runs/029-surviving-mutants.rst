@@ -70,6 +70,23 @@ mutants is caught on any level. Release 2.1's row was taken with its cases
 patch made again by the new generator; the release run (run 032) gives
 every level's figures from the committed files.
 
+Sign-off names one run for each caught mutant. The runs that carry the new
+cases are named for these (``mutants/mutants.csv`` of each level's run on
+the committed cases):
+
+==================  =====================================================================
+level               mutants named for ``reset_pin``, ``reset_obj``, ``reset_core``, ``spi``
+==================  =====================================================================
+padma_rrc, -crc     reset_pin 9, 13, 95; reset_obj 106; spi 28, 98
+padma_rrc64         reset_pin 9, 13, 95; reset_obj 104; spi 28, 98
+padma_rrc64-slots   reset_pin 9, 13, 95; reset_obj 104; reset_core 3, 24; spi 28, 98
+==================  =====================================================================
+
+Mutant 104 of the 64-link levels is the same change as 106 of release 1.x
+(the object FIFO's publish condition for the dropped-word count stuck at
+0). Each of these was caught before the new cases as well, so the totals
+are unchanged, and none of the five survivors is among them.
+
 Why the cases do not catch them
 -------------------------------
 

@@ -94,7 +94,9 @@ specification's uncertainty.
 
 ## Status
 
-Run 032 gives `SIGNOFF PASS` for all six levels from a clean checkout:
+Run 032 gives `SIGNOFF PASS` for all six levels from a clean checkout, two
+of them run again alone after the machine ran out of memory (release 1.2,
+below):
 `padma_rrc` (release 1.0), `padma_rrc-crc` (release 1.1, the CRC ECO on it),
 `padma_rrc-fill` (release 1.2, release 1.1 with the corrected front-end
 fill), `padma_rrc64` (release 2.0, the 64-link derivative),
@@ -118,11 +120,30 @@ pads and pinout are release 1.1's, and every hand-off view but the GDS
 equals release 1.1's byte for byte. Release 1.2's GDS is the one to hand
 off for the 48-link line, as release 2.2's is for the 64-link product.
 
-Release 1.2 is signed off by run 032 (`runs/032-release-1.2.rst`). The level is `padma_rrc-fill`
+Release 1.2 is commit c01de3d, signed off by run 032
+(`runs/032-release-1.2.rst`). The level is `padma_rrc-fill`
 (`signoff/padma_rrc_fill.toml`, with the locked `signoff/padma_rrc.limits.toml`
 unchanged and the kit's extra rules on). It has no `[frozen]` table, for the
 reason given under release 2.2, and `make fill48-compare` stands in. `make
 handoff RELEASE=1.2` builds its views and compares them with release 1.1's.
+
+Verdict lines of run 032, a plain `make signoff` on a clean clone of
+c01de3d (99 minutes, 20 GB of build folder):
+
+    SIGNOFF PASS padma_rrc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc-crc: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc-fill: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc64-slots: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS padma_rrc64-fill: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+With a side lane for each fill level, three sign-off runs at once ran out of
+the machine's 48 GB, and the kernel killed `padma_rrc-crc` and
+`padma_rrc64-fill`, so `make signoff` ended "43 passed, 2 failed". Both
+were run again alone in the same clone and passed, as above. Commit
+7d45d60 puts both fill levels into one side lane; it has not been run
+whole. The project's own checks passed, 39 of 39, and the rebuilt GDS of
+releases 1.0 to 2.2 equal their digests on all 56 layers.
 
 The kit's extra rules ran on a
 48-link GDS for the first time (run 031). The drc item of `padma_rrc-fill`
@@ -480,7 +501,7 @@ To rebuild every view from a clean checkout: link `build/` to an empty
 folder, then `make gds` (layout, about 2 minutes, then GDS merge, seal ring
 and fill, about 5), `make signoff` (all six levels, with the two ECOs, the derivative, the two
 corrected fills and their GDS, the sign-off command and the project's own
-checks; run 026 took 85 minutes for the five levels it had), `make handoff`, `make
+checks, 99 minutes and 20 GB from an empty build folder in run 032), `make handoff`, `make
 handoff RELEASE=1.1`, `1.2`, `2.0`, `2.1` or `2.2` (the hand-off views and their
 read-back, a few minutes each), `make doc-picture`, `make
 derivative-doc-picture`, `make slots-doc-picture` and `make
