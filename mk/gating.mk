@@ -33,3 +33,28 @@ $(GATING_SOURCE)/applied: $(GATING_STAMPS)/source.stamp
 $(GATING_RTL_FILES): $(GATING_SOURCE)/applied
 
 .PHONY: gating-source
+
+# The release's stages in the level's folder, from its sources and with its
+# settings over the derivative's: release 2.0's floorplan, pads, macros and
+# spare groups, clock gates placed by their registers with a tree behind
+# each, and the crossing GatPoly fill of release 2.2
+GATING_FLOW := flow/$(GATING_DESIGN)
+GATING_SETUP := $(GATING_FLOW)/setup.tcl
+GATING_FLOW_FILES := $(DERIVATIVE_FLOW_FILES) $(sort $(wildcard $(GATING_FLOW)/*.tcl))
+
+GATING_ON_FOLDER = $(MAKE) --no-print-directory BUILD=$(GATING_BUILD) \
+  RTL_FILES="$(GATING_RTL_FILES)" FLOW_DERIVATIVE=$(GATING_SETUP) \
+  FLOW_DERIVATIVE_FILES="$(GATING_FLOW_FILES)" SIGNOFF_LEVEL=$(GATING_DESIGN) \
+  SIGNOFF_CONFIG=$(GATING_CONFIG) FILL_ARGS="--fine=Metal2,Metal3 --gatpoly crossing"
+
+GATING_STAGES := synth floorplan place cts route gds check-floorplan early equivalence ci-flow \
+  flow-checks clock-report reset-report picture
+
+$(addprefix gating-,$(GATING_STAGES)): gating-%: $(GATING_SOURCE)/applied
+	$(GATING_ON_FOLDER) $*
+
+# Picture of the routed level for the README
+gating-doc-picture: $(GATING_SOURCE)/applied
+	$(GATING_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-3.0.png
+
+.PHONY: $(addprefix gating-,$(GATING_STAGES)) gating-doc-picture

@@ -89,6 +89,10 @@ proc gather_at_pad {pad patterns} {
 # Clock roots by their pads
 gather_at_pad u_pad_core_clk {u_core.u_occ_core.* u_core.u_idle_gate_core.*}
 gather_at_pad u_pad_req_clk {u_core.u_occ_req.* u_core.u_idle_gate_req.*}
+if {$gated_clocks ne ""} {
+  source $gated_clocks
+  place_clock_gates
+}
 detailed_placement
 
 # The clock controller's own registers run on the pad's clock and talk only
@@ -207,6 +211,9 @@ set_propagated_clock [all_clocks]
 restore_island u_pad_core_clk $core_island
 restore_island u_pad_req_clk $request_island
 repair_clock_nets
+if {$gated_clocks ne ""} {
+  buffer_bare_gates $gated_leaf_size $gated_leaf_span $gated_buffer
+}
 
 # Clock arrival at a pin for the edge that it is active on
 proc active_latency {pin} {
@@ -462,6 +469,9 @@ report_stage_timing 4_cts.fast fast
 report_checks -path_delay min -scenes {shift_slow shift_fast capture_slow capture_fast} -group_path_count 10 \
   -format end -digits 3 > $report_dir/4_cts.test_modes.rpt
 report_clock_skew -digits 3 > $report_dir/4_cts.skew.rpt
+if {$gated_clocks ne ""} {
+  report_gate_checks $report_dir/4_cts.gate_checks.rpt {slow fast}
+}
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

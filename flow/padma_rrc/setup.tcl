@@ -94,6 +94,10 @@ set behind_row_depth 120.0
 # release 1.x)
 set spare_plan ""
 
+# Clock gates on register groups: the file of the clock stage's steps for
+# them (none before release 3.0)
+set gated_clocks ""
+
 # A derivative's settings over these: FLOW_DERIVATIVE names its setup file,
 # which also moves the results to its own folder
 if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) ne ""} {

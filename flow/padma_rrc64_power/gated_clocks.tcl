@@ -1,0 +1,123 @@
+# Clock gates of the registers: each gate by its registers, and a buffer tree
+# behind every gate
+
+source flow/lib/reset_tree.tcl
+
+proc clock_gates {} {
+  global gate_cell gate_pattern
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $gate_cell && [string match $gate_pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc gate_loads {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc tree_cell {iterm} {
+  return [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]
+}
+
+# Placement by the registers
+# Each gate goes to the middle of the registers that it clocks, so that its
+# tree starts where its loads are and the gated net stays short
+proc place_clock_gates {} {
+  set gates [clock_gates]
+  set moves {}
+  foreach gate $gates {
+    set places [lmap iterm [gate_loads $gate] {load_place $iterm}]
+    if {$places eq ""} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+    set master [$gate getMaster]
+    lassign [$gate getLocation] old_x old_y
+    set new_x [expr {$x - [$master getWidth] / 2}]
+    set new_y [expr {$y - [$master getHeight] / 2}]
+    $gate setLocation $new_x $new_y
+    $gate setPlacementStatus PLACED
+    lappend moves [ord::dbu_to_microns [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]]
+  }
+  if {$moves eq ""} {
+    puts "clock gates: none of $::gate_pattern found"
+    return
+  }
+  puts [format "clock gates: %d moved to their registers, by %.1f um on average and %.1f um at most" \
+    [llength $moves] [expr {[tcl::mathop::+ {*}$moves] / [llength $moves]}] [tcl::mathfunc::max {*}$moves]]
+}
+
+# Buffers behind bare gates
+# The tree builder can leave a gated clock of ten registers or fewer without
+# a tree, and then the gate drives them all over the fanout limit of 8. The
+# registers left on a gate's own net are split into clusters of at most the
+# leaf size and span, and each cluster gets a buffer at its middle. Where the
+# gate then still drives too many pins, its loads are clustered again at
+# twice the span.
+proc buffer_bare_gates {leaf_size leaf_span buffer_cell} {
+  set gates [clock_gates]
+  set mended 0
+  set buffers 0
+  foreach gate $gates {
+    set loads {}
+    foreach iterm [gate_loads $gate] {
+      if {![tree_cell $iterm]} {
+        lappend loads [list $iterm {*}[load_place $iterm]]
+      }
+    }
+    if {$loads eq ""} {
+      continue
+    }
+    set tag [string map {\\ "" . _ [ _ ] _} [$gate getName]]
+    set span $leaf_span
+    while {$loads ne ""} {
+      foreach group [split_loads $loads $leaf_size [ord::microns_to_dbu $span]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        set pins [lmap load $group {
+          set iterm [lindex $load 0]
+          get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }]
+        insert_buffer -load_pins $pins -buffer_cell $buffer_cell \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name ${tag}_leaf -net_name ${tag}_leaf
+        incr buffers
+      }
+      set loads [lmap iterm [gate_loads $gate] {list $iterm {*}[load_place $iterm]}]
+      if {[llength $loads] <= $leaf_size} {
+        break
+      }
+      set span [expr {$span * 2}]
+    }
+    incr mended
+  }
+  puts "gated trees: $mended of [llength $gates] gates drove registers directly, $buffers buffers added"
+}
+
+# Worst setup and hold slack at the gates' enable pins in each scene, one
+# line a check
+proc report_gate_checks {file scenes} {
+  set gates [clock_gates]
+  set channel [open $file w]
+  puts $channel "gates [llength $gates]"
+  if {$gates ne ""} {
+    set pins [get_pins [lmap gate $gates {string cat [$gate getName] /GATE}]]
+    foreach scene $scenes {
+      foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -to $pins -path_delay $delay -scenes $scene -group_path_count 1]
+        set slack [expr {$paths eq "" ? "none" : [format %.3f [get_property [lindex $paths 0] slack]]}]
+        set endpoint [expr {$paths eq "" ? "" : [get_full_name [get_property [lindex $paths 0] endpoint]]}]
+        puts $channel "$scene $check $slack $endpoint"
+      }
+    }
+  }
+  close $channel
+}

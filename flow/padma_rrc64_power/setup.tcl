@@ -1,0 +1,15 @@
+# Release 3.0, release 2.1's function with clock gates: release 2.0's
+# floorplan, spares and settings, in its own folder
+
+source flow/padma_rrc64/setup.tcl
+
+set result_dir build/padma_rrc64_power
+set report_dir $result_dir/reports
+
+# Clock gates
+set gated_clocks flow/padma_rrc64_power/gated_clocks.tcl
+set gate_cell sg13g2_slgcp_1
+set gate_pattern {*.u_gate_*.u_cell}
+set gated_leaf_size 8
+set gated_buffer sg13g2_buf_2
+set gated_leaf_span 80.0
