@@ -7,8 +7,11 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 gds: $(BUILD)/6_final.gds
 
+# A level's own steps of the clock stage, which no other stage reads
+FLOW_CTS_FILES ?=
+
 $(STAMPS)/cts.stamp: $(BUILD)/3_place.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_SETUP_FILES) $(FLOW_DIR)/cts.tcl
+	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_SETUP_FILES) $(FLOW_DIR)/cts.tcl $(FLOW_CTS_FILES)
 
 $(STAMPS)/route.stamp: $(BUILD)/4_cts.odb FORCE
 	@python3 scripts/stamp.py $@ $< $(SDC_FILE) $(FLOW_LIB) $(FLOW_SETUP_FILES) $(FLOW_DIR)/route.tcl
@@ -74,6 +77,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_merged.gds $(BUILD)/6_sealring.gds $(FLOW_DIR)/
 # Insertion delay and skew of every clock domain in every mode
 CLOCK_MODES := func shift capture
 CLOCK_CORNERS := slow fast
+CLOCK_REPORT_ARGS ?=
 
 clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -82,7 +86,7 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	    > $(BUILD)/logs/$(CLOCK_STAGE).clocks.$$mode.$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(CLOCK_STAGE).clocks.$$mode.$$corner.log; exit 1; }; \
 	done; done
-	python3 scripts/clock_report.py $(BUILD)/reports --stage $(CLOCK_STAGE) > $(BUILD)/reports/$(CLOCK_STAGE).clocks.rpt; \
+	python3 scripts/clock_report.py $(BUILD)/reports --stage $(CLOCK_STAGE) $(CLOCK_REPORT_ARGS) > $(BUILD)/reports/$(CLOCK_STAGE).clocks.rpt; \
 	  status=$$?; cat $(BUILD)/reports/$(CLOCK_STAGE).clocks.rpt; exit $$status
 
 .PHONY: cts route gds clock-report

@@ -40,15 +40,17 @@ $(GATING_RTL_FILES): $(GATING_SOURCE)/applied
 # each, and the crossing GatPoly fill of release 2.2
 GATING_FLOW := flow/$(GATING_DESIGN)
 GATING_SETUP := $(GATING_FLOW)/setup.tcl
-GATING_FLOW_FILES := $(DERIVATIVE_FLOW_FILES) $(sort $(wildcard $(GATING_FLOW)/*.tcl))
+GATING_FLOW_FILES := $(DERIVATIVE_FLOW_FILES) $(GATING_SETUP)
+GATING_CTS_FILES := $(GATING_FLOW)/gated_clocks.tcl
 
 GATING_ON_FOLDER = $(MAKE) --no-print-directory BUILD=$(GATING_BUILD) \
   RTL_FILES="$(GATING_RTL_FILES)" FLOW_DERIVATIVE=$(GATING_SETUP) \
-  FLOW_DERIVATIVE_FILES="$(GATING_FLOW_FILES)" SIGNOFF_LEVEL=$(GATING_DESIGN) \
-  SIGNOFF_CONFIG=$(GATING_CONFIG) FILL_ARGS="--fine=Metal2,Metal3 --gatpoly crossing"
+  FLOW_DERIVATIVE_FILES="$(GATING_FLOW_FILES)" FLOW_CTS_FILES="$(GATING_CTS_FILES)" \
+  SIGNOFF_LEVEL=$(GATING_DESIGN) SIGNOFF_CONFIG=$(GATING_CONFIG) \
+  FILL_ARGS="--fine=Metal2,Metal3 --gatpoly crossing"
 
 GATING_STAGES := synth floorplan place cts route gds check-floorplan early equivalence ci-flow \
-  flow-checks clock-report reset-report picture
+  flow-checks reset-report picture
 
 $(addprefix gating-,$(GATING_STAGES)): gating-%: $(GATING_SOURCE)/applied
 	$(GATING_ON_FOLDER) $*
@@ -58,3 +60,76 @@ gating-doc-picture: $(GATING_SOURCE)/applied
 	$(GATING_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-3.0.png
 
 .PHONY: $(addprefix gating-,$(GATING_STAGES)) gating-doc-picture
+
+# Gated clocks, judged on the routed database unless GATING_STAGE names an
+# earlier one (4_cts)
+GATING_STAGE ?= 6_final
+GATING_REPORTS := $(GATING_BUILD)/reports
+GATE_CELL := $(shell sed -n 's/^set gate_cell //p' $(GATING_SETUP))
+GATE_PATTERN := $(shell sed -n 's/^set gate_pattern {\(.*\)}$$/\1/p' $(GATING_SETUP))
+GATED_LEAF_SIZE := $(shell sed -n 's/^set gated_leaf_size //p' $(GATING_SETUP))
+gated_trees = python3 scripts/gated_trees.py $(1) --cell $(GATE_CELL) --pattern '$(GATE_PATTERN)' \
+  --leaf-size $(GATED_LEAF_SIZE)
+
+# A buffer tree behind every gate, with at most the leaf size of pins on
+# each of its nets
+gating-gated-trees: $(GATING_SOURCE)/applied
+	$(GATING_ON_FOLDER) $(GATING_BUILD)/$(GATING_STAGE).def
+	$(call gated_trees,$(GATING_BUILD)/$(GATING_STAGE).def) --report $(GATING_REPORTS)/$(GATING_STAGE).gated_trees.rpt \
+	  --sinks $(GATING_REPORTS)/$(GATING_STAGE).gated_sinks.txt
+
+# The check must fail on the placement, where each gate still drives its
+# registers, and on a copy of the clock stage's DEF with one buffer taken
+# out of a gated tree
+GATED_TRIAL := $(GATING_BUILD)/gated_trees_trial
+
+gating-gated-trees-trial: $(GATING_SOURCE)/applied
+	$(GATING_ON_FOLDER) $(GATING_BUILD)/3_place.def $(GATING_BUILD)/4_cts.def
+	mkdir -p $(GATED_TRIAL)
+	python3 scripts/drop_tree_buffer.py $(GATING_BUILD)/4_cts.def $(GATED_TRIAL)/4_cts.dropped.def \
+	  --cell $(GATE_CELL) --pattern '$(GATE_PATTERN)' --leaf-size $(GATED_LEAF_SIZE)
+	@for case in 3_place:$(GATING_BUILD)/3_place.def:'no buffer tree' \
+	    4_cts.dropped:$(GATED_TRIAL)/4_cts.dropped.def:'sinks straight on|over [0-9]'; do \
+	  name=$${case%%:*}; rest=$${case#*:}; def=$${rest%%:*}; fault=$${rest#*:}; \
+	  if $(call gated_trees,$$def) > $(GATED_TRIAL)/$$name.txt; then \
+	    echo "trial: the check passed $$def"; exit 1; \
+	  fi; \
+	  grep -Eq "$$fault" $(GATED_TRIAL)/$$name.txt || { echo "trial: $$def failed, but not with '$$fault'"; exit 1; }; \
+	  grep -m 3 FAIL $(GATED_TRIAL)/$$name.txt; \
+	done
+	@echo "trial: the gated-tree check failed on the placement and on the copy without one buffer, as it must"
+
+# Insertion delay and skew of each domain with the gated sinks counted in
+# it and shown apart, then setup and hold slack at the gates' enable pins
+GATE_CHECK_MODES := func capture
+
+gating-clock-report: gating-gated-trees
+	$(GATING_ON_FOLDER) clock-report CLOCK_STAGE=$(GATING_STAGE) \
+	  CLOCK_REPORT_ARGS="--gated $(GATING_REPORTS)/$(GATING_STAGE).gated_sinks.txt"
+	$(MAKE) --no-print-directory gating-gate-checks
+
+gating-gate-checks: $(GATING_SOURCE)/applied
+	$(GATING_ON_FOLDER) $(GATING_BUILD)/$(GATING_STAGE).odb
+	@for mode in $(GATE_CHECK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  FLOW_DERIVATIVE=$(GATING_SETUP) GATE_STAGE=$(GATING_STAGE) GATE_MODE=$$mode GATE_CORNER=$$corner \
+	    $(PNR) scripts/gate_checks.tcl > $(GATING_BUILD)/logs/$(GATING_STAGE).gate_checks.$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(GATING_BUILD)/logs/$(GATING_STAGE).gate_checks.$$mode.$$corner.log; exit 1; }; \
+	done; done
+	@cd $(GATING_REPORTS) && awk ' \
+	  FNR == 1 { split(FILENAME, part, "."); mode = part[3] } \
+	  /^gates / { gates = $$2; if ($$2 == 0) { print "FAIL: no clock gates in " FILENAME; failed = 1 }; next } \
+	  { printf "%-8s %-6s %-6s %8s  %s\n", mode, $$1, $$2, $$3, $$4; \
+	    if ($$3 == "none" || $$3 < 0) failed = 1 } \
+	  END { if (failed) { print "FAIL: a gating check misses or was not timed"; exit 1 } \
+	        print "PASS: setup and hold met at the enable pins of all " gates " gates" }' \
+	  $(foreach mode,$(GATE_CHECK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(GATING_STAGE).gate_checks.$(mode).$(corner).txt))
+
+# Picture of the gates and their trees
+gating-clock-picture: $(GATING_SOURCE)/applied
+	$(GATING_ON_FOLDER) $(GATING_BUILD)/$(GATING_STAGE).def
+	QT_QPA_PLATFORM=offscreen FLOW_DERIVATIVE=$(GATING_SETUP) PICTURE_STAGE=$(GATING_STAGE) \
+	  PICTURE_FILE=doc/clock-gates-3.0.png $(OPENROAD) -gui -exit $(GATING_FLOW)/picture_gates.tcl \
+	  > $(GATING_BUILD)/logs/clock_gates_picture.log 2>&1 || (tail -20 $(GATING_BUILD)/logs/clock_gates_picture.log; exit 1)
+	grep 'clock gate picture' $(GATING_BUILD)/logs/clock_gates_picture.log
+
+.PHONY: gating-gated-trees gating-gated-trees-trial gating-clock-report gating-gate-checks gating-clock-picture

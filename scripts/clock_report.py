@@ -38,10 +38,42 @@ def read_tables(stage_dir, stage):
     return rows, missing
 
 
+def report_gated(path, groups):
+    """Prints the sinks behind clock gates beside the others of their domain.
+    Their arrivals are already in the domain's insertion and skew above."""
+    gate_of = {}
+    with path.open() as listing:
+        for line in listing:
+            gate, pin = line.split()
+            gate_of[pin] = gate
+    print()
+    print(f"{'mode':8} {'corner':6} {'domain':13} {'gates':>5} {'gated':>5} {'first':>7} {'last':>7} "
+          f"{'ungated':>7} {'first':>7} {'last':>7}")
+    found = set()
+    for key in sorted(groups):
+        mode, corner, domain_name, clock = key
+        gated = [row for row in groups[key] if row["pin"] in gate_of]
+        if not gated:
+            continue
+        found.update(row["pin"] for row in gated)
+        ungated = [row["latency"] for row in groups[key] if row["pin"] not in gate_of]
+        latencies = [row["latency"] for row in gated]
+        gates = len({gate_of[row["pin"]] for row in gated})
+        print(f"{mode:8} {corner:6} {domain_name:13} {gates:5d} {len(gated):5d} {min(latencies):7.3f} "
+              f"{max(latencies):7.3f} {len(ungated):7d} {min(ungated, default=0):7.3f} {max(ungated, default=0):7.3f}")
+    missing = sorted(set(gate_of) - found)
+    failures = [f"gated sink {pin} is in no clock table" for pin in missing]
+    if not gate_of:
+        failures.append(f"{path} lists no gated sinks")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", type=pathlib.Path, help="report folder of the build")
     parser.add_argument("--stage", default="6_final")
+    parser.add_argument("--gated", type=pathlib.Path,
+                        help="sink pins behind clock gates, one 'gate pin' pair a line")
     args = parser.parse_args()
 
     rows, missing = read_tables(args.reports, args.stage)
@@ -93,6 +125,9 @@ def main():
         print(f"{mode:8} {corner:6} {domain_name:13} {clock:9} {len(members):5d} {macros:6d} "
               f"{first:7.3f} {last:7.3f} {skew:6.3f}  {'FAIL' if misses else 'pass'}")
         failures.extend(f"{mode} {corner} {domain_name} on {clock}: {miss}" for miss in misses)
+
+    if args.gated:
+        failures.extend(report_gated(args.gated, groups))
 
     for mode in MODES:
         for clock in LIMITED_CLOCKS:

@@ -113,9 +113,13 @@ proc report_gate_checks {file scenes} {
     foreach scene $scenes {
       foreach {check delay} {setup max hold min} {
         set paths [find_timing_paths -to $pins -path_delay $delay -scenes $scene -group_path_count 1]
-        set slack [expr {$paths eq "" ? "none" : [format %.3f [get_property [lindex $paths 0] slack]]}]
-        set endpoint [expr {$paths eq "" ? "" : [get_full_name [get_property [lindex $paths 0] endpoint]]}]
-        puts $channel "$scene $check $slack $endpoint"
+        if {$paths eq ""} {
+          puts $channel "$scene $check none"
+          continue
+        }
+        set path [lindex $paths 0]
+        puts $channel [format "%s %s %.3f %s" $scene $check [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
       }
     }
   }
