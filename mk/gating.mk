@@ -33,3 +33,29 @@ $(GATING_SOURCE)/applied: $(GATING_STAMPS)/source.stamp
 $(GATING_RTL_FILES): $(GATING_SOURCE)/applied
 
 .PHONY: gating-source
+
+# The locked bench on the level's RTL, as CI runs it. Mutants and coverage
+# are added with GATING_BENCH_CHECKS=lock,design,bench,mutants,coverage.
+GATING_BENCH_CHECKS ?= lock,design,bench
+GATING_BENCH_OUT ?= build/signoff/$(GATING_DESIGN).bench
+
+gating-bench-signoff: $(GATING_SOURCE)/applied
+	signoff run $(GATING_CONFIG) --only $(GATING_BENCH_CHECKS) --out $(GATING_BENCH_OUT) $(SIGNOFF_ARGS)
+
+.PHONY: gating-bench-signoff
+
+# The level runs release 2.1's bench unchanged: the same files, cases,
+# model, runs and time, each from the level's own folder. The trial passes
+# only if the comparison fails on a copy with one run's seed changed.
+GATING_ENTRY_ARGS := --release eco/slots/design.json --release-folder build/$(DESIGN)64_slots/src \
+  --level-folder $(GATING_SOURCE)
+
+gating-bench-entry:
+	python3 scripts/bench_entry.py $(GATING_ENTRY_ARGS) --level power/design.json
+
+gating-bench-entry-trial:
+	mkdir -p $(GATING_BUILD)/trials
+	sed 's/+seed=2/+seed=3/' power/design.json > $(GATING_BUILD)/trials/design.json
+	! python3 scripts/bench_entry.py $(GATING_ENTRY_ARGS) --level $(GATING_BUILD)/trials/design.json
+
+.PHONY: gating-bench-entry gating-bench-entry-trial
