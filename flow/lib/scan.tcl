@@ -96,6 +96,13 @@ proc clock_source {iterm} {
       }
       continue
     }
+    # A level with clock gates on register groups names them in gate_pattern.
+    # Such a gate passes the clock of the idle gate ahead of it, and that
+    # one names the domain.
+    if {[info exists ::gate_pattern] && [string match $::gate_pattern [string map {\\ ""} [$cell getName]]]} {
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
     return [list [$cell getName] $inverted]
   }
   return [list unknown $inverted]

@@ -97,6 +97,8 @@ set spare_plan ""
 # Clock gates on register groups: the file of the clock stage's steps for
 # them (none before release 3.0)
 set gated_clocks ""
+# Whether the tree builder looks at the data paths while it balances
+set tree_timing 1
 
 # A derivative's settings over these: FLOW_DERIVATIVE names its setup file,
 # which also moves the results to its own folder

@@ -13,3 +13,10 @@ set gate_pattern {*.u_gate_*.u_cell}
 set gated_leaf_size 8
 set gated_buffer sg13g2_buf_2
 set gated_leaf_span 80.0
+
+# Clock trees
+# With the register groups' gates, the tree builder stops on core_clk or
+# req_clk (CTS-0900) in its timing-driven build, also after the stage's
+# fallback without scan_clk's tree. Balanced without the data paths it
+# builds every tree, and repair takes up the timing afterwards.
+set tree_timing 0
