@@ -40,13 +40,16 @@ proc gated_tree {net} {
   return [list $nets $cells]
 }
 
-# Gates in one colour, their tree cells in a second and the gated nets in a
-# third, over the placement with the signal wires hidden
+# The gated nets and tree cells highlighted over the macros, with the cells
+# and other wires hidden. Each gate gets a marker, since at the scale of the
+# core a cell is a few pixels wide.
 set gates [clock_gates]
 set net_count 0
 set cell_count 0
 foreach gate $gates {
-  gui::highlight_inst [$gate getName] 0
+  set box [$gate getBBox]
+  add_label -position [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] -anchor center -color red -size 18 "o"
   lassign [gated_tree [[$gate findITerm GCLK] getNet]] nets cells
   foreach net $nets {
     gui::highlight_net [$net getName] 2
@@ -65,5 +68,7 @@ gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Instances/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
-save_image -area [list 0 0 $die_size $die_size] -width 1400 $picture
+save_image -area $core_box -width 1400 $picture
