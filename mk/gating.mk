@@ -67,7 +67,7 @@ gating-bench-entry-trial:
 GATING_FLOW := flow/$(GATING_DESIGN)
 GATING_SETUP := $(GATING_FLOW)/setup.tcl
 GATING_FLOW_FILES := $(DERIVATIVE_FLOW_FILES) $(GATING_SETUP)
-GATING_CTS_FILES := $(GATING_FLOW)/gated_clocks.tcl
+GATING_CTS_FILES := $(GATING_FLOW)/gated_clocks.tcl tools/tree_untimed.tcl
 
 GATING_ON_FOLDER = $(MAKE) --no-print-directory BUILD=$(GATING_BUILD) \
   RTL_FILES="$(GATING_RTL_FILES)" FLOW_DERIVATIVE=$(GATING_SETUP) \

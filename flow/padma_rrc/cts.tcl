@@ -189,8 +189,10 @@ set request_island [pad_island u_pad_req_clk]
 estimate_parasitics -placement
 set tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 80 \
   -max_skew 0.25 -no_gate_clones -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}}
+# A level that balances without the data paths takes the tree builder's own
+# option for it from the tools' hook
 if {!$tree_timing} {
-  lappend tree_options -no_timing
+  source tools/tree_untimed.tcl
 }
 if {[catch {clock_tree_synthesis {*}$tree_options} message]} {
   # In some placements the tree builder stops on scan_clk, whose tree it

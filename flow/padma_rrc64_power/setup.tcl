@@ -16,7 +16,8 @@ set gated_leaf_span 80.0
 
 # Clock trees
 # With the register groups' gates, the tree builder stops on core_clk or
-# req_clk (CTS-0900) in its timing-driven build, also after the stage's
-# fallback without scan_clk's tree. Balanced without the data paths it
-# builds every tree, and repair takes up the timing afterwards.
+# req_clk in its timing-driven build, reporting that the tree does not reach
+# its root, also after the stage's fallback without scan_clk's tree. Balanced
+# without the data paths it builds every tree, and repair takes up the
+# timing afterwards.
 set tree_timing 0
