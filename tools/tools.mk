@@ -14,6 +14,11 @@ SIM_THREADS ?= 2
 SIM_SEED ?= 1
 sim_run = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED) -f $(1) --top $(2)
 
+# The side-by-side runs (mk/side_by_side.mk). The simulator's build takes
+# every core unless --build-threads caps it, and two of each keep a run to
+# three threads at its peak.
+side_sim_run = $(SIM_TOOL) sim -nospecify --threads 2 --build-threads 2 --seed $(SIM_SEED) -f $(1) --top $(2)
+
 SLOW_LIBS := \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
