@@ -1,10 +1,11 @@
 # Release 2.1 beside release 3.0 at the pins, from the chip testbench's
-# stimulus
+# stimulus: 3.0's RTL and 3.0's final netlist
 
 SIDE_OUT := build/side_by_side
 SIDE_DIR := tests/side_by_side
 SIDE_TIMEOUT ?= 900
 SIDE_SEEDS ?= 3 4 5 6
+SIDE_NETLIST ?= $(GATING_BUILD)/6_final.v
 
 # The bench's runs of the level, then random traffic of further seeds
 SIDE_RUNS = $(shell python3 -c 'import json; \
@@ -80,5 +81,11 @@ side-by-side-setup: side-by-side-cell side-by-side-cases side-by-side-old
 power-side-by-side: side-by-side-setup
 	$(call side_by_side,$(SIDE_OUT)/rtl,$(SIDE_NEW_RTL))
 
+# Release 2.1's RTL beside release 3.0's final netlist. The netlist's
+# scan_out carries the chains, which the RTL ties low, so it is left out.
+power-side-by-side-netlist: side-by-side-setup
+	test -s $(SIDE_NETLIST) || { echo "side-by-side: no netlist $(SIDE_NETLIST)"; exit 1; }
+	$(call side_by_side,$(SIDE_OUT)/netlist,$(SIDE_NETLIST),+side_no_scan_out)
+
 .PHONY: side-by-side-cases side-by-side-cell side-by-side-old side-by-side-setup \
-  power-side-by-side
+  power-side-by-side power-side-by-side-netlist
