@@ -1,11 +1,13 @@
 # Release 2.1 beside release 3.0 at the pins, from the chip testbench's
-# stimulus: 3.0's RTL and 3.0's final netlist
+# stimulus: 3.0's RTL, 3.0's final netlist, and a copy of 3.0's RTL with a
+# dropped enable that the comparison must catch
 
 SIDE_OUT := build/side_by_side
 SIDE_DIR := tests/side_by_side
 SIDE_TIMEOUT ?= 900
 SIDE_SEEDS ?= 3 4 5 6
 SIDE_NETLIST ?= $(GATING_BUILD)/6_final.v
+SIDE_TRIAL_PATCH := $(SIDE_DIR)/dropped_enable.patch
 
 # The bench's runs of the level, then random traffic of further seeds
 SIDE_RUNS = $(shell python3 -c 'import json; \
@@ -87,5 +89,15 @@ power-side-by-side-netlist: side-by-side-setup
 	test -s $(SIDE_NETLIST) || { echo "side-by-side: no netlist $(SIDE_NETLIST)"; exit 1; }
 	$(call side_by_side,$(SIDE_OUT)/netlist,$(SIDE_NETLIST),+side_no_scan_out)
 
+# A copy of release 3.0's RTL with one enable dropped. It passes only if the
+# comparison finds a difference in some run.
+SIDE_TRIAL := $(SIDE_OUT)/trial
+
+power-side-by-side-trial: side-by-side-setup
+	rm -rf $(SIDE_TRIAL)-source && mkdir -p $(SIDE_TRIAL)-source
+	cp -r $(GATING_SOURCE)/rtl $(SIDE_TRIAL)-source/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(SIDE_TRIAL)-source < $(SIDE_TRIAL_PATCH)
+	$(call side_by_side,$(SIDE_TRIAL),$(patsubst $(GATING_SOURCE)/%,$(SIDE_TRIAL)-source/%,$(SIDE_NEW_RTL)),,--expect-mismatch)
+
 .PHONY: side-by-side-cases side-by-side-cell side-by-side-old side-by-side-setup \
-  power-side-by-side power-side-by-side-netlist
+  power-side-by-side power-side-by-side-netlist power-side-by-side-trial
