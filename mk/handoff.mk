@@ -41,8 +41,8 @@ pinout: $(BUILD)/6_final.def
 # another.
 # RELEASE selects the database: 1.0 is the release's own, 1.1 the CRC ECO's,
 # 1.2 the CRC ECO's with the corrected front-end fill, 2.0 the 64-link
-# derivative's, 2.1 the slot throttle ECO's and 2.2 the slot throttle ECO's
-# with the corrected front-end fill
+# derivative's, 2.1 the slot throttle ECO's, 2.2 the slot throttle ECO's
+# with the corrected front-end fill and 3.0 the clock-gated layout
 RELEASE ?= 1.0
 
 ifeq ($(RELEASE),1.0)
@@ -95,9 +95,22 @@ handoff: build/$(DESIGN)64_fill/6_final.gds $(addprefix build/$(DESIGN)64_fill/,
 	tail -n +2 $(FILL_BUILD)/handoff/pinout.rst | diff - $(FILL_BUILD)/handoff/pinout.release_1.0.body \
 	  && echo "handoff: release 2.2 pinout equals doc/pinout.rst"
 	python3 scripts/handoff_compare.py build/$(DESIGN)64_slots/handoff $(FILL_BUILD)/handoff --design $(DESIGN)
+else ifeq ($(RELEASE),3.0)
+# Release 3.0 is a new layout on release 2.1's die and pads: its LEF and
+# pinout must equal release 2.1's, which are made first, and the Liberty,
+# netlists, SPEF and GDS are its own
+handoff: build/$(DESIGN)64_power/6_final.gds build/$(DESIGN)64_power/6_final.spef
+	$(MAKE) --no-print-directory handoff RELEASE=2.1
+	mkdir -p $(GATING_BUILD)/handoff
+	$(GATING_ON_FOLDER) handoff-views RELEASE=3.0 PINOUT_RST=$(GATING_BUILD)/handoff/pinout.rst
+	tail -n +2 doc/pinout.rst > $(GATING_BUILD)/handoff/pinout.release_1.0.body
+	tail -n +2 $(GATING_BUILD)/handoff/pinout.rst | diff - $(GATING_BUILD)/handoff/pinout.release_1.0.body \
+	  && echo "handoff: release 3.0 pinout equals doc/pinout.rst"
+	python3 scripts/handoff_compare.py build/$(DESIGN)64_slots/handoff $(GATING_BUILD)/handoff --design $(DESIGN) \
+	  --only $(DESIGN).lef $(DESIGN).pinout.csv
 else
 handoff:
-	@echo "handoff: RELEASE must be 1.0, 1.1, 1.2, 2.0, 2.1 or 2.2, not $(RELEASE)"; exit 1
+	@echo "handoff: RELEASE must be 1.0, 1.1, 1.2, 2.0, 2.1, 2.2 or 3.0, not $(RELEASE)"; exit 1
 endif
 
 handoff-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef

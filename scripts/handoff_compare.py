@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Compare two hand-off folders view by view.
 
-Usage: handoff_compare.py OLD_DIR NEW_DIR --design NAME
+Usage: handoff_compare.py OLD_DIR NEW_DIR --design NAME [--only VIEW ...]
 
 Every view but the GDS must be equal byte for byte: LEF, Liberty, netlists,
 SPEF and the pinout. An SDC file is compared after its leading comment
 lines, since the timer writes its version and the libraries there. The GDS
-is left to the layer-by-layer comparison of its digest. MANIFEST and the
+is left to the layer-by-layer comparison of its digest. With --only, just
+the named views are compared, and each must be in both folders (a new
+layout on the same die and pads keeps its LEF and pinout). MANIFEST and the
 read-back reports name their own release and folder, and are not compared.
 """
 
@@ -32,12 +34,19 @@ def main() -> int:
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("--design", required=True)
+    parser.add_argument("--only", nargs="+", help="compare these views alone")
     args = parser.parse_args()
     old, new = pathlib.Path(args.old), pathlib.Path(args.new)
 
     views = sorted(path.relative_to(old) for path in old.rglob("*") if path.is_file())
     views = [view for view in views
              if view.name not in NOT_COMPARED and not view.name.startswith("readback.") and view.suffix != ".gds"]
+    if args.only:
+        missing = [name for name in args.only if pathlib.Path(name) not in views]
+        if missing:
+            print(f"handoff_compare: FAIL: {', '.join(missing)} not in {old}")
+            return 1
+        views = [pathlib.Path(name) for name in args.only]
     if not views:
         print(f"handoff_compare: FAIL: no views in {old}")
         return 1
@@ -50,6 +59,8 @@ def main() -> int:
     extra = sorted(path.relative_to(new) for path in new.rglob("*") if path.is_file()
                    and path.relative_to(new) not in views and path.name not in NOT_COMPARED
                    and not path.name.startswith("readback.") and path.suffix != ".gds")
+    if args.only:
+        extra = []
     for view in extra:
         failed += 1
         print(f"{str(view):34s} only in {new}")
@@ -71,7 +82,8 @@ def main() -> int:
     if failed:
         print(f"handoff_compare: FAIL: {failed} of {len(views)} views differ or are missing")
         return 1
-    print(f"handoff_compare: PASS: {len(views)} views of {new} equal {old}'s; the GDS is compared by its digest")
+    rest = "the other views are the new layout's own" if args.only else "the GDS is compared by its digest"
+    print(f"handoff_compare: PASS: {len(views)} views of {new} equal {old}'s; {rest}")
     return 0
 
 
