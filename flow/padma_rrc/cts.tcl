@@ -91,7 +91,7 @@ gather_at_pad u_pad_core_clk {u_core.u_occ_core.* u_core.u_idle_gate_core.*}
 gather_at_pad u_pad_req_clk {u_core.u_occ_req.* u_core.u_idle_gate_req.*}
 if {$gated_clocks ne ""} {
   source $gated_clocks
-  place_clock_gates
+  place_clock_gates $gate_reach
 }
 detailed_placement
 

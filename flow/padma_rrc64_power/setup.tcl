@@ -10,6 +10,7 @@ set report_dir $result_dir/reports
 set gated_clocks flow/padma_rrc64_power/gated_clocks.tcl
 set gate_cell sg13g2_slgcp_1
 set gate_pattern {*.u_gate_*.u_cell}
+set gate_reach 40.0
 set gated_leaf_size 8
 set gated_buffer sg13g2_buf_2
 set gated_leaf_span 80.0
