@@ -63,7 +63,10 @@ gating-bench-entry-trial:
 # The release's stages in the level's folder, from its sources and with its
 # settings over the derivative's: release 2.0's floorplan, pads, macros and
 # spare groups, clock gates placed by their registers with a tree behind
-# each, and the crossing GatPoly fill of release 2.2
+# each, and the crossing GatPoly fill of release 2.2. The gated trees add
+# clock wiring on Metal4 over the scoreboard and configuration registers,
+# where the coarse fill left one 800 um window at 24.5% of Metal4, so Metal4
+# gets the fine fill too.
 GATING_FLOW := flow/$(GATING_DESIGN)
 GATING_SETUP := $(GATING_FLOW)/setup.tcl
 GATING_FLOW_FILES := $(DERIVATIVE_FLOW_FILES) $(GATING_SETUP)
@@ -73,7 +76,7 @@ GATING_ON_FOLDER = $(MAKE) --no-print-directory BUILD=$(GATING_BUILD) \
   RTL_FILES="$(GATING_RTL_FILES)" FLOW_DERIVATIVE=$(GATING_SETUP) \
   FLOW_DERIVATIVE_FILES="$(GATING_FLOW_FILES)" FLOW_CTS_FILES="$(GATING_CTS_FILES)" \
   SIGNOFF_LEVEL=$(GATING_DESIGN) SIGNOFF_CONFIG=$(GATING_CONFIG) \
-  FILL_ARGS="--fine=Metal2,Metal3 --gatpoly crossing"
+  FILL_ARGS="--fine=Metal2,Metal3,Metal4 --gatpoly crossing"
 
 GATING_STAGES := synth floorplan place cts route gds check-floorplan early equivalence ci-flow \
   flow-checks reset-report picture
