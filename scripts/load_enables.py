@@ -127,12 +127,13 @@ def read_groups(netlist):
             raise CheckError(f"{cell_name} has a constant enable {enable}")
         key = (clock, clock_rising, enable, enable_high)
         group = groups.setdefault(key, {"clock": clock, "clock_rising": clock_rising, "enable": enable,
-                                        "enable_high": enable_high, "registers": 0, "words": []})
+                                        "enable_high": enable_high, "registers": 0, "words": [], "bits": {}})
         group["registers"] += len(pins["Q"])
         for bit in pins["Q"]:
             name = netlist.signal(bit)[0]
             if name not in group["words"]:
                 group["words"].append(name)
+            group["bits"][name] = group["bits"].get(name, 0) + 1
     return list(groups.values())
 
 
@@ -152,7 +153,7 @@ def map_design(arguments):
         group["clock_name"] = netlist.label(group["clock"])
         group["expression"] = None if group["enable"] is None else netlist.expression(group["enable"])
         records.append({key: group[key] for key in ("clock_name", "clock_rising", "clock_signal", "enable_signal",
-                                                    "enable_high", "expression", "registers", "words")
+                                                    "enable_high", "expression", "registers", "words", "bits")
                         if key in group})
 
     out = arguments.out
@@ -396,6 +397,11 @@ def report(arguments):
     text = "\n".join(lines) + "\n"
     if arguments.out:
         arguments.out.write_text(text)
+        loads_path = arguments.out.with_name("loads.json")
+        loads_path.write_text(json.dumps([{"edges": edges.get((group["clock_signal"][0], group["clock_signal"][1],
+                                                                 group["clock_rising"]), 0),
+                                           "loads": loads[index], "unknown": unknown[index]}
+                                          for index, group in enumerate(groups)], indent=1) + "\n")
     print(text, end="")
 
 
