@@ -5,10 +5,14 @@ POWER_OUT ?= build/power
 POWER_SIM_TIMEOUT ?= 1800
 POWER_BENCH ?= tb/padma_rrc_tb.sv
 POWER_FILES = $(KIT_MODELS) $(POWER_FINAL)/6_final.v $(POWER_BENCH) tests/idle_power_tb.sv
+POWER_THREADS ?= 3
+POWER_TIMER ?= $(OPENROAD) -no_init -no_splash -threads $(POWER_THREADS) -exit
 
 # The chip testbench runs its workload on the final netlist, and the dump
 # covers its sustained and idle windows. The simulator's exit status goes to
 # the script, which fails on anything but a clean exit with the bench's pass line.
+# Power is read in OpenROAD's timer, because the layout tool's own power report
+# counts only half of a flip-flop's clock-pin internal power (run 027).
 idle-power: $(POWER_FINAL)/6_final.v
 	$(if $(value sim_run),,$(error idle-power: no simulator command, tools/tools.mk must define sim_run))
 	rm -rf $(POWER_OUT) && mkdir -p $(POWER_OUT)
@@ -16,7 +20,7 @@ idle-power: $(POWER_FINAL)/6_final.v
 	timeout $(POWER_SIM_TIMEOUT) $(call sim_run,$(POWER_OUT)/files.f,idle_power_tb) +vcd=$(POWER_OUT)/activity.vcd \
 	  > $(POWER_OUT)/sim.log 2>&1; echo $$? > $(POWER_OUT)/sim.status
 	python3 scripts/idle_power.py --log $(POWER_OUT)/sim.log --status $(POWER_OUT)/sim.status --vcd $(POWER_OUT)/activity.vcd \
-	  --final $(POWER_FINAL) --out $(POWER_OUT) --router '$(PNR)'
+	  --final $(POWER_FINAL) --out $(POWER_OUT) --timer '$(POWER_TIMER)'
 
 .PHONY: idle-power
 

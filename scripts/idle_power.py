@@ -138,16 +138,51 @@ def split_vcd(vcd_path, windows, out_dir):
     return {name: (span[0] * ns_per_step, span[1] * ns_per_step) for name, span in steps.items()}
 
 
-def run_router(command, tcl, environment, log_path, timeout):
+def run_timer(command, tcl, environment, log_path, timeout):
     arguments = shlex.split(command) + [str(tcl)]
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(arguments, stdout=log, stderr=subprocess.STDOUT, env=environment,
                                     timeout=timeout)
+        except FileNotFoundError:
+            raise CheckError(f"no timer command {arguments[0]}")
         except subprocess.TimeoutExpired:
             raise CheckError(f"the power run took over {timeout} s, see {log_path}")
     if result.returncode != 0:
         raise CheckError(f"the power run exited with {result.returncode}, see {log_path}")
+    errors = [line for line in log_path.read_text(errors="replace").splitlines() if line.startswith(("Error", "[ERROR"))]
+    if errors:
+        raise CheckError(f"the power run reported {errors[0]!r}, see {log_path}")
+
+
+# OpenROAD's timer writes instance names with their bus brackets escaped
+# (bank\[3\]) and leaves the backslash bare in its JSON, so such a backslash
+# is doubled before the report is read.
+BARE_BACKSLASH = re.compile(r'\\(?![\\"/bfnrt]|u[0-9a-fA-F]{4})')
+
+
+def read_json(path):
+    try:
+        return json.loads(BARE_BACKSLASH.sub(r"\\\\", path.read_text()))
+    except json.JSONDecodeError as error:
+        raise CheckError(f"unparsed power report {path}: {error}") from None
+
+
+def read_fields(path, count):
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != count:
+            raise CheckError(f"unparsed line {number} of {path}: {line.strip()[:80]!r}")
+        rows.append(fields)
+    return rows
+
+
+def number(text, path):
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"unparsed value {text!r} in {path}") from None
 
 
 def window_power(out_dir, name):
@@ -157,31 +192,32 @@ def window_power(out_dir, name):
     for path in (cells_path, groups_path, pins_path):
         if not path.is_file():
             raise CheckError(f"the power run wrote no {path}")
-    cells = json.loads(cells_path.read_text())
+    cells = read_json(cells_path)
     if not cells:
         raise CheckError(f"{cells_path} lists no cell")
-    total = {kind: sum(cell[kind] for cell in cells) for kind in ("internal", "switching", "leakage")}
-    groups = json.loads(groups_path.read_text())
-    origins = {}
-    for line in pins_path.read_text().splitlines():
-        origin, count = line.split()
-        origins[origin] = int(count)
+    try:
+        total = {kind: sum(float(cell[kind]) for cell in cells) for kind in ("internal", "switching", "leakage")}
+        groups = read_json(groups_path)
+        group_totals = {group: float(groups[group]["total"])
+                        for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad")}
+    except (KeyError, TypeError, ValueError) as error:
+        raise CheckError(f"unparsed power report in {out_dir} ({name}): {error!r}") from None
+    origins = {origin: int(number(count, pins_path)) for origin, count in read_fields(pins_path, 2)}
     pins = sum(origins.values())
     gates = {}
     gates_path = out_dir / f"{name}.gates.txt"
     if gates_path.is_file():
-        for line in gates_path.read_text().splitlines():
-            pin, density, duty, origin = line.split()
-            gates[pin] = (float(density), origin)
+        for pin, density, duty, origin in read_fields(gates_path, 4):
+            gates[pin] = (number(density, gates_path), origin)
     return {
         "cells": len(cells),
         "internal_mw": total["internal"] * 1e3,
         "switching_mw": total["switching"] * 1e3,
         "leakage_mw": total["leakage"] * 1e3,
         "total_mw": sum(total.values()) * 1e3,
-        "macro_mw": groups["Macro"]["total"] * 1e3,
-        "pad_mw": groups["Pad"]["total"] * 1e3,
-        "groups_mw": sum(groups[group]["total"] for group in ("Sequential", "Combinational", "Clock")) * 1e3,
+        "macro_mw": group_totals["Macro"] * 1e3,
+        "pad_mw": group_totals["Pad"] * 1e3,
+        "groups_mw": sum(group_totals[group] for group in ("Sequential", "Combinational", "Clock")) * 1e3,
         "pins": pins,
         "origins": origins,
         "annotated": origins.get("vcd", 0) / pins if pins else 0.0,
@@ -196,7 +232,7 @@ def main():
     parser.add_argument("--vcd", type=Path, required=True, help="activity dump of the final netlist")
     parser.add_argument("--final", type=Path, required=True, help="folder with 6_final.v and 6_final.spef")
     parser.add_argument("--out", type=Path, required=True)
-    parser.add_argument("--router", required=True, help="command that runs a Tcl script in the router")
+    parser.add_argument("--timer", required=True, help="command that runs a Tcl script in OpenROAD's timer")
     parser.add_argument("--tcl", type=Path, default=Path(__file__).with_name("idle_power.tcl"))
     parser.add_argument("--scope", default="idle_power_tb/bench/dut")
     parser.add_argument("--limit", type=float, default=0.15, help="largest idle to sustained ratio")
@@ -218,7 +254,7 @@ def main():
 
         environment = dict(os.environ, POWER_NETLIST=str(netlist), POWER_SPEF=str(parasitics),
                            POWER_DIR=str(args.out), POWER_SCOPE=args.scope, POWER_WINDOWS=" ".join(WINDOWS))
-        run_router(args.router, args.tcl, environment, args.out / "power.log", args.timeout)
+        run_timer(args.timer, args.tcl, environment, args.out / "power.log", args.timeout)
         power = {name: window_power(args.out, name) for name in WINDOWS}
     except CheckError as error:
         print(f"IDLE-POWER FAIL: {error}")

@@ -1,4 +1,4 @@
-# Standard-cell power of the final netlist in each activity window, typical corner
+# Standard-cell power of the final netlist in each activity window, typical corner, in OpenROAD's timer
 
 source flow/lib/common.tcl
 source flow/padma_rrc/setup.tcl
@@ -22,8 +22,9 @@ foreach pin [get_pins -of_objects $cells] {
 set out_dir $::env(POWER_DIR)
 foreach window $::env(POWER_WINDOWS) {
   read_vcd -scope $::env(POWER_SCOPE) $out_dir/$window.vcd
-  report_power -format json > $out_dir/$window.groups.json
-  report_power -instances $cells -format json > $out_dir/$window.cells.json
+  # Three digits, the default, leave the group totals 0.05 mW apart
+  report_power -digits 6 -format json > $out_dir/$window.groups.json
+  report_power -instances $cells -digits 6 -format json > $out_dir/$window.cells.json
 
   # Where each pin's activity came from, with the pins that the dump missed
   array unset origins
