@@ -420,6 +420,7 @@ target, or a sign-off item.
        sustained figure lies 18.3 mW below sign-off's.
      - low
      - The power baseline takes sign-off's power over the sustained window.
-       With OpenROAD's timer the check gives an idle ratio of 3.66% against
-       3.82%, within the 15% limit either way. The check is listed to move.
-     - ``make power-baseline``, run 027
+       The check now reads power in OpenROAD's timer and gives 58.34 mW
+       sustained and an idle ratio of 3.67% against 3.82%, within the 15%
+       limit either way.
+     - ``make power-baseline``, run 027; ``make idle-power``, run 033

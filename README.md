@@ -189,10 +189,10 @@ Work done beside release 1.2, each written up in its run:
   network takes 15.15 mW (26% of the standard cells), the scoreboard 13.78
   mW and the bitmap engine 7.14 mW. Of 8,148 registers, 4,125 have a load
   enable and load on 5.6% of their clock edges; the rest load on every edge
-  (`make load-enables`). The project's own idle-power check reads 40.11 mW
+  (`make load-enables`). The project's own idle-power check read 40.11 mW
   for the same window, because the layout tool counts half of a
-  flip-flop's clock-pin internal power; OpenROAD's timer agrees with
-  sign-off, and with it the idle ratio is 3.66% against the 15% limit.
+  flip-flop's clock-pin internal power. It now runs in OpenROAD's timer,
+  which agrees with sign-off (58.34 mW, idle ratio 3.67%, run 033).
 - The tree builder's stop (run 028): five trial placements of release 2.0
   are committed (`make trials`), and the clock stage now builds the trees
   again without scan_clk's when the tree builder stops on it, so all five
@@ -485,13 +485,11 @@ Open or listed, each written up in `runs/` or the specification:
   and are not timed against a board netlist.
 - The hand-off SPEF comes from the layout tool's extractor, 2.6% above
   sign-off's capacitance.
-- The project's idle-power check runs in the layout tool, which counts half
-  of a flip-flop's clock-pin internal power, so its sustained figure (40.11
-  mW on release 2.1) lies 18.3 mW below sign-off's standard-cell power for
-  the same window (run 027). OpenROAD's timer agrees with sign-off and gives
-  an idle ratio of 3.66% for release 2.1, against 3.82% in the table and the
-  15% limit. The check has not been moved yet, so the table keeps its
-  figures.
+- The table's idle figures come from the project's idle-power check as it
+  ran in the layout tool, which counts half of a flip-flop's clock-pin
+  internal power (run 027). The check now reads power in OpenROAD's timer,
+  and gives release 2.1 58.34 mW sustained and 2.14 mW idle, a ratio of
+  3.67% against the 15% limit (run 033).
 - Sign-off's equivalence check rests 22 of its 25,044 compare points on
   random simulation rather than a proof, and its power leaves out glitches.
 - The placed cell count is 47,086, with 37,738 logic cells against the plan
@@ -532,6 +530,7 @@ equivalence tools and their versions are in `tools/README.rst`.
 | `make eco-signoff` | sign-off of the ECO level and the project's own checks on its database |
 | `make eco-paths`, `make eco-bench-netlists` | setup and hold through the swapped gates on both levels; the patched testbench on both levels' netlists |
 | `make power-baseline`, `make load-enables` | sign-off's power over release 2.1's sustained window by part, unit and clock tree; its registers by load enable with their load rates |
+| `make gating-estimate` | release 3.0's standard-cell power estimated gate by gate from release 2.1's load rates, a probe of its RTL and the clock gate's Liberty power (run 033); it reads release 2.1's idle-power run from `build/power64_slots` |
 | `make trials`, `make cts-trial TRIAL=NAME` | the five layout trials of release 2.0 whose tree builder once stopped on scan_clk, each in `build/trials/NAME`, and a summary line for each |
 | `make slots-latency-trial` | release 2.1's bench on a copy of its RTL with 12 more core cycles of latency, which must fail |
 | `make free-area`, `make workload-timeline` | free standard-cell area by region; the workload run's SPI and object timeline behind the power figures |
