@@ -191,6 +191,53 @@ The plan's own figure of 31 to 33 mW gated only the registers with
 enables and the per-link counters, and took no saving in the tree. The
 probed registers (1,536 bits) and the leaves make the difference.
 
+Power at placement and after the clock tree
+-------------------------------------------
+
+Release 3.0 is to be judged before a route is started, so ``make
+stage-power STAGE=3_place`` (or ``4_cts``; ``make place-power`` and ``make
+cts-power`` on the level's folder) writes a netlist from the stage's DEF,
+runs the workload on it as the idle-power check does on the final netlist,
+and reads the power in OpenROAD's timer with wires estimated from the
+placement. It reports the clock network, sequential and combinational
+classes, and the power of the clock gates (the register gates apart from the
+idle and OCC gates), in both windows. It fails on a missing DEF, a bad
+simulation status, a missing report or an unparsed line, as the idle-power
+check does, and it was seen to fail on a missing DEF (``STAGE-POWER FAIL: no
+build/padma_rrc64_power/3_place.def``) and on a simulation status of 1.
+
+The first try at placement read 8.4 mW, with the sequential class at 6.2 mW.
+The timer allows a pin at most one transition per slew time, and without a
+tree the gated core clock drives 7,632 clock pins from its idle gate with a
+slew of 91 ns rising and 66 ns falling, so its 240.5 transitions per us were
+cut to 12.8. Before the clock stage, the script now gives every net that
+reaches a register's or gate's clock pin a slew of 0.2 ns, which is the
+order of a built tree's slew, and the clock pins keep their activity from
+the dump.
+
+It was tried on release 2.0's placement and clock tree, which release 2.1's
+ECO left unchanged apart from its spare cells, and on release 2.1's routed
+database with the same estimated wires:
+
+==================  =========  ==========  =========  ===========
+stage               clock      sequential  combina-   standard
+                    network                tional     cells
+==================  =========  ==========  =========  ===========
+3_place (no tree)   4.076      41.797      1.855      47.728
+4_cts               11.144     41.361      1.908      54.412
+6_final, estimated  11.144     41.360      1.933      54.437
+6_final, extracted  15.386     41.174      1.781      58.341
+==================  =========  ==========  =========  ===========
+
+(mW over the sustained window.) The flops read within 0.7 mW of the routed
+figure at every stage. At placement the clock network holds only the idle
+and OCC gates and their unbuffered nets. After the clock tree it holds the
+tree, and the estimated wires leave it 4.2 mW (28%) below the extracted
+figure of the same tree, so a figure after the clock tree should be read
+with about 4 mW added for release 2.1's tree, and less for a smaller one.
+The placement run takes about 8 minutes, most of it in the timer's reading
+of the dump, and the others about 2.
+
 Not checked
 -----------
 
@@ -206,3 +253,6 @@ Not checked
 * Gates on the SPI clock were counted, although sclk has no edge in the
   window, so they change no figure here.
 * Glitch power is left out, as sign-off leaves it out.
+* The level's own placement and clock tree were not built yet, so ``make
+  place-power`` and ``make cts-power`` have run on release 2.0's stages
+  only.
