@@ -3,7 +3,6 @@
 
 import argparse
 import json
-import math
 import re
 import sys
 from collections import defaultdict
@@ -166,8 +165,6 @@ def read_probe(path):
     uncovered = 0
     list_writes = [0] * LIST_ENTRIES
     buffer_writes = [0] * BUFFER_ENTRIES
-    seen_sets = [[0] * SEEN_BITS for _ in range(2)]
-    seen_clears = [0, 0]
     seen_edges = defaultdict(int)
     for index in inside:
         fields = lines[index]
@@ -186,15 +183,9 @@ def read_probe(path):
             list_writes[int(fields[13], 16)] += 1
         if fields[14] == "1":
             buffer_writes[int(fields[15], 16)] += 1
-        seen_map = int(fields[17])
+        # A clear empties the map that is active before the edge
         issue = fields[16] == "1"
-        clear = fields[19] == "1"
-        if issue:
-            seen_sets[seen_map][int(fields[18], 16)] += 1
-        # The clear empties the map that is active before the edge
-        if clear:
-            seen_clears[seen_map] += 1
-        seen_edges[(seen_map, int(fields[18], 16) if issue else None, clear)] += 1
+        seen_edges[(int(fields[17]), int(fields[18], 16) if issue else None, fields[19] == "1")] += 1
     if uncovered:
         raise CheckError(f"{uncovered} counter changes in {path} happen outside their load condition")
     return {
@@ -488,7 +479,7 @@ def main():
         f"{args.gate_cell} against {args.flop_cell} clock-pin energy: CLK {gate_clock_ratio:.3f}, "
         f"GCLK when open {gate_output_ratio:.3f}, GATE per change {enable_ratio:.3f} "
         f"(slew {args.slew_ns} ns, load {args.load_pf} pF)",
-        f"Per-link counter load rates: " + ", ".join(f"{name} {rate:.4f}"
+        "Per-link counter load rates: " + ", ".join(f"{name} {rate:.4f}"
                                                     for name, rate in probe["counter_loads"].items()),
         "",
         f"{'unit':17} {'group':36} {'clock':22} {'bits':>5} {'open':>6} {'before mW':>9} {'after mW':>8} "
