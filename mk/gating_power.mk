@@ -1,14 +1,14 @@
 # Standard-cell power of release 3.0 at placement and after the clock tree,
 # over the workload's windows, before a route is started
 
-STAGE ?= 3_place
+POWER_STAGE ?= 3_place
 STAGE_POWER_BUILD ?= $(GATING_BUILD)
-STAGE_POWER_OUT ?= build/stage_power/$(notdir $(STAGE_POWER_BUILD))/$(STAGE)
+STAGE_POWER_OUT ?= build/stage_power/$(notdir $(STAGE_POWER_BUILD))/$(POWER_STAGE)
 STAGE_POWER_BENCH ?= $(GATING_SOURCE)/tb/padma_rrc_tb.sv
 STAGE_POWER_SIM_TIMEOUT ?= 1800
-STAGE_POWER_DEF = $(STAGE_POWER_BUILD)/$(STAGE).def
+STAGE_POWER_DEF = $(STAGE_POWER_BUILD)/$(POWER_STAGE).def
 STAGE_POWER_FILES = $(KIT_MODELS) $(STAGE_POWER_OUT)/stage.v $(STAGE_POWER_BENCH) tests/idle_power_tb.sv
-STAGE_POWER_CLOCKS = $(if $(filter 3_%,$(STAGE)),ideal,propagated)
+STAGE_POWER_CLOCKS = $(if $(filter 3_%,$(POWER_STAGE)),ideal,propagated)
 
 # The DEF is not a prerequisite, so this target never starts a layout
 # stage. The netlist is written from the DEF, because no stage after
@@ -25,13 +25,13 @@ stage-power:
 	  +vcd=$(STAGE_POWER_OUT)/activity.vcd > $(STAGE_POWER_OUT)/sim.log 2>&1; echo $$? > $(STAGE_POWER_OUT)/sim.status
 	python3 scripts/stage_power.py --def $(STAGE_POWER_DEF) --netlist $(STAGE_POWER_OUT)/stage.v \
 	  --log $(STAGE_POWER_OUT)/sim.log --status $(STAGE_POWER_OUT)/sim.status --vcd $(STAGE_POWER_OUT)/activity.vcd \
-	  --out $(STAGE_POWER_OUT) --timer '$(POWER_TIMER)' --clocks $(STAGE_POWER_CLOCKS) --label $(STAGE)
+	  --out $(STAGE_POWER_OUT) --timer '$(POWER_TIMER)' --clocks $(STAGE_POWER_CLOCKS) --label $(POWER_STAGE)
 	rm -f $(STAGE_POWER_OUT)/*.vcd
 
 place-power:
-	$(MAKE) --no-print-directory stage-power STAGE=3_place
+	$(MAKE) --no-print-directory stage-power POWER_STAGE=3_place
 
 cts-power:
-	$(MAKE) --no-print-directory stage-power STAGE=4_cts
+	$(MAKE) --no-print-directory stage-power POWER_STAGE=4_cts
 
 .PHONY: stage-power place-power cts-power

@@ -195,7 +195,7 @@ Power at placement and after the clock tree
 -------------------------------------------
 
 Release 3.0 is to be judged before a route is started, so ``make
-stage-power STAGE=3_place`` (or ``4_cts``; ``make place-power`` and ``make
+stage-power POWER_STAGE=3_place`` (or ``4_cts``; ``make place-power`` and ``make
 cts-power`` on the level's folder) writes a netlist from the stage's DEF,
 runs the workload on it as the idle-power check does on the final netlist,
 and reads the power in OpenROAD's timer with wires estimated from the

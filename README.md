@@ -530,7 +530,7 @@ equivalence tools and their versions are in `tools/README.rst`.
 | `make eco-signoff` | sign-off of the ECO level and the project's own checks on its database |
 | `make eco-paths`, `make eco-bench-netlists` | setup and hold through the swapped gates on both levels; the patched testbench on both levels' netlists |
 | `make power-baseline`, `make load-enables` | sign-off's power over release 2.1's sustained window by part, unit and clock tree; its registers by load enable with their load rates |
-| `make place-power`, `make cts-power`, `make stage-power STAGE=NAME STAGE_POWER_BUILD=DIR` | standard-cell power by class and the clock gates' share at placement or after the clock tree, from the workload on the stage's netlist, with wires estimated from placement (run 033) |
+| `make place-power`, `make cts-power`, `make stage-power POWER_STAGE=NAME STAGE_POWER_BUILD=DIR` | standard-cell power by class and the clock gates' share at placement or after the clock tree, from the workload on the stage's netlist, with wires estimated from placement (run 033) |
 | `make gating-estimate` | release 3.0's standard-cell power estimated gate by gate from release 2.1's load rates, a probe of its RTL and the clock gate's Liberty power (run 033); it reads release 2.1's idle-power run from `build/power64_slots` |
 | `make trials`, `make cts-trial TRIAL=NAME` | the five layout trials of release 2.0 whose tree builder once stopped on scan_clk, each in `build/trials/NAME`, and a summary line for each |
 | `make slots-latency-trial` | release 2.1's bench on a copy of its RTL with 12 more core cycles of latency, which must fail |
