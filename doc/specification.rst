@@ -780,8 +780,9 @@ several requests, none in shift, and an unbroken clock in func through idle
 periods.
 
 The idle gate (``clock_gate`` with ``sg13g2_slgcp_1``) is forced open by
-``test_mode`` on its test enable. The idle gates are the only clock gates
-outside the OCCs. The always-on branches ``core_clk_occ`` and ``req_clk_occ`` leave
+``test_mode`` on its test enable. Up to release 2.1 the idle gates are the
+only clock gates outside the OCCs. Release 3.0 adds the register gates
+below them (*Register clock gates*). The always-on branches ``core_clk_occ`` and ``req_clk_occ`` leave
 between the OCC and the idle gate, so in capture they get the same two pulses.
 They clock only the wake logic, the SPI request synchronizer, the reset
 synchronizers of their domain, every synchronizer of the two FIFOs' reset
@@ -821,6 +822,76 @@ delays the six rising-edge registers with buffers until the gap is under
 0.1 ns at the slow corner, which leaves about 0.25 ns at the fast corner
 (run 017). The object receiver's falling-edge registers are balanced the
 same way.
+
+Register clock gates (release 3.0)
+----------------------------------
+
+Release 3.0 has release 2.1's function at the pins, cycle by cycle, but most
+registers behind the idle gates are clocked only when they load. Each group
+of registers sits behind a ``clock_gate`` (``sg13g2_slgcp_1``), named
+``u_gate_<group>`` in its unit, whose enable covers every cycle in which
+release 2.1 would give any register of the group a new value. The
+registers keep release 2.1's next-state logic, so in every cycle they hold
+exactly release 2.1's value. A few pipeline data registers load only with
+their valid bit, where their value in other cycles reaches no output and no
+other register (listed below). Enables come from registers or from one or
+two levels of logic, because a gate's enable must settle before the clock
+reaches the gate, which is earlier than at its flops by the gate's own
+subtree.
+
+A gate serves at least 8 bits. Groups with different load conditions share
+one gate whose enable is the OR of their conditions, and each keeps its own
+feedback mux where its condition is narrower. Registers with an asynchronous
+reset behind a gate also open the gate while that reset is asserted, so they
+take their reset value on a clock edge in simulation as they did in release
+2.1 (the silicon needs no edge).
+
+=======================  =====  =======  =====================================================
+unit                     gates  bits     groups and enables
+=======================  =====  =======  =====================================================
+scoreboard               90     2,529    one gate per link over its 20 counter bits (``used``,
+                                         ``owed``, ``drain_timer``, ``expire``, ``waiting``),
+                                         open on a take request for the link, an event or
+                                         give-back for it, its expiry, a tick while its timer
+                                         runs, a drain start or ``owe_all``; ``list_link`` in
+                                         16 gates of 8 entries on ``publish``; the four packet
+                                         buffers on their write; staged packet, take, word,
+                                         list, scan and slot registers on their own conditions
+configuration registers  17     1,159    service registers while a request is pending; control,
+                                         window and eight drain-time gates of 8 links, each
+                                         open on an SPI write into its block; error and
+                                         performance counters on their events or a clear
+slot table               67     1,075    per slot, the hold counter and the entry; the match,
+                                         close-order and hand-off registers
+FIFOs and transmitter    13     284      read buffers by entry, read pointers, packets read,
+                                         the object FIFO's pin register and prefetch control,
+                                         and the transmitter's data flop and word count, open
+                                         on ``send`` or while it still holds data
+bitmap engine            29     1,066    per bank, the issue, fetch, merge, read-data, return,
+                                         last-write and prior-write stages; the bank clear
+region lookup            7      550      entry, update, slot, map-source, init, read-data and
+                                         pair-map registers
+cone expander            22     637      word, match, event, position, window and look
+                                         registers; each seen map in 32-region words
+total                    245    7,300    of 8,143 register bits
+=======================  =====  =======  =====================================================
+
+These registers load only with their valid bit, and their value in other
+cycles reaches no output: the bitmap engine's ``last_write_*`` and
+``prior_write_data``, the region lookup's ``region_d*``, ``read_bank_d*``,
+``commit_bank_d*`` and ``second_*``, and the object FIFO's ``pin_data``.
+
+Left on every edge are the synchronizers, reset synchronizers, OCCs and
+object receiver, the object FIFO's write side on ``obj_clk`` (which has no
+idle gate), the scoreboard's arbiter pipeline, which holds a fresh result
+of all 64 links each cycle, and groups of fewer than 8 bits.
+
+Every gate's test enable is ``scan_en``. In shift every gate is open and the
+chains shift as in release 2.1. In capture (``scan_en`` low) each gate
+follows its functional enable, so a register whose group does not load in
+the launch or capture cycle keeps its scanned value. In func ``scan_en`` is
+held low. The gates sit below the core and request idle gates, and the
+insertion and skew limits above count through them.
 
 Resets
 ======
