@@ -162,3 +162,31 @@ gating-clock-picture: $(GATING_SOURCE)/applied
 	grep 'clock gate picture' $(GATING_BUILD)/logs/clock_gates_picture.log
 
 .PHONY: gating-gated-trees gating-gated-trees-trial gating-clock-report gating-gate-checks gating-clock-picture
+
+# Sign-off of the level and the project's own checks on its build
+GATING_TESTS_OUT := build/tests64_power
+GATING_SIGNOFF_CHECKS := gating-signoff-run gating-flow-checks gating-clock-report gating-gated-trees-trial \
+  gating-reset-report gating-occ-sim gating-scan-sim gating-reset-x gating-idle-power gating-bench-entry \
+  gating-bench-entry-trial power-side-by-side power-side-by-side-netlist power-side-by-side-trial
+
+gating-signoff-run: $(GATING_SOURCE)/applied
+	$(GATING_ON_FOLDER) signoff-run
+
+gating-occ-sim: $(GATING_SOURCE)/applied
+	$(MAKE) --no-print-directory occ-sim TESTS_RTL="$(GATING_RTL_FILES)" TESTS_OUT=$(GATING_TESTS_OUT)
+
+gating-reset-x: $(GATING_SOURCE)/applied
+	$(MAKE) --no-print-directory reset-x TESTS_RTL="$(GATING_RTL_FILES)" TESTS_OUT=$(GATING_TESTS_OUT)
+
+gating-scan-sim: $(GATING_SOURCE)/applied
+	$(GATING_ON_FOLDER) scan-sim SCAN_NETLIST=$(GATING_BUILD)/6_final.v TESTS_OUT=$(GATING_TESTS_OUT)
+
+gating-idle-power: $(GATING_SOURCE)/applied
+	$(GATING_ON_FOLDER) idle-power POWER_FINAL=$(GATING_BUILD) POWER_OUT=build/power64_power \
+	  POWER_BENCH=$(GATING_SOURCE)/tb/padma_rrc_tb.sv
+
+gating-signoff: $(GATING_SOURCE)/applied
+	@$(call run_checks,$(GATING_SIGNOFF_CHECKS),$(GATING_BUILD)/signoff.counts); \
+	read passed failed < $(GATING_BUILD)/signoff.counts; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: $(GATING_SIGNOFF_CHECKS) gating-signoff

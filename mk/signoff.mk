@@ -1,11 +1,11 @@
-# Whole sign-off of the six levels, release 1.0, the CRC ECO on it and its
+# Whole sign-off of the seven levels, release 1.0, the CRC ECO on it and its
 # corrected fill, the 64-link derivative, the slot throttle ECO on it and
-# its corrected fill:
+# its corrected fill, and release 3.0, the clock-gated layout of release
+# 2.1's function:
 # the layout to GDS, the sign-off command on it, and the project's own
 # checks of the targets that the command does not measure
-
 SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-sim reset-x idle-power \
-  $(ECO_SIGNOFF_CHECKS) $(DERIVATIVE_SIGNOFF_CHECKS) $(SLOTS_SIGNOFF_CHECKS)
+  $(ECO_SIGNOFF_CHECKS) $(DERIVATIVE_SIGNOFF_CHECKS) $(SLOTS_SIGNOFF_CHECKS) $(GATING_SIGNOFF_CHECKS)
 
 # Each fill level's drc with the kit's extra rules takes most of an hour on
 # one core, so their checks run in a lane beside the others once every GDS
@@ -15,7 +15,7 @@ SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-
 SIGNOFF_SIDE_LANES := fill
 SIGNOFF_LANE_CHECKS_fill = $(FILL_SIGNOFF_CHECKS) $(FILL48_SIGNOFF_CHECKS)
 SIGNOFF_INPUTS = $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v derivative-gds \
-  $(FILL_FROM)/6_final.gds $(FILL_FROM)/1_synth.v fill-inputs fill48-inputs
+  $(FILL_FROM)/6_final.gds $(FILL_FROM)/1_synth.v fill-inputs fill48-inputs gating-gds
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: $(BUILD)/6_final.gds
