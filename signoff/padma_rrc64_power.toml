@@ -43,6 +43,13 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# The count latency of a framing error against a core soft reset, cycle by
+# cycle as in release 2.1, which the chip testbench does not time
+[[extra_bench]]
+top = "framing_latency_tb"
+files = ["tests/power/extra_bench/framing_latency_tb.sv"]
+plusargs = ["+test=framing_latency"]
+
 # Corners, with the IO pads' Liberty at each
 [[corner]]
 name = "slow_1p08V_125C"
