@@ -841,10 +841,13 @@ subtree.
 
 A gate serves at least 8 bits. Groups with different load conditions share
 one gate whose enable is the OR of their conditions, and each keeps its own
-feedback mux where its condition is narrower. Registers with an asynchronous
-reset behind a gate also open the gate while that reset is asserted, so they
-take their reset value on a clock edge in simulation as they did in release
-2.1 (the silicon needs no edge).
+feedback mux where its condition is narrower. Every gate also opens while
+its unit's reset is asserted. Registers without a reset then load a known
+value during reset, as they did on every edge in release 2.1, and a gate
+whose enable reads such registers cannot start from an unknown state.
+Registers with a reset take their reset value on a clock edge in
+simulation, which the testbench's reset from time zero needs (the silicon
+needs no edge).
 
 =======================  =====  =======  =====================================================
 unit                     gates  bits     groups and enables
