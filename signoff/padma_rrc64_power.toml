@@ -188,10 +188,10 @@ reason = "the tester holds rst_n high in both test modes, and the reset synchron
 # Scan outputs in the modes where the tester does not read them
 [[crossing]]
 scheme = "other"
-from = ["u_core.*"]
+from = ["u_core.*", "spare_*"]
 to = ["scan_out"]
 modes = ["func", "capture"]
-reason = "the tester compares scan_out only in shift mode, on scan_clk, so the chain ends are cut in the other modes"
+reason = "the tester compares scan_out only in shift mode, on scan_clk, so the chain ends are cut in the other modes, and a chain may end on a spare flop"
 
 # The kit's extra rules run, as the level's DRC bar asks
 [decks]

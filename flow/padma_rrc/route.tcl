@@ -58,7 +58,7 @@ report_stage_timing 5_1_grt.fast fast
 # Repair at the global routes
 # Sign-off extracts the slow corner with 12% more capacitance than the
 # nominal rules that the flow uses, so repair keeps that much in hand
-repair_design -cap_margin 15 -slew_margin 15
+repair_design -cap_margin $route_repair_margin -slew_margin $route_repair_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -99,6 +99,8 @@ set spare_plan ""
 set gated_clocks ""
 # Whether the tree builder looks at the data paths while it balances
 set tree_timing 1
+# Slew and capacitance kept in hand by repair at the global routes, in percent
+set route_repair_margin 15
 
 # A derivative's settings over these: FLOW_DERIVATIVE names its setup file,
 # which also moves the results to its own folder

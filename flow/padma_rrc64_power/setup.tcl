@@ -22,3 +22,10 @@ set gated_leaf_span 80.0
 # without the data paths it builds every tree, and repair takes up the
 # timing afterwards.
 set tree_timing 0
+
+# Routing
+# The gated trees and enables crowd the channel between bitmap banks 0 and 1,
+# and the detailed routes there come out longer than the global ones. With
+# 15% in hand, two nets there ended 12% over the slow corner's slew limit
+# and one 3% over its capacitance limit at sign-off, so repair keeps 25%.
+set route_repair_margin 25
