@@ -842,9 +842,13 @@ subtree.
 A gate serves at least 8 bits. Groups with different load conditions share
 one gate whose enable is the OR of their conditions, and each keeps its own
 feedback mux where its condition is narrower. Every gate also opens while
-its unit's reset is asserted. Registers without a reset then load a known
-value during reset, as they did on every edge in release 2.1, and a gate
-whose enable reads such registers cannot start from an unknown state.
+its unit is in reset, as a flop of the unit (``in_reset``, and
+``rd_in_reset``, ``wr_in_reset`` or ``cfg_in_reset`` by domain) tells. The
+flop is set by the unit's reset and cleared on the first edge after it, so
+the reset net itself drives reset pins alone and keeps its tree. Registers
+without a reset then load a known value during reset, as they did on every
+edge in release 2.1, and a gate whose enable reads such registers cannot
+start from an unknown state.
 Registers with a reset take their reset value on a clock edge in
 simulation, which the testbench's reset from time zero needs (the silicon
 needs no edge).
@@ -860,7 +864,7 @@ scoreboard               90     2,529    one gate per link over its 20 counter b
                                          16 gates of 8 entries on ``publish``; the four packet
                                          buffers on their write; staged packet, take, word,
                                          list, scan and slot registers on their own conditions
-configuration registers  17     1,159    service registers while a request is pending; control,
+configuration registers  20     1,159    service registers while a request is pending; control,
                                          window and eight drain-time gates of 8 links, each
                                          open on an SPI write into its block; error and
                                          performance counters on their events or a clear
@@ -876,7 +880,7 @@ region lookup            7      550      entry, update, slot, map-source, init, 
                                          pair-map registers
 cone expander            22     637      word, match, event, position, window and look
                                          registers; each seen map in 32-region words
-total                    245    7,300    of 8,143 register bits
+total                    248    7,300    of 8,143 register bits
 =======================  =====  =======  =====================================================
 
 These registers load only with their valid bit, and their value in other
