@@ -514,3 +514,72 @@ command                        what it does
                                ``build/padma_rrc_fill/handoff``, each read back once, and a
                                comparison of every view but the GDS with release 1.1's
 =============================  ==============================================================
+
+
+Release 3.0
+===========
+
+Release 3.0 is a new layout of release 2.1's function on the same die, pads,
+pinout, supplies, clocks, modes, timing budgets, register map and reset
+values, in which most registers are clocked only when they load. To the
+board and the trigger processor it is release 2.1: every output is equal on
+every edge outside test mode (``make power-side-by-side``). The chip draws
+less core supply current while the workload is sustained (*Padma-RRC
+README*, release 3.0).
+
+Clock gates
+-----------
+
+248 register clock gates (``sg13g2_slgcp_1`` through ``clock_gate``) sit
+below the core and request idle gates, 242 on ``core_clk`` and 6 on
+``req_clk``:
+
+=======================  =====  ==========================================
+unit                     gates  where they sit
+=======================  =====  ==========================================
+scoreboard               90     one per link among that link's counters,
+                                and by the packet buffers and queued-link list
+slot table               67     two per slot by its entry and hold counter,
+                                three by the match and close-order registers
+bitmap engine            29     seven per bank along the bank's pipeline,
+                                one by the clear counter
+cone expander            22     by the event, position and window registers,
+                                16 over the two seen maps
+configuration registers  20     eight by the drain-time blocks of 8 links,
+                                the rest by the control, window, service and
+                                counter registers
+FIFOs and transmitter    13     at the read side of each FIFO and by the
+                                request transmitter's data flop
+region lookup            7      by the entry, update and map registers
+=======================  =====  ==========================================
+
+Global placement puts each gate by its registers. The clock stage moves a
+gate only when it lies more than 40 um outside the box of its registers: in
+the release layout 149 gates lie inside their box, 226 within 40 um, and 22
+were moved, by up to 410 um. Every gate drives a buffer tree whose leaf nets
+have at most 8 sinks (``make gating-gated-trees``).
+
+Test
+----
+
+A gate's test enable is ``scan_en``, so every gate is open in shift and the
+six chains, stitched anew by location, shift through every register.
+In capture each gate follows its functional enable, and a register whose
+group does not load in the launch or capture cycle keeps its shifted value.
+Patterns made for release 2.1 do not apply.
+
+Building
+--------
+
+=============================  ==============================================================
+command                        what it does
+=============================  ==============================================================
+``make gating-gds``            release 2.1's sources with ``power/`` over them, synthesis,
+                               the release 2.0 floorplan and spare groups, placement, clock
+                               trees through the gates, routing, GDS with the crossing
+                               GatPoly fill, into ``build/padma_rrc64_power``
+``make gating-signoff``        the sign-off command on level ``padma_rrc64-power`` and the
+                               project's own checks, ending ``N passed, N failed``
+``make handoff RELEASE=3.0``   release 2.1's views, then release 3.0's, whose LEF and pinout
+                               must equal release 2.1's
+=============================  ==============================================================
