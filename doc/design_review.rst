@@ -12,7 +12,8 @@ found in the plan of release 2.1's metal-only ECO, and rows F1 to F4 those
 found in the plan of release 2.2's corrected front-end fill. Rows G1 to G7
 are the cases and proofs added for the five surviving mutants, the throttle
 comparison, the tree builder's stop and the power baseline ahead of release
-1.2. Every row has been taken
+1.2, and rows P1 to P5 the faults found in the plan of release 3.0's clock
+gating. Every row has been taken
 into the design plan, and the last column
 names what covers it: a run of the chip testbench by its ``test=`` argument,
 an assertion in the RTL by its label, one of the project's checks by its make
@@ -424,3 +425,54 @@ target, or a sign-off item.
        sustained and an idle ratio of 3.67% against 3.82%, within the 15%
        limit either way.
      - ``make power-baseline``, run 027; ``make idle-power``, run 033
+   * - P1
+     - The gating rules of the release 3.0 plan reached the 35.0 mW
+       standard-cell bar by 0.7 mW at best, because each link's small
+       counters would keep their muxes and a gate's clock pin costs about
+       0.69 of a scan flop's.
+     - high
+     - Registers share a gate by the OR of their load conditions, one gate
+       per link over its 20 counter bits, and the configuration registers
+       sit behind gates that open on SPI writes into their block. The
+       estimate from the load rates came first (23.8 mW, run 033), and the
+       RTL gates 7,300 of 8,143 register bits behind 248 gates.
+     - ``make gating-estimate``, run 033; sign-off's standard-cell power
+       goal on ``padma_rrc64-power``
+   * - P2
+     - A gate that drives ten flops with no tree fails the fanout limit of
+       8, and the tree builder may leave such a clock bare.
+     - high
+     - Every gated clock net gets a buffer tree with leaf nets of 8 sinks
+       at most. The clock stage adds a leaf buffer behind any gate that the
+       tree builder leaves bare, and a flow check fails on a gated net
+       without a tree. The check fails on the placement and on a copy with
+       one tree buffer removed.
+     - ``make gating-gated-trees`` and ``gating-gated-trees-trial``;
+       sign-off's clocks and electrical items
+   * - P3
+     - Gating the request transmitter's ``data_flop`` by ``send`` alone
+       would hold the last word on ``req_data`` between packets.
+     - medium
+     - A load condition covers every cycle in which release 2.1's next
+       value differs. The transmitter's gate opens on ``send`` or while it
+       still holds data, so ``req_data`` returns to 0 after each packet.
+     - the locked bench; ``make power-side-by-side``
+   * - P4
+     - The whole-chip bar left SRAM and pad power free to rise while the
+       SRAM enables change.
+     - medium
+     - The locked limits bound SRAM power at 14.2 mW and pad power at
+       27.6 mW, and the whole chip at their sum with the 35.0 mW bar. No
+       SRAM enable needed a change: every chip select and write enable
+       already served an access that the function uses.
+     - sign-off goals on ``padma_rrc64-power``
+   * - P5
+     - In shift every gate is open, so a comparison of releases 2.1 and 3.0
+       at the pins fails on a correct design after a test-mode stretch.
+     - medium
+     - Outputs are compared while ``test_mode`` is low, and after a
+       test-mode stretch only from the next ``rst_n`` release. The
+       comparison fails on a copy with link 1's drain-start term dropped
+       from its gate's enable.
+     - ``make power-side-by-side``, ``power-side-by-side-netlist`` and
+       ``power-side-by-side-trial``
