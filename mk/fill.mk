@@ -150,13 +150,14 @@ endef
 $(eval $(call fill_level_checks,FILL,fill))
 $(eval $(call fill_level_checks,FILL48,fill48))
 
-# Every rebuilt GDS of releases 1.0 to 2.2 against its committed digest
-DIGEST_RELEASES := 1.0 1.1 2.0 2.1 2.2
+# Every rebuilt GDS of releases 1.0 to 3.0 against its committed digest
+DIGEST_RELEASES := 1.0 1.1 2.0 2.1 2.2 3.0
 digest_gds_1.0 := build/$(DESIGN)/6_final.gds
 digest_gds_1.1 := build/$(DESIGN)_crc/6_final.gds
 digest_gds_2.0 := build/$(DESIGN)64/6_final.gds
 digest_gds_2.1 := build/$(DESIGN)64_slots/6_final.gds
 digest_gds_2.2 := $(FILL_BUILD)/6_final.gds
+digest_gds_3.0 := build/$(DESIGN)64_power/6_final.gds
 
 $(addprefix gds-digest-,$(DIGEST_RELEASES)): gds-digest-%:
 	$(FILL_PYTHON) scripts/gds_digest.py --threads $(DIGEST_THREADS) check $(digest_gds_$*) digests/release-$*.tsv
