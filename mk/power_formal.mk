@@ -1,0 +1,87 @@
+# Formal miters of the gated units against release 2.1 with SymbiYosys
+
+POWER_FORMAL_DIR = $(or $(realpath build),$(CURDIR)/build)/power_formal
+POWER_FORMAL_REFERENCE := $(GATING_FROM)/rtl
+POWER_FORMAL_GATED := $(GATING_SOURCE)/rtl
+POWER_FORMAL_MODELS := tests/power_formal/cells.sv tests/mutants/formal/sram_2p_model.sv \
+  tests/mutants/formal/rm_ihpsg13_2p_256x32.sv tests/power_formal/macros.sv
+POWER_FORMAL_INPUTS := $(GATING_SOURCE)/applied tests/power_formal/miter.py $(POWER_FORMAL_MODELS) \
+  $(wildcard tests/power_formal/*.svh)
+
+# Proofs run three at a time, each stopped at its budget in seconds
+POWER_FORMAL_JOBS ?= 3
+POWER_FORMAL_BUDGET ?= 1500
+POWER_FORMAL_DEPTH ?= 4
+
+# Units and their own options
+POWER_FORMAL_MODULES := req_transmitter pkt_fifo obj_fifo slot_table cone_expander \
+  region_lookup bitmap_engine cfg_regs scoreboard
+region_lookup_FORMAL := --parameter LINKS=64
+bitmap_engine_FORMAL := --parameter LINKS=64
+cfg_regs_FORMAL := --parameter LINKS=64
+scoreboard_FORMAL := --parameter LINKS=64
+
+# The trial drops one term of one gate's enable in a copy of release 3.0
+POWER_FORMAL_TRIAL := req_transmitter
+POWER_FORMAL_TRIAL_PATCH := tests/power_formal/trial.patch
+POWER_FORMAL_TRIAL_DEPTH ?= 20
+
+# One proof: unit, folder, release 3.0 sources, sby task, depth. Leaves the
+# word PASS, FAIL, UNKNOWN or ERROR in status, and the seconds in seconds.
+# A run stopped at its budget counts as UNKNOWN.
+define power_formal_run
+	rm -rf $(2) && mkdir -p $(2)
+	python3 tests/power_formal/miter.py --module $(1) --out $(2) \
+	  --reference-rtl $(POWER_FORMAL_REFERENCE) --gated-rtl $(3) \
+	  --models $(POWER_FORMAL_MODELS) $($(1)_FORMAL) \
+	  $(if $(wildcard tests/power_formal/$(1).svh),--invariants tests/power_formal/$(1).svh) \
+	  --depth $(5) --trial-depth $(5) --timeout $(POWER_FORMAL_BUDGET)
+	start=$$$$(date +%s); \
+	sby -f -d $(2)/job $(2)/power_miter.sby $(4) > $(2)/sby.log 2>&1; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(2)/seconds
+	grep -h 'summary\|DONE' $(2)/sby.log | sed 's/^.*\] //'
+	(cut -d' ' -f1 $(2)/job/status 2>/dev/null || echo ERROR) \
+	  | sed 's/^TIMEOUT$$$$/UNKNOWN/' > $(2)/status
+endef
+
+define power_formal_proof
+$(POWER_FORMAL_DIR)/$(1)/status: $(POWER_FORMAL_INPUTS) $(GATING_FROM)/applied
+	$(call power_formal_run,$(1),$(POWER_FORMAL_DIR)/$(1),$(POWER_FORMAL_GATED),prove,$(POWER_FORMAL_DEPTH))
+endef
+
+$(foreach module,$(POWER_FORMAL_MODULES),$(eval $(call power_formal_proof,$(module))))
+
+power-formal-proofs: $(foreach module,$(POWER_FORMAL_MODULES),$(POWER_FORMAL_DIR)/$(module)/status)
+
+# Every proof has to pass. A unit whose file changed and that has no miter
+# here is listed too.
+power-formal: $(GATING_SOURCE)/applied
+	$(MAKE) --no-print-directory -j $(POWER_FORMAL_JOBS) power-formal-proofs || true
+	@failed=0; printf '%-16s %-8s %8s %6s\n' unit status seconds depth; \
+	for module in $(POWER_FORMAL_MODULES); do \
+	  status=$$(cat $(POWER_FORMAL_DIR)/$$module/status 2>/dev/null || echo ERROR); \
+	  seconds=$$(cat $(POWER_FORMAL_DIR)/$$module/seconds 2>/dev/null || echo -); \
+	  printf '%-16s %-8s %8s %6s\n' $$module $$status $$seconds $(POWER_FORMAL_DEPTH); \
+	  [ "$$status" = PASS ] || failed=1; done; \
+	for file in $(POWER_FORMAL_GATED)/*.sv; do \
+	  module=$$(basename $$file .sv); \
+	  cmp -s $$file $(POWER_FORMAL_REFERENCE)/$$module.sv && continue; \
+	  echo " $(POWER_FORMAL_MODULES) " | grep -q " $$module " || echo "changed, no miter: $$module"; \
+	done; \
+	[ $$failed = 0 ] || echo "power-formal: not every proof passed"; exit $$failed
+
+# Passes only when the miter fails at an output of the broken copy
+define power_formal_trial
+$(POWER_FORMAL_DIR)/trial/status: $(POWER_FORMAL_INPUTS) $(GATING_FROM)/applied $(POWER_FORMAL_TRIAL_PATCH)
+	rm -rf $(POWER_FORMAL_DIR)/trial-rtl && cp -r $(POWER_FORMAL_GATED) $(POWER_FORMAL_DIR)/trial-rtl
+	patch -s -p1 -d $(POWER_FORMAL_DIR)/trial-rtl < $(POWER_FORMAL_TRIAL_PATCH)
+	$(call power_formal_run,$(POWER_FORMAL_TRIAL),$(POWER_FORMAL_DIR)/trial,$(POWER_FORMAL_DIR)/trial-rtl,trial,$(POWER_FORMAL_TRIAL_DEPTH))
+endef
+
+$(eval $(power_formal_trial))
+
+power-formal-trial: $(POWER_FORMAL_DIR)/trial/status
+	@status=$$(cat $<); echo "$(POWER_FORMAL_TRIAL) with a dropped enable term: $$status"; \
+	[ "$$status" = FAIL ] && grep -q 'failed assertion .*output_' $(POWER_FORMAL_DIR)/trial/sby.log
+
+.PHONY: power-formal power-formal-proofs power-formal-trial

@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+"""Writes a formal miter of one module, release 2.1 against release 3.0."""
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+SUFFIX = "_r21"
+FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre",
+              "$sdff", "$sdffe", "$sdffce"}
+MODULE_LINE = re.compile(r"^\s*module\s+(\w+)", re.M)
+INSTANCE_LINE = re.compile(r"^\s*(\w+)\s*(?:#\s*\(.*?\))?\s*(u_\w+)\s*\(", re.M)
+PROPERTY = re.compile(r"(\w+\s*:\s*)?\b(assert|assume|cover)\s+property\s*\(")
+INDEX = re.compile(r"(\[\d+\])+$")
+
+
+def strip_properties(text):
+    """The text without its concurrent assertions, and how many there were."""
+    count = 0
+    while match := PROPERTY.search(text):
+        depth, position = 1, match.end()
+        while depth:
+            depth += {"(": 1, ")": -1}.get(text[position], 0)
+            position += 1
+        end = text.index(";", position) + 1
+        text = text[:match.start()] + text[end:]
+        count += 1
+    return text, count
+
+
+def module_files(rtl_dir, top):
+    """The files of top and of every module below it that the folder defines."""
+    defined = {}
+    for path in sorted(rtl_dir.glob("*.sv")):
+        for name in MODULE_LINE.findall(path.read_text()):
+            defined[name] = path
+    files, waiting = [], [top]
+    while waiting:
+        name = waiting.pop()
+        if name not in defined or defined[name] in files:
+            continue
+        files.append(defined[name])
+        waiting += [cell for cell, _ in INSTANCE_LINE.findall(defined[name].read_text())]
+    return files
+
+
+def elaborate(files, top, parameters, work):
+    """Ports and register names of top, from Yosys's flattened netlist."""
+    script = work / f"{top}.ys"
+    netlist = work / f"{top}.json"
+    options = " ".join(f"-G {item}" for item in parameters)
+    script.write_text(
+        f"read_slang --allow-use-before-declare --top {top} {options} {' '.join(str(f) for f in files)}\n"
+        f"hierarchy -top {top}\nproc\nflatten\nwrite_json {netlist}\n")
+    result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"miter: {top} does not elaborate\n{result.stdout}{result.stderr}")
+    module = json.loads(netlist.read_text())["modules"][top]
+
+    ports = {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
+
+    # The front end names each register's flop cells after its variable,
+    # with an index where it drives the variable in slices
+    register_bits, words, unnamed = {}, [], 0
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] in ("$mem", "$mem_v2"):
+            memory = cell["parameters"]["MEMID"].removeprefix("\\")
+            offset = int(cell["parameters"]["OFFSET"], 2)
+            words += [f"{memory}[{index}]"
+                      for index in range(offset, offset + int(cell["parameters"]["SIZE"], 2))]
+            continue
+        if cell["type"] not in FLOP_TYPES:
+            continue
+        name = INDEX.sub("", cell_name.removeprefix("$driver$"))
+        if not cell_name.startswith("$driver$") or name not in module["netnames"]:
+            unnamed += len(cell["connections"]["Q"])
+            continue
+        register_bits.setdefault(name, set()).update(cell["connections"]["Q"])
+    registers = sorted(register_bits) + words
+    partial = [name for name in registers
+               if name in register_bits and register_bits[name] != set(module["netnames"][name]["bits"])]
+    flop_bits = sum(len(cell["connections"]["Q"]) for cell in module["cells"].values()
+                    if cell["type"] in FLOP_TYPES)
+    return ports, registers, sorted(module["netnames"]) + words, flop_bits, (unnamed, partial)
+
+
+def label(name):
+    return re.sub(r"\W+", "_", name).strip("_")
+
+
+def reference_path(name):
+    return "reference." + name
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--module", required=True)
+    parser.add_argument("--reference-rtl", required=True, type=pathlib.Path)
+    parser.add_argument("--gated-rtl", required=True, type=pathlib.Path)
+    parser.add_argument("--models", nargs="+", required=True, type=pathlib.Path)
+    parser.add_argument("--parameter", action="append", default=[])
+    parser.add_argument("--exclude", action="append", default=[],
+                        help="register left out of the twin list (regular expression)")
+    parser.add_argument("--invariants", type=pathlib.Path,
+                        help="extra assertions, included in the miter with the twin list")
+    parser.add_argument("--depth", type=int, default=4)
+    parser.add_argument("--trial-depth", type=int, default=30)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    top = args.module
+    out = args.out
+    (out / "reference").mkdir(parents=True, exist_ok=True)
+    (out / "gated").mkdir(parents=True, exist_ok=True)
+    (out / "elaborate").mkdir(parents=True, exist_ok=True)
+
+    # Release 2.1 copy, every module renamed
+    reference_sources = module_files(args.reference_rtl, top)
+    renamed = set()
+    for path in reference_sources:
+        renamed.update(MODULE_LINE.findall(path.read_text()))
+    pattern = re.compile(r"\b(" + "|".join(sorted(renamed)) + r")\b")
+    # The RTL's own concurrent assertions are left out on both sides. Some
+    # state rules for the inputs, which the miter leaves free.
+    properties = 0
+    reference_files = []
+    for path in reference_sources:
+        copy = out / "reference" / path.name
+        text, count = strip_properties(path.read_text())
+        copy.write_text(pattern.sub(lambda match: match.group(1) + SUFFIX, text))
+        reference_files.append(copy)
+        properties += count
+
+    gated_files = []
+    for path in module_files(args.gated_rtl, top):
+        copy = out / "gated" / path.name
+        text, count = strip_properties(path.read_text())
+        copy.write_text(text)
+        gated_files.append(copy)
+        properties += count
+
+    models = [path.resolve() for path in args.models]
+    work = out / "elaborate"
+    reference_ports, registers, _, reference_bits, (unnamed, partial) = elaborate(
+        reference_files + models, top + SUFFIX, args.parameter, work)
+    gated_ports, gated_registers, gated_names, gated_bits, _ = elaborate(
+        gated_files + models, top, args.parameter, work)
+
+    # Ports: 3.0 adds test_enable and nothing else
+    extra = set(gated_ports) - set(reference_ports)
+    if extra != {"test_enable"} or any(gated_ports[name] != port
+                                       for name, port in reference_ports.items()):
+        sys.exit(f"miter: ports of {top} differ beyond test_enable: "
+                 f"{sorted(set(gated_ports) ^ set(reference_ports))}")
+
+    excluded = [re.compile(item) for item in args.exclude]
+    twins, untwinned, left_out = [], [], []
+    for name in registers:
+        if any(item.fullmatch(name) for item in excluded):
+            left_out.append(name)
+        elif name in gated_names:
+            twins.append(name)
+        else:
+            untwinned.append(name)
+    new_registers = [name for name in gated_registers if name not in registers]
+
+    inputs = [(name, width) for name, (direction, width) in reference_ports.items()
+              if direction == "input"]
+    outputs = [(name, width) for name, (direction, width) in reference_ports.items()
+               if direction == "output"]
+    resets = [name for name, width in inputs if re.search(r"(^|_)rst_n$", name)]
+    parameters = ", ".join(f".{item.split('=')[0]}({item.split('=')[1]})" for item in args.parameter)
+    parameters = f" #({parameters})" if parameters else ""
+
+    def declare(width):
+        return f"[{width - 1}:0] " if width > 1 else ""
+
+    lines = [f"// Release 2.1 and release 3.0 {top} on the same inputs, test enable low",
+             "module power_miter ("]
+    lines.append(",\n".join(f"  input logic {declare(width)}{name}" for name, width in inputs))
+    lines += [");", ""]
+    for name, width in outputs:
+        lines.append(f"  logic {declare(width)}reference_{name};")
+        lines.append(f"  logic {declare(width)}gated_{name};")
+    lines.append("")
+    for side, module in (("reference", top + SUFFIX), ("gated", top)):
+        connections = [f"    .{name} ({name})" for name, _ in inputs]
+        if side == "gated":
+            connections.append("    .test_enable (1'b0)")
+        connections += [f"    .{name} ({side}_{name})" for name, _ in outputs]
+        lines.append(f"  {module}{parameters} {side} (")
+        lines.append(",\n".join(connections))
+        lines += ["  );", ""]
+
+    lines += [
+        "  // Start",
+        "  // Every reset input is asserted in the first tick. Registers without a",
+        "  // reset start equal on both sides, and the gate latches start free.",
+        "  (* gclk *) logic global_clock;",
+        "  logic start = 1'b1;",
+        "",
+        "  always_ff @(posedge global_clock) begin",
+        "    start <= 1'b0;",
+        "  end",
+        "",
+        "  always_comb begin",
+        "    if (start) begin",
+    ]
+    lines += [f"      assume (!{name});" for name in resets]
+    lines += [f"      assume (reference.{name} == gated.{name});" for name in twins]
+    lines += ["    end", "  end", "", "  // Outputs", "  always_comb begin"]
+    lines += [f"    output_{name}: assert (reference_{name} == gated_{name});" for name, _ in outputs]
+    lines += ["  end", "", "  // Twin registers, the helper invariants of the induction", "`ifdef TWINS",
+              "  always_comb begin"]
+    lines += [f"    twin_{label(name)}: assert (reference.{name} == gated.{name});" for name in twins]
+    lines += ["  end"]
+    if args.invariants:
+        lines.append(f'`include "{args.invariants.name}"')
+    lines += ["`endif", "", "endmodule", ""]
+    (out / "power_miter.sv").write_text("\n".join(lines))
+
+    report = [f"module {top}: {reference_bits} register bits in release 2.1, {gated_bits} in 3.0",
+              f"twins asserted equal: {len(twins)}",
+              f"concurrent assertions of the RTL left out: {properties}"]
+    report += [f"  left out: {name}" for name in left_out]
+    report += [f"  no twin in 3.0: {name}" for name in untwinned]
+    report += [f"  new in 3.0: {name}" for name in new_registers]
+    report += [f"  driven in parts: {name}" for name in partial]
+    if unnamed:
+        report.append(f"  register bits without a name: {unnamed}")
+    (out / "registers.txt").write_text("\n".join(report) + "\n")
+
+    models_read = [path.name for path in models]
+    read = " ".join([f"reference/{path.name}" for path in reference_files]
+                    + [f"gated/{path.name}" for path in gated_files]
+                    + models_read + ["power_miter.sv"])
+    files = [f"reference/ {(out / 'reference').resolve()}/", f"gated/ {(out / 'gated').resolve()}/"]
+    files += [str(path) for path in models] + [str((out / "power_miter.sv").resolve())]
+    if args.invariants:
+        files.append(str(args.invariants.resolve()))
+
+    sby = [
+        "[tasks]", "prove", "trial", "",
+        "[options]",
+        "prove: mode prove",
+        f"prove: depth {args.depth}",
+        "trial: mode bmc",
+        f"trial: depth {args.trial_depth}",
+        "multiclock on",
+        f"timeout {args.timeout}", "",
+        "[engines]", "smtbmc yices", "",
+        "[script]",
+        f"prove: read_slang --allow-use-before-declare -D TWINS --top power_miter {read}",
+        f"trial: read_slang --allow-use-before-declare --top power_miter {read}",
+        "prep -top power_miter", "",
+        "[files]",
+    ]
+    sby += files
+    (out / "power_miter.sby").write_text("\n".join(sby) + "\n")
+    print("\n".join(report[:2]) + f", {len(untwinned)} without twin, {len(new_registers)} new")
+
+
+if __name__ == "__main__":
+    main()
