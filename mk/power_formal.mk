@@ -21,12 +21,17 @@ bitmap_engine_FORMAL := --parameter LINKS=64
 cfg_regs_FORMAL := --parameter LINKS=64
 scoreboard_FORMAL := --parameter LINKS=64
 
+# Units also proved with the gate's latch on a free clock, beside the load
+# enable model that every unit gets
+POWER_FORMAL_LATCH := req_transmitter
+POWER_FORMAL_PROOFS := $(POWER_FORMAL_MODULES) $(addsuffix .latch,$(POWER_FORMAL_LATCH))
+
 # The trial drops one term of one gate's enable in a copy of release 3.0
 POWER_FORMAL_TRIAL := req_transmitter
 POWER_FORMAL_TRIAL_PATCH := tests/power_formal/trial.patch
 POWER_FORMAL_TRIAL_DEPTH ?= 20
 
-# One proof: unit, folder, release 3.0 sources, sby task, depth. Leaves the
+# One proof: unit, folder, release 3.0 sources, sby task, depth, gate model. Leaves the
 # word PASS, FAIL, UNKNOWN or ERROR in status, and the seconds in seconds.
 # A run stopped at its budget counts as UNKNOWN.
 define power_formal_run
@@ -35,7 +40,7 @@ define power_formal_run
 	  --reference-rtl $(POWER_FORMAL_REFERENCE) --gated-rtl $(3) \
 	  --models $(POWER_FORMAL_MODELS) $($(1)_FORMAL) \
 	  $(if $(wildcard tests/power_formal/$(1).svh),--invariants tests/power_formal/$(1).svh) \
-	  --depth $(5) --trial-depth $(5) --timeout $(POWER_FORMAL_BUDGET)
+	  --gate $(6) --depth $(5) --trial-depth $(5) --timeout $(POWER_FORMAL_BUDGET)
 	start=$$$$(date +%s); \
 	sby -f -d $(2)/job $(2)/power_miter.sby $(4) > $(2)/sby.log 2>&1; \
 	echo $$$$(( $$$$(date +%s) - start )) > $(2)/seconds
@@ -46,22 +51,22 @@ endef
 
 define power_formal_proof
 $(POWER_FORMAL_DIR)/$(1)/status: $(POWER_FORMAL_INPUTS) $(GATING_FROM)/applied
-	$(call power_formal_run,$(1),$(POWER_FORMAL_DIR)/$(1),$(POWER_FORMAL_GATED),prove,$(POWER_FORMAL_DEPTH))
+	$(call power_formal_run,$(basename $(1)),$(POWER_FORMAL_DIR)/$(1),$(POWER_FORMAL_GATED),prove,$(POWER_FORMAL_DEPTH),$(if $(filter .latch,$(suffix $(1))),latch,enable))
 endef
 
-$(foreach module,$(POWER_FORMAL_MODULES),$(eval $(call power_formal_proof,$(module))))
+$(foreach proof,$(POWER_FORMAL_PROOFS),$(eval $(call power_formal_proof,$(proof))))
 
-power-formal-proofs: $(foreach module,$(POWER_FORMAL_MODULES),$(POWER_FORMAL_DIR)/$(module)/status)
+power-formal-proofs: $(foreach proof,$(POWER_FORMAL_PROOFS),$(POWER_FORMAL_DIR)/$(proof)/status)
 
 # Every proof has to pass. A unit whose file changed and that has no miter
 # here is listed too.
 power-formal: $(GATING_SOURCE)/applied
 	$(MAKE) --no-print-directory -j $(POWER_FORMAL_JOBS) power-formal-proofs || true
-	@failed=0; printf '%-16s %-8s %8s %6s\n' unit status seconds depth; \
-	for module in $(POWER_FORMAL_MODULES); do \
-	  status=$$(cat $(POWER_FORMAL_DIR)/$$module/status 2>/dev/null || echo ERROR); \
-	  seconds=$$(cat $(POWER_FORMAL_DIR)/$$module/seconds 2>/dev/null || echo -); \
-	  printf '%-16s %-8s %8s %6s\n' $$module $$status $$seconds $(POWER_FORMAL_DEPTH); \
+	@failed=0; printf '%-22s %-8s %8s %6s\n' proof status seconds depth; \
+	for proof in $(POWER_FORMAL_PROOFS); do \
+	  status=$$(cat $(POWER_FORMAL_DIR)/$$proof/status 2>/dev/null || echo ERROR); \
+	  seconds=$$(cat $(POWER_FORMAL_DIR)/$$proof/seconds 2>/dev/null || echo -); \
+	  printf '%-22s %-8s %8s %6s\n' $$proof $$status $$seconds $(POWER_FORMAL_DEPTH); \
 	  [ "$$status" = PASS ] || failed=1; done; \
 	for file in $(POWER_FORMAL_GATED)/*.sv; do \
 	  module=$$(basename $$file .sv); \
@@ -75,7 +80,7 @@ define power_formal_trial
 $(POWER_FORMAL_DIR)/trial/status: $(POWER_FORMAL_INPUTS) $(GATING_FROM)/applied $(POWER_FORMAL_TRIAL_PATCH)
 	rm -rf $(POWER_FORMAL_DIR)/trial-rtl && cp -r $(POWER_FORMAL_GATED) $(POWER_FORMAL_DIR)/trial-rtl
 	patch -s -p1 -d $(POWER_FORMAL_DIR)/trial-rtl < $(POWER_FORMAL_TRIAL_PATCH)
-	$(call power_formal_run,$(POWER_FORMAL_TRIAL),$(POWER_FORMAL_DIR)/trial,$(POWER_FORMAL_DIR)/trial-rtl,trial,$(POWER_FORMAL_TRIAL_DEPTH))
+	$(call power_formal_run,$(POWER_FORMAL_TRIAL),$(POWER_FORMAL_DIR)/trial,$(POWER_FORMAL_DIR)/trial-rtl,trial,$(POWER_FORMAL_TRIAL_DEPTH),enable)
 endef
 
 $(eval $(power_formal_trial))

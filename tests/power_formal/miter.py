@@ -68,7 +68,7 @@ def elaborate(files, top, parameters, work):
         if cell["type"] in ("$mem", "$mem_v2"):
             memory = cell["parameters"]["MEMID"].removeprefix("\\")
             offset = int(cell["parameters"]["OFFSET"], 2)
-            words += [f"{memory}[{index}]"
+            words += [(f"{memory}[{index}]", int(cell["parameters"]["WIDTH"], 2))
                       for index in range(offset, offset + int(cell["parameters"]["SIZE"], 2))]
             continue
         if cell["type"] not in FLOP_TYPES:
@@ -78,12 +78,86 @@ def elaborate(files, top, parameters, work):
             unnamed += len(cell["connections"]["Q"])
             continue
         register_bits.setdefault(name, set()).update(cell["connections"]["Q"])
-    registers = sorted(register_bits) + words
+    widths = {name: len(module["netnames"][name]["bits"]) for name in register_bits}
+    widths.update(words)
+    registers = sorted(widths)
     partial = [name for name in registers
                if name in register_bits and register_bits[name] != set(module["netnames"][name]["bits"])]
     flop_bits = sum(len(cell["connections"]["Q"]) for cell in module["cells"].values()
                     if cell["type"] in FLOP_TYPES)
-    return ports, registers, sorted(module["netnames"]) + words, flop_bits, (unnamed, partial)
+    return ports, widths, set(module["netnames"]) | set(widths), flop_bits, (unnamed, partial)
+
+
+GATE_CELL = "sg13g2_slgcp_1"
+ENABLED = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffsr": "$dffsre"}
+
+
+def gates_as_enables(netlist_in, netlist_out):
+    """Replaces every clock gate by the load enable of the flops behind it."""
+    design = json.loads(netlist_in.read_text())
+    module = design["modules"]["power_miter"]
+    cells = module["cells"]
+    next_bit = 1 + max(bit for net in module["netnames"].values()
+                       for bit in net["bits"] if isinstance(bit, int))
+
+    gates = {}
+    for name, cell in list(cells.items()):
+        if cell["type"] == GATE_CELL:
+            ports = cell["connections"]
+            enable = next_bit
+            next_bit += 1
+            cells[f"$enable${name}"] = {
+                "hide_name": 0, "type": "$or", "attributes": {},
+                "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                "connections": {"A": ports["GATE"], "B": ports["SCE"], "Y": [enable]}}
+            module["netnames"][f"{name}.enable"] = {"hide_name": 0, "bits": [enable], "attributes": {}}
+            gates[ports["GCLK"][0]] = (ports["CLK"][0], enable)
+            del cells[name]
+
+    gated = 0
+    for name, cell in list(cells.items()):
+        clock = cell["connections"].get("CLK", [None])[0]
+        if clock not in gates:
+            continue
+        source, enable = gates[clock]
+        if cell["type"] in ENABLED:
+            cell["type"] = ENABLED[cell["type"]]
+            cell["parameters"]["EN_POLARITY"] = 1
+            cell["port_directions"]["EN"] = "input"
+        elif cell["type"] in ENABLED.values():
+            if int(str(cell["parameters"]["EN_POLARITY"]), 2) != 1:
+                sys.exit(f"miter: {name} has an active-low load enable behind a clock gate")
+            both = next_bit
+            next_bit += 1
+            cells[f"$enable${name}"] = {
+                "hide_name": 0, "type": "$and", "attributes": {},
+                "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                "connections": {"A": cell["connections"]["EN"], "B": [enable], "Y": [both]}}
+            enable = both
+        else:
+            sys.exit(f"miter: {name} ({cell['type']}) sits behind a clock gate")
+        if int(str(cell["parameters"]["CLK_POLARITY"]), 2) != 1:
+            sys.exit(f"miter: {name} takes the falling edge of a gated clock")
+        cell["connections"]["CLK"] = [source]
+        cell["connections"]["EN"] = [enable]
+        gated += 1
+
+    # A gated clock must reach nothing but flops
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input" and set(bits) & set(gates):
+                sys.exit(f"miter: gated clock reaches {name}.{port}")
+    for name, port in module["ports"].items():
+        if port["direction"] == "output" and set(port["bits"]) & set(gates):
+            sys.exit(f"miter: gated clock reaches output {name}")
+
+    global_clock = module["netnames"]["global_clock"]["bits"][0]
+    clocks = {cell["connections"]["CLK"][0] for cell in cells.values()
+              if "CLK" in cell["connections"]} - {global_clock}
+    netlist_out.write_text(json.dumps(design))
+    return len(gates), gated, len(clocks)
 
 
 def label(name):
@@ -105,6 +179,7 @@ def main():
                         help="register left out of the twin list (regular expression)")
     parser.add_argument("--invariants", type=pathlib.Path,
                         help="extra assertions, included in the miter with the twin list")
+    parser.add_argument("--gate", choices=["enable", "latch"], default="enable")
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--trial-depth", type=int, default=30)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -158,14 +233,14 @@ def main():
 
     excluded = [re.compile(item) for item in args.exclude]
     twins, untwinned, left_out = [], [], []
-    for name in registers:
+    for name in sorted(registers):
         if any(item.fullmatch(name) for item in excluded):
             left_out.append(name)
         elif name in gated_names:
             twins.append(name)
         else:
             untwinned.append(name)
-    new_registers = [name for name in gated_registers if name not in registers]
+    new_registers = sorted(name for name in gated_registers if name not in registers)
 
     inputs = [(name, width) for name, (direction, width) in reference_ports.items()
               if direction == "input"]
@@ -195,6 +270,15 @@ def main():
         lines.append(",\n".join(connections))
         lines += ["  );", ""]
 
+    # Twins as bit vectors, since a typedef of the module may differ on the two sides
+    lines.append("  // Twin registers")
+    for index, name in enumerate(twins):
+        width = registers[name]
+        lines.append(f"  logic {declare(width)}reference_twin_{index}, gated_twin_{index};")
+        lines.append(f"  assign reference_twin_{index} = {{>>{{reference.{name}}}}};")
+        lines.append(f"  assign gated_twin_{index} = {{>>{{gated.{name}}}}};")
+    lines.append("")
+
     lines += [
         "  // Start",
         "  // Every reset input is asserted in the first tick. Registers without a",
@@ -210,12 +294,14 @@ def main():
         "    if (start) begin",
     ]
     lines += [f"      assume (!{name});" for name in resets]
-    lines += [f"      assume (reference.{name} == gated.{name});" for name in twins]
+    lines += [f"      assume (reference_twin_{index} == gated_twin_{index});"
+              for index in range(len(twins))]
     lines += ["    end", "  end", "", "  // Outputs", "  always_comb begin"]
     lines += [f"    output_{name}: assert (reference_{name} == gated_{name});" for name, _ in outputs]
-    lines += ["  end", "", "  // Twin registers, the helper invariants of the induction", "`ifdef TWINS",
+    lines += ["  end", "", "  // Twins equal, the helper invariants of the induction", "`ifdef TWINS",
               "  always_comb begin"]
-    lines += [f"    twin_{label(name)}: assert (reference.{name} == gated.{name});" for name in twins]
+    lines += [f"    twin_{label(name)}: assert (reference_twin_{index} == gated_twin_{index});"
+              for index, name in enumerate(twins)]
     lines += ["  end"]
     if args.invariants:
         lines.append(f'`include "{args.invariants.name}"')
@@ -231,16 +317,36 @@ def main():
     report += [f"  driven in parts: {name}" for name in partial]
     if unnamed:
         report.append(f"  register bits without a name: {unnamed}")
-    (out / "registers.txt").write_text("\n".join(report) + "\n")
 
-    models_read = [path.name for path in models]
-    read = " ".join([f"reference/{path.name}" for path in reference_files]
-                    + [f"gated/{path.name}" for path in gated_files]
-                    + models_read + ["power_miter.sv"])
-    files = [f"reference/ {(out / 'reference').resolve()}/", f"gated/ {(out / 'gated').resolve()}/"]
-    files += [str(path) for path in models] + [str((out / "power_miter.sv").resolve())]
-    if args.invariants:
-        files.append(str(args.invariants.resolve()))
+    sources = " ".join(str(path.resolve()) for path in reference_files + gated_files + models)
+    sources += f" {(out / 'power_miter.sv').resolve()}"
+    include = f"-I {args.invariants.resolve().parent}" if args.invariants else ""
+    read = f"read_slang --allow-use-before-declare {include}"
+    files, multiclock = [], True
+
+    # Gate models: the kit's latch on the global clock, or the gate cut out and
+    # its enable moved to the load enable of every flop behind it
+    if args.gate == "latch":
+        for task, define in (("prove", "-D TWINS"), ("trial", "")):
+            files.append(f"{task}: {read} {define} --top power_miter {sources}")
+        report.append("gate model: latch, every clock free on the global clock")
+    else:
+        clock_counts = set()
+        for task, define in (("prove", "-D TWINS"), ("trial", "")):
+            cut = work / f"{task}_cut.json"
+            script = work / f"{task}.ys"
+            script.write_text(
+                f"{read} {define} --blackboxed-module {GATE_CELL} --top power_miter {sources}\n"
+                f"hierarchy -top power_miter\nproc\nflatten\nmemory\nwrite_json {cut}\n")
+            result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
+            if result.returncode != 0:
+                sys.exit(f"miter: the miter does not elaborate\n{result.stdout}{result.stderr}")
+            gates, flops, clocks = gates_as_enables(cut, out / f"{task}.json")
+            clock_counts.add(clocks)
+            files.append(f"{task}: read_json {task}.json")
+        multiclock = max(clock_counts) > 1
+        report.append(f"gate model: load enable, {gates} gates before {flops} flop cells, "
+                      f"{max(clock_counts)} clocks")
 
     sby = [
         "[tasks]", "prove", "trial", "",
@@ -249,17 +355,16 @@ def main():
         f"prove: depth {args.depth}",
         "trial: mode bmc",
         f"trial: depth {args.trial_depth}",
-        "multiclock on",
+        f"multiclock {'on' if multiclock else 'off'}",
         f"timeout {args.timeout}", "",
         "[engines]", "smtbmc yices", "",
         "[script]",
-        f"prove: read_slang --allow-use-before-declare -D TWINS --top power_miter {read}",
-        f"trial: read_slang --allow-use-before-declare --top power_miter {read}",
-        "prep -top power_miter", "",
-        "[files]",
     ]
-    sby += files
+    sby += files + ["prep -top power_miter", ""]
+    if args.gate != "latch":
+        sby += ["[files]", str((out / "prove.json").resolve()), str((out / "trial.json").resolve())]
     (out / "power_miter.sby").write_text("\n".join(sby) + "\n")
+    (out / "registers.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report[:2]) + f", {len(untwinned)} without twin, {len(new_registers)} new")
 
 
