@@ -14,12 +14,13 @@ POWER_FORMAL_BUDGET ?= 1500
 POWER_FORMAL_DEPTH ?= 4
 
 # Units and their own options
-POWER_FORMAL_MODULES := req_transmitter pkt_fifo obj_fifo slot_table cone_expander \
-  region_lookup bitmap_engine cfg_regs scoreboard
+POWER_FORMAL_MODULES := req_transmitter slot_table cone_expander region_lookup scoreboard \
+  cfg_regs bitmap_engine pkt_fifo obj_fifo
 region_lookup_FORMAL := --parameter LINKS=64
 bitmap_engine_FORMAL := --parameter LINKS=64
 cfg_regs_FORMAL := --parameter LINKS=64
 scoreboard_FORMAL := --parameter LINKS=64
+obj_fifo_FORMAL := --exclude pin_data
 
 # Units also proved with the gate's latch on a free clock, beside the load
 # enable model that every unit gets
@@ -31,9 +32,10 @@ POWER_FORMAL_TRIAL := req_transmitter
 POWER_FORMAL_TRIAL_PATCH := tests/power_formal/trial.patch
 POWER_FORMAL_TRIAL_DEPTH ?= 20
 
-# One proof: unit, folder, release 3.0 sources, sby task, depth, gate model. Leaves the
-# word PASS, FAIL, UNKNOWN or ERROR in status, and the seconds in seconds.
-# A run stopped at its budget counts as UNKNOWN.
+# One run: unit, folder, release 3.0 sources, sby task, depth, gate model.
+# Leaves the word PASS, FAIL, UNKNOWN or ERROR in status, and the seconds in
+# seconds. A run stopped at its budget counts as UNKNOWN. A proof also needs
+# its cover task to find both sides loading after the reset (reach).
 define power_formal_run
 	rm -rf $(2) && mkdir -p $(2)
 	python3 tests/power_formal/miter.py --module $(1) --out $(2) \
@@ -47,6 +49,8 @@ define power_formal_run
 	grep -h 'summary\|DONE' $(2)/sby.log | sed 's/^.*\] //'
 	(cut -d' ' -f1 $(2)/job/status 2>/dev/null || echo ERROR) \
 	  | sed 's/^TIMEOUT$$$$/UNKNOWN/' > $(2)/status
+	$(if $(filter prove,$(4)),sby -f -d $(2)/reach $(2)/power_miter.sby reach > $(2)/reach.log 2>&1; \
+	  (cut -d' ' -f1 $(2)/reach/status 2>/dev/null || echo ERROR) > $(2)/reach-status)
 endef
 
 define power_formal_proof
@@ -62,12 +66,13 @@ power-formal-proofs: $(foreach proof,$(POWER_FORMAL_PROOFS),$(POWER_FORMAL_DIR)/
 # here is listed too.
 power-formal: $(GATING_SOURCE)/applied
 	$(MAKE) --no-print-directory -j $(POWER_FORMAL_JOBS) power-formal-proofs || true
-	@failed=0; printf '%-22s %-8s %8s %6s\n' proof status seconds depth; \
+	@failed=0; printf '%-22s %-8s %-6s %8s %6s\n' proof status reach seconds depth; \
 	for proof in $(POWER_FORMAL_PROOFS); do \
 	  status=$$(cat $(POWER_FORMAL_DIR)/$$proof/status 2>/dev/null || echo ERROR); \
+	  reach=$$(cat $(POWER_FORMAL_DIR)/$$proof/reach-status 2>/dev/null || echo ERROR); \
 	  seconds=$$(cat $(POWER_FORMAL_DIR)/$$proof/seconds 2>/dev/null || echo -); \
-	  printf '%-22s %-8s %8s %6s\n' $$proof $$status $$seconds $(POWER_FORMAL_DEPTH); \
-	  [ "$$status" = PASS ] || failed=1; done; \
+	  printf '%-22s %-8s %-6s %8s %6s\n' $$proof $$status $$reach $$seconds $(POWER_FORMAL_DEPTH); \
+	  [ "$$status" = PASS ] && [ "$$reach" = PASS ] || failed=1; done; \
 	for file in $(POWER_FORMAL_GATED)/*.sv; do \
 	  module=$$(basename $$file .sv); \
 	  cmp -s $$file $(POWER_FORMAL_REFERENCE)/$$module.sv && continue; \

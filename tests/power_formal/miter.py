@@ -92,70 +92,93 @@ GATE_CELL = "sg13g2_slgcp_1"
 ENABLED = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffsr": "$dffsre"}
 
 
-def gates_as_enables(netlist_in, netlist_out):
-    """Replaces every clock gate by the load enable of the flops behind it."""
+def explicit_clocks(netlist_in, netlist_out):
+    """Cuts the clock gates into load enables, and where the unit has several
+    clocks, makes each a per-tick edge flag on the global clock."""
     design = json.loads(netlist_in.read_text())
     module = design["modules"]["power_miter"]
     cells = module["cells"]
     next_bit = 1 + max(bit for net in module["netnames"].values()
                        for bit in net["bits"] if isinstance(bit, int))
 
-    gates = {}
-    for name, cell in list(cells.items()):
-        if cell["type"] == GATE_CELL:
-            ports = cell["connections"]
-            enable = next_bit
-            next_bit += 1
-            cells[f"$enable${name}"] = {
-                "hide_name": 0, "type": "$or", "attributes": {},
-                "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
-                "port_directions": {"A": "input", "B": "input", "Y": "output"},
-                "connections": {"A": ports["GATE"], "B": ports["SCE"], "Y": [enable]}}
-            module["netnames"][f"{name}.enable"] = {"hide_name": 0, "bits": [enable], "attributes": {}}
-            gates[ports["GCLK"][0]] = (ports["CLK"][0], enable)
-            del cells[name]
+    def gate_cell(kind, name, a, b):
+        nonlocal next_bit
+        cells[f"$enable${name}"] = {
+            "hide_name": 0, "type": kind, "attributes": {},
+            "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": [a], "B": [b], "Y": [next_bit]}}
+        next_bit += 1
+        return next_bit - 1
 
-    gated = 0
-    for name, cell in list(cells.items()):
-        clock = cell["connections"].get("CLK", [None])[0]
-        if clock not in gates:
-            continue
-        source, enable = gates[clock]
+    def load_on(name, cell, clock, enable):
         if cell["type"] in ENABLED:
             cell["type"] = ENABLED[cell["type"]]
             cell["parameters"]["EN_POLARITY"] = 1
             cell["port_directions"]["EN"] = "input"
         elif cell["type"] in ENABLED.values():
             if int(str(cell["parameters"]["EN_POLARITY"]), 2) != 1:
-                sys.exit(f"miter: {name} has an active-low load enable behind a clock gate")
-            both = next_bit
-            next_bit += 1
-            cells[f"$enable${name}"] = {
-                "hide_name": 0, "type": "$and", "attributes": {},
-                "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
-                "port_directions": {"A": "input", "B": "input", "Y": "output"},
-                "connections": {"A": cell["connections"]["EN"], "B": [enable], "Y": [both]}}
-            enable = both
+                sys.exit(f"miter: {name} has an active-low load enable")
+            enable = gate_cell("$and", name, cell["connections"]["EN"][0], enable)
         else:
-            sys.exit(f"miter: {name} ({cell['type']}) sits behind a clock gate")
+            sys.exit(f"miter: {name} ({cell['type']}) has no load-enable form")
         if int(str(cell["parameters"]["CLK_POLARITY"]), 2) != 1:
-            sys.exit(f"miter: {name} takes the falling edge of a gated clock")
-        cell["connections"]["CLK"] = [source]
+            sys.exit(f"miter: {name} takes a falling edge")
+        cell["connections"]["CLK"] = [clock]
         cell["connections"]["EN"] = [enable]
-        gated += 1
 
-    # A gated clock must reach nothing but flops
-    for name, cell in cells.items():
-        for port, bits in cell["connections"].items():
-            if cell["port_directions"].get(port) == "input" and set(bits) & set(gates):
-                sys.exit(f"miter: gated clock reaches {name}.{port}")
-    for name, port in module["ports"].items():
-        if port["direction"] == "output" and set(port["bits"]) & set(gates):
-            sys.exit(f"miter: gated clock reaches output {name}")
+    def reaches_only_clock_pins(bits, what):
+        for name, cell in cells.items():
+            for port, connected in cell["connections"].items():
+                if (port != "CLK" and cell["port_directions"].get(port) == "input"
+                        and set(connected) & bits):
+                    sys.exit(f"miter: {what} reaches {name}.{port}")
+        for name, port in module["ports"].items():
+            if port["direction"] == "output" and set(port["bits"]) & bits:
+                sys.exit(f"miter: {what} reaches output {name}")
 
+    # Clock gates
+    gates = {}
+    for name, cell in list(cells.items()):
+        if cell["type"] == GATE_CELL:
+            ports = cell["connections"]
+            enable = gate_cell("$or", name, ports["GATE"][0], ports["SCE"][0])
+            module["netnames"][f"{name}.enable"] = {"hide_name": 0, "bits": [enable], "attributes": {}}
+            gates[ports["GCLK"][0]] = (ports["CLK"][0], enable)
+            del cells[name]
+    reaches_only_clock_pins(set(gates), "a gated clock")
+    gated = 0
+    for name, cell in list(cells.items()):
+        clock = cell["connections"].get("CLK", [None])[0]
+        if clock in gates:
+            load_on(name, cell, *gates[clock])
+            gated += 1
+
+    # Clocks as edge flags
+    # The front end leaves the undriven global clock as a constant, which
+    # later passes would take for a clock that never ticks. The solver in
+    # turn fixes the value of any input that clocks a flop, so a clock that
+    # is also an edge flag would never rise. Every flop of a unit with
+    # several clocks therefore moves to a new input that only ticks, and each
+    # unit clock becomes the load enable of its flops.
     global_clock = module["netnames"]["global_clock"]["bits"][0]
     clocks = {cell["connections"]["CLK"][0] for cell in cells.values()
               if "CLK" in cell["connections"]} - {global_clock}
+    tick = min(clocks)
+    if len(clocks) > 1:
+        reaches_only_clock_pins(clocks, "a clock")
+        tick = next_bit
+        next_bit += 1
+        module["ports"]["global_tick"] = {"direction": "input", "bits": [tick]}
+        module["netnames"]["global_tick"] = {"hide_name": 0, "bits": [tick], "attributes": {}}
+        for name, cell in list(cells.items()):
+            clock = cell["connections"].get("CLK", [None])[0]
+            if clock in clocks:
+                load_on(name, cell, tick, clock)
+    for cell in cells.values():
+        if cell["connections"].get("CLK") == [global_clock]:
+            cell["connections"]["CLK"] = [tick]
+
     netlist_out.write_text(json.dumps(design))
     return len(gates), gated, len(clocks)
 
@@ -296,7 +319,21 @@ def main():
     lines += [f"      assume (!{name});" for name in resets]
     lines += [f"      assume (reference_twin_{index} == gated_twin_{index});"
               for index in range(len(twins))]
-    lines += ["    end", "  end", "", "  // Outputs", "  always_comb begin"]
+    released = " && ".join(["!start"] + resets)
+    reference_state = "{" + ", ".join(f"reference_twin_{index}" for index in range(len(twins))) + "}"
+    gated_state = "{" + ", ".join(f"gated_twin_{index}" for index in range(len(twins))) + "}"
+    lines += ["    end", "  end", "",
+              "  // Both sides must be seen to load after the reset, or every proof below",
+              "  // would hold for want of a trace.",
+              f"  logic [$bits({reference_state})-1:0] reference_last, gated_last;", "",
+              "  always_ff @(posedge global_clock) begin",
+              f"    reference_last <= {reference_state};",
+              f"    gated_last <= {gated_state};",
+              "  end", "",
+              "  always_comb begin",
+              f"    reference_loads: cover ({released} && {reference_state} != reference_last);",
+              f"    gated_loads: cover ({released} && {gated_state} != gated_last);",
+              "  end", "", "  // Outputs", "  always_comb begin"]
     lines += [f"    output_{name}: assert (reference_{name} == gated_{name});" for name, _ in outputs]
     lines += ["  end", "", "  // Twins equal, the helper invariants of the induction", "`ifdef TWINS",
               "  always_comb begin"]
@@ -327,12 +364,11 @@ def main():
     # Gate models: the kit's latch on the global clock, or the gate cut out and
     # its enable moved to the load enable of every flop behind it
     if args.gate == "latch":
-        for task, define in (("prove", "-D TWINS"), ("trial", "")):
+        for task, define in (("prove", "-D TWINS"), ("trial", ""), ("reach", "")):
             files.append(f"{task}: {read} {define} --top power_miter {sources}")
         report.append("gate model: latch, every clock free on the global clock")
     else:
-        clock_counts = set()
-        for task, define in (("prove", "-D TWINS"), ("trial", "")):
+        for task, define in (("prove", "-D TWINS"), ("trial", ""), ("reach", "")):
             cut = work / f"{task}_cut.json"
             script = work / f"{task}.ys"
             script.write_text(
@@ -341,20 +377,21 @@ def main():
             result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
             if result.returncode != 0:
                 sys.exit(f"miter: the miter does not elaborate\n{result.stdout}{result.stderr}")
-            gates, flops, clocks = gates_as_enables(cut, out / f"{task}.json")
-            clock_counts.add(clocks)
+            gates, flops, clocks = explicit_clocks(cut, out / f"{task}.json")
             files.append(f"{task}: read_json {task}.json")
-        multiclock = max(clock_counts) > 1
+        multiclock = False
         report.append(f"gate model: load enable, {gates} gates before {flops} flop cells, "
-                      f"{max(clock_counts)} clocks")
+                      f"{clocks} clocks" + (", each an edge flag" if clocks > 1 else ""))
 
     sby = [
-        "[tasks]", "prove", "trial", "",
+        "[tasks]", "prove", "trial", "reach", "",
         "[options]",
         "prove: mode prove",
         f"prove: depth {args.depth}",
         "trial: mode bmc",
         f"trial: depth {args.trial_depth}",
+        "reach: mode cover",
+        "reach: depth 4",
         f"multiclock {'on' if multiclock else 'off'}",
         f"timeout {args.timeout}", "",
         "[engines]", "smtbmc yices", "",
@@ -362,7 +399,7 @@ def main():
     ]
     sby += files + ["prep -top power_miter", ""]
     if args.gate != "latch":
-        sby += ["[files]", str((out / "prove.json").resolve()), str((out / "trial.json").resolve())]
+        sby += ["[files]"] + [str((out / f"{task}.json").resolve()) for task in ("prove", "trial", "reach")]
     (out / "power_miter.sby").write_text("\n".join(sby) + "\n")
     (out / "registers.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report[:2]) + f", {len(untwinned)} without twin, {len(new_registers)} new")
