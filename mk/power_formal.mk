@@ -42,7 +42,8 @@ define power_formal_run
 	  --reference-rtl $(POWER_FORMAL_REFERENCE) --gated-rtl $(3) \
 	  --models $(POWER_FORMAL_MODELS) $($(1)_FORMAL) \
 	  $(if $(wildcard tests/power_formal/$(1).svh),--invariants tests/power_formal/$(1).svh) \
-	  --gate $(6) --depth $(5) --trial-depth $(5) --timeout $(POWER_FORMAL_BUDGET)
+	  --gate $(6) $(if $(filter enable,$(6)),--merge) --depth $(5) --trial-depth $(5) \
+	  --timeout $(POWER_FORMAL_BUDGET)
 	start=$$$$(date +%s); \
 	sby -f -d $(2)/job $(2)/power_miter.sby $(4) > $(2)/sby.log 2>&1; \
 	echo $$$$(( $$$$(date +%s) - start )) > $(2)/seconds

@@ -53,7 +53,7 @@ def elaborate(files, top, parameters, work):
     options = " ".join(f"-G {item}" for item in parameters)
     script.write_text(
         f"read_slang --allow-use-before-declare --top {top} {options} {' '.join(str(f) for f in files)}\n"
-        f"hierarchy -top {top}\nproc\nflatten\nwrite_json {netlist}\n")
+        f"hierarchy -top {top}\nproc\nflatten\nmemory_collect\nwrite_json {netlist}\n")
     result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"miter: {top} does not elaborate\n{result.stdout}{result.stderr}")
@@ -92,9 +92,11 @@ GATE_CELL = "sg13g2_slgcp_1"
 ENABLED = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffsr": "$dffsre"}
 
 
-def explicit_clocks(netlist_in, netlist_out):
+def explicit_clocks(netlist_in, netlist_out, twins=()):
     """Cuts the clock gates into load enables, and where the unit has several
-    clocks, makes each a per-tick edge flag on the global clock."""
+    clocks, makes each a per-tick edge flag on the global clock. Twin
+    registers given are merged into one, with their next values asserted
+    equal."""
     design = json.loads(netlist_in.read_text())
     module = design["modules"]["power_miter"]
     cells = module["cells"]
@@ -179,8 +181,86 @@ def explicit_clocks(netlist_in, netlist_out):
         if cell["connections"].get("CLK") == [global_clock]:
             cell["connections"]["CLK"] = [tick]
 
+    merged = merge_twins(module, twins, next_bit) if twins else 0
     netlist_out.write_text(json.dumps(design))
-    return len(gates), gated, len(clocks)
+    return len(gates), gated, len(clocks), merged
+
+
+def merge_twins(module, twins, next_bit):
+    """Lets each 3.0 twin register read release 2.1's flop, and asserts in
+    every tick that its next value equals 2.1's. With the state shared, the
+    unchanged logic of the two sides is the same netlist, and what is left
+    to prove is each gate's enable against 2.1's next-state logic."""
+    cells = module["cells"]
+    wanted = set(twins)
+    merges = []
+    for name, cell in cells.items():
+        if not name.startswith("$driver$reference.") or cell["type"] not in FLOP_TYPES | set(ENABLED.values()):
+            continue
+        register = INDEX.sub("", name.removeprefix("$driver$reference."))
+        twin = cells.get(name.replace("$driver$reference.", "$driver$gated.", 1))
+        if register not in wanted or twin is None:
+            continue
+        if (twin["connections"]["CLK"] != cell["connections"]["CLK"]
+                or len(twin["connections"]["Q"]) != len(cell["connections"]["Q"])):
+            continue
+        same_async = all(twin["connections"].get(port) == cell["connections"].get(port)
+                         for port in ("ARST", "ALOAD", "AD", "SET", "CLR"))
+        same_async &= all(twin["parameters"].get(key) == cell["parameters"].get(key)
+                          for key in ("ARST_VALUE", "ARST_POLARITY", "ALOAD_POLARITY"))
+        if same_async:
+            merges.append((name, cell, name.replace("$driver$reference.", "$driver$gated.", 1), twin))
+
+    # Rewire the 3.0 flops' outputs to 2.1's
+    alias = {}
+    for _, cell, _, twin in merges:
+        alias.update(zip(twin["connections"]["Q"], cell["connections"]["Q"]))
+    for cell in cells.values():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "output":
+                cell["connections"][port] = [alias.get(bit, bit) for bit in bits]
+    for _, _, twin_name, _ in merges:
+        del cells[twin_name]
+    for net in module["netnames"].values():
+        net["bits"] = [alias.get(bit, bit) for bit in net["bits"]]
+    for port in module["ports"].values():
+        port["bits"] = [alias.get(bit, bit) for bit in port["bits"]]
+
+    def new_bits(width):
+        nonlocal next_bit
+        next_bit += width
+        return list(range(next_bit - width, next_bit))
+
+    def next_value(name, cell):
+        width = len(cell["connections"]["Q"])
+        if "EN" not in cell["connections"]:
+            return cell["connections"]["D"]
+        if int(str(cell["parameters"]["EN_POLARITY"]), 2) != 1:
+            sys.exit(f"miter: {name} has an active-low load enable")
+        output = new_bits(width)
+        cells[f"$next${name}"] = {
+            "hide_name": 0, "type": "$mux", "attributes": {},
+            "parameters": {"WIDTH": width},
+            "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+            "connections": {"A": [alias.get(bit, bit) for bit in cell["connections"]["Q"]],
+                            "B": cell["connections"]["D"], "S": cell["connections"]["EN"], "Y": output}}
+        return output
+
+    for name, cell, twin_name, twin in merges:
+        width = len(cell["connections"]["Q"])
+        equal = new_bits(1)
+        cells[f"$twin_next${name}"] = {
+            "hide_name": 0, "type": "$eq", "attributes": {},
+            "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": width, "B_WIDTH": width, "Y_WIDTH": 1},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": next_value(name, cell), "B": next_value(twin_name, twin), "Y": equal}}
+        cells[f"$twin_check${name}"] = {
+            "hide_name": 0, "type": "$check", "attributes": {"src": f"next value of {name[8:]}"},
+            "parameters": {"ARGS_WIDTH": 0, "FLAVOR": "assert", "FORMAT": "", "PRIORITY": 0,
+                           "TRG_ENABLE": 0, "TRG_POLARITY": "", "TRG_WIDTH": 0},
+            "port_directions": {"A": "input", "ARGS": "input", "EN": "input", "TRG": "input"},
+            "connections": {"A": equal, "ARGS": [], "EN": ["1"], "TRG": []}}
+    return len(merges)
 
 
 def label(name):
@@ -201,8 +281,10 @@ def main():
     parser.add_argument("--exclude", action="append", default=[],
                         help="register left out of the twin list (regular expression)")
     parser.add_argument("--invariants", type=pathlib.Path,
-                        help="extra assertions, included in the miter with the twin list")
+                        help="the unit's own assumptions and helper invariants, included in the miter")
     parser.add_argument("--gate", choices=["enable", "latch"], default="enable")
+    parser.add_argument("--merge", action="store_true",
+                        help="share the twin registers' state, asserting their next values equal")
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--trial-depth", type=int, default=30)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -259,7 +341,7 @@ def main():
     for name in sorted(registers):
         if any(item.fullmatch(name) for item in excluded):
             left_out.append(name)
-        elif name in gated_names:
+        elif name in gated_names or INDEX.sub("", name) in gated_names:
             twins.append(name)
         else:
             untwinned.append(name)
@@ -339,10 +421,10 @@ def main():
               "  always_comb begin"]
     lines += [f"    twin_{label(name)}: assert (reference_twin_{index} == gated_twin_{index});"
               for index, name in enumerate(twins)]
-    lines += ["  end"]
+    lines += ["  end", "`endif", ""]
     if args.invariants:
-        lines.append(f'`include "{args.invariants.name}"')
-    lines += ["`endif", "", "endmodule", ""]
+        lines += [f'`include "{args.invariants.name}"', ""]
+    lines += ["endmodule", ""]
     (out / "power_miter.sv").write_text("\n".join(lines))
 
     report = [f"module {top}: {reference_bits} register bits in release 2.1, {gated_bits} in 3.0",
@@ -377,11 +459,14 @@ def main():
             result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
             if result.returncode != 0:
                 sys.exit(f"miter: the miter does not elaborate\n{result.stdout}{result.stderr}")
-            gates, flops, clocks = explicit_clocks(cut, out / f"{task}.json")
+            gates, flops, clocks, merged = explicit_clocks(
+                cut, out / f"{task}.json", twins if (task == "prove" and args.merge) else ())
             files.append(f"{task}: read_json {task}.json")
+            if task == "prove":
+                report.append(f"gate model: load enable, {gates} gates before {flops} flop cells, "
+                              f"{clocks} clocks" + (", each an edge flag" if clocks > 1 else ""))
+                report.append(f"twin flop cells merged: {merged}")
         multiclock = False
-        report.append(f"gate model: load enable, {gates} gates before {flops} flop cells, "
-                      f"{clocks} clocks" + (", each an edge flag" if clocks > 1 else ""))
 
     sby = [
         "[tasks]", "prove", "trial", "reach", "",
