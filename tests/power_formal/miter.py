@@ -13,7 +13,7 @@ FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$dffsr",
 MODULE_LINE = re.compile(r"^\s*module\s+(\w+)", re.M)
 INSTANCE_LINE = re.compile(r"^\s*(\w+)\s*(?:#\s*\(.*?\))?\s*(u_\w+)\s*\(", re.M)
 PROPERTY = re.compile(r"(\w+\s*:\s*)?\b(assert|assume|cover)\s+property\s*\(")
-INDEX = re.compile(r"(\[\d+\])+$")
+INDEX = re.compile(r"(\[\d+(?::\d+)?\])+$")
 
 
 def strip_properties(text):
