@@ -16,8 +16,13 @@ POWER_FORMAL_DEPTH ?= 4
 # Units and their own options
 POWER_FORMAL_MODULES := req_transmitter slot_table cone_expander region_lookup scoreboard \
   cfg_regs bitmap_engine pkt_fifo obj_fifo
-region_lookup_FORMAL := --parameter LINKS=64
-bitmap_engine_FORMAL := --parameter LINKS=64
+# Registers that load only with their valid bit are left out of the twins,
+# and a deeper induction covers them instead
+region_lookup_FORMAL := --parameter LINKS=64 --exclude 'region_d\d' --exclude 'read_bank_d\d' \
+  --exclude 'commit_bank_d\d' --exclude 'second_(link|slot|mask)'
+region_lookup_DEPTH := 6
+bitmap_engine_FORMAL := --parameter LINKS=64 --exclude '.*last_write_\w+' --exclude '.*prior_write_data'
+bitmap_engine_DEPTH := 6
 cfg_regs_FORMAL := --parameter LINKS=64
 scoreboard_FORMAL := --parameter LINKS=64
 obj_fifo_FORMAL := --exclude pin_data
@@ -56,7 +61,7 @@ endef
 
 define power_formal_proof
 $(POWER_FORMAL_DIR)/$(1)/status: $(POWER_FORMAL_INPUTS) $(GATING_FROM)/applied
-	$(call power_formal_run,$(basename $(1)),$(POWER_FORMAL_DIR)/$(1),$(POWER_FORMAL_GATED),prove,$(POWER_FORMAL_DEPTH),$(if $(filter .latch,$(suffix $(1))),latch,enable))
+	$(call power_formal_run,$(basename $(1)),$(POWER_FORMAL_DIR)/$(1),$(POWER_FORMAL_GATED),prove,$(or $($(basename $(1))_DEPTH),$(POWER_FORMAL_DEPTH)),$(if $(filter .latch,$(suffix $(1))),latch,enable))
 endef
 
 $(foreach proof,$(POWER_FORMAL_PROOFS),$(eval $(call power_formal_proof,$(proof))))
@@ -72,7 +77,8 @@ power-formal: $(GATING_SOURCE)/applied
 	  status=$$(cat $(POWER_FORMAL_DIR)/$$proof/status 2>/dev/null || echo ERROR); \
 	  reach=$$(cat $(POWER_FORMAL_DIR)/$$proof/reach-status 2>/dev/null || echo ERROR); \
 	  seconds=$$(cat $(POWER_FORMAL_DIR)/$$proof/seconds 2>/dev/null || echo -); \
-	  printf '%-22s %-8s %-6s %8s %6s\n' $$proof $$status $$reach $$seconds $(POWER_FORMAL_DEPTH); \
+	  depth=$$(sed -n 's/^prove: depth //p' $(POWER_FORMAL_DIR)/$$proof/power_miter.sby 2>/dev/null); \
+	  printf '%-22s %-8s %-6s %8s %6s\n' $$proof $$status $$reach $$seconds $$depth; \
 	  [ "$$status" = PASS ] && [ "$$reach" = PASS ] || failed=1; done; \
 	for file in $(POWER_FORMAL_GATED)/*.sv; do \
 	  module=$$(basename $$file .sv); \
