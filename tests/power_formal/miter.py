@@ -450,7 +450,7 @@ def main():
             files.append(f"{task}: {read} {define} --top power_miter {sources}")
         report.append("gate model: latch, every clock free on the global clock")
     else:
-        for task, define in (("prove", "-D TWINS"), ("trial", ""), ("reach", "")):
+        for task, define in (("prove", "-D TWINS"), ("trial", "")):
             cut = work / f"{task}_cut.json"
             script = work / f"{task}.ys"
             script.write_text(
@@ -466,6 +466,8 @@ def main():
                 report.append(f"gate model: load enable, {gates} gates before {flops} flop cells, "
                               f"{clocks} clocks" + (", each an edge flag" if clocks > 1 else ""))
                 report.append(f"twin flop cells merged: {merged}")
+        # The cover runs on the model that the proof uses
+        files.append("reach: read_json prove.json")
         multiclock = False
 
     sby = [
@@ -484,7 +486,7 @@ def main():
     ]
     sby += files + ["prep -top power_miter", ""]
     if args.gate != "latch":
-        sby += ["[files]"] + [str((out / f"{task}.json").resolve()) for task in ("prove", "trial", "reach")]
+        sby += ["[files]"] + [str((out / f"{task}.json").resolve()) for task in ("prove", "trial")]
     (out / "power_miter.sby").write_text("\n".join(sby) + "\n")
     (out / "registers.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report[:2]) + f", {len(untwinned)} without twin, {len(new_registers)} new")
