@@ -1,0 +1,496 @@
+#!/usr/bin/env python3
+"""Writes a formal miter of one module, release 2.1 against release 3.0."""
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+SUFFIX = "_r21"
+FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre",
+              "$sdff", "$sdffe", "$sdffce"}
+MODULE_LINE = re.compile(r"^\s*module\s+(\w+)", re.M)
+INSTANCE_LINE = re.compile(r"^\s*(\w+)\s*(?:#\s*\(.*?\))?\s*(u_\w+)\s*\(", re.M)
+PROPERTY = re.compile(r"(\w+\s*:\s*)?\b(assert|assume|cover)\s+property\s*\(")
+INDEX = re.compile(r"(\[\d+(?::\d+)?\])+$")
+
+
+def strip_properties(text):
+    """The text without its concurrent assertions, and how many there were."""
+    count = 0
+    while match := PROPERTY.search(text):
+        depth, position = 1, match.end()
+        while depth:
+            depth += {"(": 1, ")": -1}.get(text[position], 0)
+            position += 1
+        end = text.index(";", position) + 1
+        text = text[:match.start()] + text[end:]
+        count += 1
+    return text, count
+
+
+def module_files(rtl_dir, top):
+    """The files of top and of every module below it that the folder defines."""
+    defined = {}
+    for path in sorted(rtl_dir.glob("*.sv")):
+        for name in MODULE_LINE.findall(path.read_text()):
+            defined[name] = path
+    files, waiting = [], [top]
+    while waiting:
+        name = waiting.pop()
+        if name not in defined or defined[name] in files:
+            continue
+        files.append(defined[name])
+        waiting += [cell for cell, _ in INSTANCE_LINE.findall(defined[name].read_text())]
+    return files
+
+
+def elaborate(files, top, parameters, work):
+    """Ports and register names of top, from Yosys's flattened netlist."""
+    script = work / f"{top}.ys"
+    netlist = work / f"{top}.json"
+    options = " ".join(f"-G {item}" for item in parameters)
+    script.write_text(
+        f"read_slang --allow-use-before-declare --top {top} {options} {' '.join(str(f) for f in files)}\n"
+        f"hierarchy -top {top}\nproc\nflatten\nmemory_collect\nwrite_json {netlist}\n")
+    result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"miter: {top} does not elaborate\n{result.stdout}{result.stderr}")
+    module = json.loads(netlist.read_text())["modules"][top]
+
+    ports = {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
+
+    # The front end names each register's flop cells after its variable,
+    # with an index where it drives the variable in slices
+    register_bits, words, unnamed = {}, [], 0
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] in ("$mem", "$mem_v2"):
+            memory = cell["parameters"]["MEMID"].removeprefix("\\")
+            offset = int(cell["parameters"]["OFFSET"], 2)
+            words += [(f"{memory}[{index}]", int(cell["parameters"]["WIDTH"], 2))
+                      for index in range(offset, offset + int(cell["parameters"]["SIZE"], 2))]
+            continue
+        if cell["type"] not in FLOP_TYPES:
+            continue
+        name = INDEX.sub("", cell_name.removeprefix("$driver$"))
+        if not cell_name.startswith("$driver$") or name not in module["netnames"]:
+            unnamed += len(cell["connections"]["Q"])
+            continue
+        register_bits.setdefault(name, set()).update(cell["connections"]["Q"])
+    widths = {name: len(module["netnames"][name]["bits"]) for name in register_bits}
+    widths.update(words)
+    registers = sorted(widths)
+    partial = [name for name in registers
+               if name in register_bits and register_bits[name] != set(module["netnames"][name]["bits"])]
+    flop_bits = sum(len(cell["connections"]["Q"]) for cell in module["cells"].values()
+                    if cell["type"] in FLOP_TYPES)
+    return ports, widths, set(module["netnames"]) | set(widths), flop_bits, (unnamed, partial)
+
+
+GATE_CELL = "sg13g2_slgcp_1"
+ENABLED = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffsr": "$dffsre"}
+
+
+def explicit_clocks(netlist_in, netlist_out, twins=()):
+    """Cuts the clock gates into load enables, and where the unit has several
+    clocks, makes each a per-tick edge flag on the global clock. Twin
+    registers given are merged into one, with their next values asserted
+    equal."""
+    design = json.loads(netlist_in.read_text())
+    module = design["modules"]["power_miter"]
+    cells = module["cells"]
+    next_bit = 1 + max(bit for net in module["netnames"].values()
+                       for bit in net["bits"] if isinstance(bit, int))
+
+    def gate_cell(kind, name, a, b):
+        nonlocal next_bit
+        cells[f"$enable${name}"] = {
+            "hide_name": 0, "type": kind, "attributes": {},
+            "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": [a], "B": [b], "Y": [next_bit]}}
+        next_bit += 1
+        return next_bit - 1
+
+    def load_on(name, cell, clock, enable):
+        if cell["type"] in ENABLED:
+            cell["type"] = ENABLED[cell["type"]]
+            cell["parameters"]["EN_POLARITY"] = 1
+            cell["port_directions"]["EN"] = "input"
+        elif cell["type"] in ENABLED.values():
+            if int(str(cell["parameters"]["EN_POLARITY"]), 2) != 1:
+                sys.exit(f"miter: {name} has an active-low load enable")
+            enable = gate_cell("$and", name, cell["connections"]["EN"][0], enable)
+        else:
+            sys.exit(f"miter: {name} ({cell['type']}) has no load-enable form")
+        if int(str(cell["parameters"]["CLK_POLARITY"]), 2) != 1:
+            sys.exit(f"miter: {name} takes a falling edge")
+        cell["connections"]["CLK"] = [clock]
+        cell["connections"]["EN"] = [enable]
+
+    def reaches_only_clock_pins(bits, what):
+        for name, cell in cells.items():
+            for port, connected in cell["connections"].items():
+                if (port != "CLK" and cell["port_directions"].get(port) == "input"
+                        and set(connected) & bits):
+                    sys.exit(f"miter: {what} reaches {name}.{port}")
+        for name, port in module["ports"].items():
+            if port["direction"] == "output" and set(port["bits"]) & bits:
+                sys.exit(f"miter: {what} reaches output {name}")
+
+    # Clock gates
+    gates = {}
+    for name, cell in list(cells.items()):
+        if cell["type"] == GATE_CELL:
+            ports = cell["connections"]
+            enable = gate_cell("$or", name, ports["GATE"][0], ports["SCE"][0])
+            module["netnames"][f"{name}.enable"] = {"hide_name": 0, "bits": [enable], "attributes": {}}
+            gates[ports["GCLK"][0]] = (ports["CLK"][0], enable)
+            del cells[name]
+    reaches_only_clock_pins(set(gates), "a gated clock")
+    gated = 0
+    for name, cell in list(cells.items()):
+        clock = cell["connections"].get("CLK", [None])[0]
+        if clock in gates:
+            load_on(name, cell, *gates[clock])
+            gated += 1
+
+    # Clocks as edge flags
+    # The front end leaves the undriven global clock as a constant, which
+    # later passes would take for a clock that never ticks. The solver in
+    # turn fixes the value of any input that clocks a flop, so a clock that
+    # is also an edge flag would never rise. Every flop of a unit with
+    # several clocks therefore moves to a new input that only ticks, and each
+    # unit clock becomes the load enable of its flops.
+    global_clock = module["netnames"]["global_clock"]["bits"][0]
+    clocks = {cell["connections"]["CLK"][0] for cell in cells.values()
+              if "CLK" in cell["connections"]} - {global_clock}
+    tick = min(clocks)
+    if len(clocks) > 1:
+        reaches_only_clock_pins(clocks, "a clock")
+        tick = next_bit
+        next_bit += 1
+        module["ports"]["global_tick"] = {"direction": "input", "bits": [tick]}
+        module["netnames"]["global_tick"] = {"hide_name": 0, "bits": [tick], "attributes": {}}
+        for name, cell in list(cells.items()):
+            clock = cell["connections"].get("CLK", [None])[0]
+            if clock in clocks:
+                load_on(name, cell, tick, clock)
+    for cell in cells.values():
+        if cell["connections"].get("CLK") == [global_clock]:
+            cell["connections"]["CLK"] = [tick]
+
+    merged = merge_twins(module, twins, next_bit) if twins else 0
+    netlist_out.write_text(json.dumps(design))
+    return len(gates), gated, len(clocks), merged
+
+
+def merge_twins(module, twins, next_bit):
+    """Lets each 3.0 twin register read release 2.1's flop, and asserts in
+    every tick that its next value equals 2.1's. With the state shared, the
+    unchanged logic of the two sides is the same netlist, and what is left
+    to prove is each gate's enable against 2.1's next-state logic."""
+    cells = module["cells"]
+    wanted = set(twins)
+    merges = []
+    for name, cell in cells.items():
+        if not name.startswith("$driver$reference.") or cell["type"] not in FLOP_TYPES | set(ENABLED.values()):
+            continue
+        register = INDEX.sub("", name.removeprefix("$driver$reference."))
+        twin = cells.get(name.replace("$driver$reference.", "$driver$gated.", 1))
+        if register not in wanted or twin is None:
+            continue
+        if (twin["connections"]["CLK"] != cell["connections"]["CLK"]
+                or len(twin["connections"]["Q"]) != len(cell["connections"]["Q"])):
+            continue
+        same_async = all(twin["connections"].get(port) == cell["connections"].get(port)
+                         for port in ("ARST", "ALOAD", "AD", "SET", "CLR"))
+        same_async &= all(twin["parameters"].get(key) == cell["parameters"].get(key)
+                          for key in ("ARST_VALUE", "ARST_POLARITY", "ALOAD_POLARITY"))
+        if same_async:
+            merges.append((name, cell, name.replace("$driver$reference.", "$driver$gated.", 1), twin))
+
+    # Rewire the 3.0 flops' outputs to 2.1's
+    alias = {}
+    for _, cell, _, twin in merges:
+        alias.update(zip(twin["connections"]["Q"], cell["connections"]["Q"]))
+    for cell in cells.values():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "output":
+                cell["connections"][port] = [alias.get(bit, bit) for bit in bits]
+    for _, _, twin_name, _ in merges:
+        del cells[twin_name]
+    for net in module["netnames"].values():
+        net["bits"] = [alias.get(bit, bit) for bit in net["bits"]]
+    for port in module["ports"].values():
+        port["bits"] = [alias.get(bit, bit) for bit in port["bits"]]
+
+    def new_bits(width):
+        nonlocal next_bit
+        next_bit += width
+        return list(range(next_bit - width, next_bit))
+
+    def next_value(name, cell):
+        width = len(cell["connections"]["Q"])
+        if "EN" not in cell["connections"]:
+            return cell["connections"]["D"]
+        if int(str(cell["parameters"]["EN_POLARITY"]), 2) != 1:
+            sys.exit(f"miter: {name} has an active-low load enable")
+        output = new_bits(width)
+        cells[f"$next${name}"] = {
+            "hide_name": 0, "type": "$mux", "attributes": {},
+            "parameters": {"WIDTH": width},
+            "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+            "connections": {"A": [alias.get(bit, bit) for bit in cell["connections"]["Q"]],
+                            "B": cell["connections"]["D"], "S": cell["connections"]["EN"], "Y": output}}
+        return output
+
+    for name, cell, twin_name, twin in merges:
+        width = len(cell["connections"]["Q"])
+        equal = new_bits(1)
+        cells[f"$twin_next${name}"] = {
+            "hide_name": 0, "type": "$eq", "attributes": {},
+            "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": width, "B_WIDTH": width, "Y_WIDTH": 1},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": next_value(name, cell), "B": next_value(twin_name, twin), "Y": equal}}
+        cells[f"$twin_check${name}"] = {
+            "hide_name": 0, "type": "$check", "attributes": {"src": f"next value of {name[8:]}"},
+            "parameters": {"ARGS_WIDTH": 0, "FLAVOR": "assert", "FORMAT": "", "PRIORITY": 0,
+                           "TRG_ENABLE": 0, "TRG_POLARITY": "", "TRG_WIDTH": 0},
+            "port_directions": {"A": "input", "ARGS": "input", "EN": "input", "TRG": "input"},
+            "connections": {"A": equal, "ARGS": [], "EN": ["1"], "TRG": []}}
+    return len(merges)
+
+
+def label(name):
+    return re.sub(r"\W+", "_", name).strip("_")
+
+
+def reference_path(name):
+    return "reference." + name
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--module", required=True)
+    parser.add_argument("--reference-rtl", required=True, type=pathlib.Path)
+    parser.add_argument("--gated-rtl", required=True, type=pathlib.Path)
+    parser.add_argument("--models", nargs="+", required=True, type=pathlib.Path)
+    parser.add_argument("--parameter", action="append", default=[])
+    parser.add_argument("--exclude", action="append", default=[],
+                        help="register left out of the twin list (regular expression)")
+    parser.add_argument("--invariants", type=pathlib.Path,
+                        help="the unit's own assumptions and helper invariants, included in the miter")
+    parser.add_argument("--gate", choices=["enable", "latch"], default="enable")
+    parser.add_argument("--merge", action="store_true",
+                        help="share the twin registers' state, asserting their next values equal")
+    parser.add_argument("--depth", type=int, default=4)
+    parser.add_argument("--trial-depth", type=int, default=30)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    top = args.module
+    out = args.out
+    (out / "reference").mkdir(parents=True, exist_ok=True)
+    (out / "gated").mkdir(parents=True, exist_ok=True)
+    (out / "elaborate").mkdir(parents=True, exist_ok=True)
+
+    # Release 2.1 copy, every module renamed
+    reference_sources = module_files(args.reference_rtl, top)
+    renamed = set()
+    for path in reference_sources:
+        renamed.update(MODULE_LINE.findall(path.read_text()))
+    pattern = re.compile(r"\b(" + "|".join(sorted(renamed)) + r")\b")
+    # The RTL's own concurrent assertions are left out on both sides. Some
+    # state rules for the inputs, which the miter leaves free.
+    properties = 0
+    reference_files = []
+    for path in reference_sources:
+        copy = out / "reference" / path.name
+        text, count = strip_properties(path.read_text())
+        copy.write_text(pattern.sub(lambda match: match.group(1) + SUFFIX, text))
+        reference_files.append(copy)
+        properties += count
+
+    gated_files = []
+    for path in module_files(args.gated_rtl, top):
+        copy = out / "gated" / path.name
+        text, count = strip_properties(path.read_text())
+        copy.write_text(text)
+        gated_files.append(copy)
+        properties += count
+
+    models = [path.resolve() for path in args.models]
+    work = out / "elaborate"
+    reference_ports, registers, _, reference_bits, (unnamed, partial) = elaborate(
+        reference_files + models, top + SUFFIX, args.parameter, work)
+    gated_ports, gated_registers, gated_names, gated_bits, _ = elaborate(
+        gated_files + models, top, args.parameter, work)
+
+    # Ports: 3.0 adds test_enable and nothing else
+    extra = set(gated_ports) - set(reference_ports)
+    if extra != {"test_enable"} or any(gated_ports[name] != port
+                                       for name, port in reference_ports.items()):
+        sys.exit(f"miter: ports of {top} differ beyond test_enable: "
+                 f"{sorted(set(gated_ports) ^ set(reference_ports))}")
+
+    excluded = [re.compile(item) for item in args.exclude]
+    twins, untwinned, left_out = [], [], []
+    for name in sorted(registers):
+        if any(item.fullmatch(name) for item in excluded):
+            left_out.append(name)
+        elif name in gated_names or INDEX.sub("", name) in gated_names:
+            twins.append(name)
+        else:
+            untwinned.append(name)
+    new_registers = sorted(name for name in gated_registers if name not in registers)
+
+    inputs = [(name, width) for name, (direction, width) in reference_ports.items()
+              if direction == "input"]
+    outputs = [(name, width) for name, (direction, width) in reference_ports.items()
+               if direction == "output"]
+    resets = [name for name, width in inputs if re.search(r"(^|_)rst_n$", name)]
+    parameters = ", ".join(f".{item.split('=')[0]}({item.split('=')[1]})" for item in args.parameter)
+    parameters = f" #({parameters})" if parameters else ""
+
+    def declare(width):
+        return f"[{width - 1}:0] " if width > 1 else ""
+
+    lines = [f"// Release 2.1 and release 3.0 {top} on the same inputs, test enable low",
+             "module power_miter ("]
+    lines.append(",\n".join(f"  input logic {declare(width)}{name}" for name, width in inputs))
+    lines += [");", ""]
+    for name, width in outputs:
+        lines.append(f"  logic {declare(width)}reference_{name};")
+        lines.append(f"  logic {declare(width)}gated_{name};")
+    lines.append("")
+    for side, module in (("reference", top + SUFFIX), ("gated", top)):
+        connections = [f"    .{name} ({name})" for name, _ in inputs]
+        if side == "gated":
+            connections.append("    .test_enable (1'b0)")
+        connections += [f"    .{name} ({side}_{name})" for name, _ in outputs]
+        lines.append(f"  {module}{parameters} {side} (")
+        lines.append(",\n".join(connections))
+        lines += ["  );", ""]
+
+    # Twins as bit vectors, since a typedef of the module may differ on the two sides
+    lines.append("  // Twin registers")
+    for index, name in enumerate(twins):
+        width = registers[name]
+        lines.append(f"  logic {declare(width)}reference_twin_{index}, gated_twin_{index};")
+        lines.append(f"  assign reference_twin_{index} = {{>>{{reference.{name}}}}};")
+        lines.append(f"  assign gated_twin_{index} = {{>>{{gated.{name}}}}};")
+    lines.append("")
+
+    lines += [
+        "  // Start",
+        "  // Every reset input is asserted in the first tick. Registers without a",
+        "  // reset start equal on both sides, and the gate latches start free.",
+        "  (* gclk *) logic global_clock;",
+        "  logic start = 1'b1;",
+        "",
+        "  always_ff @(posedge global_clock) begin",
+        "    start <= 1'b0;",
+        "  end",
+        "",
+        "  always_comb begin",
+        "    if (start) begin",
+    ]
+    lines += [f"      assume (!{name});" for name in resets]
+    lines += [f"      assume (reference_twin_{index} == gated_twin_{index});"
+              for index in range(len(twins))]
+    released = " && ".join(["!start"] + resets)
+    reference_state = "{" + ", ".join(f"reference_twin_{index}" for index in range(len(twins))) + "}"
+    gated_state = "{" + ", ".join(f"gated_twin_{index}" for index in range(len(twins))) + "}"
+    lines += ["    end", "  end", "",
+              "  // Both sides must be seen to load after the reset, or every proof below",
+              "  // would hold for want of a trace.",
+              f"  logic [$bits({reference_state})-1:0] reference_last, gated_last;", "",
+              "  always_ff @(posedge global_clock) begin",
+              f"    reference_last <= {reference_state};",
+              f"    gated_last <= {gated_state};",
+              "  end", "",
+              "  always_comb begin",
+              f"    reference_loads: cover ({released} && {reference_state} != reference_last);",
+              f"    gated_loads: cover ({released} && {gated_state} != gated_last);",
+              "  end", "", "  // Outputs", "  always_comb begin"]
+    lines += [f"    output_{name}: assert (reference_{name} == gated_{name});" for name, _ in outputs]
+    lines += ["  end", "", "  // Twins equal, the helper invariants of the induction", "`ifdef TWINS",
+              "  always_comb begin"]
+    lines += [f"    twin_{label(name)}: assert (reference_twin_{index} == gated_twin_{index});"
+              for index, name in enumerate(twins)]
+    lines += ["  end", "`endif", ""]
+    if args.invariants:
+        lines += [f'`include "{args.invariants.name}"', ""]
+    lines += ["endmodule", ""]
+    (out / "power_miter.sv").write_text("\n".join(lines))
+
+    report = [f"module {top}: {reference_bits} register bits in release 2.1, {gated_bits} in 3.0",
+              f"twins asserted equal: {len(twins)}",
+              f"concurrent assertions of the RTL left out: {properties}"]
+    report += [f"  left out: {name}" for name in left_out]
+    report += [f"  no twin in 3.0: {name}" for name in untwinned]
+    report += [f"  new in 3.0: {name}" for name in new_registers]
+    report += [f"  driven in parts: {name}" for name in partial]
+    if unnamed:
+        report.append(f"  register bits without a name: {unnamed}")
+
+    sources = " ".join(str(path.resolve()) for path in reference_files + gated_files + models)
+    sources += f" {(out / 'power_miter.sv').resolve()}"
+    include = f"-I {args.invariants.resolve().parent}" if args.invariants else ""
+    read = f"read_slang --allow-use-before-declare {include}"
+    files, multiclock = [], True
+
+    # Gate models: the kit's latch on the global clock, or the gate cut out and
+    # its enable moved to the load enable of every flop behind it
+    if args.gate == "latch":
+        for task, define in (("prove", "-D TWINS"), ("trial", ""), ("reach", "")):
+            files.append(f"{task}: {read} {define} --top power_miter {sources}")
+        report.append("gate model: latch, every clock free on the global clock")
+    else:
+        for task, define in (("prove", "-D TWINS"), ("trial", "")):
+            cut = work / f"{task}_cut.json"
+            script = work / f"{task}.ys"
+            script.write_text(
+                f"{read} {define} --blackboxed-module {GATE_CELL} --top power_miter {sources}\n"
+                f"hierarchy -top power_miter\nproc\nflatten\nmemory\nwrite_json {cut}\n")
+            result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
+            if result.returncode != 0:
+                sys.exit(f"miter: the miter does not elaborate\n{result.stdout}{result.stderr}")
+            gates, flops, clocks, merged = explicit_clocks(
+                cut, out / f"{task}.json", twins if (task == "prove" and args.merge) else ())
+            files.append(f"{task}: read_json {task}.json")
+            if task == "prove":
+                report.append(f"gate model: load enable, {gates} gates before {flops} flop cells, "
+                              f"{clocks} clocks" + (", each an edge flag" if clocks > 1 else ""))
+                report.append(f"twin flop cells merged: {merged}")
+        # The cover runs on the model that the proof uses
+        files.append("reach: read_json prove.json")
+        multiclock = False
+
+    sby = [
+        "[tasks]", "prove", "trial", "reach", "",
+        "[options]",
+        "prove: mode prove",
+        f"prove: depth {args.depth}",
+        "trial: mode bmc",
+        f"trial: depth {args.trial_depth}",
+        "reach: mode cover",
+        "reach: depth 4",
+        f"multiclock {'on' if multiclock else 'off'}",
+        f"timeout {args.timeout}", "",
+        "[engines]", "smtbmc yices", "",
+        "[script]",
+    ]
+    sby += files + ["prep -top power_miter", ""]
+    if args.gate != "latch":
+        sby += ["[files]"] + [str((out / f"{task}.json").resolve()) for task in ("prove", "trial")]
+    (out / "power_miter.sby").write_text("\n".join(sby) + "\n")
+    (out / "registers.txt").write_text("\n".join(report) + "\n")
+    print("\n".join(report[:2]) + f", {len(untwinned)} without twin, {len(new_registers)} new")
+
+
+if __name__ == "__main__":
+    main()
