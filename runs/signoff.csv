@@ -109,6 +109,29 @@ padma_rrc64-fill,setup_slack_ns,0.517011
 padma_rrc64-fill,synth_cells,42396
 padma_rrc64-fill,timed_endpoints,66160
 padma_rrc64-fill,wire_length_um,3.28087e+06
+padma_rrc64-power,bench_crossings_per_object,1
+padma_rrc64-power,bench_cycles,115966
+padma_rrc64-power,bench_idle_end_ns,964453
+padma_rrc64-power,bench_idle_start_ns,958453
+padma_rrc64-power,bench_lookups_per_cycle,1
+padma_rrc64-power,bench_req_cycles_per_packet,4
+padma_rrc64-power,bench_sustained_end_ns,918972
+padma_rrc64-power,bench_sustained_start_ns,901507
+padma_rrc64-power,bench_updates_per_cycle,2
+padma_rrc64-power,cell_area_um2,958417
+padma_rrc64-power,core_area_um2,4.15536e+06
+padma_rrc64-power,die_area_um2,7.84e+06
+padma_rrc64-power,excepted_endpoints,1160
+padma_rrc64-power,exceptions,34
+padma_rrc64-power,hold_slack_ns,0.036366
+padma_rrc64-power,max_delays_ns,8.3167
+padma_rrc64-power,period_ns,8.3167
+padma_rrc64-power,power_mw,61.5161
+padma_rrc64-power,setup_slack_ns,0.431423
+padma_rrc64-power,standard_cell_power_mw,19.8886
+padma_rrc64-power,synth_cells,44360
+padma_rrc64-power,timed_endpoints,67249
+padma_rrc64-power,wire_length_um,3.70239e+06
 padma_rrc64-slots,bench_crossings_per_object,1
 padma_rrc64-slots,bench_cycles,115960
 padma_rrc64-slots,bench_idle_end_ns,964403
