@@ -72,7 +72,7 @@ region lookup              3.717        1.670
 cone expander              3.368        0.534
 object FIFO                1.046        0.558
 packet FIFO                0.814        0.658
-others                     0.823        0.823
+others                     0.823        0.822
 =========================  ===========  ===========
 
 The bitmap engine is now the largest unit, because its pipeline loads on
