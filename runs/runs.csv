@@ -28,3 +28,6 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 031-release-1.2-fill,signoff (padma_rrc-fill) in the work tree,48,0.466,0.000,0.024,as release 1.1,0,849321,47086,"crossing GatPoly fill on release 1.1: GatPoly 17.36% global (1.1: 18.17%); extra rules on a 48-link GDS for the first time, 863 rules 0 markers; comparison and failing trial; record written; make handoff RELEASE=1.2 17 views equal 1.1's"
 032-release-1.2,signoff (all six levels),48 and 64,0.466 (48) / 0.517 (64),0.000,0.024 (48) / 0.044 (64),as releases 1.1 and 2.1,0,849321 / 910457,47086 / 51430,"clean clone of c01de3d, 99 min, 20 GB; two side lanes put three sign-off runs at once and the kernel killed padma_rrc-crc and padma_rrc64-fill (43 passed, 2 failed); both passed when run again alone; SIGNOFF PASS on all six; own checks 39 of 39; five earlier GDS equal their digests; make handoff RELEASE=1.2 17 views equal 1.1's; one side lane since (7d45d60)"
 033-gating-estimate,idle-power in OpenROAD's timer and make gating-estimate (padma_rrc64-slots),64,n/a,n/a,n/a,n/a,n/a,910457,51430,"idle-power check moved to OpenROAD's timer: release 2.1 58.341 mW sustained, 2.140 mW idle, 3.67% (layout tool 40.108 mW, 3.82%); failing inputs seen (sim status, missing report, unparsed line); estimate of release 3.0 from load-enables and a probe of 2.1's RTL: 253 gates over 6211 bits, 23.8 mW standard cells against 35.0 (19.0 if the tree above the leaves shrinks too), idle 9.0% of it; make stage-power on release 2.0's stages: 47.73 mW at placement without a tree, 54.41 mW after the clock tree, 4.2 mW of clock wires under the extracted 58.34"
+034-gating-rtl,RTL: locked bench, side by side and module comparisons (padma_rrc64-power),64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"248 register clock gates over 7,300 of 8,143 bits; locked bench 19 of 19; side by side 16 of 16 runs equal, trial differs in 7; four-state netlist X lock found and mended with a per-unit in-reset flop"
+035-gating-layout,layout to GDS (padma_rrc64-power),64,0.431,0.000,0.036,75 tracks on 64 edges (detailed route 0 violations),0,958417,56214,"gates moved only when over 40 um outside their registers' box (22 of 248); 2,896 gated-tree buffers; core_clk insertion 3.020 ns, skew 0.389 ns; route repair margin 25%; power 14.02 mW at placement, 17.50 mW after the tree"
+036-release-3.0-signoff,signoff --record (padma_rrc64-power) in the work tree,64,0.431,0.000,0.036,as run 035,0,958417,56214,"standard cells 19.89 mW (2.1: 58.39), macros 14.12, pads 27.50, chip 61.52 mW; goals pass; drc with the extra rules 0 markers; mutants 24 of 30 (bar 26), listed; idle 10.87%"
