@@ -12,7 +12,23 @@ macros, a 120.24 MHz core clock, and the modes func, shift and capture.
 Release 2.2's GDS is the one to hand off for the 64-link product: it is
 release 2.1 with a front-end fill that passes the kit's full DRC rule set.
 Release 1.2's, release 1.1 with the same fill, is the one for the 48-link
-line.
+line. Release 3.0 is release 2.1's function laid out again with register
+clock gates: standard-cell power falls from 58.39 to 19.89 mW while the
+workload is sustained, and the chip's from 99.96 to 61.52 mW. Its level
+signs off on every item but the mutant bar, which is listed (below).
+
+![Routed layout of release 3.0](doc/layout-3.0.png)
+
+The picture is release 3.0's routed chip from run 036's layout (`make
+gating-doc-picture`), on release 2.0's floorplan, with the standard cells
+coloured by unit.
+
+![Register clock gates of release 3.0](doc/clock-gates-3.0.png)
+
+The 248 register clock gates (red circles) and their routed clock trees
+(`make gating-clock-picture`, same layout). Each gate stands among its
+registers, and every gate drives a buffer tree with at most 8 sinks on a
+leaf net.
 
 ![Routed layout of release 2.0](doc/layout-2.0.png)
 
@@ -63,34 +79,41 @@ clone of the release 2.0 commit, which rebuilt and signed off all three
 levels, the release 2.1 column from run 024, the same on the release
 2.1 commit for all four levels, and the release 2.2 column from run 026, the
 same on the release 2.2 commit for all five. Release 2.2's database is
-release 2.1's, so its figures are release 2.1's except for the GDS. Timing is sign-off's, with extracted parasitics, 5% OCV and the
+release 2.1's, so its figures are release 2.1's except for the GDS. The release
+3.0 column comes from run 036, the level's recording sign-off run in the
+work tree, and run 037 repeated it from a clean clone with the other six
+levels. Timing is sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty.
 
-| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | release 1.2 (run 032) | release 2.0 (run 021) | release 2.1 (run 024) | release 2.2 (run 026) | |
-|---|---|---|---|---|---|---|---|---|
-| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | same | +0.517 ns worst | same | same | met |
-| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | same | +0.044 ns worst (fast) | same | same | met |
-| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | same | +0.517 ns setup (slow), +0.414 ns hold (fast) | same | same | met |
-| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | same | 0.357 ns worst (core_clk in func and shift, slow); OCC registers 0.085 ns (slow), 0.253 ns (fast) | same | same | met |
-| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | same | 2.545 ns core_clk, 1.875 ns req_clk (slow) | same | same | met |
-| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | same | 3.82% (1.53 of 40.11 mW, typical corner) | 3.82% (1.53 of 40.11 mW) | same | met |
-| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | same | pass | pass | same | met |
-| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | same | same die and core, 44.3% utilization | same | same | met |
-| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 |  | sign-off routing check pass, detailed route 0 violations | same | same | sign-off routing check pass, detailed route 0 violations, global route 1 track over the reserve (release 1.0: 1,299) | same, and 0 violations after the ECO | same | met |
-| static IR drop per rail | <= 3% | 0.24% | same | same | 0.24% | 0.24% | same | met |
-| crossings per object (object bus) | <= 1.0 | 1.0 | same | same | 1.0 | 1.0 | same | met |
-| region lookups per core cycle | >= 1.0 | 1.0 | same | same | 1.0 | 1.0 | same | met |
-| bitmap updates per core cycle | >= 2.0 | 2.0 | same | same | 2.0 | 2.0 | same | met |
-| req_clk cycles per packet | <= 4.0 | 4.0 | same | same | 4.0 | 4.0 | same | met |
-| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass, the kit's extra rules on | pass, pass (fine Metal2 and Metal3 fill) | pass, pass | pass, pass | met |
-| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% with the new reset and commit cases | 99.4%, 98.4% at 64 links | 99.4%, 98.4% with the slot-full case | same | met |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20; the five survivors read against the specification (run 029) | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | same | met |
-| standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | same | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | 41,080 logic cells in the patched synthesis; 51,430 placed, 3 of the spare gates now used | same | met |
-| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 |  | 0, 0, 0 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | met |
-| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) |  | 2 (two gates swapped in place), 7 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | met |
-| ECO on release 2.0: cells added, removed, moved and resized | 0 each |  |  |  |  | 0, 0, 0, 0 | no [frozen] table; DEF byte-identical to 2.1's | met |
-| ECO on release 2.0: nets rerouted | at most 9, the stage's plan (run 022) |  |  |  |  | 9 | no [frozen] table; DEF byte-identical to 2.1's | met |
-| kit's extra DRC rules (sign-off leaves them out of a release run above 10,000 cells; ran once on release 2.1, on every run of releases 1.2 and 2.2) | no violation (release 2.1: in the ECO's wires) |  |  | none; 0 markers, the first run on a 48-link GDS (run 031) |  | none in the ECO's wires; 23,832 GFil.j in the Activ and GatPoly fill, the same as release 2.0's (run 023) | none; GFil.j 0 with the crossing GatPoly pattern (sign-off drc of `padma_rrc64-fill`) | met in 2.2, listed in 2.1 |
+| target | limit | release 1.0 (run 018) | release 1.1 (run 019) | release 1.2 (run 032) | release 2.0 (run 021) | release 2.1 (run 024) | release 2.2 (run 026) | release 3.0 (run 036) | |
+|---|---|---|---|---|---|---|---| --- |---|
+| setup, func, shift and capture, slow corner (1.08 V, 125 C) | slack >= 0 | +0.466 ns worst | same | same | +0.517 ns worst | same | same | +0.431 ns worst | met |
+| hold, all three modes, slow and fast corners | slack >= 0 | +0.024 ns worst (fast) | same | same | +0.044 ns worst (fast) | same | same | +0.036 ns worst (fast) | met |
+| request bus at the pads: 5.6 ns setup, 1.0 ns hold against `req_clk_out` | slack >= 0 | +0.462 ns setup (slow), +0.471 ns hold (fast) | same | same | +0.517 ns setup (slow), +0.414 ns hold (fast) | same | same | port budgets pass (sign-off slack) | met |
+| skew within each clock group, the OCC registers included | <= 0.6 ns | 0.374 ns worst (core_clk in shift, slow); OCC registers 0.075 ns (slow), 0.251 ns (fast) | same | same | 0.357 ns worst (core_clk in func and shift, slow); OCC registers 0.085 ns (slow), 0.253 ns (fast) | same | same | 0.389 ns worst (core_clk in func and capture, slow), counted through the register gates | met |
+| insertion, core_clk and req_clk pads to flops and macro clock pins | <= 3.5 ns | 2.723 ns core_clk, 1.819 ns req_clk (slow) | same | same | 2.545 ns core_clk, 1.875 ns req_clk (slow) | same | same | 3.020 ns core_clk, 2.637 ns req_clk (slow), through the register gates | met |
+| idle standard-cell power against sustained workload | <= 15% | 3.83% (1.53 of 40.04 mW, typical corner) | same | same | 3.82% (1.53 of 40.11 mW, typical corner) | 3.82% (1.53 of 40.11 mW) | same | 10.87% (2.14 of 19.72 mW, OpenROAD's timer) | met |
+| OCC simulation: two functional-rate pulses per capture request, none in shift, unbroken clock in func | pass | pass, 8 requests on each OCC | same | same | pass | pass | same | pass | met |
+| utilization and die | 53% square core unless the pad ring sets a larger die; die goal 7,840,000 um2 | die 2800 um square (7,840,000 um2), set by the 27 east pads; core 2040 um square, 42.8% utilization | same | same | same die and core, 44.3% utilization | same | same | same die and core, 45.4% utilization | met |
+| signal routing on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 |  | sign-off routing check pass, detailed route 0 violations | same | same | sign-off routing check pass, detailed route 0 violations, global route 1 track over the reserve (release 1.0: 1,299) | same, and 0 violations after the ECO | same | sign-off routing check pass, detailed route 0 violations, global route 75 tracks of overflow | met |
+| static IR drop per rail | <= 3% | 0.24% | same | same | 0.24% | 0.24% | same | 0.54% at the sustained window's power | met |
+| crossings per object (object bus) | <= 1.0 | 1.0 | same | same | 1.0 | 1.0 | same | 1.0 | met |
+| region lookups per core cycle | >= 1.0 | 1.0 | same | same | 1.0 | 1.0 | same | 1.0 | met |
+| bitmap updates per core cycle | >= 2.0 | 2.0 | same | same | 2.0 | 2.0 | same | 2.0 | met |
+| req_clk cycles per packet | <= 4.0 | 4.0 | same | same | 4.0 | 4.0 | same | 4.0 | met |
+| DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass, the kit's extra rules on | pass, pass (fine Metal2 and Metal3 fill) | pass, pass | pass, pass | pass, pass, the kit's extra rules on | met |
+| testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% with the new reset and commit cases | 99.4%, 98.4% at 64 links | 99.4%, 98.4% with the slot-full case | same | 99.5%, 98.6% | met |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20; the five survivors read against the specification (run 029) | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | same | 24 of 30, 20 of 20 with the extra bench; listed | met to release 2.2; not met in 3.0 (listed) |
+| standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | same | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | 41,080 logic cells in the patched synthesis; 51,430 placed, 3 of the spare gates now used | same | 44,360 logic cells in synthesis, 42,797 as sign-off counts them, 56,214 placed | met |
+| ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 |  | 0, 0, 0 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | | met |
+| ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) |  | 2 (two gates swapped in place), 7 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | | met |
+| ECO on release 2.0: cells added, removed, moved and resized | 0 each |  |  |  |  | 0, 0, 0, 0 | no [frozen] table; DEF byte-identical to 2.1's | | met |
+| ECO on release 2.0: nets rerouted | at most 9, the stage's plan (run 022) |  |  |  |  | 9 | no [frozen] table; DEF byte-identical to 2.1's | | met |
+| kit's extra DRC rules (sign-off leaves them out of a release run above 10,000 cells; ran once on release 2.1, on every run of releases 1.2 and 2.2) | no violation (release 2.1: in the ECO's wires) |  |  | none; 0 markers, the first run on a 48-link GDS (run 031) |  | none in the ECO's wires; 23,832 GFil.j in the Activ and GatPoly fill, the same as release 2.0's (run 023) | none; GFil.j 0 with the crossing GatPoly pattern (sign-off drc of `padma_rrc64-fill`) | none; 0 markers | met in 2.2, listed in 2.1 |
+| standard-cell power over the sustained window (release 3.0 goal) | <= 35.0 mW |  |  |  |  | 58.39 mW (run 027) |  | 19.89 mW (clock 7.37, sequential 10.61, combinational 1.90) | met |
+| SRAM power over the sustained window (release 3.0 goal) | <= 14.2 mW |  |  |  |  | 14.12 mW (run 027) |  | 14.12 mW | met |
+| pad power over the sustained window (release 3.0 goal) | <= 27.6 mW |  |  |  |  | 27.46 mW (run 027) |  | 27.50 mW | met |
+| whole-chip power over the sustained window (release 3.0 goal) | <= 76.8 mW |  |  |  |  | 99.96 mW (run 027) |  | 61.52 mW | met |
 
 ## Status
 
@@ -111,6 +134,85 @@ both levels' netlists, and on releases 1.2 and 2.2 the comparison with the
 release they are made from, its failing trial and the digests of the five
 earlier GDS. Run 018 signed release 1.0 off with `--release`.
 `signoff/pending` is empty.
+
+## Release 3.0
+
+Release 3.0 is release 2.1's function at the pins, cycle by cycle, laid out
+again on the same die, pads, pinout and floorplan with register clock gates,
+so that registers are clocked only when they load. Its RTL is release 2.1's
+sources with the patch series of `power/` over them, built in
+`build/padma_rrc64_power/src` (`make gating-source`), and `rtl/` and the
+released patches stay as they were. The level is `padma_rrc64-power`
+(`signoff/padma_rrc64_power.toml`, which includes the locked
+`signoff/padma_rrc64_power.limits.toml` unchanged, with the kit's extra
+rules on). `make handoff RELEASE=3.0` builds its views.
+
+Power over the workload's sustained window at the typical corner (runs 027
+and 036):
+
+| part | release 2.1 | release 3.0 | goal |
+|---|---|---|---|
+| clock network | 15.15 mW | 7.37 mW | |
+| sequential | 41.42 mW | 10.61 mW | |
+| combinational | 1.82 mW | 1.90 mW | |
+| standard cells | 58.39 mW | 19.89 mW | at most 35.0 mW |
+| SRAM macros | 14.12 mW | 14.12 mW | at most 14.2 mW |
+| pads | 27.46 mW | 27.50 mW | at most 27.6 mW |
+| whole chip | 99.96 mW | 61.52 mW | at most 76.8 mW |
+
+The estimate made before the RTL (run 033) gave 23.8 mW from release 2.1's
+load rates, and the placed and clock-tree stages read 14.0 and 17.5 mW with
+estimated wires (run 035). The 248 register gates cost 0.59 mW themselves.
+Idle power is 10.87% of sustained in the project's check, now run in
+OpenROAD's timer (release 2.1: 3.67%, limit 15%).
+
+How it is built (specification, *Register clock gates*):
+
+- 248 gates hold 7,300 of the 8,143 register bits, at least 8 bits each, one
+  per scoreboard link over its 20 counter bits and a few over the
+  configuration registers that open on SPI writes. Each keeps release 2.1's
+  next-state logic, and its enable covers every cycle in which release 2.1
+  would load a new value.
+- Every gate's test enable is `scan_en`. Every gate also opens while its
+  unit is in reset, from a flop set by the unit's reset (run 034 found a
+  four-state lock-up without it).
+- No SRAM enable needed a change.
+- The clock stage keeps each gate where placement put it unless it lies
+  over 40 um outside its registers' box, and builds a tree of at least one
+  buffer behind every gate. `core_clk`'s insertion is 3.020 ns and its skew
+  0.389 ns, counted through the gates.
+
+Checks of the function:
+
+- The locked release 2.1 bench runs unchanged (`make gating-bench-entry`
+  shows its entry equal to release 2.1's, file by file).
+- `make power-side-by-side` runs release 2.1's RTL beside release 3.0's on
+  the twelve bench runs and four more seeds and compares every output on
+  every edge outside test mode: 16 of 16 equal. `make
+  power-side-by-side-netlist` does the same against the routed netlist, and
+  `make power-side-by-side-trial` fails on a copy with one enable term
+  dropped, as it must.
+- `make power-formal` proves eight of the nine changed units equal to their
+  release 2.1 versions by k-induction. The bitmap engine's proof is
+  undecided at its 900 s budget, so the target fails, and the side-by-side
+  test stands in for it (`tests/power_formal/README.rst`).
+
+Open on this release:
+
+- Mutants: 24 of 30 in the all-modules draw against the bar of 26. The six
+  survivors sit where a gate or a reset hides them from every pin by the
+  reading in `tests/power/mutants/README.rst`, but neither sign-off's proof
+  nor the project's (mutant 27, undecided) settles them. The extra bench
+  `framing_latency_tb` catches mutant 98, so the control draw reads 20 of
+  20. The item is on the pending list, so the level's verdict is `SIGNOFF
+  OPEN`.
+- In random seeds 4 and 5 the bench fails release 2.1's own RTL against
+  its model (30 and 21 errors), and release 3.0 equally. The side-by-side
+  test judges only the comparison there.
+- Global routing leaves 75 tracks of overflow in the bitmap channel, which
+  detailed routing closes with no violation.
+- The tree builder's timing-driven build stops with the gates in, and this
+  level builds its trees without the data paths. The cause is not known.
 
 ## Release 1.2
 
@@ -513,10 +615,14 @@ equivalence tools and their versions are in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, the two ECOs' and the derivative's patched model tests and their lock, design and bench under sign-off, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off and equivalence for release 1.0 and the derivative, and the OCC, scan and reset simulations; it ends with a line `N passed, N failed` |
+| `make ci` | the landing checks: model tests, the bench under sign-off with mutants and coverage, the two ECOs' and the derivative's patched model tests and their lock, design and bench under sign-off, synthesis through placement with its constraint, macro and supply checks, the floorplan check, the early sign-off and equivalence for release 1.0 and the derivative, the OCC, scan and reset simulations, and release 3.0's bench, bench entry and side-by-side run against release 2.1; it ends with a line `N passed, N failed` |
 | `make gds` | synthesis, floorplan, scan, grid, placement, clock trees, routing, GDS merge, seal ring and density fill into `build/padma_rrc/` |
-| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the CRC ECO's database, `RELEASE=2.0` the derivative's, `RELEASE=1.2` the CRC ECO's with the corrected fill, `RELEASE=2.1` the slot throttle ECO's and `RELEASE=2.2` the same with the corrected fill, whose pinouts must equal `doc/pinout.rst`; the views of releases 1.2 and 2.2 but the GDS must equal those of releases 1.1 and 2.1 |
-| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO and its corrected fill, the 64-link derivative, the slot throttle ECO on it and its corrected fill; the fill levels' checks run one after the other in a lane beside the others once every GDS is built |
+| `make handoff` | the hand-off views (GDS, LEF, pinout, Liberty and SPEF per corner, netlists, SDC per mode) into `build/padma_rrc/handoff/`, each read back once; `RELEASE=1.1` takes the CRC ECO's database, `RELEASE=2.0` the derivative's, `RELEASE=1.2` the CRC ECO's with the corrected fill, `RELEASE=2.1` the slot throttle ECO's, `RELEASE=2.2` the same with the corrected fill and `RELEASE=3.0` the clock-gated layout, whose pinouts must equal `doc/pinout.rst`; the views of releases 1.2 and 2.2 but the GDS must equal those of releases 1.1 and 2.1, and release 3.0's LEF and pinout must equal release 2.1's |
+| `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO and its corrected fill, the 64-link derivative, the slot throttle ECO on it and its corrected fill, and release 3.0; the fill levels' checks run one after the other in a lane beside the others once every GDS is built, so that at most two sign-off runs go at once |
+| `make gating-gds`, `make gating-signoff` | release 3.0: release 2.1's sources with `power/` over them, synthesis and the layout with clock gates to GDS in `build/padma_rrc64_power/`; sign-off of the level and the project's own checks on it |
+| `make gating-gated-trees`, `make gating-gated-trees-trial`, `make gating-clock-report`, `make gating-clock-picture`, `make gating-doc-picture` | a buffer tree behind every register gate with leaf nets of 8 sinks at most, and the check failing on the placement and on a copy without one buffer; insertion and skew counted through the gates, and the gating checks; the pictures of the gates and of the layout |
+| `make gating-bench-entry`, `make gating-bench-entry-trial`, `make power-side-by-side`, `make power-side-by-side-netlist`, `make power-side-by-side-trial` | release 3.0's bench entry against release 2.1's; release 2.1's RTL beside release 3.0's RTL or routed netlist, every output on every edge outside test mode, and the trial with one enable term dropped |
+| `make power-formal`, `make power-formal-trial`, `make power-extra-bench`, `make power-mutant-proofs` | the k-induction miters of each changed unit against release 2.1's (fails while one is undecided); the miter on a dropped enable term, which must fail; the extra bench for the power level's mutants; the mutant proofs of `tests/power/mutants/` (fails while one is undecided) |
 | `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
 | `make derivative-signoff` | sign-off of the derivative and the project's own checks on its database |
 | `make derivative-wide-paths`, `make derivative-free-area` | the worst paths into the 64-link credit arbiter and the throttle OR at both corners; free standard-cell area by region |
@@ -552,13 +658,14 @@ pytest (`.ci/run` installs it).
 |---|---|
 | `doc/` | specification, interface, review table, integration notes, the OCC test-mode note and the layout pictures |
 | `rtl/` | SystemVerilog, one module per file; the chip top is `padma_rrc` |
-| `tb/`, `tests/` | the chip testbench, generated cases, own simulations; `tests/mutants/` holds the five surviving mutants as patches with their reading against the specification |
+| `tb/`, `tests/` | the chip testbench, generated cases, own simulations and the pending list `tb/pending`; `tests/mutants/` holds release 2.x's five surviving mutants as patches with their reading against the specification, `tests/power/` release 3.0's unit comparisons, mutants and extra bench, `tests/side_by_side/` and `tests/power_formal/` release 3.0's comparisons with release 2.1 |
 | `model/` | the Python reference model |
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | the layout scripts, by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration of the six levels and of the power baseline, locked limits and the open items |
-| `digests/` | per layer and datatype, the shape count, area and hash of the sorted shapes of the GDS of releases 1.0 to 2.2, written by `scripts/gds_digest.py` |
+| `signoff/` | sign-off configuration of the seven levels and of the power baseline, and the locked limits |
+| `power/` | release 3.0's patch series over release 2.1's sources, and its design description |
+| `digests/` | per layer and datatype, the shape count, area and hash of the sorted shapes of the GDS of releases 1.0 to 2.2 and 3.0, written by `scripts/gds_digest.py` |
 | `eco/` | the two ECOs' patches and design descriptions: `eco/crc/` for release 1.1, `eco/slots/` for release 2.1 |
 | `derivative/` | release 2.0's patches (64 links, bench, generated cases) and its design description |
 | `runs/` | the run table and the record of each run that decided something |
