@@ -5,7 +5,10 @@ Usage: handoff_compare.py OLD_DIR NEW_DIR --design NAME [--only VIEW ...]
 
 Every view but the GDS must be equal byte for byte: LEF, Liberty, netlists,
 SPEF and the pinout. An SDC file is compared after its leading comment
-lines, since the timer writes its version and the libraries there. The GDS
+lines, since the timer writes its version and the libraries there. A LEF
+that differs only in the order of its PIN blocks counts as equal, since the
+order carries no meaning and a new layout may create the supply pins later.
+The GDS
 is left to the layer-by-layer comparison of its digest. With --only, just
 the named views are compared, and each must be in both folders (a new
 layout on the same die and pads keeps its LEF and pinout). MANIFEST and the
@@ -16,9 +19,17 @@ from __future__ import annotations
 
 import argparse
 import pathlib
+import re
 import sys
 
 NOT_COMPARED = ("MANIFEST", "pinout.rst", "pinout.release_1.0.body")
+
+
+def lef_pins(path: pathlib.Path) -> tuple[dict[str, str], str]:
+    text = path.read_text()
+    pattern = re.compile(r"  PIN (\S+)\n.*?  END \1\n", re.S)
+    pins = {match.group(1): match.group(0) for match in pattern.finditer(text)}
+    return pins, pattern.sub("", text)
 
 
 def sdc_body(path: pathlib.Path) -> list[str]:
@@ -75,6 +86,9 @@ def main() -> int:
         if not same and view.suffix == ".sdc":
             same = sdc_body(old / view) == sdc_body(target)
             how = "equal after the header comment"
+        if not same and view.suffix == ".lef":
+            same = lef_pins(old / view) == lef_pins(target)
+            how = "equal pin by pin, in another pin order"
         if not same:
             failed += 1
             how = "DIFFERS"
