@@ -117,23 +117,32 @@ specification's uncertainty.
 
 ## Status
 
-Run 032 gives `SIGNOFF PASS` for all six levels from a clean checkout, two
-of them run again alone after the machine ran out of memory (release 1.2,
-below):
+Release 3.0's level, `padma_rrc64-power`, passes every sign-off item but
+the mutant bar in run 036 (28 passed, mutants failed), with all four power
+goals met and the kit's extra DRC rules run without a marker. The mutant
+figure is on the pending list (`tb/pending`), so the level's verdict with
+that list is `SIGNOFF OPEN`, not `SIGNOFF PASS`. Its own checks pass on the
+release layout: flow checks, clock report through the gates, gated trees and
+their trial, reset trees, OCC, scan shift, four-state reset, idle power
+(10.87%), bench entry and its trial, and the side-by-side runs on RTL and
+netlist with their trial. `make handoff RELEASE=3.0` read every view back,
+and its LEF and pinout equal release 2.1's (the LEF pin by pin, with the
+four supply pins in another order). `make power-formal` fails, because the
+bitmap engine's proof is undecided.
+
+The clean-clone `make signoff` of all seven levels (run 037) was started on
+commit 3c87a36 and had not finished when this was written; run 037 gives how
+far it got. Run 032 is the last whole run of the six earlier levels, all
+`SIGNOFF PASS`:
 `padma_rrc` (release 1.0), `padma_rrc-crc` (release 1.1, the CRC ECO on it),
 `padma_rrc-fill` (release 1.2, release 1.1 with the corrected front-end
 fill), `padma_rrc64` (release 2.0, the 64-link derivative),
 `padma_rrc64-slots` (release 2.1, the slot throttle ECO on it) and
 `padma_rrc64-fill` (release 2.2, release 2.1 with the corrected front-end
-fill). Both fill levels run the kit's extra DRC rules. The project's own
-checks pass on each build: the flow's layout checks (request outputs
-through their own delay cells), the clock report (OCC registers held to the
-skew limit), the reset trees, the OCC, scan shift and four-state reset
-simulations, idle power, on releases 1.1 and 2.1 the patched testbench on
-both levels' netlists, and on releases 1.2 and 2.2 the comparison with the
-release they are made from, its failing trial and the digests of the five
-earlier GDS. Run 018 signed release 1.0 off with `--release`.
-`signoff/pending` is empty.
+fill). Release 2.1's rebuilt GDS and release 3.0's equal their digests in
+the work tree after the route stage's margin became a setting. Run 018
+signed release 1.0 off with `--release`. The pending list holds one row,
+the power level's mutants.
 
 ## Release 3.0
 
