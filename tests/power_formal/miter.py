@@ -46,13 +46,14 @@ def module_files(rtl_dir, top):
     return files
 
 
-def elaborate(files, top, parameters, work):
+def elaborate(files, top, parameters, work, front_options=""):
     """Ports and register names of top, from Yosys's flattened netlist."""
     script = work / f"{top}.ys"
     netlist = work / f"{top}.json"
     options = " ".join(f"-G {item}" for item in parameters)
     script.write_text(
-        f"read_slang --allow-use-before-declare --top {top} {options} {' '.join(str(f) for f in files)}\n"
+        f"read_slang --allow-use-before-declare {front_options} --top {top} {options} "
+        f"{' '.join(str(f) for f in files)}\n"
         f"hierarchy -top {top}\nproc\nflatten\nmemory_collect\nwrite_json {netlist}\n")
     result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
     if result.returncode != 0:
@@ -129,8 +130,10 @@ def explicit_clocks(netlist_in, netlist_out, twins=()):
         cell["connections"]["CLK"] = [clock]
         cell["connections"]["EN"] = [enable]
 
-    def reaches_only_clock_pins(bits, what):
+    def reaches_only_clock_pins(bits, what, assumptions=False):
         for name, cell in cells.items():
+            if assumptions and cell["type"] == "$check" and cell["parameters"].get("FLAVOR") == "assume":
+                continue
             for port, connected in cell["connections"].items():
                 if (port != "CLK" and cell["port_directions"].get(port) == "input"
                         and set(connected) & bits):
@@ -168,7 +171,8 @@ def explicit_clocks(netlist_in, netlist_out, twins=()):
               if "CLK" in cell["connections"]} - {global_clock}
     tick = min(clocks)
     if len(clocks) > 1:
-        reaches_only_clock_pins(clocks, "a clock")
+        # An assumption may read a unit clock, which is its edge flag below
+        reaches_only_clock_pins(clocks, "a clock", assumptions=True)
         tick = next_bit
         next_bit += 1
         module["ports"]["global_tick"] = {"direction": "input", "bits": [tick]}
@@ -231,20 +235,37 @@ def merge_twins(module, twins, next_bit):
         next_bit += width
         return list(range(next_bit - width, next_bit))
 
-    def next_value(name, cell):
-        width = len(cell["connections"]["Q"])
-        if "EN" not in cell["connections"]:
-            return cell["connections"]["D"]
-        if int(str(cell["parameters"]["EN_POLARITY"]), 2) != 1:
-            sys.exit(f"miter: {name} has an active-low load enable")
-        output = new_bits(width)
-        cells[f"$next${name}"] = {
+    def mux(label, select, low, high):
+        output = new_bits(len(low))
+        cells[label] = {
             "hide_name": 0, "type": "$mux", "attributes": {},
-            "parameters": {"WIDTH": width},
+            "parameters": {"WIDTH": len(low)},
             "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
-            "connections": {"A": [alias.get(bit, bit) for bit in cell["connections"]["Q"]],
-                            "B": cell["connections"]["D"], "S": cell["connections"]["EN"], "Y": output}}
+            "connections": {"A": low, "B": high, "S": select, "Y": output}}
         return output
+
+    # A flop held in its asynchronous reset takes the reset value whatever
+    # its D input, which differs where a register of one side has no reset.
+    def next_value(name, cell):
+        value = cell["connections"]["D"]
+        if "EN" in cell["connections"]:
+            if int(str(cell["parameters"]["EN_POLARITY"]), 2) != 1:
+                sys.exit(f"miter: {name} has an active-low load enable")
+            value = mux(f"$next${name}", cell["connections"]["EN"],
+                        [alias.get(bit, bit) for bit in cell["connections"]["Q"]], value)
+        if "ARST" in cell["connections"]:
+            reset_value = str(cell["parameters"]["ARST_VALUE"]).rjust(len(value), "0")
+            reset_bits = [bit for bit in reversed(reset_value)]
+            low, high = value, reset_bits
+            if int(str(cell["parameters"]["ARST_POLARITY"]), 2) != 1:
+                low, high = high, low
+            value = mux(f"$next_reset${name}", cell["connections"]["ARST"], low, high)
+        if "ALOAD" in cell["connections"]:
+            low, high = value, cell["connections"]["AD"]
+            if int(str(cell["parameters"]["ALOAD_POLARITY"]), 2) != 1:
+                low, high = high, low
+            value = mux(f"$next_load${name}", cell["connections"]["ALOAD"], low, high)
+        return value
 
     for name, cell, twin_name, twin in merges:
         width = len(cell["connections"]["Q"])
@@ -280,8 +301,12 @@ def main():
     parser.add_argument("--parameter", action="append", default=[])
     parser.add_argument("--exclude", action="append", default=[],
                         help="register left out of the twin list (regular expression)")
-    parser.add_argument("--invariants", type=pathlib.Path,
-                        help="the unit's own assumptions and helper invariants, included in the miter")
+    parser.add_argument("--output-when", action="append", default=[], metavar="OUTPUT=VALID",
+                        help="output compared only while release 2.1's output VALID is high")
+    parser.add_argument("--no-memories", action="store_true",
+                        help="read unpacked arrays as registers, for arrays written on several clocks")
+    parser.add_argument("--invariants", type=pathlib.Path, action="append", default=[],
+                        help="assumptions and helper invariants, included in the miter")
     parser.add_argument("--gate", choices=["enable", "latch"], default="enable")
     parser.add_argument("--merge", action="store_true",
                         help="share the twin registers' state, asserting their next values equal")
@@ -323,11 +348,12 @@ def main():
         properties += count
 
     models = [path.resolve() for path in args.models]
+    front_options = "--no-implicit-memories" if args.no_memories else ""
     work = out / "elaborate"
     reference_ports, registers, _, reference_bits, (unnamed, partial) = elaborate(
-        reference_files + models, top + SUFFIX, args.parameter, work)
+        reference_files + models, top + SUFFIX, args.parameter, work, front_options)
     gated_ports, gated_registers, gated_names, gated_bits, _ = elaborate(
-        gated_files + models, top, args.parameter, work)
+        gated_files + models, top, args.parameter, work, front_options)
 
     # Ports: 3.0 adds test_enable and nothing else
     extra = set(gated_ports) - set(reference_ports)
@@ -416,14 +442,19 @@ def main():
               f"    reference_loads: cover ({released} && {reference_state} != reference_last);",
               f"    gated_loads: cover ({released} && {gated_state} != gated_last);",
               "  end", "", "  // Outputs", "  always_comb begin"]
-    lines += [f"    output_{name}: assert (reference_{name} == gated_{name});" for name, _ in outputs]
+    qualified = dict(item.split("=") for item in args.output_when)
+    if set(qualified) - {name for name, _ in outputs} or set(qualified.values()) - {name for name, _ in outputs}:
+        sys.exit(f"miter: --output-when names an output that {top} does not have")
+    lines += [f"    output_{name}: assert (reference_{name} == gated_{name});" for name, _ in outputs
+              if name not in qualified]
+    lines += [f"    output_{name}: assert (!reference_{valid} || reference_{name} == gated_{name});"
+              for name, valid in qualified.items()]
     lines += ["  end", "", "  // Twins equal, the helper invariants of the induction", "`ifdef TWINS",
               "  always_comb begin"]
     lines += [f"    twin_{label(name)}: assert (reference_twin_{index} == gated_twin_{index});"
               for index, name in enumerate(twins)]
     lines += ["  end", "`endif", ""]
-    if args.invariants:
-        lines += [f'`include "{args.invariants.name}"', ""]
+    lines += [f'`include "{path.name}"' for path in args.invariants] + [""] * bool(args.invariants)
     lines += ["endmodule", ""]
     (out / "power_miter.sv").write_text("\n".join(lines))
 
@@ -431,6 +462,7 @@ def main():
               f"twins asserted equal: {len(twins)}",
               f"concurrent assertions of the RTL left out: {properties}"]
     report += [f"  left out: {name}" for name in left_out]
+    report += [f"  output {name} compared only while {valid}" for name, valid in qualified.items()]
     report += [f"  no twin in 3.0: {name}" for name in untwinned]
     report += [f"  new in 3.0: {name}" for name in new_registers]
     report += [f"  driven in parts: {name}" for name in partial]
@@ -439,8 +471,8 @@ def main():
 
     sources = " ".join(str(path.resolve()) for path in reference_files + gated_files + models)
     sources += f" {(out / 'power_miter.sv').resolve()}"
-    include = f"-I {args.invariants.resolve().parent}" if args.invariants else ""
-    read = f"read_slang --allow-use-before-declare {include}"
+    include = " ".join(sorted({f"-I {path.resolve().parent}" for path in args.invariants}))
+    read = f"read_slang --allow-use-before-declare {front_options} {include}"
     files, multiclock = [], True
 
     # Gate models: the kit's latch on the global clock, or the gate cut out and
