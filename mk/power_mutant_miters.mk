@@ -1,0 +1,117 @@
+# Module miters of the surviving power mutants against release 2.1
+
+POWER_MUTANT_MITER_OUT = $(or $(realpath build),$(CURDIR)/build)/power_mutant_miters
+POWER_MUTANT_MITER_JOBS ?= 3
+POWER_MUTANT_MITER_BUDGET ?= 900
+POWER_MUTANT_MITER_TRIAL_DEPTH ?= 12
+
+# Proofs: mutant patch, unit, miter options and depth. A proof name with a
+# suffix runs the same mutant with other options.
+m08_window_load_PATCH := m08_window_load
+m08_window_load_MODULE := cone_expander
+m08_window_load_FORMAL := --exclude eta_last --exclude phi_first --exclude phi_last --exclude position_slot --exclude look_slot \
+  --invariants tests/power/mutants/formal/m08_window_load.svh
+m08_window_load_DEPTH := 4
+
+# Same, with walk_slot and look_slot compared only under their valid outputs
+m08_window_load.valid_PATCH := m08_window_load
+m08_window_load.valid_MODULE := cone_expander
+m08_window_load.valid_FORMAL := $(m08_window_load_FORMAL) \
+  --output-when walk_slot=walk_busy --output-when look_slot=look_valid
+m08_window_load.valid_DEPTH := 4
+
+# Bank A's output register left out
+m19_bank_a_read_PATCH := m19_bank_a_read
+m19_bank_a_read_MODULE := region_lookup
+m19_bank_a_read_FORMAL := $(region_lookup_FORMAL) --exclude 'u_bank_a\.u_macro\.u_model\.a_dout'
+m19_bank_a_read_DEPTH := $(region_lookup_DEPTH)
+
+# Same, with entry_a compared where it is read and the first update lane's
+# link and mask only under upd0_valid
+m19_bank_a_read.valid_PATCH := m19_bank_a_read
+m19_bank_a_read.valid_MODULE := region_lookup
+m19_bank_a_read.valid_FORMAL := $(m19_bank_a_read_FORMAL) --exclude entry_a --exclude upd0_link --exclude upd0_mask \
+  --invariants tests/power/mutants/formal/m19_bank_a_read.svh \
+  --output-when upd0_link=upd0_valid --output-when upd0_mask=upd0_valid
+m19_bank_a_read.valid_DEPTH := $(region_lookup_DEPTH)
+
+# A register that loses its reset is left out of the twins, so it starts
+# free. The resets are asserted in the first tick and free after it.
+m07_rd_active_free_PATCH := m07_rd_active_free
+m07_rd_active_free_MODULE := obj_fifo
+m07_rd_active_free_FORMAL := $(obj_fifo_FORMAL) --invariants tests/power_formal/obj_fifo.svh --exclude rd_active_free
+m07_rd_active_free_DEPTH := 4
+
+m15_sync_stage2_PATCH := m15_sync_stage2
+m15_sync_stage2_MODULE := obj_fifo
+m15_sync_stage2_FORMAL := $(obj_fifo_FORMAL) --invariants tests/power_formal/obj_fifo.svh \
+  --exclude 'u_sync_rd_request\.stage2'
+m15_sync_stage2_DEPTH := 4
+
+m25_issue_scan_PATCH := m25_issue_scan
+m25_issue_scan_MODULE := bitmap_engine
+m25_issue_scan_FORMAL := $(bitmap_engine_FORMAL) --exclude 'bank\[0\]\.issue_scan'
+m25_issue_scan_DEPTH := $(bitmap_engine_DEPTH)
+
+m27_hold_left_PATCH := m27_hold_left
+m27_hold_left_MODULE := slot_table
+m27_hold_left_FORMAL := --no-memories --exclude hold_left --invariants tests/power/mutants/formal/m27_hold_left.svh
+m27_hold_left_DEPTH := 4
+
+POWER_MUTANT_MITERS := m08_window_load m08_window_load.valid m19_bank_a_read m19_bank_a_read.valid m07_rd_active_free \
+  m15_sync_stage2 m25_issue_scan m27_hold_left
+
+# One proof: name. Leaves PASS, FAIL, UNKNOWN or ERROR in status and the
+# seconds in seconds. A run stopped at its budget is UNKNOWN. A pass also
+# needs the cover task to see both sides load after the reset.
+define power_mutant_miter
+$(POWER_MUTANT_MITER_OUT)/$(1)/status: tests/power/mutants/$($(1)_PATCH).patch $(POWER_FORMAL_INPUTS) mk/power_mutant_miters.mk \
+  $(wildcard tests/power/mutants/formal/*.svh) $(GATING_FROM)/applied
+	rm -rf $(POWER_MUTANT_MITER_OUT)/$(1) && mkdir -p $(POWER_MUTANT_MITER_OUT)/$(1)
+	cp -r $(POWER_FORMAL_GATED) $(POWER_MUTANT_MITER_OUT)/$(1)/rtl
+	patch -s -p2 -d $(POWER_MUTANT_MITER_OUT)/$(1)/rtl < tests/power/mutants/$($(1)_PATCH).patch
+	python3 tests/power_formal/miter.py --module $($(1)_MODULE) --out $(POWER_MUTANT_MITER_OUT)/$(1)/miter \
+	  --reference-rtl $(POWER_FORMAL_REFERENCE) --gated-rtl $(POWER_MUTANT_MITER_OUT)/$(1)/rtl \
+	  --models $(POWER_FORMAL_MODELS) $($(1)_FORMAL) --gate enable --merge \
+	  --depth $($(1)_DEPTH) --trial-depth $(POWER_MUTANT_MITER_TRIAL_DEPTH) --timeout $(POWER_MUTANT_MITER_BUDGET) \
+	  > $(POWER_MUTANT_MITER_OUT)/$(1)/miter.log 2>&1 \
+	  || { cat $(POWER_MUTANT_MITER_OUT)/$(1)/miter.log; echo ERROR > $$@; exit 0; }
+	start=$$$$(date +%s); \
+	sby -f -d $(POWER_MUTANT_MITER_OUT)/$(1)/job $(POWER_MUTANT_MITER_OUT)/$(1)/miter/power_miter.sby prove \
+	  > $(POWER_MUTANT_MITER_OUT)/$(1)/sby.log 2>&1; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(POWER_MUTANT_MITER_OUT)/$(1)/seconds
+	(cut -d' ' -f1 $(POWER_MUTANT_MITER_OUT)/$(1)/job/status 2>/dev/null || echo ERROR) \
+	  | sed 's/^TIMEOUT$$$$/UNKNOWN/' > $$@
+	if [ "$$$$(cat $$@)" = PASS ]; then \
+	  sby -f -d $(POWER_MUTANT_MITER_OUT)/$(1)/reach $(POWER_MUTANT_MITER_OUT)/$(1)/miter/power_miter.sby reach \
+	    > $(POWER_MUTANT_MITER_OUT)/$(1)/reach.log 2>&1; \
+	  (cut -d' ' -f1 $(POWER_MUTANT_MITER_OUT)/$(1)/reach/status 2>/dev/null || echo ERROR) \
+	    > $(POWER_MUTANT_MITER_OUT)/$(1)/reach-status; fi
+	if [ "$$$$(cat $$@)" = FAIL ]; then \
+	  sby -f -d $(POWER_MUTANT_MITER_OUT)/$(1)/trial $(POWER_MUTANT_MITER_OUT)/$(1)/miter/power_miter.sby trial \
+	    > $(POWER_MUTANT_MITER_OUT)/$(1)/trial.log 2>&1; \
+	  (cut -d' ' -f1 $(POWER_MUTANT_MITER_OUT)/$(1)/trial/status 2>/dev/null || echo ERROR) \
+	    | sed 's/^TIMEOUT$$$$/UNKNOWN/' > $(POWER_MUTANT_MITER_OUT)/$(1)/outputs-status; fi
+endef
+
+$(foreach proof,$(POWER_MUTANT_MITERS),$(eval $(call power_mutant_miter,$(proof))))
+
+power-mutant-miter-proofs: $(foreach proof,$(POWER_MUTANT_MITERS),$(POWER_MUTANT_MITER_OUT)/$(proof)/status)
+
+# Lists every proof with its first failed assertion. Where the proof fails,
+# the bounded run of the outputs alone tells whether an output differs.
+power-mutant-miters: $(GATING_SOURCE)/applied
+	$(MAKE) --no-print-directory -j $(POWER_MUTANT_MITER_JOBS) power-mutant-miter-proofs || true
+	@failed=0; printf '%-22s %-8s %-6s %8s %-8s %s\n' proof status reach seconds outputs 'first failed assertion'; \
+	for proof in $(POWER_MUTANT_MITERS); do \
+	  folder=$(POWER_MUTANT_MITER_OUT)/$$proof; \
+	  status=$$(cat $$folder/status 2>/dev/null || echo ERROR); \
+	  reach=$$(cat $$folder/reach-status 2>/dev/null || echo -); \
+	  seconds=$$(cat $$folder/seconds 2>/dev/null || echo -); \
+	  outputs=$$(cat $$folder/outputs-status 2>/dev/null || echo -); \
+	  assertion=$$(cat $$folder/sby.log $$folder/trial.log 2>/dev/null | grep -o 'failed assertion [^ ]*' \
+	    | sed 's/.*power_miter\.//' | paste -sd' ' -); \
+	  printf '%-22s %-8s %-6s %8s %-8s %s\n' $$proof $$status $$reach $$seconds $$outputs "$$assertion"; \
+	  [ "$$status" = PASS ] && [ "$$reach" = PASS ] || failed=1; done; exit $$failed
+
+.PHONY: power-mutant-miters power-mutant-miter-proofs
