@@ -208,10 +208,15 @@ Checks of the function:
 
 Open on this release:
 
-- Mutants: 24 of 30 in the all-modules draw against the bar of 26. The six
-  survivors sit where a gate or a reset hides them from every pin by the
-  reading in `tests/power/mutants/README.rst`, but neither sign-off's proof
-  nor the project's (mutant 27, undecided) settles them. The extra bench
+- Mutants: 24 of 30 in the all-modules draw against the bar of 26.
+  Sign-off's proof does not decide the six survivors in its time. The unit
+  miters (`make power-mutant-miters`) prove mutant 27 equal to release 2.1
+  at the slot table's pins, and 8 and 19 equal with two outputs each
+  compared only under their valid. Mutants 7 and 15 differ at the object
+  FIFO's `busy_core` in a unit run with free resets and clocks, which the
+  chip's reset may not allow, and 25 is undecided
+  (`tests/power/mutants/README.rst`). No chip-level test catches any of
+  them. The extra bench
   `framing_latency_tb` catches mutant 98, so the control draw reads 20 of
   20. The item is on the pending list, so the level's verdict is `SIGNOFF
   OPEN`.
