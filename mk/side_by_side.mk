@@ -99,5 +99,30 @@ power-side-by-side-trial: side-by-side-setup
 	patch -p1 --quiet --no-backup-if-mismatch -d $(SIDE_TRIAL)-source < $(SIDE_TRIAL_PATCH)
 	$(call side_by_side,$(SIDE_TRIAL),$(patsubst $(GATING_SOURCE)/%,$(SIDE_TRIAL)-source/%,$(SIDE_NEW_RTL)),,--expect-mismatch)
 
+# Release 2.1's RTL alone where a slot's hold runs out while its event's
+# objects queue at the walker: a directed case and the two failing seeds,
+# each expected once by the model and once under the specified close rule.
+# The model's cases must fail, the directed one on exactly the packets where
+# the two expectations differ, and the others must pass.
+HOLD_OUT := $(SIDE_OUT)/hold_backlog
+HOLD_CASES := $(HOLD_OUT)/run/$(SIDE_OLD_SOURCE)/tests/cases
+HOLD_SEEDS := 4 5
+HOLD_RUNS := hold_backlog $(foreach seed,$(HOLD_SEEDS),random_s$(seed))
+
+side-by-side-hold: slots-source
+	$(if $(value side_sim_run),,$(error side-by-side: no simulator command, tools/tools.mk must define side_sim_run))
+	rm -rf $(HOLD_OUT) && mkdir -p $(HOLD_CASES)
+	python3 $(SIDE_DIR)/hold_backlog.py write --source $(SIDE_OLD_SOURCE) --out $(HOLD_CASES) $(HOLD_SEEDS)
+	@printf '%s\n' $(abspath $(KIT_MODELS) $(SIDE_OLD_RTL) $(SIDE_OLD_SOURCE)/tb/padma_rrc_tb.sv) > $(HOLD_OUT)/files.f
+	@for name in $(foreach run,$(HOLD_RUNS),$(run)_model $(run)_spec); do \
+	  (cd $(HOLD_OUT)/run && timeout $(SIDE_TIMEOUT) \
+	    $(call side_sim_run,$(abspath $(HOLD_OUT))/files.f,padma_rrc_tb) +test=case +case=$$name) \
+	    > $(HOLD_OUT)/$$name.log 2>&1; \
+	  status=$$?; \
+	  echo "$$name: $$(grep -h '^BENCH' $(HOLD_OUT)/$$name.log || echo no verdict), exit $$status"; \
+	done
+	python3 $(SIDE_DIR)/hold_backlog.py judge --cases $(HOLD_CASES) \
+	  $(foreach run,$(HOLD_RUNS),$(HOLD_OUT)/$(run)_model.log $(HOLD_OUT)/$(run)_spec.log)
+
 .PHONY: side-by-side-cases side-by-side-cell side-by-side-old side-by-side-setup \
-  power-side-by-side power-side-by-side-netlist power-side-by-side-trial
+  power-side-by-side power-side-by-side-netlist power-side-by-side-trial side-by-side-hold
