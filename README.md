@@ -221,8 +221,13 @@ Open on this release:
   20. The item is on the pending list, so the level's verdict is `SIGNOFF
   OPEN`.
 - In random seeds 4 and 5 the bench fails release 2.1's own RTL against
-  its model (30 and 21 errors), and release 3.0 equally. The side-by-side
-  test judges only the comparison there.
+  its model (30 and 21 errors), and release 3.0 equally. The model closes a
+  slot whose hold has run out between two back-to-back objects of its
+  event, where the specified walker is never idle, and so splits the event
+  over two slots where the chip keeps one. The chip follows the
+  specification, and both seeds pass with the model's close changed (`make
+  side-by-side-hold`, `tests/side_by_side/README.rst`). The model is
+  locked, so the side-by-side test still judges only the comparison there.
 - Global routing leaves 75 tracks of overflow in the bitmap channel, which
   detailed routing closes with no violation.
 - The tree builder's timing-driven build stops with the gates in, and this
@@ -635,7 +640,7 @@ equivalence tools and their versions are in `tools/README.rst`.
 | `make signoff` | the whole sign-off run and the project's own checks on a fresh build, release 1.0, the CRC ECO and its corrected fill, the 64-link derivative, the slot throttle ECO on it and its corrected fill, and release 3.0; the fill levels' checks run one after the other in a lane beside the others once every GDS is built, so that at most two sign-off runs go at once |
 | `make gating-gds`, `make gating-signoff` | release 3.0: release 2.1's sources with `power/` over them, synthesis and the layout with clock gates to GDS in `build/padma_rrc64_power/`; sign-off of the level and the project's own checks on it |
 | `make gating-gated-trees`, `make gating-gated-trees-trial`, `make gating-clock-report`, `make gating-clock-picture`, `make gating-doc-picture` | a buffer tree behind every register gate with leaf nets of 8 sinks at most, and the check failing on the placement and on a copy without one buffer; insertion and skew counted through the gates, and the gating checks; the pictures of the gates and of the layout |
-| `make gating-bench-entry`, `make gating-bench-entry-trial`, `make power-side-by-side`, `make power-side-by-side-netlist`, `make power-side-by-side-trial` | release 3.0's bench entry against release 2.1's; release 2.1's RTL beside release 3.0's RTL or routed netlist, every output on every edge outside test mode, and the trial with one enable term dropped |
+| `make gating-bench-entry`, `make gating-bench-entry-trial`, `make power-side-by-side`, `make power-side-by-side-netlist`, `make power-side-by-side-trial`, `make side-by-side-hold` | release 3.0's bench entry against release 2.1's; release 2.1's RTL beside release 3.0's RTL or routed netlist, every output on every edge outside test mode, and the trial with one enable term dropped; release 2.1's RTL on seeds 4 and 5 and a directed case, against the model and against the specified slot close |
 | `make power-formal`, `make power-formal-trial`, `make power-extra-bench`, `make power-mutant-proofs` | the k-induction miters of each changed unit against release 2.1's (fails while one is undecided); the miter on a dropped enable term, which must fail; the extra bench for the power level's mutants; the mutant proofs of `tests/power/mutants/` (fails while one is undecided) |
 | `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
 | `make derivative-signoff` | sign-off of the derivative and the project's own checks on its database |
