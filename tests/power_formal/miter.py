@@ -62,6 +62,16 @@ def elaborate(files, top, parameters, work, front_options=""):
 
     ports = {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
 
+    # Clock inputs: those at a flop's clock pin or a gate latch's enable
+    clock_bits = set()
+    for cell in module["cells"].values():
+        if cell["type"] in FLOP_TYPES:
+            clock_bits.update(cell["connections"]["CLK"])
+        elif cell["type"] == "$dlatch":
+            clock_bits.update(cell["connections"]["EN"])
+    clocks = sorted(name for name, port in module["ports"].items()
+                    if port["direction"] == "input" and set(port["bits"]) & clock_bits)
+
     # The front end names each register's flop cells after its variable,
     # with an index where it drives the variable in slices
     register_bits, words, unnamed = {}, [], 0
@@ -86,7 +96,7 @@ def elaborate(files, top, parameters, work, front_options=""):
                if name in register_bits and register_bits[name] != set(module["netnames"][name]["bits"])]
     flop_bits = sum(len(cell["connections"]["Q"]) for cell in module["cells"].values()
                     if cell["type"] in FLOP_TYPES)
-    return ports, widths, set(module["netnames"]) | set(widths), flop_bits, (unnamed, partial)
+    return ports, clocks, widths, set(module["netnames"]) | set(widths), flop_bits, (unnamed, partial)
 
 
 GATE_CELL = "sg13g2_slgcp_1"
@@ -130,9 +140,35 @@ def explicit_clocks(netlist_in, netlist_out, twins=()):
         cell["connections"]["CLK"] = [clock]
         cell["connections"]["EN"] = [enable]
 
-    def reaches_only_clock_pins(bits, what, assumptions=False):
+    def assumption_logic():
+        """Assumptions and the logic cells that feed nothing else."""
+        readers = {}
         for name, cell in cells.items():
-            if assumptions and cell["type"] == "$check" and cell["parameters"].get("FLAVOR") == "assume":
+            for port, connected in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input":
+                    for bit in connected:
+                        readers.setdefault(bit, set()).add(name)
+        port_bits = {bit for port in module["ports"].values() for bit in port["bits"]}
+        found = {name for name, cell in cells.items()
+                 if cell["type"] == "$check" and cell["parameters"].get("FLAVOR") == "assume"}
+        grown = True
+        while grown:
+            grown = False
+            for name, cell in cells.items():
+                if name in found or not cell["type"].startswith("$") or cell["type"] in FLOP_TYPES | set(
+                        ENABLED.values()) | {"$check", "$dlatch", "$mem", "$mem_v2"}:
+                    continue
+                driven = [bit for port, connected in cell["connections"].items()
+                          if cell["port_directions"].get(port) == "output" for bit in connected]
+                if all(readers.get(bit, set()) <= found and bit not in port_bits for bit in driven):
+                    found.add(name)
+                    grown = True
+        return found
+
+    def reaches_only_clock_pins(bits, what, assumptions=False):
+        allowed = assumption_logic() if assumptions else set()
+        for name, cell in cells.items():
+            if name in allowed:
                 continue
             for port, connected in cell["connections"].items():
                 if (port != "CLK" and cell["port_directions"].get(port) == "input"
@@ -307,6 +343,11 @@ def main():
                         help="read unpacked arrays as registers, for arrays written on several clocks")
     parser.add_argument("--invariants", type=pathlib.Path, action="append", default=[],
                         help="assumptions and helper invariants, included in the miter")
+    parser.add_argument("--reset-sync", action="append", default=[], metavar="RESET=CLOCK",
+                        help="drive reset input RESET from a model of the chip's reset synchronizer on CLOCK, "
+                             "whose asynchronous input is free")
+    parser.add_argument("--gated-clock", action="append", default=[], metavar="GATED=FREE",
+                        help="clock input GATED rises only with FREE, as behind a clock gate")
     parser.add_argument("--gate", choices=["enable", "latch"], default="enable")
     parser.add_argument("--merge", action="store_true",
                         help="share the twin registers' state, asserting their next values equal")
@@ -350,9 +391,9 @@ def main():
     models = [path.resolve() for path in args.models]
     front_options = "--no-implicit-memories" if args.no_memories else ""
     work = out / "elaborate"
-    reference_ports, registers, _, reference_bits, (unnamed, partial) = elaborate(
+    reference_ports, clocks, registers, _, reference_bits, (unnamed, partial) = elaborate(
         reference_files + models, top + SUFFIX, args.parameter, work, front_options)
-    gated_ports, gated_registers, gated_names, gated_bits, _ = elaborate(
+    gated_ports, _, gated_registers, gated_names, gated_bits, _ = elaborate(
         gated_files + models, top, args.parameter, work, front_options)
 
     # Ports: 3.0 adds test_enable and nothing else
@@ -378,6 +419,20 @@ def main():
     outputs = [(name, width) for name, (direction, width) in reference_ports.items()
                if direction == "output"]
     resets = [name for name, width in inputs if re.search(r"(^|_)rst_n$", name)]
+    synchronized = dict(item.split("=") for item in args.reset_sync)
+    gated_clocks = [item.split("=") for item in args.gated_clock]
+    if set(synchronized) - set(resets):
+        sys.exit(f"miter: --reset-sync names a reset that {top} does not have")
+    if ({name for pair in gated_clocks for name in pair} | set(synchronized.values())) - set(clocks):
+        sys.exit(f"miter: --reset-sync or --gated-clock names a clock that {top} does not have")
+    # In a unit with one clock every tick is an edge of it, so a reset pulse
+    # that ends between two edges needs a free input of its own (below).
+    single_clock = len(clocks) == 1
+    miter_inputs = [(name, width) for name, width in inputs if name not in synchronized]
+    for name in synchronized:
+        miter_inputs.append((f"{name}_async", 1))
+        if single_clock:
+            miter_inputs.append((f"{name}_pulse_ended", 1))
     parameters = ", ".join(f".{item.split('=')[0]}({item.split('=')[1]})" for item in args.parameter)
     parameters = f" #({parameters})" if parameters else ""
 
@@ -386,8 +441,39 @@ def main():
 
     lines = [f"// Release 2.1 and release 3.0 {top} on the same inputs, test enable low",
              "module power_miter ("]
-    lines.append(",\n".join(f"  input logic {declare(width)}{name}" for name, width in inputs))
+    lines.append(",\n".join(f"  input logic {declare(width)}{name}" for name, width in miter_inputs))
     lines += [");", ""]
+
+    # Reset synchronizers
+    # The model follows the chip's reset_sync: the reset falls with its
+    # asynchronous input and rises on the second clock edge after that input
+    # rose, so a flop on the same clock sees at least those edges in reset.
+    for name, clock in synchronized.items():
+        lines += [f"  logic {name};", f"  logic [1:0] {name}_stages;", ""]
+        if single_clock:
+            lines += [
+                "  // A pulse that ends before the edge of its tick lets stage 1 load on",
+                "  // that edge, as on the chip, and one that covers the edge does not.",
+                f"  always_ff @(posedge {clock}) begin",
+                f"    if (!{name}_async) begin",
+                f"      {name}_stages <= {{1'b0, {name}_pulse_ended}};",
+                "    end else begin",
+                f"      {name}_stages <= {{{name}_stages[0], 1'b1}};",
+                "    end", "  end", "",
+                f"  assign {name} = {name}_async && {name}_stages[1];", ""]
+        else:
+            lines += [
+                f"  always_ff @(posedge {clock} or negedge {name}_async) begin",
+                f"    if (!{name}_async) begin",
+                f"      {name}_stages <= 2'b00;",
+                "    end else begin",
+                f"      {name}_stages <= {{{name}_stages[0], 1'b1}};",
+                "    end", "  end", "",
+                f"  assign {name} = {name}_stages[1];", ""]
+    if gated_clocks:
+        lines += ["  // Gated clocks", "  always_comb begin"]
+        lines += [f"    {gated}_within_{free}: assume (!{gated} || {free});" for gated, free in gated_clocks]
+        lines += ["  end", ""]
     for name, width in outputs:
         lines.append(f"  logic {declare(width)}reference_{name};")
         lines.append(f"  logic {declare(width)}gated_{name};")
@@ -412,8 +498,9 @@ def main():
 
     lines += [
         "  // Start",
-        "  // Every reset input is asserted in the first tick. Registers without a",
-        "  // reset start equal on both sides, and the gate latches start free.",
+        "  // Every reset, or its synchronizer's input, is asserted in the first",
+        "  // tick. Registers without a reset start equal on both sides, and the",
+        "  // gate latches start free.",
         "  (* gclk *) logic global_clock;",
         "  logic start = 1'b1;",
         "",
@@ -424,7 +511,7 @@ def main():
         "  always_comb begin",
         "    if (start) begin",
     ]
-    lines += [f"      assume (!{name});" for name in resets]
+    lines += [f"      assume (!{name}{'_async' if name in synchronized else ''});" for name in resets]
     lines += [f"      assume (reference_twin_{index} == gated_twin_{index});"
               for index in range(len(twins))]
     released = " && ".join(["!start"] + resets)
@@ -462,6 +549,9 @@ def main():
               f"twins asserted equal: {len(twins)}",
               f"concurrent assertions of the RTL left out: {properties}"]
     report += [f"  left out: {name}" for name in left_out]
+    report += [f"  reset {name} from a synchronizer on {clock}" + (", pulses between edges free" * single_clock)
+               for name, clock in synchronized.items()]
+    report += [f"  {gated} rises only with {free}" for gated, free in gated_clocks]
     report += [f"  output {name} compared only while {valid}" for name, valid in qualified.items()]
     report += [f"  no twin in 3.0: {name}" for name in untwinned]
     report += [f"  new in 3.0: {name}" for name in new_registers]
@@ -510,8 +600,15 @@ def main():
         "trial: mode bmc",
         f"trial: depth {args.trial_depth}",
         "reach: mode cover",
-        "reach: depth 4",
+        f"reach: depth {6 if synchronized else 4}",
         f"multiclock {'on' if multiclock else 'off'}",
+    ]
+    # After a synchronized reset the first load shows in tick 4 at the
+    # earliest (tick 3 in a unit with one clock). Proving that none shows
+    # before took minutes, so the cover skips those ticks.
+    if synchronized:
+        sby.append(f"reach: skip {3 if single_clock else 4}")
+    sby += [
         f"timeout {args.timeout}", "",
         "[engines]", "smtbmc yices", "",
         "[script]",
