@@ -58,8 +58,40 @@ m27_hold_left_MODULE := slot_table
 m27_hold_left_FORMAL := --no-memories --exclude hold_left --invariants tests/power/mutants/formal/m27_hold_left.svh
 m27_hold_left_DEPTH := 4
 
+# The lost resets again, each reset driven by a model of the chip's reset
+# synchronizer on the clock of the flops it resets (rrc_core.sv), so a
+# reset is released only after two edges of that clock. The object FIFO's
+# rd_clk is the idle-gated copy of rd_clk_free.
+obj_fifo_RESET_SYNC := --reset-sync rd_rst_n=rd_clk_free --reset-sync wr_rst_n=wr_clk --gated-clock rd_clk=rd_clk_free
+
+m07_rd_active_free.sync_PATCH := m07_rd_active_free
+m07_rd_active_free.sync_MODULE := obj_fifo
+m07_rd_active_free.sync_FORMAL := $(m07_rd_active_free_FORMAL) $(obj_fifo_RESET_SYNC) \
+  --invariants tests/power/mutants/formal/m07_rd_active_free.svh
+m07_rd_active_free.sync_DEPTH := 4
+
+m15_sync_stage2.sync_PATCH := m15_sync_stage2
+m15_sync_stage2.sync_MODULE := obj_fifo
+m15_sync_stage2.sync_FORMAL := $(m15_sync_stage2_FORMAL) $(obj_fifo_RESET_SYNC) \
+  --invariants tests/power/mutants/formal/m15_sync_stage2.svh
+m15_sync_stage2.sync_DEPTH := 4
+
+# The bitmap engine and the slot table run on the idle-gated core clock,
+# which passes every edge while their reset is low
+m25_issue_scan.sync_PATCH := m25_issue_scan
+m25_issue_scan.sync_MODULE := bitmap_engine
+m25_issue_scan.sync_FORMAL := $(m25_issue_scan_FORMAL) --reset-sync rst_n=clk \
+  --invariants tests/power/mutants/formal/m25_issue_scan.svh
+m25_issue_scan.sync_DEPTH := $(bitmap_engine_DEPTH)
+
+m27_hold_left.sync_PATCH := m27_hold_left
+m27_hold_left.sync_MODULE := slot_table
+m27_hold_left.sync_FORMAL := $(m27_hold_left_FORMAL) --reset-sync rst_n=clk
+m27_hold_left.sync_DEPTH := 4
+
 POWER_MUTANT_MITERS := m08_window_load m08_window_load.valid m19_bank_a_read m19_bank_a_read.valid m07_rd_active_free \
-  m15_sync_stage2 m25_issue_scan m27_hold_left
+  m15_sync_stage2 m25_issue_scan m27_hold_left m07_rd_active_free.sync m15_sync_stage2.sync m25_issue_scan.sync \
+  m27_hold_left.sync
 
 # One proof: name. Leaves PASS, FAIL, UNKNOWN or ERROR in status and the
 # seconds in seconds. A run stopped at its budget is UNKNOWN. A pass also
