@@ -126,7 +126,15 @@ $(POWER_MUTANT_MITER_OUT)/$(1)/status: tests/power/mutants/$($(1)_PATCH).patch $
 	    | sed 's/^TIMEOUT$$$$/UNKNOWN/' > $(POWER_MUTANT_MITER_OUT)/$(1)/outputs-status; fi
 endef
 
-$(foreach proof,$(POWER_MUTANT_MITERS),$(eval $(call power_mutant_miter,$(proof))))
+# Trial of the synchronized miters: mutant 7 with rd_active_free held while
+# rd_rst_n is low, so the synchronizer's edges no longer clear it
+POWER_MUTANT_MITER_TRIAL := m07_held_in_reset.sync
+m07_held_in_reset.sync_PATCH := formal/m07_held_in_reset
+m07_held_in_reset.sync_MODULE := obj_fifo
+m07_held_in_reset.sync_FORMAL := $(m07_rd_active_free.sync_FORMAL)
+m07_held_in_reset.sync_DEPTH := 4
+
+$(foreach proof,$(POWER_MUTANT_MITERS) $(POWER_MUTANT_MITER_TRIAL),$(eval $(call power_mutant_miter,$(proof))))
 
 power-mutant-miter-proofs: $(foreach proof,$(POWER_MUTANT_MITERS),$(POWER_MUTANT_MITER_OUT)/$(proof)/status)
 
@@ -146,4 +154,10 @@ power-mutant-miters: $(GATING_SOURCE)/applied
 	  printf '%-22s %-8s %-6s %8s %-8s %s\n' $$proof $$status $$reach $$seconds $$outputs "$$assertion"; \
 	  [ "$$status" = PASS ] && [ "$$reach" = PASS ] || failed=1; done; exit $$failed
 
-.PHONY: power-mutant-miters power-mutant-miter-proofs
+# Passes only when the trial's proof fails at an assertion
+power-mutant-miter-trial: $(GATING_SOURCE)/applied $(POWER_MUTANT_MITER_OUT)/$(POWER_MUTANT_MITER_TRIAL)/status
+	@folder=$(POWER_MUTANT_MITER_OUT)/$(POWER_MUTANT_MITER_TRIAL); status=$$(cat $$folder/status); \
+	assertion=$$(grep -o 'failed assertion [^ ]*' $$folder/sby.log | sed 's/.*power_miter\.//' | head -1); \
+	echo "$(POWER_MUTANT_MITER_TRIAL): $$status $$assertion"; [ "$$status" = FAIL ] && [ -n "$$assertion" ]
+
+.PHONY: power-mutant-miters power-mutant-miter-proofs power-mutant-miter-trial
