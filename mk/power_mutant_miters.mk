@@ -75,6 +75,7 @@ m15_sync_stage2.sync_MODULE := obj_fifo
 m15_sync_stage2.sync_FORMAL := $(m15_sync_stage2_FORMAL) $(obj_fifo_RESET_SYNC) \
   --invariants tests/power/mutants/formal/m15_sync_stage2.svh
 m15_sync_stage2.sync_DEPTH := 4
+m15_sync_stage2.sync_TRIAL_DEPTH := 24
 
 # The bitmap engine and the slot table run on the idle-gated core clock,
 # which passes every edge while their reset is low
@@ -84,6 +85,15 @@ m25_issue_scan.sync_FORMAL := $(m25_issue_scan_FORMAL) --reset-sync rst_n=clk \
   --invariants tests/power/mutants/formal/m25_issue_scan.svh
 m25_issue_scan.sync_DEPTH := $(bitmap_engine_DEPTH)
 
+# Same, with bank 0's macro output, read data and return data compared where
+# they are used, and each bank's return data only while it is valid
+m25_issue_scan.sync.valid_PATCH := m25_issue_scan
+m25_issue_scan.sync.valid_MODULE := bitmap_engine
+m25_issue_scan.sync.valid_FORMAL := $(m25_issue_scan.sync_FORMAL) --exclude 'bank\[0\]\.u_sram\.u_macro\.u_model\.a_dout' \
+  --exclude 'bank\[0\]\.read_data_q' --exclude 'bank\[0\]\.return_data' \
+  --invariants tests/power/mutants/formal/m25_issue_scan_data.svh --output-when bank_return_data=bank_return_valid
+m25_issue_scan.sync.valid_DEPTH := $(bitmap_engine_DEPTH)
+
 m27_hold_left.sync_PATCH := m27_hold_left
 m27_hold_left.sync_MODULE := slot_table
 m27_hold_left.sync_FORMAL := $(m27_hold_left_FORMAL) --reset-sync rst_n=clk
@@ -91,7 +101,7 @@ m27_hold_left.sync_DEPTH := 4
 
 POWER_MUTANT_MITERS := m08_window_load m08_window_load.valid m19_bank_a_read m19_bank_a_read.valid m07_rd_active_free \
   m15_sync_stage2 m25_issue_scan m27_hold_left m07_rd_active_free.sync m15_sync_stage2.sync m25_issue_scan.sync \
-  m27_hold_left.sync
+  m25_issue_scan.sync.valid m27_hold_left.sync
 
 # One proof: name. Leaves PASS, FAIL, UNKNOWN or ERROR in status and the
 # seconds in seconds. A run stopped at its budget is UNKNOWN. A pass also
@@ -105,7 +115,8 @@ $(POWER_MUTANT_MITER_OUT)/$(1)/status: tests/power/mutants/$($(1)_PATCH).patch $
 	python3 tests/power_formal/miter.py --module $($(1)_MODULE) --out $(POWER_MUTANT_MITER_OUT)/$(1)/miter \
 	  --reference-rtl $(POWER_FORMAL_REFERENCE) --gated-rtl $(POWER_MUTANT_MITER_OUT)/$(1)/rtl \
 	  --models $(POWER_FORMAL_MODELS) $($(1)_FORMAL) --gate enable --merge \
-	  --depth $($(1)_DEPTH) --trial-depth $(POWER_MUTANT_MITER_TRIAL_DEPTH) --timeout $(POWER_MUTANT_MITER_BUDGET) \
+	  --depth $($(1)_DEPTH) --trial-depth $(or $($(1)_TRIAL_DEPTH),$(POWER_MUTANT_MITER_TRIAL_DEPTH)) \
+	  --timeout $(POWER_MUTANT_MITER_BUDGET) \
 	  > $(POWER_MUTANT_MITER_OUT)/$(1)/miter.log 2>&1 \
 	  || { cat $(POWER_MUTANT_MITER_OUT)/$(1)/miter.log; echo ERROR > $$@; exit 0; }
 	start=$$$$(date +%s); \

@@ -338,7 +338,8 @@ def main():
     parser.add_argument("--exclude", action="append", default=[],
                         help="register left out of the twin list (regular expression)")
     parser.add_argument("--output-when", action="append", default=[], metavar="OUTPUT=VALID",
-                        help="output compared only while release 2.1's output VALID is high")
+                        help="output compared only while release 2.1's output VALID is high, "
+                             "lane by lane where VALID has several bits")
     parser.add_argument("--no-memories", action="store_true",
                         help="read unpacked arrays as registers, for arrays written on several clocks")
     parser.add_argument("--invariants", type=pathlib.Path, action="append", default=[],
@@ -534,8 +535,19 @@ def main():
         sys.exit(f"miter: --output-when names an output that {top} does not have")
     lines += [f"    output_{name}: assert (reference_{name} == gated_{name});" for name, _ in outputs
               if name not in qualified]
-    lines += [f"    output_{name}: assert (!reference_{valid} || reference_{name} == gated_{name});"
-              for name, valid in qualified.items()]
+    # An output as wide as several lanes of its valid is compared lane by lane
+    widths = dict(outputs)
+    for name, valid in qualified.items():
+        lanes = widths[valid]
+        if widths[name] % lanes:
+            sys.exit(f"miter: {name} does not split into the {lanes} lanes of {valid}")
+        if lanes == 1:
+            lines.append(f"    output_{name}: assert (!reference_{valid} || reference_{name} == gated_{name});")
+            continue
+        step = widths[name] // lanes
+        lines += [f"    output_{name}_{lane}: assert (!reference_{valid}[{lane}]"
+                  f" || reference_{name}[{lane * step + step - 1}:{lane * step}]"
+                  f" == gated_{name}[{lane * step + step - 1}:{lane * step}]);" for lane in range(lanes)]
     lines += ["  end", "", "  // Twins equal, the helper invariants of the induction", "`ifdef TWINS",
               "  always_comb begin"]
     lines += [f"    twin_{label(name)}: assert (reference_twin_{index} == gated_twin_{index});"
