@@ -94,6 +94,24 @@ m25_issue_scan.sync.valid_FORMAL := $(m25_issue_scan.sync_FORMAL) --exclude 'ban
   --invariants tests/power/mutants/formal/m25_issue_scan_data.svh --output-when bank_return_data=bank_return_valid
 m25_issue_scan.sync.valid_DEPTH := $(bitmap_engine_DEPTH)
 
+# Both again with the bitmap banks' words left out and a free read word
+# shared by the two sides (tests/power_formal/bitmap_macro_free.sv), and the
+# two sides' writes and reads asserted equal instead
+bitmap_engine_FREE_MODELS := tests/power_formal/cells.sv tests/power_formal/bitmap_macro_free.sv
+
+m25_issue_scan.sync.free_PATCH := m25_issue_scan
+m25_issue_scan.sync.free_MODULE := bitmap_engine
+m25_issue_scan.sync.free_MODELS := $(bitmap_engine_FREE_MODELS)
+m25_issue_scan.sync.free_FORMAL := $(m25_issue_scan.sync_FORMAL) --invariants tests/power_formal/bitmap_engine_free.svh
+m25_issue_scan.sync.free_DEPTH := $(bitmap_engine_DEPTH)
+
+m25_issue_scan.sync.valid.free_PATCH := m25_issue_scan
+m25_issue_scan.sync.valid.free_MODULE := bitmap_engine
+m25_issue_scan.sync.valid.free_MODELS := $(bitmap_engine_FREE_MODELS)
+m25_issue_scan.sync.valid.free_FORMAL := $(m25_issue_scan.sync.valid_FORMAL) \
+  --invariants tests/power_formal/bitmap_engine_free.svh
+m25_issue_scan.sync.valid.free_DEPTH := $(bitmap_engine_DEPTH)
+
 m27_hold_left.sync_PATCH := m27_hold_left
 m27_hold_left.sync_MODULE := slot_table
 m27_hold_left.sync_FORMAL := $(m27_hold_left_FORMAL) --reset-sync rst_n=clk
@@ -101,20 +119,21 @@ m27_hold_left.sync_DEPTH := 4
 
 POWER_MUTANT_MITERS := m08_window_load m08_window_load.valid m19_bank_a_read m19_bank_a_read.valid m07_rd_active_free \
   m15_sync_stage2 m25_issue_scan m27_hold_left m07_rd_active_free.sync m15_sync_stage2.sync m25_issue_scan.sync \
-  m25_issue_scan.sync.valid m27_hold_left.sync
+  m25_issue_scan.sync.valid m25_issue_scan.sync.free m25_issue_scan.sync.valid.free m27_hold_left.sync
 
 # One proof: name. Leaves PASS, FAIL, UNKNOWN or ERROR in status and the
 # seconds in seconds. A run stopped at its budget is UNKNOWN. A pass also
 # needs the cover task to see both sides load after the reset.
 define power_mutant_miter
-$(POWER_MUTANT_MITER_OUT)/$(1)/status: tests/power/mutants/$($(1)_PATCH).patch $(POWER_FORMAL_INPUTS) mk/power_mutant_miters.mk \
+$(POWER_MUTANT_MITER_OUT)/$(1)/status: tests/power/mutants/$($(1)_PATCH).patch $(POWER_FORMAL_INPUTS) $($(1)_MODELS) \
+  mk/power_mutant_miters.mk \
   $(wildcard tests/power/mutants/formal/*.svh) $(GATING_FROM)/applied
 	rm -rf $(POWER_MUTANT_MITER_OUT)/$(1) && mkdir -p $(POWER_MUTANT_MITER_OUT)/$(1)
 	cp -r $(POWER_FORMAL_GATED) $(POWER_MUTANT_MITER_OUT)/$(1)/rtl
 	patch -s -p2 -d $(POWER_MUTANT_MITER_OUT)/$(1)/rtl < tests/power/mutants/$($(1)_PATCH).patch
 	python3 tests/power_formal/miter.py --module $($(1)_MODULE) --out $(POWER_MUTANT_MITER_OUT)/$(1)/miter \
 	  --reference-rtl $(POWER_FORMAL_REFERENCE) --gated-rtl $(POWER_MUTANT_MITER_OUT)/$(1)/rtl \
-	  --models $(POWER_FORMAL_MODELS) $($(1)_FORMAL) --gate enable --merge \
+	  --models $(or $($(1)_MODELS),$(POWER_FORMAL_MODELS)) $($(1)_FORMAL) --gate enable --merge \
 	  --depth $($(1)_DEPTH) --trial-depth $(or $($(1)_TRIAL_DEPTH),$(POWER_MUTANT_MITER_TRIAL_DEPTH)) \
 	  --timeout $(POWER_MUTANT_MITER_BUDGET) \
 	  > $(POWER_MUTANT_MITER_OUT)/$(1)/miter.log 2>&1 \
@@ -137,15 +156,23 @@ $(POWER_MUTANT_MITER_OUT)/$(1)/status: tests/power/mutants/$($(1)_PATCH).patch $
 	    | sed 's/^TIMEOUT$$$$/UNKNOWN/' > $(POWER_MUTANT_MITER_OUT)/$(1)/outputs-status; fi
 endef
 
-# Trial of the synchronized miters: mutant 7 with rd_active_free held while
-# rd_rst_n is low, so the synchronizer's edges no longer clear it
-POWER_MUTANT_MITER_TRIAL := m07_held_in_reset.sync
+# Trials: mutant 7 with rd_active_free held while rd_rst_n is low, so the
+# synchronizer's edges no longer clear it, and mutant 25 with the bank clear
+# writing one row ahead, which only the write check of the free read word
+# can see
+POWER_MUTANT_MITER_TRIALS := m07_held_in_reset.sync m25_clear_ahead.sync.valid.free
 m07_held_in_reset.sync_PATCH := formal/m07_held_in_reset
 m07_held_in_reset.sync_MODULE := obj_fifo
 m07_held_in_reset.sync_FORMAL := $(m07_rd_active_free.sync_FORMAL)
 m07_held_in_reset.sync_DEPTH := 4
 
-$(foreach proof,$(POWER_MUTANT_MITERS) $(POWER_MUTANT_MITER_TRIAL),$(eval $(call power_mutant_miter,$(proof))))
+m25_clear_ahead.sync.valid.free_PATCH := formal/m25_clear_ahead
+m25_clear_ahead.sync.valid.free_MODULE := bitmap_engine
+m25_clear_ahead.sync.valid.free_MODELS := $(bitmap_engine_FREE_MODELS)
+m25_clear_ahead.sync.valid.free_FORMAL := $(m25_issue_scan.sync.valid.free_FORMAL)
+m25_clear_ahead.sync.valid.free_DEPTH := $(bitmap_engine_DEPTH)
+
+$(foreach proof,$(POWER_MUTANT_MITERS) $(POWER_MUTANT_MITER_TRIALS),$(eval $(call power_mutant_miter,$(proof))))
 
 power-mutant-miter-proofs: $(foreach proof,$(POWER_MUTANT_MITERS),$(POWER_MUTANT_MITER_OUT)/$(proof)/status)
 
@@ -165,10 +192,13 @@ power-mutant-miters: $(GATING_SOURCE)/applied
 	  printf '%-22s %-8s %-6s %8s %-8s %s\n' $$proof $$status $$reach $$seconds $$outputs "$$assertion"; \
 	  [ "$$status" = PASS ] && [ "$$reach" = PASS ] || failed=1; done; exit $$failed
 
-# Passes only when the trial's proof fails at an assertion
-power-mutant-miter-trial: $(GATING_SOURCE)/applied $(POWER_MUTANT_MITER_OUT)/$(POWER_MUTANT_MITER_TRIAL)/status
-	@folder=$(POWER_MUTANT_MITER_OUT)/$(POWER_MUTANT_MITER_TRIAL); status=$$(cat $$folder/status); \
-	assertion=$$(grep -o 'failed assertion [^ ]*' $$folder/sby.log | sed 's/.*power_miter\.//' | head -1); \
-	echo "$(POWER_MUTANT_MITER_TRIAL): $$status $$assertion"; [ "$$status" = FAIL ] && [ -n "$$assertion" ]
+# Passes only when every trial's proof fails at an assertion
+power-mutant-miter-trial: $(GATING_SOURCE)/applied \
+  $(foreach trial,$(POWER_MUTANT_MITER_TRIALS),$(POWER_MUTANT_MITER_OUT)/$(trial)/status)
+	@failed=0; for trial in $(POWER_MUTANT_MITER_TRIALS); do \
+	  folder=$(POWER_MUTANT_MITER_OUT)/$$trial; status=$$(cat $$folder/status); \
+	  assertion=$$(grep -o 'failed assertion [^ ]*' $$folder/sby.log | sed 's/.*power_miter\.//' | head -1); \
+	  echo "$$trial: $$status $$assertion"; [ "$$status" = FAIL ] && [ -n "$$assertion" ] || failed=1; done; \
+	exit $$failed
 
 .PHONY: power-mutant-miters power-mutant-miter-proofs power-mutant-miter-trial

@@ -221,9 +221,27 @@ def explicit_clocks(netlist_in, netlist_out, twins=()):
         if cell["connections"].get("CLK") == [global_clock]:
             cell["connections"]["CLK"] = [tick]
 
+    shared = share_free_values(module)
     merged = merge_twins(module, twins, next_bit) if twins else 0
     netlist_out.write_text(json.dumps(design))
-    return len(gates), gated, len(clocks), merged
+    return len(gates), gated, len(clocks), merged, shared
+
+
+def share_free_values(module):
+    """Gives each free wire of release 3.0 (attribute anyseq) the value of
+    its namesake in 2.1, as for a macro model's read word."""
+    alias = {}
+    for name, net in module["netnames"].items():
+        twin = module["netnames"].get(name.replace("gated.", "reference.", 1))
+        if (name.startswith("gated.") and net["attributes"].get("anyseq") and twin
+                and len(twin["bits"]) == len(net["bits"])):
+            alias.update(zip(net["bits"], twin["bits"]))
+    for cell in module["cells"].values():
+        for port, bits in cell["connections"].items():
+            cell["connections"][port] = [alias.get(bit, bit) for bit in bits]
+    for net in module["netnames"].values():
+        net["bits"] = [alias.get(bit, bit) for bit in net["bits"]]
+    return len(alias)
 
 
 def merge_twins(module, twins, next_bit):
@@ -593,13 +611,15 @@ def main():
             result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
             if result.returncode != 0:
                 sys.exit(f"miter: the miter does not elaborate\n{result.stdout}{result.stderr}")
-            gates, flops, clocks, merged = explicit_clocks(
+            gates, flops, clocks, merged, shared = explicit_clocks(
                 cut, out / f"{task}.json", twins if (task == "prove" and args.merge) else ())
             files.append(f"{task}: read_json {task}.json")
             if task == "prove":
                 report.append(f"gate model: load enable, {gates} gates before {flops} flop cells, "
                               f"{clocks} clocks" + (", each an edge flag" if clocks > 1 else ""))
                 report.append(f"twin flop cells merged: {merged}")
+                if shared:
+                    report.append(f"free bits shared by the two sides: {shared}")
         # The cover runs on the model that the proof uses
         files.append("reach: read_json prove.json")
         multiclock = False
