@@ -180,7 +180,7 @@ power-mutant-miter-proofs: $(foreach proof,$(POWER_MUTANT_MITERS),$(POWER_MUTANT
 # the bounded run of the outputs alone tells whether an output differs.
 power-mutant-miters: $(GATING_SOURCE)/applied
 	$(MAKE) --no-print-directory -j $(POWER_MUTANT_MITER_JOBS) power-mutant-miter-proofs || true
-	@failed=0; printf '%-22s %-8s %-6s %8s %-8s %s\n' proof status reach seconds outputs 'first failed assertion'; \
+	@failed=0; printf '%-32s %-8s %-6s %8s %-8s %s\n' proof status reach seconds outputs 'first failed assertion'; \
 	for proof in $(POWER_MUTANT_MITERS); do \
 	  folder=$(POWER_MUTANT_MITER_OUT)/$$proof; \
 	  status=$$(cat $$folder/status 2>/dev/null || echo ERROR); \
@@ -189,7 +189,7 @@ power-mutant-miters: $(GATING_SOURCE)/applied
 	  outputs=$$(cat $$folder/outputs-status 2>/dev/null || echo -); \
 	  assertion=$$(cat $$folder/sby.log $$folder/trial.log 2>/dev/null | grep -o 'failed assertion [^ ]*' \
 	    | sed 's/.*power_miter\.//' | paste -sd' ' -); \
-	  printf '%-22s %-8s %-6s %8s %-8s %s\n' $$proof $$status $$reach $$seconds $$outputs "$$assertion"; \
+	  printf '%-32s %-8s %-6s %8s %-8s %s\n' $$proof $$status $$reach $$seconds $$outputs "$$assertion"; \
 	  [ "$$status" = PASS ] && [ "$$reach" = PASS ] || failed=1; done; exit $$failed
 
 # Passes only when every trial's proof fails at an assertion
@@ -198,7 +198,8 @@ power-mutant-miter-trial: $(GATING_SOURCE)/applied \
 	@failed=0; for trial in $(POWER_MUTANT_MITER_TRIALS); do \
 	  folder=$(POWER_MUTANT_MITER_OUT)/$$trial; status=$$(cat $$folder/status); \
 	  assertion=$$(grep -o 'failed assertion [^ ]*' $$folder/sby.log | sed 's/.*power_miter\.//' | head -1); \
-	  echo "$$trial: $$status $$assertion"; [ "$$status" = FAIL ] && [ -n "$$assertion" ] || failed=1; done; \
+	  printf '%s: %s %s\n' $$trial $$status "$$assertion"; [ "$$status" = FAIL ] && [ -n "$$assertion" ] || failed=1; \
+	done; \
 	exit $$failed
 
 .PHONY: power-mutant-miters power-mutant-miter-proofs power-mutant-miter-trial
