@@ -33,7 +33,13 @@ bitmap_engine.slots_DONT_CARE_MODULE := bitmap_engine
 bitmap_engine.slots_DONT_CARE := --parameter LINKS=64 --watch upd0_slot=upd0_valid --watch upd1_slot=upd1_valid
 bitmap_engine.slots_DONT_CARE_DEPTH := 4
 
-POWER_DONT_CARE_PROOFS := slot_table region_lookup bitmap_engine.lane0 bitmap_engine.slots
+# Each bank's return word is read only with its own valid bit
+scoreboard_DONT_CARE_MODULE := scoreboard
+scoreboard_DONT_CARE := --parameter LINKS=64 --watch bank_return_data=bank_return_valid \
+  --invariants tests/power_formal/dont_care/scoreboard.svh
+scoreboard_DONT_CARE_DEPTH := 4
+
+POWER_DONT_CARE_PROOFS := slot_table region_lookup bitmap_engine.lane0 bitmap_engine.slots scoreboard
 
 # Trials, each of which must fail at an output: the slot table with its two
 # valids swapped, the region lookup with every output compared in every
@@ -51,7 +57,14 @@ bitmap_engine.lane0_trial_DONT_CARE := $(bitmap_engine.lane0_DONT_CARE)
 bitmap_engine.lane0_trial_DONT_CARE_DEPTH := 4
 bitmap_engine.lane0_trial_DONT_CARE_PATCH := tests/power_formal/dont_care/lane0_without_valid.patch
 
-POWER_DONT_CARE_TRIALS := slot_table.swapped region_lookup.every_tick bitmap_engine.lane0_trial
+# The scoreboard reads the return word also while clear is low, so a free
+# word under the clear bits must fail
+scoreboard.clear_DONT_CARE_MODULE := scoreboard
+scoreboard.clear_DONT_CARE := --parameter LINKS=64 --watch bank_return_data=bank_return_clear \
+  --invariants tests/power_formal/dont_care/scoreboard.svh
+scoreboard.clear_DONT_CARE_DEPTH := 4
+
+POWER_DONT_CARE_TRIALS := slot_table.swapped region_lookup.every_tick bitmap_engine.lane0_trial scoreboard.clear
 
 # One run: name. Leaves PASS, FAIL, UNKNOWN or ERROR in status and the
 # seconds in seconds. A pass also needs the cover task (reach-status), and a

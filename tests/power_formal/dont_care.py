@@ -55,7 +55,7 @@ def main():
         properties += count
     models = [path.resolve() for path in args.models]
     work = out / "elaborate"
-    ports, registers, _, flop_bits, (unnamed, partial) = elaborate(files + models, top, args.parameter, work)
+    ports, _, registers, _, flop_bits, (unnamed, partial) = elaborate(files + models, top, args.parameter, work)
 
     inputs = [(name, width) for name, (direction, width) in ports.items()
               if direction == "input" and name != "test_enable"]
@@ -130,8 +130,20 @@ def main():
     lines += [f"      assume (reference_twin_{index} == gated_twin_{index});" for index in range(len(twins))]
     lines += ["    end", "  end", ""]
 
+    # A valid of several bits covers the watched input lane by lane
+    def lanes(name, valid):
+        count = widths[valid]
+        if widths[name] % count:
+            sys.exit(f"dont_care: {name} does not split into {count} lanes of {valid}")
+        size = widths[name] // count
+        if count == 1:
+            return [(valid, name, f"{name}_other")]
+        return [(f"{valid}[{lane}]", f"{name}[{size * lane} +: {size}]", f"{name}_other[{size * lane} +: {size}]")
+                for lane in range(count)]
+
     lines += ["  // Watched inputs agree while their valid is high", "  always_comb begin"]
-    lines += [f"    assume (!{valid} || {name}_other == {name});" for name, valid in watched.items()]
+    lines += [f"    assume (!{bit} || {other} == {value});"
+              for name, valid in watched.items() for bit, value, other in lanes(name, valid)]
     lines += ["  end", ""]
 
     # The watch covers show that the assumption leaves the inputs apart
@@ -144,8 +156,8 @@ def main():
               "  always_comb begin",
               f"    reference_loads: cover ({released} && {reference_state} != reference_last);",
               f"    gated_loads: cover ({released} && {gated_state} != gated_last);"]
-    lines += [f"    watch_{name}: cover ({released} && !{valid} && {name}_other != {name});"
-              for name, valid in watched.items()]
+    lines += [f"    watch_{name}: cover ({released} && !{bit} && {other} != {value});"
+              for name, valid in watched.items() for bit, value, other in lanes(name, valid)[:1]]
     lines += ["  end", "", "  // Outputs", "  always_comb begin"]
     lines += [f"    output_{name}: assert (reference_{name} == gated_{name});"
               for name, _ in outputs if name not in qualified]
@@ -182,7 +194,7 @@ def main():
         result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
         if result.returncode != 0:
             sys.exit(f"dont_care: the miter does not elaborate\n{result.stdout}{result.stderr}")
-        gates, flops, clocks, merged = explicit_clocks(cut, out / f"{task}.json", twins if task == "prove" else ())
+        gates, flops, clocks, merged, _ = explicit_clocks(cut, out / f"{task}.json", twins if task == "prove" else ())
         if task == "prove":
             report.append(f"gate model: load enable, {gates} gates before {flops} flop cells, {clocks} clocks")
             report.append(f"twin flop cells merged: {merged}")
