@@ -30,7 +30,15 @@ obj_fifo_FORMAL := --exclude pin_data
 # Units also proved with the gate's latch on a free clock, beside the load
 # enable model that every unit gets
 POWER_FORMAL_LATCH := req_transmitter
-POWER_FORMAL_PROOFS := $(POWER_FORMAL_MODULES) $(addsuffix .latch,$(POWER_FORMAL_LATCH))
+
+# The bitmap engine again with its banks cut to their output registers and
+# one free read word for both sides, while the two sides must write the same
+# rows and read the same row (tests/power_formal/README.rst). A pass holds
+# for the full banks as well.
+bitmap_engine.free_MODELS := tests/power_formal/cells.sv tests/power_formal/bitmap_macro_free.sv
+bitmap_engine.free_FORMAL := --invariants tests/power_formal/bitmap_engine_free.svh
+
+POWER_FORMAL_PROOFS := $(POWER_FORMAL_MODULES) $(addsuffix .latch,$(POWER_FORMAL_LATCH)) bitmap_engine.free
 
 # The trial drops one term of one gate's enable in a copy of release 3.0
 POWER_FORMAL_TRIAL := req_transmitter
@@ -45,7 +53,7 @@ define power_formal_run
 	rm -rf $(2) && mkdir -p $(2)
 	python3 tests/power_formal/miter.py --module $(1) --out $(2) \
 	  --reference-rtl $(POWER_FORMAL_REFERENCE) --gated-rtl $(3) \
-	  --models $(POWER_FORMAL_MODELS) $($(1)_FORMAL) \
+	  --models $(or $(7),$(POWER_FORMAL_MODELS)) $($(1)_FORMAL) $(8) \
 	  $(if $(wildcard tests/power_formal/$(1).svh),--invariants tests/power_formal/$(1).svh) \
 	  --gate $(6) $(if $(filter enable,$(6)),--merge) --depth $(5) --trial-depth $(5) \
 	  --timeout $(POWER_FORMAL_BUDGET)
@@ -60,8 +68,8 @@ define power_formal_run
 endef
 
 define power_formal_proof
-$(POWER_FORMAL_DIR)/$(1)/status: $(POWER_FORMAL_INPUTS) $(GATING_FROM)/applied
-	$(call power_formal_run,$(basename $(1)),$(POWER_FORMAL_DIR)/$(1),$(POWER_FORMAL_GATED),prove,$(or $($(basename $(1))_DEPTH),$(POWER_FORMAL_DEPTH)),$(if $(filter .latch,$(suffix $(1))),latch,enable))
+$(POWER_FORMAL_DIR)/$(1)/status: $(POWER_FORMAL_INPUTS) $(GATING_FROM)/applied $($(1)_MODELS)
+	$(call power_formal_run,$(basename $(1)),$(POWER_FORMAL_DIR)/$(1),$(POWER_FORMAL_GATED),prove,$(or $($(basename $(1))_DEPTH),$(POWER_FORMAL_DEPTH)),$(if $(filter .latch,$(suffix $(1))),latch,enable),$($(1)_MODELS),$($(1)_FORMAL))
 endef
 
 $(foreach proof,$(POWER_FORMAL_PROOFS),$(eval $(call power_formal_proof,$(proof))))
