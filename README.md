@@ -203,23 +203,33 @@ Checks of the function:
   dropped, as it must.
 - `make power-formal` proves eight of the nine changed units equal to their
   release 2.1 versions by k-induction. The bitmap engine's proof is
-  undecided at its 900 s budget, so the target fails, and the side-by-side
-  test stands in for it (`tests/power_formal/README.rst`).
+  undecided at its 900 s budget, so the target fails. The same miter with
+  the banks cut to one free read word passes in 4 s, and a pass there
+  holds for the full banks too (`tests/power_formal/README.rst`).
 
 Open on this release:
 
-- Mutants: 24 of 30 in the all-modules draw against the bar of 26.
-  Sign-off's proof does not decide the six survivors in its time. The unit
-  miters (`make power-mutant-miters`) prove mutant 27 equal to release 2.1
-  at the slot table's pins, and 8 and 19 equal with two outputs each
-  compared only under their valid. Mutants 7 and 15 differ at the object
-  FIFO's `busy_core` in a unit run with free resets and clocks, which the
-  chip's reset may not allow, and 25 is undecided
-  (`tests/power/mutants/README.rst`). No chip-level test catches any of
-  them. The extra bench
-  `framing_latency_tb` catches mutant 98, so the control draw reads 20 of
-  20. The item is on the pending list, so the level's verdict is `SIGNOFF
-  OPEN`.
+- Mutants: 24 of 30 in the all-modules draw against the bar of 26, and
+  20 of 20 in control logic with the extra bench `framing_latency_tb`,
+  which catches mutant 98. The row on the pending list is a `tool:` row.
+  Sign-off replaces a mutant that its proof shows to change no output, but
+  that proof does not decide the survivors on the whole chip in its time,
+  also at patience 6. The project's own proofs stand in for it
+  (`tests/power/mutants/README.rst`):
+  - Mutants 7, 25 and 27 lose a reset. Their units' miters against release
+    2.1 pass with each reset driven by a model of the chip's reset
+    synchronizer (`make power-mutant-miters`).
+  - Mutants 8, 19 and 25 change values only while the valid beside them is
+    low, and the units that read those values are proved to ignore them in
+    that state (`make power-dont-care`).
+  - Mutant 15 still differs at the object FIFO's `busy_core` after a
+    write-side reset with `obj_clk` stopped. Whether that reaches a pin is
+    not decided.
+
+  Five of the six survivors therefore change no output that a reader uses,
+  so no test can reach 26 of 30. These proofs hold `test_enable` low and
+  chain the units over `rrc_core` by argument, not by a proof of the core.
+  The level's verdict with the pending list is `SIGNOFF OPEN`.
 - In random seeds 4 and 5 the bench fails release 2.1's own RTL against
   its model (30 and 21 errors), and release 3.0 equally. The model closes a
   slot whose hold has run out between two back-to-back objects of its
@@ -642,6 +652,7 @@ equivalence tools and their versions are in `tools/README.rst`.
 | `make gating-gated-trees`, `make gating-gated-trees-trial`, `make gating-clock-report`, `make gating-clock-picture`, `make gating-doc-picture` | a buffer tree behind every register gate with leaf nets of 8 sinks at most, and the check failing on the placement and on a copy without one buffer; insertion and skew counted through the gates, and the gating checks; the pictures of the gates and of the layout |
 | `make gating-bench-entry`, `make gating-bench-entry-trial`, `make power-side-by-side`, `make power-side-by-side-netlist`, `make power-side-by-side-trial`, `make side-by-side-hold` | release 3.0's bench entry against release 2.1's; release 2.1's RTL beside release 3.0's RTL or routed netlist, every output on every edge outside test mode, and the trial with one enable term dropped; release 2.1's RTL on seeds 4 and 5 and a directed case, against the model and against the specified slot close |
 | `make power-formal`, `make power-formal-trial`, `make power-extra-bench`, `make power-mutant-proofs` | the k-induction miters of each changed unit against release 2.1's (fails while one is undecided); the miter on a dropped enable term, which must fail; the extra bench for the power level's mutants; the mutant proofs of `tests/power/mutants/` (fails while one is undecided) |
+| `make power-mutant-miters`, `make power-mutant-miter-trial`, `make power-dont-care`, `make power-dont-care-trial` | the surviving power mutants' unit miters against release 2.1, with free resets and with the chip's reset synchronizers; their trials, which must fail; the proofs that the readers of values held while their valid is low ignore them, and their trials |
 | `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
 | `make derivative-signoff` | sign-off of the derivative and the project's own checks on its database |
 | `make derivative-wide-paths`, `make derivative-free-area` | the worst paths into the 64-link credit arbiter and the throttle OR at both corners; free standard-cell area by region |
