@@ -36,7 +36,7 @@ POWER_FORMAL_LATCH := req_transmitter
 # rows and read the same row (tests/power_formal/README.rst). A pass holds
 # for the full banks as well.
 bitmap_engine.free_MODELS := tests/power_formal/cells.sv tests/power_formal/bitmap_macro_free.sv
-bitmap_engine.free_FORMAL := --invariants tests/power_formal/bitmap_engine_free.svh
+bitmap_engine.free_OPTIONS := --invariants tests/power_formal/bitmap_engine_free.svh
 
 POWER_FORMAL_PROOFS := $(POWER_FORMAL_MODULES) $(addsuffix .latch,$(POWER_FORMAL_LATCH)) bitmap_engine.free
 
@@ -69,7 +69,7 @@ endef
 
 define power_formal_proof
 $(POWER_FORMAL_DIR)/$(1)/status: $(POWER_FORMAL_INPUTS) $(GATING_FROM)/applied $($(1)_MODELS)
-	$(call power_formal_run,$(basename $(1)),$(POWER_FORMAL_DIR)/$(1),$(POWER_FORMAL_GATED),prove,$(or $($(basename $(1))_DEPTH),$(POWER_FORMAL_DEPTH)),$(if $(filter .latch,$(suffix $(1))),latch,enable),$($(1)_MODELS),$($(1)_FORMAL))
+	$(call power_formal_run,$(basename $(1)),$(POWER_FORMAL_DIR)/$(1),$(POWER_FORMAL_GATED),prove,$(or $($(basename $(1))_DEPTH),$(POWER_FORMAL_DEPTH)),$(if $(filter .latch,$(suffix $(1))),latch,enable),$($(1)_MODELS),$($(1)_OPTIONS))
 endef
 
 $(foreach proof,$(POWER_FORMAL_PROOFS),$(eval $(call power_formal_proof,$(proof))))

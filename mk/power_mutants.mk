@@ -34,7 +34,7 @@ m27_hold_left_MODULES := slot_table clock_gate
 m27_hold_left_TASK := induction
 m27_hold_left_TIMEOUT := 1500
 
-POWER_FORMAL_PROOFS := m27_hold_left
+POWER_MUTANT_FORMAL_PROOFS := m27_hold_left
 
 power_formal_space := $(subst ,, )
 
@@ -59,11 +59,11 @@ $(POWER_MUTANT_OUT)/$(1)/status: $(POWER_MUTANT_DIR)/$(1).patch $($(1)_SBY) \
 	(cut -d' ' -f1 $(POWER_MUTANT_OUT)/$(1)/job/status 2>/dev/null || echo UNDECIDED) > $$@
 endef
 
-$(foreach mutant,$(POWER_FORMAL_PROOFS),$(eval $(call power_mutant_formal,$(mutant))))
+$(foreach mutant,$(POWER_MUTANT_FORMAL_PROOFS),$(eval $(call power_mutant_formal,$(mutant))))
 
 # Each proof has to pass
-power-mutant-proofs: gating-source $(foreach mutant,$(POWER_FORMAL_PROOFS),$(POWER_MUTANT_OUT)/$(mutant)/status)
-	@failed=0; for mutant in $(POWER_FORMAL_PROOFS); do \
+power-mutant-proofs: gating-source $(foreach mutant,$(POWER_MUTANT_FORMAL_PROOFS),$(POWER_MUTANT_OUT)/$(mutant)/status)
+	@failed=0; for mutant in $(POWER_MUTANT_FORMAL_PROOFS); do \
 	  status=$$(cat $(POWER_MUTANT_OUT)/$$mutant/status); echo "$$mutant: $$status"; \
 	  [ "$$status" = PASS ] || failed=1; done; exit $$failed
 
