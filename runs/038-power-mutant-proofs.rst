@@ -5,8 +5,11 @@ Six of the 30 mutants that sign-off draws on release 3.0's RTL survive the
 testbench (run 036), and the bar asks for 26 caught. Sign-off replaces a
 mutant that its own proof shows to change no output, but that proof does not
 decide these six on the whole chip within its time. This run asks, unit by
-unit, which of them can change a chip output at all. All proofs are on
-commit 0fe3fda, with SymbiYosys, a budget of 600 s each and three at a time.
+unit, which of them can change a chip output at all. The figures below are
+from ``make power-mutant-miters``, ``make power-mutant-miter-trial``,
+``make power-dont-care`` and its trial on commit ca738d1, and ``make
+power-formal`` on commit b191344, with SymbiYosys, a budget of 600 s a proof
+(900 s in ``power-formal``) and three at a time, beside two sign-off runs.
 
 Lost resets under the chip's synchronizers
 ------------------------------------------
@@ -22,12 +25,12 @@ object FIFO's idle-gated ``rd_clk`` rise only with ``rd_clk_free``.
 ========================================  =======  =====  ========  ==========================================
 proof                                     result   cover  time (s)  what it shows
 ========================================  =======  =====  ========  ==========================================
-``m07_rd_active_free.sync``               PASS     PASS   13        mutant 7 equal to release 2.1
-``m15_sync_stage2.sync``                  FAIL     \-     11        ``busy_core`` differs at step 12
-``m25_issue_scan.sync.valid``             UNKNOWN  \-     602       full bitmap banks, undecided
+``m07_rd_active_free.sync``               PASS     PASS   11        mutant 7 equal to release 2.1
+``m15_sync_stage2.sync``                  FAIL     \-     10        ``busy_core`` differs at step 12
+``m25_issue_scan.sync.valid``             UNKNOWN  \-     603       full bitmap banks, undecided
 ``m25_issue_scan.sync.valid.free``        PASS     PASS   4         bank 0's return differs only while its
                                                                     valid is low
-``m27_hold_left.sync``                    PASS     PASS   22        mutant 27 equal to release 2.1
+``m27_hold_left.sync``                    PASS     PASS   24        mutant 27 equal to release 2.1
 ``m07_held_in_reset.sync`` (trial)        FAIL     \-     10        must fail, and does
 ``m25_clear_ahead.sync.valid.free`` (tr.) FAIL     \-     2         must fail, and does
 ========================================  =======  =====  ========  ==========================================
@@ -44,7 +47,13 @@ sides write the same rows with the same data and read the same row. A pass
 there holds for the full banks. With it the unmutated bitmap engine also
 passes its miter against release 2.1 in 4 s (``make power-formal``, proof
 ``bitmap_engine.free``), where the full-bank proof stays undecided at
-900 s.
+902 s. The other units pass as in run 034, so ``make power-formal`` reads
+ten passes and one undecided proof, and fails.
+
+Its summary had read only ``m27_hold_left`` since the mutant proofs' make
+include took over the name of its proof list. The proofs themselves had
+run, but the table and the verdict came from the wrong list. The name is
+now the include's own.
 
 Readers of values held while their valid is low
 -----------------------------------------------
@@ -57,11 +66,11 @@ output equal.
 ==========================  ======================================  ======  =====  ========
 reader                      watched input (valid)                   result  cover  time (s)
 ==========================  ======================================  ======  =====  ========
-slot table                  ``walk_slot``, ``look_slot``            PASS    PASS   7
-region lookup               ``look_slot``                           PASS    PASS   53
-bitmap engine, lane 0       ``upd0_link``, ``upd0_mask``            PASS    PASS   152
-bitmap engine, slots        ``upd0_slot``, ``upd1_slot``            PASS    PASS   149
-scoreboard                  ``bank_return_data`` by bank            PASS    PASS   17
+slot table                  ``walk_slot``, ``look_slot``            PASS    PASS   10
+region lookup               ``look_slot``                           PASS    PASS   57
+bitmap engine, lane 0       ``upd0_link``, ``upd0_mask``            PASS    PASS   201
+bitmap engine, slots        ``upd0_slot``, ``upd1_slot``            PASS    PASS   209
+scoreboard                  ``bank_return_data`` by bank            PASS    PASS   30
 ==========================  ======================================  ======  =====  ========
 
 The four trials of ``make power-dont-care-trial`` fail at an output, as
