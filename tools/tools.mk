@@ -16,8 +16,11 @@ sim_run = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED)
 
 # The side-by-side runs (mk/side_by_side.mk). The simulator's build takes
 # every core unless --build-threads caps it, and two of each keep a run to
-# three threads at its peak.
-side_sim_run = $(SIM_TOOL) sim -nospecify --threads 2 --build-threads 2 --seed $(SIM_SEED) -f $(1) --top $(2)
+# three threads at its peak. A target that must keep to fewer sets
+# SIDE_SIM_THREADS (one gives about 1.3 cores on average).
+SIDE_SIM_THREADS ?= 2
+side_sim_run = $(SIM_TOOL) sim -nospecify --threads $(SIDE_SIM_THREADS) --build-threads $(SIDE_SIM_THREADS) \
+  --seed $(SIM_SEED) -f $(1) --top $(2)
 
 SLOW_LIBS := \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
