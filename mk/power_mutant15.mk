@@ -66,3 +66,36 @@ power-mutant15-trial: gating-source
 	echo "power-mutant15-trial: the check fails both wrong inputs, as it must"
 
 .PHONY: power-mutant15 power-mutant15-trial
+
+# Extra bench: the cycle stamps after rst_n must not depend on where obj_clk
+# stopped before it. It must pass on releases 3.0 and 2.1 and fail on
+# mutant 15 with its own errors, not by the watchdog.
+M15_EXTRA_BENCH := tests/power/extra_bench/reset_history_tb.sv
+M15_BENCH_OUT = $(M15_OUT)/bench
+
+power-mutant15-bench: SIDE_SIM_THREADS := 1
+power-mutant15-bench: gating-source slots-source
+	$(if $(value side_sim_run),,$(error power-mutant15-bench: no simulator command, tools/tools.mk must define side_sim_run))
+	rm -rf $(M15_BENCH_OUT) && mkdir -p $(M15_BENCH_OUT)/source
+	cp -r $(GATING_SOURCE)/rtl $(M15_BENCH_OUT)/source/
+	$(foreach patch,$(M15_PATCHES),patch -s -p1 -d $(M15_BENCH_OUT)/source < $(patch) && ) true
+	printf '%s\n' $(abspath $(KIT_MODELS) $(POWER_RTL_FILES) $(M15_EXTRA_BENCH)) > $(M15_BENCH_OUT)/release30.f
+	printf '%s\n' $(abspath $(KIT_MODELS) $(SIDE_OLD_RTL) $(M15_EXTRA_BENCH)) > $(M15_BENCH_OUT)/release21.f
+	printf '%s\n' $(abspath $(KIT_MODELS)) $(M15_BENCH_OUT)/source/rtl/sync_2ff_stage2_free.sv \
+	  $(patsubst $(GATING_SOURCE)/rtl/%,$(M15_BENCH_OUT)/source/rtl/%,$(POWER_RTL_FILES)) \
+	  $(abspath $(M15_EXTRA_BENCH)) > $(M15_BENCH_OUT)/mutant15.f
+	@failed=0; for level in release30 release21 mutant15; do \
+	  timeout 120 $(call side_sim_run,$(M15_BENCH_OUT)/$$level.f,reset_history_tb) > $(M15_BENCH_OUT)/$$level.log 2>&1; \
+	  status=$$?; verdict=$$(grep -h '^BENCH \(PASS\|FAIL\)' $(M15_BENCH_OUT)/$$level.log | tail -1); \
+	  echo "$$level: $${verdict:-no verdict}, exit $$status"; \
+	  if [ $$level = mutant15 ]; then \
+	    echo "$$verdict" | grep -Eq '^BENCH FAIL \([0-9]+ errors\)' && grep -h 'ERROR' $(M15_BENCH_OUT)/$$level.log | head -2 \
+	      || { echo "power-mutant15-bench: mutant 15 was not caught"; failed=1; }; \
+	  else \
+	    [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "power-mutant15-bench: releases 3.0 and 2.1 pass and mutant 15 fails, as they must"; \
+	exit $$failed
+
+.PHONY: power-mutant15-bench
