@@ -216,7 +216,7 @@ module reset_history_tb;
                STOPS[index], perf[0], perf[2], perf[4], count);
     end
 
-    last = STOPS.size() - 1;
+    last = $size(STOPS) - 1;
     foreach (STOPS[index]) begin
       if (results[index][0] !== 16'(EVENTS) || results[index][1] !== 16'd0)
         fail($sformatf("stop %0d: LOOKUP_COUNT %h%h, expected one lookup for each of the %0d objects", STOPS[index],
