@@ -417,6 +417,7 @@ module m15_pins_tb;
   initial begin
     string only_prime;
     string only_second;
+    real only_wait;
     trial_t setting;
     if ($value$plusargs("prime=%s", only_prime))
       primes = '{only_prime};
@@ -429,6 +430,8 @@ module m15_pins_tb;
       phases = '{0.7};
       idles = '{0.0};
     end
+    if ($value$plusargs("wait_ns=%f", only_wait))
+      waits = '{only_wait};
 
     #1.0;
     rst_n = 1'b0;
