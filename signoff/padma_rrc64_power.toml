@@ -50,6 +50,13 @@ top = "framing_latency_tb"
 files = ["tests/power/extra_bench/framing_latency_tb.sv"]
 plusargs = ["+test=framing_latency"]
 
+# The cycle stamps after rst_n, which must not depend on where obj_clk
+# stopped before it
+[[extra_bench]]
+top = "reset_history_tb"
+files = ["tests/power/extra_bench/reset_history_tb.sv"]
+plusargs = ["+test=reset_history"]
+
 # Corners, with the IO pads' Liberty at each
 [[corner]]
 name = "slow_1p08V_125C"
