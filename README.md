@@ -209,27 +209,30 @@ Checks of the function:
 
 Open on this release:
 
-- Mutants: 24 of 30 in the all-modules draw against the bar of 26, and
-  20 of 20 in control logic with the extra bench `framing_latency_tb`,
-  which catches mutant 98. The row on the pending list is a `tool:` row.
-  Sign-off replaces a mutant that its proof shows to change no output, but
-  that proof does not decide the survivors on the whole chip in its time,
-  also at patience 6. The project's own proofs stand in for it
-  (`tests/power/mutants/README.rst`):
+- Mutants: 24 of 30 in the all-modules draw against the bar of 26 in run
+  036, and 20 of 20 in control logic with the extra bench
+  `framing_latency_tb`, which catches mutant 98. The row on the pending
+  list is a `tool:` row. Sign-off replaces a mutant that its proof shows to
+  change no output, but that proof does not decide the survivors on the
+  whole chip in its time, also at patience 6. The project's own checks
+  stand in for it (`tests/power/mutants/README.rst`, run 038):
   - Mutants 7, 25 and 27 lose a reset. Their units' miters against release
     2.1 pass with each reset driven by a model of the chip's reset
     synchronizer (`make power-mutant-miters`).
   - Mutants 8, 19 and 25 change values only while the valid beside them is
     low, and the units that read those values are proved to ignore them in
     that state (`make power-dont-care`).
-  - Mutant 15 still differs at the object FIFO's `busy_core` after a
-    write-side reset with `obj_clk` stopped. Whether that reaches a pin is
-    not decided.
+  - Mutant 15 reaches `spi_miso`. After a reset that comes while `obj_clk`
+    is stopped in the object FIFO's reset handshake, the lookup and update
+    cycle stamps read 3 lower (`make power-mutant15`, 112 of 900 pair
+    trials). The new extra bench `reset_history_tb` catches it and now
+    runs in the level's sign-off.
 
   Five of the six survivors therefore change no output that a reader uses,
-  so no test can reach 26 of 30. These proofs hold `test_enable` low and
-  chain the units over `rrc_core` by argument, not by a proof of the core.
-  The level's verdict with the pending list is `SIGNOFF OPEN`.
+  so no test can catch more than 25 of 30, and the benches now reach that.
+  These proofs hold `test_enable` low and chain the units over `rrc_core`
+  by argument, not by a proof of the core. The level's verdict with the
+  pending list is `SIGNOFF OPEN`.
 - In random seeds 4 and 5 the bench fails release 2.1's own RTL against
   its model (30 and 21 errors), and release 3.0 equally. The model closes a
   slot whose hold has run out between two back-to-back objects of its
@@ -653,6 +656,7 @@ equivalence tools and their versions are in `tools/README.rst`.
 | `make gating-bench-entry`, `make gating-bench-entry-trial`, `make power-side-by-side`, `make power-side-by-side-netlist`, `make power-side-by-side-trial`, `make side-by-side-hold` | release 3.0's bench entry against release 2.1's; release 2.1's RTL beside release 3.0's RTL or routed netlist, every output on every edge outside test mode, and the trial with one enable term dropped; release 2.1's RTL on seeds 4 and 5 and a directed case, against the model and against the specified slot close |
 | `make power-formal`, `make power-formal-trial`, `make power-extra-bench`, `make power-mutant-proofs` | the k-induction miters of each changed unit against release 2.1's (fails while one is undecided); the miter on a dropped enable term, which must fail; the extra bench for the power level's mutants; the mutant proofs of `tests/power/mutants/` (fails while one is undecided) |
 | `make power-mutant-miters`, `make power-mutant-miter-trial`, `make power-dont-care`, `make power-dont-care-trial` | the surviving power mutants' unit miters against release 2.1, with free resets and with the chip's reset synchronizers; their trials, which must fail; the proofs that the readers of values held while their valid is low ignore them, and their trials |
+| `make power-mutant15`, `make power-mutant15-trial`, `make power-mutant15-bench` | release 3.0 beside mutant 15 at every pin through resets that come while `obj_clk` is stopped, passing only when a pin differs; its trials; the extra bench `reset_history_tb` on releases 3.0 and 2.1 and on mutant 15 |
 | `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
 | `make derivative-signoff` | sign-off of the derivative and the project's own checks on its database |
 | `make derivative-wide-paths`, `make derivative-free-area` | the worst paths into the 64-link credit arbiter and the throttle OR at both corners; free standard-cell area by region |
