@@ -86,7 +86,34 @@ modelling (``test_enable`` low, the units chained over ``rrc_core`` by
 argument). A draw with five such mutants leaves at most 25 of 30 to any
 test, so the bar of 26 cannot be reached by a better bench. The pending row
 became a ``tool:`` row on that ground, and these targets stand in for the
-sign-off proof. Mutant 15 stays open.
+sign-off proof.
+
+Mutant 15 at the pins
+---------------------
+
+A pair bench puts release 3.0 and mutant 15 side by side on the same pins
+and compares every output before every clock edge (``make power-mutant15``,
+6.5 minutes at one simulator thread). Each of its 900 trials stops
+``obj_clk`` some edges into the object FIFO's reset handshake, resets again
+while it is stopped, restarts it, sends 24 objects and reads the status and
+performance registers.
+
+==================  ======  =========================  ====================  ============
+first reset         trials  ``stage2`` set at the stop  ``busy_core`` differs  pins differ
+==================  ======  =========================  ====================  ============
+``rst_n``           300     120                        72                    32
+core soft reset     420     300                        180                   80
+object soft reset   180     0                          0                     0
+==================  ======  =========================  ====================  ============
+
+Only ``spi_miso`` differs. The mutant's core idle gate closes three core
+cycles early, and the lookup and update cycle stamps then read 3 lower
+(LOOKUP_FIRST 1279 against 1282, for example). The extra bench
+``reset_history_tb`` checks that the stamps after ``rst_n`` do not depend
+on where ``obj_clk`` stopped before it. It passes on releases 3.0 and 2.1
+and fails on mutant 15 (1221 against 1224, ``make power-mutant15-bench``),
+and it now runs in the level's sign-off. With it the benches catch every
+mutant that the proofs leave visible, 25 of 30, against the bar of 26.
 
 Seeds 4 and 5
 -------------
@@ -107,7 +134,8 @@ pass on both releases, and a directed case shows the same split
   random_s5_model          FAIL (21 errors)     wanted FAIL
   random_s5_spec           PASS                 wanted PASS
 
-Not checked: ``test_enable`` high in any of these proofs, a proof of
+Not checked: sign-off's own mutant count with the new extra bench (the
+project's run of it is above), ``test_enable`` high in any of these proofs, a proof of
 ``rrc_core`` itself, that the bitmap engine returns on the bank of the link
 taken, and a reset that falls too close to an edge for a gate's latch in the
 single-clock units.
