@@ -19,10 +19,10 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 022-release-2.1-slot-throttle-eco,signoff (padma_rrc64-slots),64,0.517,0.000,0.044,1 track over the reserve (release 2.0 unchanged); the ECO routes 9 nets,0,910457,51430,"metal-only ECO on release 2.0: 3 spare gates (OR2, MUX2, AND2), 9 nets, 0 cells added/moved/resized; new path setup +4.662 ns, hold +0.665 ns; SIGNOFF PASS padma_rrc64-slots in the work tree"
 023-release-2.1-extra-drc,signoff --only drc with the extra rules (padma_rrc64-slots),64,n/a,n/a,n/a,n/a,23832 GFil.j,910457,51430,"the kit's extra DRC rules once on the release 2.1 GDS, 40 min: GFil.j 23,832 in the Activ/GatPoly fill (base layers, as release 2.0), 939 Pad.fR inside pad cells not counted; none in the ECO's wires"
 024-release-2.1,signoff (all four levels),64,0.517,0.000,0.044,1 track over the reserve; the ECO routes 9 nets,0,910457,51430,"SIGNOFF PASS padma_rrc, padma_rrc-crc, padma_rrc64 and padma_rrc64-slots on a clean clone of 4c0fa0d in 73 min; own checks 34 of 34; releases 1.0 to 2.0 DEFs byte-identical to run 021; make handoff RELEASE=2.1 read back, pinout equal"
-025-release-2.2-fill,signoff (padma_rrc64-fill) in the work tree,64,0.517,0.000,0.044,as release 2.1,0,910457,51430,"crossing GatPoly fill: clip trials GFil.j 0 (old pattern 255 and 532); GatPoly 17.17% global (release 2.1 18.00%); drc with the extra rules 863 rules 0 markers; comparison and its failing trial; record written"
-026-release-2.2,signoff (all five levels),64,0.517,0.000,0.044,as release 2.1,0,910457,51430,"SIGNOFF PASS on all five levels on a clean clone of e5a2134 in 85 min; own checks 41 of 41; four earlier GDS equal their digests; make handoff RELEASE=2.2: 17 views equal release 2.1's"
+025-release-2.2-fill,signoff (padma_rrc64-fill) in the work tree,64,0.517,0.000,0.044,as release 2.1,0,910457,51430,crossing GatPoly fill: clip trials GFil.j 0 (old pattern 255 and 532); GatPoly 17.17% global (release 2.1 18.00%); drc with the extra rules 863 rules 0 markers; comparison and its failing trial; record written
+026-release-2.2,signoff (all five levels),64,0.517,0.000,0.044,as release 2.1,0,910457,51430,SIGNOFF PASS on all five levels on a clean clone of e5a2134 in 85 min; own checks 41 of 41; four earlier GDS equal their digests; make handoff RELEASE=2.2: 17 views equal release 2.1's
 027-power-baseline-2.1,signoff --only power on the sustained window (padma_rrc64-slots),64,n/a,n/a,n/a,n/a,n/a,910457,51430,"99.96 mW: standard cells 58.39 (clock network 15.15; scoreboard 13.78), SRAMs 14.12, pads 27.46; own check 40.11 mW counts half the flops' clock-pin internal power in the layout tool; 4125 of 8148 registers have an enable, mean load rate 5.6%"
-028-tree-builder-stop,clock stage on five trial placements of release 2.0,64,n/a,n/a,+0.026 worst (trial),1 to 8 tracks,0,n/a,n/a,"five run 020 placements committed as trials; the stop comes from balancing scan_clk's sinks against the trees behind them; the stage builds again without scan_clk's tree and all five route clean; releases 1.0 and 2.0 DEFs byte-identical"
+028-tree-builder-stop,clock stage on five trial placements of release 2.0,64,n/a,n/a,+0.026 worst (trial),1 to 8 tracks,0,n/a,n/a,five run 020 placements committed as trials; the stop comes from balancing scan_clk's sinks against the trees behind them; the stage builds again without scan_clk's tree and all five route clean; releases 1.0 and 2.0 DEFs byte-identical
 029-surviving-mutants,signoff --only bench,coverage,mutants (four levels),48 and 64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"new shortest-reset and bank A commit cases catch none of mutants 6, 15, 18, 23, 97; mutant 6 proved by k-induction (14 min), equivalence checker undecided; 15, 18, 23 reasoned; 97 allowed by the spec's read timing; 26 of 30 and 19 of 20 on every level"
 030-throttle-stretches,signoff --only bench,coverage,mutants (four levels),64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"header-match rule in the spec and model (bank_pair full at model cycle 262/229, chip 276); throttle compared over every stretch; 12-cycle latency trial fails bank_pair, 9 cycles pass"
 031-release-1.2-fill,signoff (padma_rrc-fill) in the work tree,48,0.466,0.000,0.024,as release 1.1,0,849321,47086,"crossing GatPoly fill on release 1.1: GatPoly 17.36% global (1.1: 18.17%); extra rules on a 48-link GDS for the first time, 863 rules 0 markers; comparison and failing trial; record written; make handoff RELEASE=1.2 17 views equal 1.1's"
@@ -31,5 +31,5 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 034-gating-rtl,RTL: locked bench, side by side and module comparisons (padma_rrc64-power),64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"248 register clock gates over 7,300 of 8,143 bits; locked bench 19 of 19; side by side 16 of 16 runs equal, trial differs in 7; four-state netlist X lock found and mended with a per-unit in-reset flop"
 035-gating-layout,layout to GDS (padma_rrc64-power),64,0.431,0.000,0.036,75 tracks on 64 edges (detailed route 0 violations),0,958417,56214,"gates moved only when over 40 um outside their registers' box (22 of 248); 2,896 gated-tree buffers; core_clk insertion 3.020 ns, skew 0.389 ns; route repair margin 25%; power 14.02 mW at placement, 17.50 mW after the tree"
 036-release-3.0-signoff,signoff --record (padma_rrc64-power) in the work tree,64,0.431,0.000,0.036,as run 035,0,958417,56214,"standard cells 19.89 mW (2.1: 58.39), macros 14.12, pads 27.50, chip 61.52 mW; goals pass; drc with the extra rules 0 markers; mutants 24 of 30 (bar 26), listed; idle 10.87%"
-037-release-3.0,make signoff (seven levels) on a clean clone of 3c87a36; stopped unfinished,48 and 64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"inputs built in 82 min; SIGNOFF PASS padma_rrc with its own checks; release 1.0 to 2.2 and 3.0 GDS equal their digests on 56 layers; the other six levels' sign-off runs did not finish before landing"
-038-power-mutant-proofs,unit miters with the reset synchronizers and reader proofs (padma_rrc64-power survivors),64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"mutants 7 and 27 equal to release 2.1 with the chip's reset synchronizer; 25 equal with the free read word and its return compared under valid; readers ignore the values that 8, 19 and 25 change while their valid is low (5 proofs pass); 15 still differs at busy_core with obj_clk stopped; at most 25 of 30 reachable, so the pending row is a tool row; bitmap engine miter passes with the free read word in 4 s; seeds 4 and 5 fail on the model's slot close"
+037-release-3.0,make signoff (seven levels) on a clean clone of 3c87a36; stopped unfinished,48 and 64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,inputs built in 82 min; SIGNOFF PASS padma_rrc with its own checks; release 1.0 to 2.2 and 3.0 GDS equal their digests on 56 layers; the other six levels' sign-off runs did not finish before landing
+038-power-mutant-proofs,unit miters with the reset synchronizers and reader proofs (padma_rrc64-power survivors),64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"mutants 7 and 27 equal to release 2.1 with the chip's reset synchronizer; 25 equal with the free read word and its return compared under valid; readers ignore the values that 8, 19 and 25 change while their valid is low (5 proofs pass); at most 25 of 30 reachable, so the pending row is a tool row; 15 reaches spi_miso (cycle stamps 3 lower after a reset with obj_clk stopped in the handshake, 112 of 900 pair trials) and the new extra bench reset_history_tb catches it; bitmap engine miter passes with the free read word in 4 s; seeds 4 and 5 fail on the model's slot close"
