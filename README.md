@@ -209,9 +209,11 @@ Checks of the function:
 
 Open on this release:
 
-- Mutants: 24 of 30 in the all-modules draw against the bar of 26 in run
-  036, and 20 of 20 in control logic with the extra bench
-  `framing_latency_tb`, which catches mutant 98. The row on the pending
+- Mutants: 25 of 30 in the all-modules draw against the bar of 26, and 20
+  of 20 in control logic, with the extra benches `framing_latency_tb`
+  (mutant 98) and `reset_history_tb` (mutant 15), from sign-off's
+  bench, coverage and mutant checks on commit 5bd5fa5 (run 039; run 036
+  had 24). The row on the pending
   list is a `tool:` row. Sign-off replaces a mutant that its proof shows to
   change no output, but that proof does not decide the survivors on the
   whole chip in its time, also at patience 6. The project's own checks
@@ -228,8 +230,8 @@ Open on this release:
     trials). The new extra bench `reset_history_tb` catches it and now
     runs in the level's sign-off.
 
-  Five of the six survivors therefore change no output that a reader uses,
-  so no test can catch more than 25 of 30, and the benches now reach that.
+  The five survivors left therefore change no output that a reader uses,
+  so no test can catch more than 25 of 30, and the benches reach that.
   These proofs hold `test_enable` low and chain the units over `rrc_core`
   by argument, not by a proof of the core. The level's verdict with the
   pending list is `SIGNOFF OPEN`.
