@@ -15,7 +15,8 @@ Release 1.2's, release 1.1 with the same fill, is the one for the 48-link
 line. Release 3.0 is release 2.1's function laid out again with register
 clock gates: standard-cell power falls from 58.39 to 19.89 mW while the
 workload is sustained, and the chip's from 99.96 to 61.52 mW. Its level
-signs off on every item but the mutant bar, which is listed (below).
+signs off on every item but the mutant bar, which is listed as a `tool:`
+row (below).
 
 ![Routed layout of release 3.0](doc/layout-3.0.png)
 
@@ -81,7 +82,7 @@ levels, the release 2.1 column from run 024, the same on the release
 same on the release 2.2 commit for all five. Release 2.2's database is
 release 2.1's, so its figures are release 2.1's except for the GDS. The release
 3.0 column comes from run 036, the level's recording sign-off run in the
-work tree, and run 037 repeated it from a clean clone with the other six
+work tree, and run 039 repeated it from a clean clone with the other six
 levels. Timing is sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty.
 
@@ -103,7 +104,7 @@ specification's uncertainty.
 | req_clk cycles per packet | <= 4.0 | 4.0 | same | same | 4.0 | 4.0 | same | 4.0 | met |
 | DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass, the kit's extra rules on | pass, pass (fine Metal2 and Metal3 fill) | pass, pass | pass, pass | pass, pass, the kit's extra rules on | met |
 | testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% with the new reset and commit cases | 99.4%, 98.4% at 64 links | 99.4%, 98.4% with the slot-full case | same | 99.5%, 98.6% | met |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20; the five survivors read against the specification (run 029) | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | same | 24 of 30, 20 of 20 with the extra bench; listed | met to release 2.2; not met in 3.0 (listed) |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20; the five survivors read against the specification (run 029) | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | same | 24 of 30, 20 of 20 with the extra bench (25 of 30 with the second, run 039); listed as a tool row | met to release 2.2; not met in 3.0 (listed) |
 | standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | same | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | 41,080 logic cells in the patched synthesis; 51,430 placed, 3 of the spare gates now used | same | 44,360 logic cells in synthesis, 42,797 as sign-off counts them, 56,214 placed | met |
 | ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 |  | 0, 0, 0 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | | met |
 | ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) |  | 2 (two gates swapped in place), 7 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | | met |
@@ -117,32 +118,31 @@ specification's uncertainty.
 
 ## Status
 
-Release 3.0's level, `padma_rrc64-power`, passes every sign-off item but
-the mutant bar in run 036 (28 passed, mutants failed), with all four power
-goals met and the kit's extra DRC rules run without a marker. The mutant
-figure is on the pending list (`tb/pending`), so the level's verdict with
-that list is `SIGNOFF OPEN`, not `SIGNOFF PASS`. Its own checks pass on the
-release layout: flow checks, clock report through the gates, gated trees and
-their trial, reset trees, OCC, scan shift, four-state reset, idle power
-(10.87%), bench entry and its trial, and the side-by-side runs on RTL and
-netlist with their trial. `make handoff RELEASE=3.0` read every view back,
-and its LEF and pinout equal release 2.1's (the LEF pin by pin, with the
-four supply pins in another order). `make power-formal` fails, because the
-bitmap engine's proof is undecided.
+The clean-clone `make signoff` of all seven levels ran to its end in run
+039 (commit 6494dec, 4 h 54 min, `60 passed, 0 failed`). Six levels are
+`SIGNOFF PASS`: `padma_rrc` (release 1.0), `padma_rrc-crc` (release 1.1, the
+CRC ECO on it), `padma_rrc-fill` (release 1.2, release 1.1 with the
+corrected front-end fill), `padma_rrc64` (release 2.0, the 64-link
+derivative), `padma_rrc64-slots` (release 2.1, the slot throttle ECO on it)
+and `padma_rrc64-fill` (release 2.2, release 2.1 with the corrected
+front-end fill). Release 3.0's level, `padma_rrc64-power`, passes every
+item but the mutant bar (29 passed), with all four power goals met and the
+kit's extra DRC rules run without a marker. The mutant row is on the
+pending list (`tb/pending`), so its verdict is `SIGNOFF OPEN`, not `SIGNOFF
+PASS`. With the second extra bench of commit 5bd5fa5, sign-off counts 25 of
+30 against the bar of 26, and the five survivors left are shown by the
+project's unit proofs to change no output that a reader uses (run 038).
+That row is a `tool:` row: sign-off's own equivalence proof does not decide
+them on this chip in its time, and `make power-mutant-miters` and `make
+power-dont-care` stand in for it.
 
-The clean-clone `make signoff` of all seven levels (run 037) was started on
-commit 3c87a36 and had not finished when this was written; run 037 gives how
-far it got. Run 032 is the last whole run of the six earlier levels, all
-`SIGNOFF PASS`:
-`padma_rrc` (release 1.0), `padma_rrc-crc` (release 1.1, the CRC ECO on it),
-`padma_rrc-fill` (release 1.2, release 1.1 with the corrected front-end
-fill), `padma_rrc64` (release 2.0, the 64-link derivative),
-`padma_rrc64-slots` (release 2.1, the slot throttle ECO on it) and
-`padma_rrc64-fill` (release 2.2, release 2.1 with the corrected front-end
-fill). Release 2.1's rebuilt GDS and release 3.0's equal their digests in
-the work tree after the route stage's margin became a setting. Run 018
-signed release 1.0 off with `--release`. The pending list holds one row,
-the power level's mutants.
+Every project check of the seven levels passed in run 039, and every
+rebuilt GDS equals its committed digest on all 56 layers. `make handoff
+RELEASE=3.0` read every view back, and its LEF and pinout equal release
+2.1's (the LEF pin by pin, with the four supply pins in another order).
+`make power-formal` fails, because the bitmap engine's proof with the full
+banks is undecided, while the same miter with a free read word passes. Run
+018 signed release 1.0 off with `--release`.
 
 ## Release 3.0
 
