@@ -216,7 +216,9 @@ Open on this release:
   had 24). The row on the pending
   list is a `tool:` row. Sign-off replaces a mutant that its proof shows to
   change no output, but that proof does not decide the survivors on the
-  whole chip in its time, also at patience 6. The project's own checks
+  whole chip in its time. Each proof is capped at 20 s of processor time
+  at any patience, so patience 40 (run 040) left the same five survivors
+  as patience 1 and 6. The project's own checks
   stand in for it (`tests/power/mutants/README.rst`, run 038):
   - Mutants 7, 25 and 27 lose a reset. Their units' miters against release
     2.1 pass with each reset driven by a model of the chip's reset
