@@ -117,9 +117,17 @@ m27_hold_left.sync_MODULE := slot_table
 m27_hold_left.sync_FORMAL := $(m27_hold_left_FORMAL) --reset-sync rst_n=clk
 m27_hold_left.sync_DEPTH := 4
 
+# Control-draw survivor: the configuration gates no longer open on the
+# first edge after the reset
+m103_in_reset_PATCH := m103_in_reset
+m103_in_reset_MODULE := cfg_regs
+m103_in_reset_FORMAL := $(cfg_regs_FORMAL)
+m103_in_reset_DEPTH := 4
+
 POWER_MUTANT_MITERS := m08_window_load m08_window_load.valid m19_bank_a_read m19_bank_a_read.valid m07_rd_active_free \
   m15_sync_stage2 m25_issue_scan m27_hold_left m07_rd_active_free.sync m15_sync_stage2.sync m25_issue_scan.sync \
-  m25_issue_scan.sync.valid m25_issue_scan.sync.free m25_issue_scan.sync.valid.free m27_hold_left.sync
+  m25_issue_scan.sync.valid m25_issue_scan.sync.free m25_issue_scan.sync.valid.free m27_hold_left.sync \
+  m103_in_reset
 
 # One proof: name. Leaves PASS, FAIL, UNKNOWN or ERROR in status and the
 # seconds in seconds. A run stopped at its budget is UNKNOWN. A pass also

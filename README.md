@@ -104,7 +104,7 @@ specification's uncertainty.
 | req_clk cycles per packet | <= 4.0 | 4.0 | same | same | 4.0 | 4.0 | same | 4.0 | met |
 | DRC (kit main and density rules) and LVS | no violation | pass, pass | same | pass, pass, the kit's extra rules on | pass, pass (fine Metal2 and Metal3 fill) | pass, pass | pass, pass | pass, pass, the kit's extra rules on | met |
 | testbench coverage, lines and branches | >= 90% | 99.4%, 98.4% | same | 99.4%, 98.4% with the new reset and commit cases | 99.4%, 98.4% at 64 links | 99.4%, 98.4% with the slot-full case | same | 99.5%, 98.6% | met |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20; the five survivors read against the specification (run 029) | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | same | 24 of 30, 20 of 20 with the extra bench (25 of 30 with the second, run 039); listed as a tool row | met to release 2.2; not met in 3.0 (listed) |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | same | 26 of 30, 19 of 20; the five survivors read against the specification (run 029) | 26 of 30, 19 of 20 at 64 links | 26 of 30, 19 of 20 | same | 25 of 30 and 19 of 20 with the two extra benches (run 040); listed as a tool row | met to release 2.2; not met in 3.0 (listed) |
 | standard cells as sign-off counts them | planned 38,000 in release 1.x (about 31,000 corrected to the trial synthesis at 48 links) and 41,000 in release 2.0, at most 1.5 times that | 37,738 logic cells, 47,086 placed with buffers and ties | 37,796 logic cells in the patched synthesis; 47,086 placed, two of them swapped | same | 41,064 logic cells against the planned 41,000, 51,430 placed, 407 of them spare cells | 41,080 logic cells in the patched synthesis; 51,430 placed, 3 of the spare gates now used | same | 44,360 logic cells in synthesis, 42,797 as sign-off counts them, 56,214 placed | met |
 | ECO: cells moved, added and removed against release 1.0 | 0, 0, 0 |  | 0, 0, 0 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | | met |
 | ECO: cells resized, nets rerouted | at most 2, at most 7 (derived in run 019) |  | 2 (two gates swapped in place), 7 | no [frozen] table; DEF byte-identical to 1.1's |  |  |  | | met |
@@ -209,11 +209,12 @@ Checks of the function:
 
 Open on this release:
 
-- Mutants: 25 of 30 in the all-modules draw against the bar of 26, and 20
-  of 20 in control logic, with the extra benches `framing_latency_tb`
-  (mutant 98) and `reset_history_tb` (mutant 15), from sign-off's
-  bench, coverage and mutant checks on commit 5bd5fa5 (run 039; run 036
-  had 24). The row on the pending
+- Mutants: 25 of 30 in the all-modules draw against the bar of 26, and 19
+  of 20 in control logic against 14, with the extra benches
+  `framing_latency_tb` (mutant 98) and `reset_history_tb` (mutant 15),
+  from sign-off of the level on a clean clone of 9e45c15 (run 040; run 036
+  had 24). The control survivor 103 equals release 2.1 at the
+  configuration registers' outputs (`make power-mutant-miters`). The row on the pending
   list is a `tool:` row. Sign-off replaces a mutant that its proof shows to
   change no output, but that proof does not decide the survivors on the
   whole chip in its time. Each proof is capped at 20 s of processor time
