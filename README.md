@@ -129,12 +129,16 @@ front-end fill). Release 3.0's level, `padma_rrc64-power`, passes every
 item but the mutant bar (29 passed), with all four power goals met and the
 kit's extra DRC rules run without a marker. The mutant row is on the
 pending list (`tb/pending`), so its verdict is `SIGNOFF OPEN`, not `SIGNOFF
-PASS`. With the second extra bench of commit 5bd5fa5, sign-off counts 25 of
-30 against the bar of 26, and the five survivors left are shown by the
-project's unit proofs to change no output that a reader uses (run 038).
-That row is a `tool:` row: sign-off's own equivalence proof does not decide
-them on this chip in its time, and `make power-mutant-miters` and `make
-power-dont-care` stand in for it.
+PASS`. Run 040 took the level again from a clean clone of 9e45c15 (`make
+gating-signoff`, 93 min, `14 passed, 0 failed`): sign-off counts 25 of 30
+against the bar of 26 with the second extra bench, and 19 of 20 in control
+logic against 14, with every figure as in run 039. The five survivors of
+the all-modules draw and the control survivor are shown by the project's
+unit proofs to change no output that a reader uses (runs 038 and 040).
+That row is a `tool:` row: sign-off's own equivalence proof caps each
+survivor's proof at 20 s of processor time, at any patience (tried at
+40 in run 040), and does not decide them on this chip in that time. `make
+power-mutant-miters` and `make power-dont-care` stand in for it.
 
 Every project check of the seven levels passed in run 039, and every
 rebuilt GDS equals its committed digest on all 56 layers. `make handoff
