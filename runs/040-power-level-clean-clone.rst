@@ -64,6 +64,12 @@ way. A miter of the mutated configuration registers against release 2.1
 32 s, with its cover, so no output of the unit changes and no test can
 catch it.
 
+Landing check
+-------------
+
+``.ci/run`` with an empty HOME on a clean clone of 2bf6a4c: ``23 passed, 0
+failed`` in 11 minutes 39 seconds.
+
 What was not run
 ----------------
 
