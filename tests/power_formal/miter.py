@@ -46,6 +46,38 @@ def module_files(rtl_dir, top):
     return files
 
 
+def unpack_models(models, names, folder):
+    """Copies of the models with each packed word vector named (logic
+    [WORDS-1:0][BITS-1:0] words) declared as an unpacked array of the same
+    range, which the front end reads as a memory. Every other use must
+    select one word, on which the two declarations agree."""
+    folder.mkdir(parents=True, exist_ok=True)
+    copies, found = [], set()
+    for path in models:
+        text = path.read_text()
+        for name in names:
+            declaration = re.compile(rf"logic\s*(\[[^\]]+\])\s*(\[[^\]]+\])\s*{name}\s*;")
+            declared = declaration.search(text)
+            if not declared:
+                continue
+            for use in re.finditer(rf"\b{name}\b", text):
+                rest = text[use.end():]
+                if declared.start() <= use.start() < declared.end():
+                    continue
+                if not rest.startswith("[") or ":" in rest[:rest.index("]")]:
+                    sys.exit(f"miter: {path.name} uses {name} other than one word at a time")
+            text = declaration.sub(rf"logic \2 {name} \1;", text)
+            found.add(name)
+        copy = folder / path.name
+        if copy.resolve() in copies:
+            sys.exit(f"miter: two models named {path.name}")
+        copy.write_text(text)
+        copies.append(copy.resolve())
+    if set(names) - found:
+        sys.exit(f"miter: no model declares a packed word vector {sorted(set(names) - found)}")
+    return copies
+
+
 def elaborate(files, top, parameters, work, front_options=""):
     """Ports and register names of top, from Yosys's flattened netlist."""
     script = work / f"{top}.ys"
@@ -103,11 +135,12 @@ GATE_CELL = "sg13g2_slgcp_1"
 ENABLED = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffsr": "$dffsre"}
 
 
-def explicit_clocks(netlist_in, netlist_out, twins=()):
+def explicit_clocks(netlist_in, netlist_out, twins=(), memories=()):
     """Cuts the clock gates into load enables, and where the unit has several
     clocks, makes each a per-tick edge flag on the global clock. Twin
     registers given are merged into one, with their next values asserted
-    equal."""
+    equal, and twin memories given share one array, with their writes
+    asserted equal."""
     design = json.loads(netlist_in.read_text())
     module = design["modules"]["power_miter"]
     cells = module["cells"]
@@ -221,8 +254,16 @@ def explicit_clocks(netlist_in, netlist_out, twins=()):
         if cell["connections"].get("CLK") == [global_clock]:
             cell["connections"]["CLK"] = [tick]
 
+    # Memories kept whole step with the tick, which holds only where they
+    # are written on the unit's one clock
+    for name, cell in cells.items():
+        if cell["type"] == "$mem_v2" and set(cell["connections"]["WR_CLK"]) - {tick}:
+            sys.exit(f"miter: memory {name} is written on a clock other than the tick")
+
     shared = share_free_values(module)
     merged = merge_twins(module, twins, next_bit) if twins else 0
+    if memories:
+        merge_memories(module, memories)
     netlist_out.write_text(json.dumps(design))
     return len(gates), gated, len(clocks), merged, shared
 
@@ -338,6 +379,104 @@ def merge_twins(module, twins, next_bit):
     return len(merges)
 
 
+def merge_memories(module, memories):
+    """Lets each 3.0 twin memory's read ports read release 2.1's array, and
+    asserts in every tick that each write port of 3.0 writes what 2.1's
+    writes: the same enable bits and, where any is set, the same row and
+    the same enabled data bits. Both arrays then hold the same words in
+    every tick before the first failing assertion."""
+    cells = module["cells"]
+    by_name = {str(cell["parameters"]["MEMID"]).removeprefix("\\"): name
+               for name, cell in cells.items() if cell["type"] == "$mem_v2"}
+    next_bit = 1 + max(bit for item in list(cells.values()) for bits in item["connections"].values()
+                       for bit in bits if isinstance(bit, int))
+    next_bit = max(next_bit, 1 + max(bit for net in module["netnames"].values()
+                                     for bit in net["bits"] if isinstance(bit, int)))
+
+    def new_bits(width):
+        nonlocal next_bit
+        next_bit += width
+        return list(range(next_bit - width, next_bit))
+
+    for register in memories:
+        name, twin_name = by_name.get("reference." + register), by_name.get("gated." + register)
+        if name is None or twin_name is None:
+            sys.exit(f"miter: twin memory {register} is not kept as a memory on both sides")
+        cell, twin = cells[name], cells[twin_name]
+        parameters, twin_parameters = cell["parameters"], twin["parameters"]
+        for key in ("SIZE", "WIDTH", "OFFSET", "ABITS", "WR_PORTS", "WR_CLK_ENABLE", "WR_CLK_POLARITY",
+                    "WR_PRIORITY_MASK", "WR_WIDE_CONTINUATION"):
+            if str(parameters[key]) != str(twin_parameters[key]):
+                sys.exit(f"miter: twin memories {register} differ in {key}")
+        if cell["connections"]["WR_CLK"] != twin["connections"]["WR_CLK"]:
+            sys.exit(f"miter: twin memories {register} are written on different clocks")
+        if "1" in str(parameters["RD_CLK_ENABLE"]) + str(twin_parameters["RD_CLK_ENABLE"]):
+            sys.exit(f"miter: memory {register} has a clocked read port")
+
+        # Read ports of 3.0 join 2.1's array
+        ports = int(str(parameters["RD_PORTS"]), 2)
+        twin_ports = int(str(twin_parameters["RD_PORTS"]), 2)
+        writes = int(str(parameters["WR_PORTS"]), 2)
+        for key, value in twin_parameters.items():
+            if key.startswith("RD_") and key not in ("RD_PORTS", "RD_TRANSPARENCY_MASK", "RD_COLLISION_X_MASK"):
+                parameters[key] = str(value) + str(parameters[key])
+        parameters["RD_PORTS"] = format(ports + twin_ports, "032b")
+        for key in ("RD_TRANSPARENCY_MASK", "RD_COLLISION_X_MASK"):
+            parameters[key] = "0" * max(1, (ports + twin_ports) * writes)
+        for port, bits in twin["connections"].items():
+            if port.startswith("RD_"):
+                cell["connections"][port] = cell["connections"][port] + bits
+
+        # Write ports asserted equal
+        width = int(str(parameters["WIDTH"]), 2)
+        address_bits = int(str(parameters["ABITS"]), 2)
+        sides = []
+        for side in (cell, twin):
+            connections = side["connections"]
+            sides.append([(connections["WR_EN"][k * width:(k + 1) * width],
+                           connections["WR_ADDR"][k * address_bits:(k + 1) * address_bits],
+                           connections["WR_DATA"][k * width:(k + 1) * width]) for k in range(writes)])
+        for k, ((enable, address, data), (twin_enable, twin_address, twin_data)) in enumerate(zip(*sides)):
+            label = f"{register}.write{k}"
+            writing = new_bits(1)
+            cells[f"$write_any${label}"] = {
+                "hide_name": 0, "type": "$reduce_or", "attributes": {},
+                "parameters": {"A_SIGNED": 0, "A_WIDTH": width, "Y_WIDTH": 1},
+                "port_directions": {"A": "input", "Y": "output"},
+                "connections": {"A": enable, "Y": writing}}
+            compared = []
+            for tag, (port_enable, port_address, port_data) in (("reference", (enable, address, data)),
+                                                               ("gated", (twin_enable, twin_address, twin_data))):
+                masked = new_bits(width)
+                cells[f"$write_data${label}.{tag}"] = {
+                    "hide_name": 0, "type": "$and", "attributes": {},
+                    "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": width, "B_WIDTH": width,
+                                   "Y_WIDTH": width},
+                    "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                    "connections": {"A": port_data, "B": port_enable, "Y": masked}}
+                row = new_bits(address_bits)
+                cells[f"$write_row${label}.{tag}"] = {
+                    "hide_name": 0, "type": "$mux", "attributes": {},
+                    "parameters": {"WIDTH": address_bits},
+                    "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+                    "connections": {"A": ["0"] * address_bits, "B": port_address, "S": writing, "Y": row}}
+                compared.append(port_enable + row + masked)
+            equal = new_bits(1)
+            size = len(compared[0])
+            cells[f"$write_equal${label}"] = {
+                "hide_name": 0, "type": "$eq", "attributes": {},
+                "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": size, "B_WIDTH": size, "Y_WIDTH": 1},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                "connections": {"A": compared[0], "B": compared[1], "Y": equal}}
+            cells[f"$write_check${label}"] = {
+                "hide_name": 0, "type": "$check", "attributes": {"src": f"write port {k} of {register}"},
+                "parameters": {"ARGS_WIDTH": 0, "FLAVOR": "assert", "FORMAT": "", "PRIORITY": 0,
+                               "TRG_ENABLE": 0, "TRG_POLARITY": "", "TRG_WIDTH": 0},
+                "port_directions": {"A": "input", "ARGS": "input", "EN": "input", "TRG": "input"},
+                "connections": {"A": equal, "ARGS": [], "EN": ["1"], "TRG": []}}
+        del cells[twin_name]
+
+
 def label(name):
     return re.sub(r"\W+", "_", name).strip("_")
 
@@ -360,6 +499,9 @@ def main():
                              "lane by lane where VALID has several bits")
     parser.add_argument("--no-memories", action="store_true",
                         help="read unpacked arrays as registers, for arrays written on several clocks")
+    parser.add_argument("--memory", action="append", default=[], metavar="NAME",
+                        help="read a model's packed word vector NAME as a memory and keep every memory "
+                             "as an array of the solver, twins sharing one array (with --merge)")
     parser.add_argument("--invariants", type=pathlib.Path, action="append", default=[],
                         help="assumptions and helper invariants, included in the miter")
     parser.add_argument("--reset-sync", action="append", default=[], metavar="RESET=CLOCK",
@@ -408,6 +550,8 @@ def main():
         properties += count
 
     models = [path.resolve() for path in args.models]
+    if args.memory:
+        models = unpack_models(models, args.memory, out / "models")
     front_options = "--no-implicit-memories" if args.no_memories else ""
     work = out / "elaborate"
     reference_ports, clocks, registers, _, reference_bits, (unnamed, partial) = elaborate(
@@ -432,6 +576,17 @@ def main():
         else:
             untwinned.append(name)
     new_registers = sorted(name for name in gated_registers if name not in registers)
+
+    # Twin memories kept as arrays share one array, so their words are not
+    # compared by name. Reading every word by name also kept Yosys's check
+    # pass busy for minutes.
+    shared_memories = []
+    if args.memory:
+        if args.gate == "latch":
+            sys.exit("miter: --memory needs the load-enable gate model")
+        # Register names carry no index of their own, memory words do
+        shared_memories = sorted({INDEX.sub("", name) for name in twins if INDEX.search(name)})
+        twins = [name for name in twins if not INDEX.search(name)]
 
     inputs = [(name, width) for name, (direction, width) in reference_ports.items()
               if direction == "input"]
@@ -577,6 +732,7 @@ def main():
 
     report = [f"module {top}: {reference_bits} register bits in release 2.1, {gated_bits} in 3.0",
               f"twins asserted equal: {len(twins)}",
+              *[f"  shared array, writes asserted equal: {name}" for name in shared_memories],
               f"concurrent assertions of the RTL left out: {properties}"]
     report += [f"  left out: {name}" for name in left_out]
     report += [f"  reset {name} from a synchronizer on {clock}" + (", pulses between edges free" * single_clock)
@@ -602,22 +758,27 @@ def main():
             files.append(f"{task}: {read} {define} --top power_miter {sources}")
         report.append("gate model: latch, every clock free on the global clock")
     else:
+        # Memories are mapped to flops, or with --memory kept whole with
+        # asynchronous read ports, so that the output registers stay twin flops
+        memory = "opt_clean\nmemory_collect" if args.memory else "memory"
         for task, define in (("prove", "-D TWINS"), ("trial", "")):
             cut = work / f"{task}_cut.json"
             script = work / f"{task}.ys"
             script.write_text(
                 f"{read} {define} --blackboxed-module {GATE_CELL} --top power_miter {sources}\n"
-                f"hierarchy -top power_miter\nproc\nflatten\nmemory\nwrite_json {cut}\n")
+                f"hierarchy -top power_miter\nproc\nflatten\n{memory}\nwrite_json {cut}\n")
             result = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
             if result.returncode != 0:
                 sys.exit(f"miter: the miter does not elaborate\n{result.stdout}{result.stderr}")
             gates, flops, clocks, merged, shared = explicit_clocks(
-                cut, out / f"{task}.json", twins if (task == "prove" and args.merge) else ())
+                cut, out / f"{task}.json", twins if (task == "prove" and args.merge) else (), shared_memories)
             files.append(f"{task}: read_json {task}.json")
             if task == "prove":
                 report.append(f"gate model: load enable, {gates} gates before {flops} flop cells, "
                               f"{clocks} clocks" + (", each an edge flag" if clocks > 1 else ""))
                 report.append(f"twin flop cells merged: {merged}")
+                if args.memory:
+                    report.append(f"twin memories sharing one array: {len(shared_memories)}")
                 if shared:
                     report.append(f"free bits shared by the two sides: {shared}")
         # The cover runs on the model that the proof uses
