@@ -23,6 +23,10 @@ region_lookup_FORMAL := --parameter LINKS=64 --exclude 'region_d\d' --exclude 'r
 region_lookup_DEPTH := 6
 bitmap_engine_FORMAL := --parameter LINKS=64 --exclude '.*last_write_\w+' --exclude '.*prior_write_data'
 bitmap_engine_DEPTH := 6
+# The bank models' words stay arrays of the solver, one shared by both sides
+# with their writes asserted equal. Mapped to flops, the four banks of both
+# sides left the proof undecided at 900 s.
+bitmap_engine_MEMORY := --memory words
 cfg_regs_FORMAL := --parameter LINKS=64
 scoreboard_FORMAL := --parameter LINKS=64
 obj_fifo_FORMAL := --exclude pin_data
@@ -45,7 +49,8 @@ POWER_FORMAL_TRIAL := req_transmitter
 POWER_FORMAL_TRIAL_PATCH := tests/power_formal/trial.patch
 POWER_FORMAL_TRIAL_DEPTH ?= 20
 
-# One run: unit, folder, release 3.0 sources, sby task, depth, gate model.
+# One run: unit, folder, release 3.0 sources, sby task, depth, gate model,
+# models and options. A unit's _MEMORY options apply to its default models.
 # Leaves the word PASS, FAIL, UNKNOWN or ERROR in status, and the seconds in
 # seconds. A run stopped at its budget counts as UNKNOWN. A proof also needs
 # its cover task to find both sides loading after the reset (reach).
@@ -54,6 +59,7 @@ define power_formal_run
 	python3 tests/power_formal/miter.py --module $(1) --out $(2) \
 	  --reference-rtl $(POWER_FORMAL_REFERENCE) --gated-rtl $(3) \
 	  --models $(or $(7),$(POWER_FORMAL_MODELS)) $($(1)_FORMAL) $(8) \
+	  $(if $(7),,$($(1)_MEMORY)) \
 	  $(if $(wildcard tests/power_formal/$(1).svh),--invariants tests/power_formal/$(1).svh) \
 	  --gate $(6) $(if $(filter enable,$(6)),--merge) --depth $(5) --trial-depth $(5) \
 	  --timeout $(POWER_FORMAL_BUDGET)
@@ -109,4 +115,22 @@ power-formal-trial: $(POWER_FORMAL_DIR)/trial/status
 	@status=$$(cat $<); echo "$(POWER_FORMAL_TRIAL) with a dropped enable term: $$status"; \
 	[ "$$status" = FAIL ] && grep -q 'failed assertion .*output_' $(POWER_FORMAL_DIR)/trial/sby.log
 
-.PHONY: power-formal power-formal-proofs power-formal-trial
+# The full-bank bitmap engine proof on a copy of release 3.0 whose bank 3
+# skips the clear after reset must fail at that bank's shared array
+POWER_FORMAL_BANK_TRIAL_PATCH := tests/power_formal/bank_trial.patch
+
+define power_formal_bank_trial
+$(POWER_FORMAL_DIR)/bank-trial/status: $(POWER_FORMAL_INPUTS) $(GATING_FROM)/applied $(POWER_FORMAL_BANK_TRIAL_PATCH)
+	mkdir -p $(POWER_FORMAL_DIR) && rm -rf $(POWER_FORMAL_DIR)/bank-trial-rtl
+	cp -r $(POWER_FORMAL_GATED) $(POWER_FORMAL_DIR)/bank-trial-rtl
+	patch -s -p1 -d $(POWER_FORMAL_DIR)/bank-trial-rtl < $(POWER_FORMAL_BANK_TRIAL_PATCH)
+	$(call power_formal_run,bitmap_engine,$(POWER_FORMAL_DIR)/bank-trial,$(POWER_FORMAL_DIR)/bank-trial-rtl,prove,$(bitmap_engine_DEPTH),enable)
+endef
+
+$(eval $(power_formal_bank_trial))
+
+power-formal-bank-trial: $(POWER_FORMAL_DIR)/bank-trial/status
+	@status=$$(cat $<); echo "bitmap_engine with bank 3 left uncleared: $$status"; \
+	[ "$$status" = FAIL ] && grep -q 'failed assertion .*write_check_bank_3_' $(POWER_FORMAL_DIR)/bank-trial/sby.log
+
+.PHONY: power-formal power-formal-proofs power-formal-trial power-formal-bank-trial
