@@ -64,6 +64,29 @@ way. A miter of the mutated configuration registers against release 2.1
 32 s, with its cover, so no output of the unit changes and no test can
 catch it.
 
+Full-bank bitmap engine miter
+-----------------------------
+
+The bitmap engine's miter with the full bank models was undecided at
+903 s. Its models keep the words in a packed vector, so the formal front
+end mapped every bank of both sides to 16,384 flop bits. With ``--memory
+words`` each bank is a solver array, one array shared by the two sides,
+and the miter asserts in every tick that both sides write the same enable
+bits, row and enabled data (``tests/power_formal/README.rst``, Memories as
+arrays). ``make power-formal`` on commit 05ada7f:
+
+=======================  ======  =====  ========  =====
+proof                    result  cover  time (s)  depth
+=======================  ======  =====  ========  =====
+bitmap engine            PASS    PASS   6         6
+same, free read word     PASS    PASS   4         6
+nine other proofs        PASS    PASS   1 to 108  4, 6
+=======================  ======  =====  ========  =====
+
+``make power-formal-bank-trial`` (bank 3 skips its clear after reset) fails
+at bank 3's write check, as it must, and ``make power-formal-trial`` still
+fails at ``req_valid_q``.
+
 Landing check
 -------------
 

@@ -144,9 +144,12 @@ Every project check of the seven levels passed in run 039, and every
 rebuilt GDS equals its committed digest on all 56 layers. `make handoff
 RELEASE=3.0` read every view back, and its LEF and pinout equal release
 2.1's (the LEF pin by pin, with the four supply pins in another order).
-`make power-formal` fails, because the bitmap engine's proof with the full
-banks is undecided, while the same miter with a free read word passes. Run
-018 signed release 1.0 off with `--release`.
+`make power-formal` passes all eleven proofs (run 040): the bitmap engine's
+proof with the full banks now keeps each bank as a solver array shared by
+the two sides, with their writes asserted equal, and ends in 6 s where the
+banks mapped to flops stayed undecided at 900 s. `make
+power-formal-bank-trial` fails on a copy whose bank 3 skips its clear, as
+it must. Run 018 signed release 1.0 off with `--release`.
 
 ## Release 3.0
 
@@ -205,11 +208,11 @@ Checks of the function:
   power-side-by-side-netlist` does the same against the routed netlist, and
   `make power-side-by-side-trial` fails on a copy with one enable term
   dropped, as it must.
-- `make power-formal` proves eight of the nine changed units equal to their
-  release 2.1 versions by k-induction. The bitmap engine's proof is
-  undecided at its 900 s budget, so the target fails. The same miter with
-  the banks cut to one free read word passes in 4 s, and a pass there
-  holds for the full banks too (`tests/power_formal/README.rst`).
+- `make power-formal` proves all nine changed units equal to their release
+  2.1 versions by k-induction (run 040). The bitmap engine's banks are
+  solver arrays, one shared by both sides with every write asserted equal,
+  and the same miter with one free read word passes too
+  (`tests/power_formal/README.rst`).
 
 Open on this release:
 
@@ -663,7 +666,7 @@ equivalence tools and their versions are in `tools/README.rst`.
 | `make gating-gds`, `make gating-signoff` | release 3.0: release 2.1's sources with `power/` over them, synthesis and the layout with clock gates to GDS in `build/padma_rrc64_power/`; sign-off of the level and the project's own checks on it |
 | `make gating-gated-trees`, `make gating-gated-trees-trial`, `make gating-clock-report`, `make gating-clock-picture`, `make gating-doc-picture` | a buffer tree behind every register gate with leaf nets of 8 sinks at most, and the check failing on the placement and on a copy without one buffer; insertion and skew counted through the gates, and the gating checks; the pictures of the gates and of the layout |
 | `make gating-bench-entry`, `make gating-bench-entry-trial`, `make power-side-by-side`, `make power-side-by-side-netlist`, `make power-side-by-side-trial`, `make side-by-side-hold` | release 3.0's bench entry against release 2.1's; release 2.1's RTL beside release 3.0's RTL or routed netlist, every output on every edge outside test mode, and the trial with one enable term dropped; release 2.1's RTL on seeds 4 and 5 and a directed case, against the model and against the specified slot close |
-| `make power-formal`, `make power-formal-trial`, `make power-extra-bench`, `make power-mutant-proofs` | the k-induction miters of each changed unit against release 2.1's (fails while one is undecided); the miter on a dropped enable term, which must fail; the extra bench for the power level's mutants; the mutant proofs of `tests/power/mutants/` (fails while one is undecided) |
+| `make power-formal`, `make power-formal-trial`, `make power-extra-bench`, `make power-mutant-proofs` | the k-induction miters of each changed unit against release 2.1's (fails while one is undecided); the miter on a dropped enable term, which must fail, and `make power-formal-bank-trial`, the bitmap engine's miter on a bank that skips its clear, which must fail; the extra bench for the power level's mutants; the mutant proofs of `tests/power/mutants/` (fails while one is undecided) |
 | `make power-mutant-miters`, `make power-mutant-miter-trial`, `make power-dont-care`, `make power-dont-care-trial` | the surviving power mutants' unit miters against release 2.1, with free resets and with the chip's reset synchronizers; their trials, which must fail; the proofs that the readers of values held while their valid is low ignore them, and their trials |
 | `make power-mutant15`, `make power-mutant15-trial`, `make power-mutant15-bench` | release 3.0 beside mutant 15 at every pin through resets that come while `obj_clk` is stopped, passing only when a pin differs; its trials; the extra bench `reset_history_tb` on releases 3.0 and 2.1 and on mutant 15 |
 | `make derivative` | release 2.0: the patched copy, its synthesis and the layout with its own macro plan and spare cells to GDS in `build/padma_rrc64/` |
