@@ -66,7 +66,7 @@ $(BUILD)/6_sealring.gds: $(FLOW_DIR)/setup.tcl
 # the reports.
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FILL_THREADS := 8
-FILL_ARGS ?=
+FILL_ARGS ?= --gatpoly crossing
 
 $(BUILD)/6_final.gds: $(BUILD)/6_merged.gds $(BUILD)/6_sealring.gds $(FLOW_DIR)/fill.py
 	$(FILL_PYTHON) $(FLOW_DIR)/fill.py $< $@ --seal $(BUILD)/6_sealring.gds \

@@ -1,17 +1,26 @@
-# Landing checks: the reference model, the bench under sign-off (release 1.0,
-# the CRC ECO's patched copy, the 64-link derivative's, the slot throttle
-# ECO's and release 3.0's clock-gated RTL), the flow through placement with
-# its checks, equivalence and the project's own simulations, for release 1.0
-# and the derivative, and release 3.0's bench entry and side-by-side run
-# against release 2.1. Every check runs, and the summary line counts them.
+# Landing checks: the reference model, the bench under sign-off (the 48-link
+# RTL, the 64-link RTL and the clock-gated RTL), the flow through placement
+# with its checks, equivalence and the project's own simulations for the
+# 48-link and 64-link chips, and the clock-gated chip's bench entry and
+# side-by-side run against the 64-link RTL. Every check runs, and the
+# summary line counts them.
 
-CI_CHECKS := model-test bench-signoff eco-model-test eco-bench-signoff ci-flow check-floorplan early equivalence \
-  occ-sim reset-x scan-sim derivative-model-test derivative-bench-signoff derivative-ci-flow \
-  derivative-check-floorplan derivative-early derivative-equivalence slots-model-test slots-bench-signoff digest-test \
-  gating-bench-signoff gating-bench-entry power-side-by-side
+CI_CHECKS := model-test bench-signoff ci-flow check-floorplan early equivalence occ-sim reset-x scan-sim \
+  derivative-model-test derivative-bench-signoff derivative-ci-flow derivative-check-floorplan derivative-early \
+  derivative-equivalence digest-test gating-bench-signoff gating-bench-entry power-side-by-side
+
+# The model's tests, and the committed cases against the ones that the
+# generator writes in a scratch copy
+MODEL_CASES_SCRATCH := build/model_test/cases_scratch
 
 model-test:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	rm -rf $(MODEL_CASES_SCRATCH) && mkdir -p $(MODEL_CASES_SCRATCH)
+	cp -r model tests $(MODEL_CASES_SCRATCH)/
+	find $(MODEL_CASES_SCRATCH) -name __pycache__ -prune -exec rm -rf {} +
+	cd $(MODEL_CASES_SCRATCH) && python3 tests/gen_cases.py > /dev/null
+	diff -r tests/cases $(MODEL_CASES_SCRATCH)/tests/cases \
+	  || { echo "model-test: tests/cases is not what the generator writes"; exit 1; }
 
 digest-test:
 	python3 -m pytest -q tests/test_gds_digest.py

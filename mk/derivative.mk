@@ -1,8 +1,8 @@
-# Release 2.0: the 64-link derivative on the release 1.x outline and pad
-# ring, a new base-layer design with spare cells. Its sources are a copy of
-# the release 1.0 sources with release 1.1's patches and its own, in its
-# build folder, and the release 1.0 files stay as they are. The layout runs
-# the release's stages with the derivative's settings over them.
+# The 64-link chip on the 48-link chip's die and pad ring, a base-layer
+# design of its own with spare cells. Its sources are a copy of the 48-link
+# sources with the link count, bench and case patches of derivative/ and
+# the slot throttle's patches of eco/slots/ over them, in its build folder.
+# The layout runs the 48-link chip's stages with its settings over them.
 
 DERIVATIVE_DESIGN := $(DESIGN)64
 DERIVATIVE_BUILD := build/$(DERIVATIVE_DESIGN)
@@ -12,10 +12,10 @@ DERIVATIVE_FLOW := flow/$(DERIVATIVE_DESIGN)
 DERIVATIVE_SETUP := $(DERIVATIVE_FLOW)/setup.tcl
 # Release 2.1's ECO stage lives beside them and is not one of its stages
 DERIVATIVE_FLOW_FILES := $(sort $(filter-out $(DERIVATIVE_FLOW)/eco_%.tcl,$(wildcard $(DERIVATIVE_FLOW)/*.tcl)))
-# In order: release 1.1's RTL and case patches, then the derivative's RTL,
-# bench and case patches
-DERIVATIVE_PATCHES := eco/crc/crc_start.patch eco/crc/cases.patch derivative/links64.patch derivative/bench.patch \
-  derivative/cases.patch
+# In order: the derivative's RTL, bench and case patches, then the slot
+# throttle's RTL, model, bench and case patches
+DERIVATIVE_PATCHES := derivative/links64.patch derivative/bench.patch derivative/cases.patch \
+  eco/slots/no_free_slot.patch eco/slots/model.patch eco/slots/bench.patch eco/slots/cases.patch
 DERIVATIVE_COPIED := rtl model tb tests
 DERIVATIVE_RTL_FILES := $(addprefix $(DERIVATIVE_SOURCE)/, \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -44,7 +44,7 @@ $(DERIVATIVE_SOURCE)/applied: $(DERIVATIVE_STAMPS)/source.stamp
 DERIVATIVE_ON_FOLDER = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD) \
   RTL_FILES="$(DERIVATIVE_RTL_FILES)" FLOW_DERIVATIVE=$(DERIVATIVE_SETUP) \
   FLOW_DERIVATIVE_FILES="$(DERIVATIVE_FLOW_FILES)" SIGNOFF_LEVEL=$(DERIVATIVE_DESIGN) \
-  SIGNOFF_CONFIG=$(DERIVATIVE_CONFIG) FILL_ARGS=--fine=Metal2,Metal3
+  SIGNOFF_CONFIG=$(DERIVATIVE_CONFIG) FILL_ARGS="--fine=Metal2,Metal3 --gatpoly crossing"
 
 DERIVATIVE_STAGES := synth floorplan place cts route gds check-floorplan early equivalence ci-flow \
   flow-checks clock-report reset-report request-window picture wide-paths
@@ -91,10 +91,10 @@ derivative-signoff: $(DERIVATIVE_SOURCE)/applied
 # Free standard-cell area by region
 derivative-free-area: $(DERIVATIVE_SOURCE)/applied
 	$(DERIVATIVE_ON_FOLDER) build/padma_rrc64/6_final.def
-	python3 scripts/free_area.py $(DERIVATIVE_BUILD)/6_final.def --label "release 2.0"
+	python3 scripts/free_area.py $(DERIVATIVE_BUILD)/6_final.def --label "release 2.3"
 
 # Picture of the routed derivative for the README
 derivative-doc-picture: $(DERIVATIVE_SOURCE)/applied
-	$(DERIVATIVE_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-2.0.png
+	$(DERIVATIVE_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-2.3.png
 
 .PHONY: derivative derivative-signoff derivative-free-area derivative-doc-picture $(DERIVATIVE_SIGNOFF_CHECKS)

@@ -9,8 +9,8 @@ GATING_STAMPS := $(GATING_BUILD)/stamps
 GATING_SOURCE := $(GATING_BUILD)/src
 GATING_CONFIG := signoff/$(GATING_DESIGN).toml
 GATING_PATCHES := $(sort $(wildcard power/*.patch))
-# Release 2.1's patched sources (mk/slots.mk), which this file is read ahead of
-GATING_FROM := build/$(DESIGN)64_slots/src
+# The 64-link sources (mk/derivative.mk)
+GATING_FROM := $(DERIVATIVE_SOURCE)
 GATING_COPIED := rtl model tb tests
 GATING_RTL_FILES := $(addprefix $(GATING_SOURCE)/, \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -47,7 +47,7 @@ gating-bench-signoff: $(GATING_SOURCE)/applied
 # The level runs release 2.1's bench unchanged: the same files, cases,
 # model, runs and time, each from the level's own folder. The trial passes
 # only if the comparison fails on a copy with one run's seed changed.
-GATING_ENTRY_ARGS := --release eco/slots/design.json --release-folder build/$(DESIGN)64_slots/src \
+GATING_ENTRY_ARGS := --release derivative/design.json --release-folder $(DERIVATIVE_SOURCE) \
   --level-folder $(GATING_SOURCE)
 
 gating-bench-entry:

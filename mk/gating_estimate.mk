@@ -2,12 +2,12 @@
 # from release 2.1's load rates and the clock gate's Liberty power
 
 ESTIMATE_OUT := build/gating_estimate
-ESTIMATE_SOURCE ?= build/$(DESIGN)64_slots/src
+ESTIMATE_SOURCE ?= $(DERIVATIVE_SOURCE)
 ESTIMATE_RTL = $(addprefix $(ESTIMATE_SOURCE)/, \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ESTIMATE_SIM_TIMEOUT ?= 3600
 ESTIMATE_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ESTIMATE_BASELINE ?= build/power64_slots
+ESTIMATE_BASELINE ?= build/power64
 ESTIMATE_TARGET_MW ?= 35.0
 
 # Load conditions that release 2.1 writes as arithmetic or as memories, so
@@ -29,7 +29,7 @@ gating-probe: $(ESTIMATE_OUT)/probe.log
 .PHONY: gating-probe
 
 # The estimate reads release 2.1's power from the idle-power check in
-# OpenROAD's timer (make slots-idle-power), and fails while that is missing
+# OpenROAD's timer (make derivative-idle-power), and fails while that is missing
 ESTIMATE_LOADS := build/load_enables
 
 $(ESTIMATE_LOADS)/loads.json: $(ESTIMATE_LOADS)/sim.log $(ESTIMATE_LOADS)/groups.json scripts/load_enables.py

@@ -39,78 +39,40 @@ pinout: $(BUILD)/6_final.def
 # with several corners loaded the fast model takes the slow corner's delays.
 # Each is read back in a session of its own. The sessions run one after
 # another.
-# RELEASE selects the database: 1.0 is the release's own, 1.1 the CRC ECO's,
-# 1.2 the CRC ECO's with the corrected front-end fill, 2.0 the 64-link
-# derivative's, 2.1 the slot throttle ECO's, 2.2 the slot throttle ECO's
-# with the corrected front-end fill and 3.0 the clock-gated layout
-RELEASE ?= 1.0
+# RELEASE selects the database: 1.3 is the 48-link chip's, 2.3 the 64-link
+# chip's and 3.1 the clock-gated 64-link chip's. All three keep release
+# 1.0's pads, so each pinout must equal the committed page.
+RELEASE ?= 1.3
 
-ifeq ($(RELEASE),1.0)
+ifeq ($(RELEASE),1.3)
 handoff: handoff-views
-else ifeq ($(RELEASE),1.1)
-# The committed pinout page is release 1.0's, and release 1.1's must match it
-handoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef
-	mkdir -p $(ECO_BUILD)/handoff
-	$(ECO_ON_FOLDER) handoff-views RELEASE=1.1 PINOUT_RST=$(ECO_BUILD)/handoff/pinout.rst
-	tail -n +2 doc/pinout.rst > $(ECO_BUILD)/handoff/pinout.release_1.0.body
-	tail -n +2 $(ECO_BUILD)/handoff/pinout.rst | diff - $(ECO_BUILD)/handoff/pinout.release_1.0.body \
-	  && echo "handoff: release 1.1 pinout equals doc/pinout.rst"
-else ifeq ($(RELEASE),1.2)
-# Release 1.2 is release 1.1's database with a new GDS, so every other view
-# must equal release 1.1's, which are made first
-handoff: $(FILL48_BUILD)/6_final.gds $(addprefix $(FILL48_BUILD)/,6_final.odb 6_final.def 6_final.v 6_final.spef)
-	$(MAKE) --no-print-directory handoff RELEASE=1.1
-	mkdir -p $(FILL48_BUILD)/handoff
-	$(FILL48_ON_FOLDER) handoff-views RELEASE=1.2 PINOUT_RST=$(FILL48_BUILD)/handoff/pinout.rst
-	tail -n +2 doc/pinout.rst > $(FILL48_BUILD)/handoff/pinout.release_1.0.body
-	tail -n +2 $(FILL48_BUILD)/handoff/pinout.rst | diff - $(FILL48_BUILD)/handoff/pinout.release_1.0.body \
-	  && echo "handoff: release 1.2 pinout equals doc/pinout.rst"
-	python3 scripts/handoff_compare.py $(ECO_BUILD)/handoff $(FILL48_BUILD)/handoff --design $(DESIGN)
-else ifeq ($(RELEASE),2.0)
-# The derivative keeps release 1.x's pads, so its pinout must match the
-# committed page too
+	tail -n +2 doc/pinout.rst > $(HANDOFF_DIR)/pinout.committed.body
+	tail -n +2 $(PINOUT_RST) | diff - $(HANDOFF_DIR)/pinout.committed.body \
+	  && echo "handoff: release 1.3 pinout equals doc/pinout.rst"
+handoff: PINOUT_RST = $(HANDOFF_DIR)/pinout.rst
+else ifeq ($(RELEASE),2.3)
 handoff: $(DERIVATIVE_SOURCE)/applied
 	mkdir -p $(DERIVATIVE_BUILD)/handoff
-	$(DERIVATIVE_ON_FOLDER) handoff-views RELEASE=2.0 PINOUT_RST=$(DERIVATIVE_BUILD)/handoff/pinout.rst
-	tail -n +2 doc/pinout.rst > $(DERIVATIVE_BUILD)/handoff/pinout.release_1.0.body
-	tail -n +2 $(DERIVATIVE_BUILD)/handoff/pinout.rst | diff - $(DERIVATIVE_BUILD)/handoff/pinout.release_1.0.body \
-	  && echo "handoff: release 2.0 pinout equals doc/pinout.rst"
-else ifeq ($(RELEASE),2.1)
-# Release 2.1 is the derivative's die and pads with a metal-only ECO. Its
-# make file comes after this one, so the prerequisites name the folder.
-handoff: build/$(DESIGN)64_slots/6_final.gds build/$(DESIGN)64_slots/6_final.spef
-	mkdir -p $(SLOTS_BUILD)/handoff
-	$(SLOTS_ON_FOLDER) handoff-views RELEASE=2.1 PINOUT_RST=$(SLOTS_BUILD)/handoff/pinout.rst
-	tail -n +2 doc/pinout.rst > $(SLOTS_BUILD)/handoff/pinout.release_1.0.body
-	tail -n +2 $(SLOTS_BUILD)/handoff/pinout.rst | diff - $(SLOTS_BUILD)/handoff/pinout.release_1.0.body \
-	  && echo "handoff: release 2.1 pinout equals doc/pinout.rst"
-else ifeq ($(RELEASE),2.2)
-# Release 2.2 is release 2.1's database with a new GDS, so every other view
-# must equal release 2.1's, which are made first
-handoff: build/$(DESIGN)64_fill/6_final.gds $(addprefix build/$(DESIGN)64_fill/,6_final.odb 6_final.def 6_final.v 6_final.spef)
-	$(MAKE) --no-print-directory handoff RELEASE=2.1
-	mkdir -p $(FILL_BUILD)/handoff
-	$(FILL_ON_FOLDER) handoff-views RELEASE=2.2 PINOUT_RST=$(FILL_BUILD)/handoff/pinout.rst
-	tail -n +2 doc/pinout.rst > $(FILL_BUILD)/handoff/pinout.release_1.0.body
-	tail -n +2 $(FILL_BUILD)/handoff/pinout.rst | diff - $(FILL_BUILD)/handoff/pinout.release_1.0.body \
-	  && echo "handoff: release 2.2 pinout equals doc/pinout.rst"
-	python3 scripts/handoff_compare.py build/$(DESIGN)64_slots/handoff $(FILL_BUILD)/handoff --design $(DESIGN)
-else ifeq ($(RELEASE),3.0)
-# Release 3.0 is a new layout on release 2.1's die and pads: its LEF and
-# pinout must equal release 2.1's, which are made first, and the Liberty,
-# netlists, SPEF and GDS are its own
-handoff: build/$(DESIGN)64_power/6_final.gds build/$(DESIGN)64_power/6_final.spef
-	$(MAKE) --no-print-directory handoff RELEASE=2.1
+	$(DERIVATIVE_ON_FOLDER) handoff-views RELEASE=2.3 PINOUT_RST=$(DERIVATIVE_BUILD)/handoff/pinout.rst
+	tail -n +2 doc/pinout.rst > $(DERIVATIVE_BUILD)/handoff/pinout.committed.body
+	tail -n +2 $(DERIVATIVE_BUILD)/handoff/pinout.rst | diff - $(DERIVATIVE_BUILD)/handoff/pinout.committed.body \
+	  && echo "handoff: release 2.3 pinout equals doc/pinout.rst"
+else ifeq ($(RELEASE),3.1)
+# The clock-gated chip is a layout of its own on the 64-link chip's die and
+# pads: its LEF and pinout must equal release 2.3's, which are made first,
+# and the Liberty, netlists, SPEF and GDS are its own
+handoff: $(GATING_SOURCE)/applied
+	$(MAKE) --no-print-directory handoff RELEASE=2.3
 	mkdir -p $(GATING_BUILD)/handoff
-	$(GATING_ON_FOLDER) handoff-views RELEASE=3.0 PINOUT_RST=$(GATING_BUILD)/handoff/pinout.rst
-	tail -n +2 doc/pinout.rst > $(GATING_BUILD)/handoff/pinout.release_1.0.body
-	tail -n +2 $(GATING_BUILD)/handoff/pinout.rst | diff - $(GATING_BUILD)/handoff/pinout.release_1.0.body \
-	  && echo "handoff: release 3.0 pinout equals doc/pinout.rst"
-	python3 scripts/handoff_compare.py build/$(DESIGN)64_slots/handoff $(GATING_BUILD)/handoff --design $(DESIGN) \
+	$(GATING_ON_FOLDER) handoff-views RELEASE=3.1 PINOUT_RST=$(GATING_BUILD)/handoff/pinout.rst
+	tail -n +2 doc/pinout.rst > $(GATING_BUILD)/handoff/pinout.committed.body
+	tail -n +2 $(GATING_BUILD)/handoff/pinout.rst | diff - $(GATING_BUILD)/handoff/pinout.committed.body \
+	  && echo "handoff: release 3.1 pinout equals doc/pinout.rst"
+	python3 scripts/handoff_compare.py $(DERIVATIVE_BUILD)/handoff $(GATING_BUILD)/handoff --design $(DESIGN) \
 	  --only $(DESIGN).lef $(DESIGN).pinout.csv
 else
 handoff:
-	@echo "handoff: RELEASE must be 1.0, 1.1, 1.2, 2.0, 2.1, 2.2 or 3.0, not $(RELEASE)"; exit 1
+	@echo "handoff: RELEASE must be 1.3, 2.3 or 3.1, not $(RELEASE)"; exit 1
 endif
 
 handoff-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef

@@ -2,7 +2,7 @@
 # in the workload's sustained window, for the power baseline
 
 LOAD_ENABLES_OUT := build/load_enables
-LOAD_ENABLES_SOURCE ?= build/$(DESIGN)64_slots/src
+LOAD_ENABLES_SOURCE ?= $(DERIVATIVE_SOURCE)
 LOAD_ENABLES_RTL = $(addprefix $(LOAD_ENABLES_SOURCE)/, \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 LOAD_ENABLES_SIM_TIMEOUT ?= 3600

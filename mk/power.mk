@@ -33,20 +33,21 @@ workload-timeline:
 
 .PHONY: workload-timeline
 
-# Power baseline of release 2.1: sign-off's power over the workload's
-# sustained window on release 2.1's database, by part, by unit and for the
-# clock tree, beside the project's own sustained figure. It changes no
-# release figure, since the level's own run keeps the whole workload.
-POWER_BASELINE_CONFIG := signoff/padma_rrc64_slots_power.toml
-POWER_BASELINE_OUT := build/signoff/padma_rrc64-slots.power
-POWER_BASELINE_FROM := build/$(DESIGN)64_slots
-POWER_BASELINE_OWN := build/power64_slots/idle_power.rpt
+# Power baseline of the 64-link chip without register gates: sign-off's
+# power over the workload's sustained window on its database, by part, by
+# unit and for the clock tree, beside the project's own sustained figure. It
+# changes no figure of the level, since the level's own run keeps the whole
+# workload.
+POWER_BASELINE_CONFIG := signoff/padma_rrc64_baseline_power.toml
+POWER_BASELINE_OUT := build/signoff/padma_rrc64.power
+POWER_BASELINE_FROM := build/$(DESIGN)64
+POWER_BASELINE_OWN := build/power64/idle_power.rpt
 
-power-baseline: $(POWER_BASELINE_FROM)/6_final.def $(POWER_BASELINE_FROM)/6_final.v $(POWER_BASELINE_FROM)/1_synth.v
+power-baseline: derivative-gds
 	signoff run $(POWER_BASELINE_CONFIG) --only power --out $(POWER_BASELINE_OUT)
-	test -s $(POWER_BASELINE_OWN) || $(MAKE) --no-print-directory slots-idle-power
+	test -s $(POWER_BASELINE_OWN) || $(MAKE) --no-print-directory derivative-idle-power
 	python3 scripts/power_baseline.py $(POWER_BASELINE_OUT) --netlist $(POWER_BASELINE_FROM)/6_final.v \
-	  --own $(POWER_BASELINE_OWN) --label "release 2.1" > $(POWER_BASELINE_OUT)/baseline.rpt; \
+	  --own $(POWER_BASELINE_OWN) --label "release 2.3" > $(POWER_BASELINE_OUT)/baseline.rpt; \
 	  status=$$?; cat $(POWER_BASELINE_OUT)/baseline.rpt; exit $$status
 
 .PHONY: power-baseline

@@ -74,7 +74,7 @@ M15_EXTRA_BENCH := tests/power/extra_bench/reset_history_tb.sv
 M15_BENCH_OUT = $(M15_OUT)/bench
 
 power-mutant15-bench: SIDE_SIM_THREADS := 1
-power-mutant15-bench: gating-source slots-source
+power-mutant15-bench: gating-source derivative-source
 	$(if $(value side_sim_run),,$(error power-mutant15-bench: no simulator command, tools/tools.mk must define side_sim_run))
 	rm -rf $(M15_BENCH_OUT) && mkdir -p $(M15_BENCH_OUT)/source
 	cp -r $(GATING_SOURCE)/rtl $(M15_BENCH_OUT)/source/

@@ -20,7 +20,7 @@ SIDE_RUN_NAMES = $(subst +,,$(subst =,_,$(subst $(comma),_,$(SIDE_RUNS))))
 # is judged and the bench's verdict is only shown.
 SIDE_ADDED_NAMES = $(foreach seed,$(SIDE_SEEDS),test_random_seed_$(seed))
 
-SIDE_OLD_SOURCE := build/$(DESIGN)64_slots/src
+SIDE_OLD_SOURCE := $(DERIVATIVE_SOURCE)
 SIDE_OLD_RTL = $(addprefix $(SIDE_OLD_SOURCE)/, \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SIDE_NEW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("power/design.json"))["files"]))')
@@ -50,7 +50,7 @@ side-by-side-cell:
 	grep '^CELL PASS' $(SIDE_OUT)/clock_gate_cell.log || { grep -E 'ERROR|^CELL' $(SIDE_OUT)/clock_gate_cell.log; exit 1; }
 
 # Release 2.1's RTL with the suffix _r21
-side-by-side-old: slots-source
+side-by-side-old: derivative-source
 	rm -rf $(SIDE_OUT)/release21
 	python3 $(SIDE_DIR)/rename_modules.py --suffix _r21 --out $(SIDE_OUT)/release21 \
 	  --list $(SIDE_OUT)/release21.f $(SIDE_OLD_RTL)
@@ -109,7 +109,7 @@ HOLD_CASES := $(HOLD_OUT)/run/$(SIDE_OLD_SOURCE)/tests/cases
 HOLD_SEEDS := 4 5
 HOLD_RUNS := hold_backlog $(foreach seed,$(HOLD_SEEDS),random_s$(seed))
 
-side-by-side-hold: slots-source
+side-by-side-hold: derivative-source
 	$(if $(value side_sim_run),,$(error side-by-side: no simulator command, tools/tools.mk must define side_sim_run))
 	rm -rf $(HOLD_OUT) && mkdir -p $(HOLD_CASES)
 	python3 $(SIDE_DIR)/hold_backlog.py write --source $(SIDE_OLD_SOURCE) --out $(HOLD_CASES) $(HOLD_SEEDS)

@@ -1,21 +1,18 @@
-# Whole sign-off of the seven levels, release 1.0, the CRC ECO on it and its
-# corrected fill, the 64-link derivative, the slot throttle ECO on it and
-# its corrected fill, and release 3.0, the clock-gated layout of release
-# 2.1's function:
-# the layout to GDS, the sign-off command on it, and the project's own
-# checks of the targets that the command does not measure
+# Whole sign-off of the three levels, the 48-link chip, the 64-link chip
+# and the clock-gated 64-link chip: the layout to GDS, the sign-off command
+# on it, and the project's own checks of the targets that the command does
+# not measure
 SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-sim reset-x idle-power \
-  $(ECO_SIGNOFF_CHECKS) $(DERIVATIVE_SIGNOFF_CHECKS) $(SLOTS_SIGNOFF_CHECKS) $(GATING_SIGNOFF_CHECKS)
+  $(GATING_SIGNOFF_CHECKS)
 
-# Each fill level's drc with the kit's extra rules takes most of an hour on
-# one core, so their checks run in a lane beside the others once every GDS
-# is built. The two fill levels share that lane: three sign-off runs at once
-# ran out of the machine's 48 GB (run 032). Recording runs write one table,
-# so they run one lane after the other.
-SIGNOFF_SIDE_LANES := fill
-SIGNOFF_LANE_CHECKS_fill = $(FILL_SIGNOFF_CHECKS) $(FILL48_SIGNOFF_CHECKS)
-SIGNOFF_INPUTS = $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v derivative-gds \
-  $(FILL_FROM)/6_final.gds $(FILL_FROM)/1_synth.v fill-inputs fill48-inputs gating-gds
+# Each level's drc with the kit's extra rules takes most of an hour on one
+# core, so the 64-link chip's checks run in a lane beside the others once
+# every GDS is built. Three sign-off runs at once ran out of the machine's
+# 48 GB (run 032). Recording runs write one table, so they run one lane
+# after the other.
+SIGNOFF_SIDE_LANES := links64
+SIGNOFF_LANE_CHECKS_links64 = $(DERIVATIVE_SIGNOFF_CHECKS)
+SIGNOFF_INPUTS = $(BUILD)/6_final.gds derivative-gds gating-gds
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: $(BUILD)/6_final.gds

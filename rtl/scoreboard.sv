@@ -50,9 +50,23 @@ module scoreboard #(
 );
 
   // CRC taps
-  // With a zero start value the CRC is linear in its data, so each CRC bit is
-  // the parity of a fixed set of data bits. Writing it that way gives a
-  // balanced XOR tree rather than a 56-step chain.
+  // The CRC is affine in its data. Each CRC bit is the parity of a fixed set
+  // of data bits, inverted where the CRC of 56 zero bits from the start value
+  // has a one. Writing it that way gives a balanced XOR tree rather than a
+  // 56-step chain.
+  localparam logic [7:0] CRC_START = 8'hFF;
+
+  function automatic logic [7:0] crc_of_zero_data();
+    logic [7:0] crc;
+    crc = CRC_START;
+    for (int i = 0; i < 56; i++) begin
+      crc = {crc[6:0], 1'b0} ^ (crc[7] ? 8'h07 : 8'h00);
+    end
+    return crc;
+  endfunction
+
+  localparam logic [7:0] CRC_ZERO_DATA = crc_of_zero_data();
+
   function automatic logic [55:0] crc_taps(input logic [2:0] crc_bit);
     logic [7:0] crc;
     logic [55:0] taps;
@@ -347,7 +361,7 @@ module scoreboard #(
   end
 
   for (genvar c = 0; c < 8; c++) begin : crc_bit
-    assign staged_crc[c] = ^(staged_packet & crc_taps(3'(c)));
+    assign staged_crc[c] = ^(staged_packet & crc_taps(3'(c))) ^ CRC_ZERO_DATA[c];
   end
 
   always_ff @(posedge clk) begin

@@ -171,7 +171,8 @@ to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "the tester compares scan_out only in shift mode, on scan_clk, so the chain ends are cut in the other modes"
 
-# The kit's extra rules run on one core and take over an hour on this die;
-# a release of more than 10,000 cells leaves them out as well
+# The kit's extra rules run too, the front-end fill's end-cap rule (GFil.j)
+# among them. A --release run leaves them out above 10,000 cells, so the
+# level is signed off by a plain run.
 [decks]
-extra_rules = false
+extra_rules = true

@@ -1,6 +1,7 @@
-# Release 2.0, the 64-link derivative: a new base-layer design on the
-# release 1.x outline and pad ring, with spare cells. Corners, modes, ports,
-# scan and crossings are those of release 1.x.
+# The 64-link chip, with req_throttle also high while every slot is taken:
+# a base-layer design of its own on the 48-link chip's outline and pad ring,
+# with spare cells. Corners, modes, ports, scan and crossings are those of
+# the 48-link chip.
 include = "signoff/padma_rrc64.limits.toml"
 name = "padma_rrc64"
 design = "derivative/design.json"
@@ -186,7 +187,8 @@ to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "the tester compares scan_out only in shift mode, on scan_clk, so the chain ends are cut in the other modes"
 
-# The kit's extra rules run on one core and take over an hour on this die;
-# a release of more than 10,000 cells leaves them out as well
+# The kit's extra rules run too, the front-end fill's end-cap rule (GFil.j)
+# among them. A --release run leaves them out above 10,000 cells, so the
+# level is signed off by a plain run.
 [decks]
-extra_rules = false
+extra_rules = true

@@ -1,8 +1,8 @@
-Latency trial for the release 2.1 bench, never part of a release: every word
+Latency trial for the 64-link bench, never part of a release: every word
 reaches the object FIFO four obj_clk cycles (12 core cycles) late, so every
 object takes its slot and gives its requests 12 core cycles later than in
-release 2.1. 'make slots-latency-trial' applies it to a scratch copy of the
-release 2.1 sources and passes only if the bench fails.
+the chip. 'make slots-latency-trial' applies it to a scratch copy of the
+64-link sources and passes only if the bench fails.
 
 --- a/rtl/rrc_core.sv
 +++ b/rtl/rrc_core.sv
