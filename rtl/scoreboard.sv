@@ -388,17 +388,21 @@ module scoreboard #(
 
   // Packet FIFO writer
   // A packet starts only from an idle cycle, so wr_space is always read with
-  // every earlier word already counted by the FIFO.
+  // every earlier word already counted by the FIFO. It also waits for room
+  // in the link list: the FIFO frees a packet's words once its read side has
+  // prefetched them, before the list gives up that packet's link, so with
+  // room in the FIFO alone a 129th packet would overwrite the oldest link.
   logic [1:0]  word_index;
   logic [63:0] head_packet;
   logic        send_start;
+  logic        list_room;
   logic        send_abort;
   logic        publish;
   logic        return_valid;
   logic [5:0]  return_link;
 
   assign head_packet = buffer[buffer_read];
-  assign send_start = !wr_valid && buffer_count != 3'd0 && wr_space && wr_ready && !wr_abort;
+  assign send_start = !wr_valid && buffer_count != 3'd0 && wr_space && list_room && wr_ready && !wr_abort;
   assign send_abort = wr_valid && (wr_abort || !wr_ready);
   assign publish = wr_valid && wr_last && !send_abort;
   assign buffer_pop = send_abort || publish;
@@ -457,6 +461,7 @@ module scoreboard #(
   logic       event_flush;
   logic [5:0] event_link;
 
+  assign list_room = list_count < 8'd128;
   assign pop_flush = list_stale != 8'd0;
   assign pop_leave = !pop_flush && wr_ready && left_seen != packets_left && list_count != 8'd0;
   assign list_pop = pop_flush || pop_leave;
