@@ -76,7 +76,8 @@ target, or a sign-off item.
        per cycle, and headers could cost walk cycles.
      - medium
      - Writes are counted from the first to the last write. The expander
-       prefetches, so a header and its match cost no walk cycle.
+       prefetches, so a header after an object of four or more positions
+       and its match cost no walk cycle.
      - run ``test=workload`` prints the four ``FIGURE`` lines with their
        windows
    * - R6

@@ -114,8 +114,8 @@ clock       frequency     source                           notes
 ==========  ============  ===============================  =========================================
 core_clk    120.24 MHz    board jitter cleaner             three times the bunch clock
 req_clk     80.16 MHz     board jitter cleaner             forwarded as ``req_clk_out``
-obj_clk     40.08 MHz     trigger processor, with the      edge-aligned DDR
-                          object bus
+obj_clk     40.08 MHz     trigger processor, with the      edge-aligned DDR, must run continuously
+                          object bus                       while ``rst_n`` is high
 sclk        up to 10 MHz  SPI master                       runs only inside frames
 scan_clk    up to 25 MHz  tester                           tied low on the board
 ==========  ============  ===============================  =========================================
@@ -173,7 +173,8 @@ item                                 assumption
 ``spi_miso`` load                    10 pF
 ``scan_out`` load                    10 pF (tester channel)
 input transition at every input pad  0.5 ns
-object bus                           edge-aligned DDR, data valid 1.5 ns to 6.2 ns after each ``obj_clk`` edge at the pads
+object bus                           edge-aligned DDR. Each half changes 1.5 ns to 6.2 ns after its ``obj_clk`` edge at the pads
+                                     and holds until 1.5 ns after the next edge
 SPI master                           mode 0, samples ``spi_miso`` on the rising edge, changes ``spi_mosi`` after the falling edge
 ===================================  =============================================================================================
 

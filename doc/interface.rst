@@ -77,16 +77,26 @@ both halves carries no word. A cycle whose two halves differ in ``obj_valid``,
 high at one edge and low at the other in either order, carries no word and
 counts one in ``FRAMING``. Words may follow in every cycle.
 
+``obj_clk`` must run continuously while ``rst_n`` is high. A word is written
+into the object FIFO on the second rising edge after the one that captures
+its second half, so the last words before a stop would wait until the clock
+runs again.
+
 Word formats (event header, object) are in the design plan under *Words and
 tables*. An event is a header followed by its objects. Objects before the
 first header after a reset, and objects after a bad header, are discarded
 and counted in ``DROPPED_WORDS``.
 
-The object FIFO holds 256 words. When a word finds it full, the word is
+The object FIFO holds 256 words. Four more words wait between the FIFO and
+the walker (the read side's 3-word buffer and the expander's prefetch
+register), so with the walk stalled behind a header, 260 further words are
+kept and the next is dropped. When a word finds the FIFO full, the word is
 dropped and the write side then discards every word up to the next header,
 which is written. Dropped and discarded words are counted in
-``DROPPED_WORDS``. The same discard follows every reset of the FIFO, so no
-object is ever filed under another event's crossing.
+``DROPPED_WORDS``. A word dropped at the full FIFO counts in
+``DROPPED_WORDS`` alone, so a header with a bad crossing that is dropped
+there does not count in ``BAD_HEADER``. The same discard follows every reset
+of the FIFO, so no object is ever filed under another event's crossing.
 
 
 Request bus
@@ -144,7 +154,8 @@ therefore drops for those 1 to 3 cycles while the table stays full, and
 not at all, depending on the phase of ``req_clk``. A receiver should treat
 such a dip like any other change of the level. Once a slot frees with no
 header waiting, ``req_throttle`` falls within the same bound, unless another
-condition holds it. ``STATUS[0]`` reads the same throttle in every release.
+condition holds it. ``STATUS[0]`` reads the core's throttle register, which
+follows every row of the table but the request-domain reset.
 
 The bus sends one packet per four ``req_clk`` cycles when packets are queued.
 
@@ -179,14 +190,16 @@ which leaves the master 45 ns of setup, and does not change before that edge.
 A read changes no state apart from the high-word latch of the perf
 registers, so the slave fetches each word of a read frame ahead: the first
 after the address, and each further word while the one before it is being
-shifted out. A word whose fetch the core has not answered by the time it is
-loaded for shifting reads 0.
+shifted out. A frame therefore also fetches the two words after its last.
+A word whose fetch the core has not answered by the time it is loaded for
+shifting reads 0.
 
-The address increments after every word while ``spi_cs_n`` stays low. A frame
-whose command has any of bits 6..0 set is ignored up to ``spi_cs_n`` high.
-``spi_cs_n`` high aborts the frame at any bit, and a write word whose 16th bit
-was not sampled is not performed. ``spi_cs_n`` must fall at least 50 ns before
-edge 0 and stay high at least 200 ns between frames.
+The address increments after every word, from 0xFFFF to 0x0000, while
+``spi_cs_n`` stays low. A frame whose command has any of bits 6..0 set is
+ignored up to ``spi_cs_n`` high. ``spi_cs_n`` high aborts the frame at any
+bit, and a write word whose 16th bit was not sampled is not performed.
+``spi_cs_n`` must fall at least 50 ns before edge 0 and stay high at least
+200 ns between frames.
 
 Writes to read-only or unmapped addresses are ignored, and reads of unmapped
 addresses return 0. The core serves each request within 16 core cycles, also
@@ -203,10 +216,12 @@ address                     name           access              reset    fields
 ==========================  =============  ==================  =======  =====================================================================
 0x0000                      CTRL           RW                  0        [0] obj_clk domain reset, [1] core reset, [2] req_clk domain reset,
                                                                         all written at once
-0x0001                      STATUS         RO                           [0] throttle, [1] clearing, [2] core in reset, [3] object FIFO empty,
+0x0001                      STATUS         RO                           [0] throttle, the core's condition (not set by a request-domain reset
+                                                                        alone), [1] clearing, [2] core in reset, [3] object FIFO empty,
                                                                         [4] packet FIFO empty
 0x0002                      MERGE_WINDOW   RW                  0        [3:0] merge window in crossings
-0x0003                      HOLD_TIME      RW                  16       [7:0] hold time in crossings, taken by a slot when it opens
+0x0003                      HOLD_TIME      RW                  16       [7:0] hold time in crossings, taken by a slot when it opens.
+                                                                        At 0 a slot is due to close as soon as it opens
 0x0004                      DEPTH          RW                  8        [3:0] derandomizer depth, 0 acts as 1
 0x0005                      LINKS_CFG      RO                  LINKS    the parameter ``LINKS``, the number of links served: 48 (0x0030) in
                                                                         release 1.x, 64 (0x0040) in release 2.0
@@ -225,7 +240,8 @@ address                     name           access              reset    fields
 0x003C, 0x003D              PACKET_COUNT   RO                  0        packets published into the packet FIFO
 0x0100 + l                  DRAIN[l]       RW                  0        [9:0] drain time of link l < ``LINKS`` in crossings, 0 acts as 1.
                                                                         Must be written for every l < ``LINKS_CFG`` before traffic (below)
-0x4000 + 0x400 b + 4 r + w  region entry   RW                  invalid  bank b (0 = A, 1 = B), region r, word w
+0x4000 + 0x400 b + 4 r + w  region entry   RW                  0        bank b (0 = A, 1 = B), region r, word w. ``rst_n`` writes every entry
+                                                                        to 0 (invalid, link 0, mask 0)
 ==========================  =============  ==================  =======  =====================================================================
 
 Address 0x0010 (type 0) reads 0, and so do the ``DRAIN`` addresses from
@@ -241,8 +257,10 @@ three events arriving exactly when a core reset is asserted can be missed.
 The perf registers are 32 bits wide, low word at the even address. A write of
 any value to 0x0030 clears all of them and restarts the first/last capture, and
 writes to the other perf addresses are ignored. Reading a low word latches its
-high word, which the next read of the odd address returns, so a burst read
-gives a consistent 32-bit value. FIRST and LAST are values of a 32-bit count
+high word, which a later read of an odd perf address returns. One latch
+serves all perf registers and read-ahead can load it, so read a perf
+register's two words in one frame, low word first. FIRST and LAST are
+values of a 32-bit count
 of core clock cycles, taken one cycle after the lookup or write because the
 events are registered first (LAST - FIRST is not affected). The count runs on
 the gated core clock, so it stands still while the idle gate is closed and
@@ -312,6 +330,7 @@ slot closed before its header's objects arrive                            the he
 link at or above ``LINKS`` in a region entry                              the update is dropped and counted in ``IGNORED_LINK``. Only release 1.x has such links (48 to 63)
 object FIFO full                                                          the word is dropped, then words are discarded until the next header, all counted in ``DROPPED_WORDS``
 packet FIFO full                                                          the scoreboard waits, no packet is lost
+several links with packets in one closed slot                             every one is sent before any packet of a later slot, and their order is free
 link without credit while later slots have closed                         every later slot waits, because one slot is retired at a time
 header with crossing above 3563                                           dropped and counted in ``BAD_HEADER``, and its objects are discarded and counted in ``DROPPED_WORDS``
 object before the first header after a reset                              discarded and counted in ``DROPPED_WORDS``

@@ -244,10 +244,10 @@ merges into a slot opened at 0 (d = 3563).
 
 A new header is matched as soon as it leaves the expander's prefetch
 register, while the object before it may still be walking. The 32-way
-distance compare is split over two cycles, so a header costs the walk no
-cycle when the object before it has three or more positions. After shorter
-objects, or right after another header, a header costs up to 2 cycles, or
-3 when a slot closes at the same time (see below).
+distance compare is split over two cycles, so a header stalls the walk only
+after a short object or right after another header. *Cycle budget of a
+walk* gives the bound for each case, also for a slot closing at the same
+time (see below).
 
 In cycles, the prefetch register holds one word, and a header enters it in
 the cycle after the word before it leaves. An object leaves in the cycle n in
@@ -301,11 +301,12 @@ the same crossing. Example: with ``HOLD_TIME`` 10, a header for crossing 200 at
 crossing time 0, an object at time 1 and another at time 20 give two packets
 for (link, 200, length 1), one per slot.
 
-**Retirement.** The scoreboard first scans the closed slot's rows into a
+**Retirement.** The scoreboard scans the closed slot's rows into a
 pending-link vector without changing them. It reads the four banks in
 parallel, 16 rows each, which takes 16 cycles on idle banks and about 32
-under full update traffic. A round-robin arbiter then picks, among the
-pending links that have credit, the one after the last link served. The
+under full update traffic. While the scan runs, a round-robin arbiter
+picks, among the links found pending so far that have credit, the one
+after the last link served (after a reset, the lowest). The
 scoreboard takes that link's credit, reads the row again and clears it two
 cycles later on port B. A row is cleared only after it has been read for its
 packet. One take is in flight at a time, takes start at most once every 3
@@ -622,18 +623,19 @@ worst hold slack +0.044 ns (run 020).
 Cycle budget of a walk
 ----------------------
 
-==================================================  =======================
+==================================================  =========================================================
 item                                                core cycles
-==================================================  =======================
+==================================================  =========================================================
 window position (looked up or seen)                 1
 bubble after a bank-pair region                     1
 scoreboard bubble                                   1 (at most one every 4)
 region entry read from SPI                          1
 region entry commit from SPI                        4
-header after an object of 3 or more positions       0
-header after a header or an object of 1 or 2        up to 3
+header after an object of n = 1 to 3 positions      up to 3 - n, or 4 - n when a slot closes at the same time
+header after an object of 4 or more positions       0
+header right after a header                         up to 3, or 4 when a slot closes at the same time
 header with no free slot                            until a slot frees
-==================================================  =======================
+==================================================  =========================================================
 
 From release 2.1 on, ``req_throttle`` is high while a header waits for a
 slot (*Credit, drain and throttle*).
@@ -660,6 +662,9 @@ scan of a slot                  16         40
 packet build                    4          10
 register or region write        3          24
 ==============================  =========  ========
+
+The late header walk cost is one cycle short of the chip's bound for a
+header right after a header while a slot closes (*Cycle budget of a walk*).
 
 The model builds one packet at a time, so its packet build stands for both
 the scoreboard's latency from take to publish (about 10 cycles) and its rate
@@ -938,9 +943,10 @@ reset             effect
 ================  ===========================================================
 ``rst_n``         everything, configuration back to reset values. The OCC
                   outputs stop until shortly after the release. The core
-                  writes both region banks invalid (256 cycles) and clears
-                  the bitmap banks (512 cycles, in parallel). No credit is
-                  in use. Throttle is high until the clear ends.
+                  writes every region entry to 0, which is invalid (256
+                  cycles), and clears the bitmap banks (512 cycles, in
+                  parallel). No credit is in use. Throttle is high until
+                  the clear ends.
 obj (CTRL[0])     object receiver and the whole object FIFO. Words in the
                   FIFO are lost. Words on the bus are ignored and not
                   counted while the obj_clk domain is in reset. They are
@@ -995,8 +1001,9 @@ region entry commit waits until the region bank initialization after
 ``rst_n`` has ended, and reads are served during it.
 
 **Configuration after rst_n.** After ``rst_n`` every register holds its
-reset value and every region entry is invalid. Software configures the chip
-over SPI before the trigger processor sends objects:
+reset value and every region entry is 0 (invalid, link 0, mask 0).
+Software configures the chip over SPI before the trigger processor sends
+objects:
 
 #. Read ``LINKS_CFG``, the number of links served (48 in release 1.x, 64 in
    release 2.0).

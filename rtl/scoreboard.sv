@@ -1,10 +1,11 @@
 // Scoreboard. It takes one closed slot at a time, scans its 64 bitmap rows
-// into a pending-link vector without changing them, and then serves the
-// pending links in round-robin order among those with credit: each row is
-// read again and cleared, and its packet is queued and written into the packet
-// FIFO. A link's credit returns one drain time after each of its packets has
-// left the packet FIFO, which we learn from the FIFO's count of packets read
-// and our own list of the links of the queued packets, kept in FIFO order.
+// into a pending-link vector without changing them, and while the scan runs
+// serves the links found pending so far in round-robin order among those
+// with credit: each row is read again and cleared, and its packet is queued
+// and written into the packet FIFO. A link's credit returns one drain time
+// after each of its packets has left the packet FIFO, which we learn from
+// the FIFO's count of packets read and our own list of the links of the
+// queued packets, kept in FIFO order.
 module scoreboard #(
   parameter int LINKS = 48
 ) (
