@@ -4,7 +4,14 @@ DESIGN := padma_rrc
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 SDC_FILE ?= constraints/func.sdc
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The fixes of fixes/ go into every product line's sources, and the 48-link
+# chip's are built from rtl/ in its build folder (mk/line48.mk)
+FIX_PATCHES := $(sort $(wildcard fixes/[0-9]*.patch))
+LINE48_SOURCE := build/$(DESIGN)/src
+LINE48_PATCHES := eco/crc/crc_start.patch eco/crc/cases.patch fixes/bench48.patch $(FIX_PATCHES)
+LINE48_RTL_FILES := $(addprefix $(LINE48_SOURCE)/, \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_FILES := $(LINE48_RTL_FILES)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 FLOW_DIR := flow/$(DESIGN)
 OPENROAD ?= openroad
@@ -31,7 +38,7 @@ place: $(BUILD)/3_place.odb
 picture: $(BUILD)/3_place.png
 
 # Content stamps: a stage runs again only when what it reads has changed
-$(STAMPS)/synth.stamp: FORCE
+$(STAMPS)/synth.stamp: $(RTL_FILES) FORCE
 	@python3 scripts/stamp.py $@ tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 
 $(STAMPS)/floorplan.stamp: $(BUILD)/1_synth.v FORCE

@@ -9,18 +9,18 @@ CI_CHECKS := model-test bench-signoff ci-flow check-floorplan early equivalence 
   derivative-model-test derivative-bench-signoff derivative-ci-flow derivative-check-floorplan derivative-early \
   derivative-equivalence digest-test gating-bench-signoff gating-bench-entry power-side-by-side
 
-# The model's tests, and the committed cases against the ones that the
+# The 48-link model's tests, and its cases against the ones that its
 # generator writes in a scratch copy
 MODEL_CASES_SCRATCH := build/model_test/cases_scratch
 
-model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+model-test: $(LINE48_SOURCE)/applied
+	cd $(LINE48_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	rm -rf $(MODEL_CASES_SCRATCH) && mkdir -p $(MODEL_CASES_SCRATCH)
-	cp -r model tests $(MODEL_CASES_SCRATCH)/
+	cp -r $(LINE48_SOURCE)/model $(LINE48_SOURCE)/tests $(MODEL_CASES_SCRATCH)/
 	find $(MODEL_CASES_SCRATCH) -name __pycache__ -prune -exec rm -rf {} +
 	cd $(MODEL_CASES_SCRATCH) && python3 tests/gen_cases.py > /dev/null
-	diff -r tests/cases $(MODEL_CASES_SCRATCH)/tests/cases \
-	  || { echo "model-test: tests/cases is not what the generator writes"; exit 1; }
+	diff -r $(LINE48_SOURCE)/tests/cases $(MODEL_CASES_SCRATCH)/tests/cases \
+	  || { echo "model-test: the 48-link cases are not what the generator writes"; exit 1; }
 
 digest-test:
 	python3 -m pytest -q tests/test_gds_digest.py
@@ -28,10 +28,10 @@ digest-test:
 cases:
 	python3 tests/gen_cases.py
 
-bench:
+bench: $(LINE48_SOURCE)/applied
 	scripts/run_bench.sh
 
-bench-signoff:
+bench-signoff: $(LINE48_SOURCE)/applied
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
 ci:

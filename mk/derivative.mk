@@ -1,8 +1,8 @@
 # The 64-link chip on the 48-link chip's die and pad ring, a base-layer
-# design of its own with spare cells. Its sources are a copy of the 48-link
-# sources with the link count, bench and case patches of derivative/ and
-# the slot throttle's patches of eco/slots/ over them, in its build folder.
-# The layout runs the 48-link chip's stages with its settings over them.
+# design of its own with spare cells. Its sources are a copy of rtl/,
+# model/, tb/ and tests/ with the patches below over it, in its build
+# folder. The layout runs the 48-link chip's stages with its settings over
+# them.
 
 DERIVATIVE_DESIGN := $(DESIGN)64
 DERIVATIVE_BUILD := build/$(DERIVATIVE_DESIGN)
@@ -12,10 +12,13 @@ DERIVATIVE_FLOW := flow/$(DERIVATIVE_DESIGN)
 DERIVATIVE_SETUP := $(DERIVATIVE_FLOW)/setup.tcl
 # Release 2.1's ECO stage lives beside them and is not one of its stages
 DERIVATIVE_FLOW_FILES := $(sort $(filter-out $(DERIVATIVE_FLOW)/eco_%.tcl,$(wildcard $(DERIVATIVE_FLOW)/*.tcl)))
-# In order: the derivative's RTL, bench and case patches, then the slot
-# throttle's RTL, model, bench and case patches
-DERIVATIVE_PATCHES := derivative/links64.patch derivative/bench.patch derivative/cases.patch \
-  eco/slots/no_free_slot.patch eco/slots/model.patch eco/slots/bench.patch eco/slots/cases.patch
+# In order: the CRC start value's RTL and case patches, the derivative's
+# RTL, bench and case patches, the slot throttle's RTL, model, bench and
+# case patches, then the fixes
+DERIVATIVE_PATCHES := eco/crc/crc_start.patch eco/crc/cases.patch \
+  derivative/links64.patch derivative/bench.patch derivative/cases.patch \
+  eco/slots/no_free_slot.patch eco/slots/model.patch eco/slots/bench.patch eco/slots/cases.patch \
+  fixes/bench64.patch $(FIX_PATCHES)
 DERIVATIVE_COPIED := rtl model tb tests
 DERIVATIVE_RTL_FILES := $(addprefix $(DERIVATIVE_SOURCE)/, \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))

@@ -3,7 +3,7 @@
 POWER_FINAL ?= $(BUILD)
 POWER_OUT ?= build/power
 POWER_SIM_TIMEOUT ?= 1800
-POWER_BENCH ?= tb/padma_rrc_tb.sv
+POWER_BENCH ?= $(LINE48_SOURCE)/tb/padma_rrc_tb.sv
 POWER_FILES = $(KIT_MODELS) $(POWER_FINAL)/6_final.v $(POWER_BENCH) tests/idle_power_tb.sv
 POWER_THREADS ?= 3
 POWER_TIMER ?= $(OPENROAD) -no_init -no_splash -threads $(POWER_THREADS) -exit
@@ -27,8 +27,8 @@ idle-power: $(POWER_FINAL)/6_final.v
 # Timeline of the workload run on the RTL: SPI traffic and object phases,
 # which set how far the sign-off's whole-run power lies below the sustained
 # window's
-workload-timeline:
-	$(call run_test,workload_timeline,$(KIT_MODELS) $(RTL_FILES) tb/padma_rrc_tb.sv tests/workload_timeline_tb.sv,workload_timeline_tb +test=workload +period_ns=8.3167,BENCH)
+workload-timeline: $(LINE48_SOURCE)/applied
+	$(call run_test,workload_timeline,$(KIT_MODELS) $(RTL_FILES) $(LINE48_SOURCE)/tb/padma_rrc_tb.sv tests/workload_timeline_tb.sv,workload_timeline_tb +test=workload +period_ns=8.3167,BENCH)
 	grep '^FIGURE' $(TESTS_OUT)/workload_timeline.log
 
 .PHONY: workload-timeline

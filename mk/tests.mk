@@ -26,10 +26,10 @@ define run_test
 	  || { grep -E '^$(4) FAIL' $(TESTS_OUT)/$(1).log; echo "$(1): no pass line in $(TESTS_OUT)/$(1).log"; exit 1; }
 endef
 
-occ-sim:
+occ-sim: $(TESTS_RTL)
 	$(call run_test,occ,$(KIT_MODELS) $(TESTS_RTL) tests/occ_tb.sv,occ_tb,OCC)
 
-reset-x:
+reset-x: $(TESTS_RTL)
 	$(call run_test,reset_x,$(KIT_MODELS) $(TESTS_RTL) tests/reset_x_tb.sv,reset_x_tb,RESET-X)
 
 # Chain lengths come from the netlist itself

@@ -11,7 +11,6 @@ REGIONS = 256
 CYCLES_PER_CROSSING = 3
 CLEAR_CYCLES = 512
 CRC_POLY = 0x07
-CRC_START = 0xFF
 GUARD_CYCLES = 12
 # Slot table: a match opens its slot two cycles after the request, and a
 # slot closes two cycles after the tick that ends its hold time
@@ -63,7 +62,7 @@ def packet_words(link: int, crossing: int, length: int, mask: int) -> tuple[int,
     word1 = (crossing & 0xFF) << 8 | (mask >> 24) & 0xFF
     word2 = (mask >> 8) & 0xFFFF
     covered = word0 << 40 | word1 << 24 | word2 << 8 | mask & 0xFF
-    word3 = (mask & 0xFF) << 8 | crc8(covered, 56, CRC_START)
+    word3 = (mask & 0xFF) << 8 | crc8(covered, 56)
     return word0, word1, word2, word3
 
 
@@ -71,7 +70,7 @@ def parse_packet(words) -> Packet:
     """Decode four request-bus words; raises ValueError on a CRC mismatch."""
     word0, word1, word2, word3 = words
     covered = word0 << 40 | word1 << 24 | word2 << 8 | word3 >> 8
-    if crc8(covered, 56, CRC_START) != word3 & 0xFF:
+    if crc8(covered, 56) != word3 & 0xFF:
         raise ValueError(f"bad CRC in {[hex(w) for w in words]}")
     return Packet(link=word0 >> 10,
                   crossing=(word0 & 0xF) << 8 | word1 >> 8,

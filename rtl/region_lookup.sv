@@ -363,16 +363,6 @@ module region_lookup #(
   assign merge = a_update && b_update && same_link;
   assign split = a_update && b_update && !same_link && same_bank;
 
-  // Ignored links
-  // Two valid entries with one link make one update, so they count once.
-  logic a_ignored;
-  logic b_ignored;
-  logic [1:0] ignored_next;
-
-  assign a_ignored = walk_d2 && a_valid && !a_in_range;
-  assign b_ignored = walk_d2 && b_valid && !b_in_range;
-  assign ignored_next = (a_ignored && b_ignored && same_link) ? 2'd1 : {1'b0, a_ignored} + {1'b0, b_ignored};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd0_valid <= 1'b0;
@@ -383,7 +373,7 @@ module region_lookup #(
       upd0_valid <= a_update;
       upd1_valid <= second_valid || (b_update && !merge && !split);
       second_valid <= split;
-      ignored_count <= ignored_next;
+      ignored_count <= {1'b0, walk_d2 && a_valid && !a_in_range} + {1'b0, walk_d2 && b_valid && !b_in_range};
     end
   end
 

@@ -529,8 +529,6 @@ module rrc_core #(
   assign req_throttle = req_throttle_q;
 
   // Idle gates
-  // The throttle register keeps the core clock on, so that it takes the end
-  // of the bank clear after rst_n, when no credit is owed to keep it running.
   assign core_wake = !object_empty
                   || object_fifo_busy
                   || expander_busy
@@ -546,7 +544,6 @@ module rrc_core #(
                   || !packet_empty
                   || packet_fifo_busy
                   || credit_low
-                  || throttle_core
                   || scoreboard_busy;
 
   assign req_wake = !packet_empty_req

@@ -1,11 +1,10 @@
 // Scoreboard. It takes one closed slot at a time, scans its 64 bitmap rows
-// into a pending-link vector without changing them, and while the scan runs
-// serves the links found pending so far in round-robin order among those
-// with credit: each row is read again and cleared, and its packet is queued
-// and written into the packet FIFO. A link's credit returns one drain time
-// after each of its packets has left the packet FIFO, which we learn from
-// the FIFO's count of packets read and our own list of the links of the
-// queued packets, kept in FIFO order.
+// into a pending-link vector without changing them, and then serves the
+// pending links in round-robin order among those with credit: each row is
+// read again and cleared, and its packet is queued and written into the packet
+// FIFO. A link's credit returns one drain time after each of its packets has
+// left the packet FIFO, which we learn from the FIFO's count of packets read
+// and our own list of the links of the queued packets, kept in FIFO order.
 module scoreboard #(
   parameter int LINKS = 48
 ) (
@@ -51,23 +50,9 @@ module scoreboard #(
 );
 
   // CRC taps
-  // The CRC is affine in its data. Each CRC bit is the parity of a fixed set
-  // of data bits, inverted where the CRC of 56 zero bits from the start value
-  // has a one. Writing it that way gives a balanced XOR tree rather than a
-  // 56-step chain.
-  localparam logic [7:0] CRC_START = 8'hFF;
-
-  function automatic logic [7:0] crc_of_zero_data();
-    logic [7:0] crc;
-    crc = CRC_START;
-    for (int i = 0; i < 56; i++) begin
-      crc = {crc[6:0], 1'b0} ^ (crc[7] ? 8'h07 : 8'h00);
-    end
-    return crc;
-  endfunction
-
-  localparam logic [7:0] CRC_ZERO_DATA = crc_of_zero_data();
-
+  // With a zero start value the CRC is linear in its data, so each CRC bit is
+  // the parity of a fixed set of data bits. Writing it that way gives a
+  // balanced XOR tree rather than a 56-step chain.
   function automatic logic [55:0] crc_taps(input logic [2:0] crc_bit);
     logic [7:0] crc;
     logic [55:0] taps;
@@ -362,7 +347,7 @@ module scoreboard #(
   end
 
   for (genvar c = 0; c < 8; c++) begin : crc_bit
-    assign staged_crc[c] = ^(staged_packet & crc_taps(3'(c))) ^ CRC_ZERO_DATA[c];
+    assign staged_crc[c] = ^(staged_packet & crc_taps(3'(c)));
   end
 
   always_ff @(posedge clk) begin
@@ -389,21 +374,17 @@ module scoreboard #(
 
   // Packet FIFO writer
   // A packet starts only from an idle cycle, so wr_space is always read with
-  // every earlier word already counted by the FIFO. It also waits for room
-  // in the link list: the FIFO frees a packet's words once its read side has
-  // prefetched them, before the list gives up that packet's link, so with
-  // room in the FIFO alone a 129th packet would overwrite the oldest link.
+  // every earlier word already counted by the FIFO.
   logic [1:0]  word_index;
   logic [63:0] head_packet;
   logic        send_start;
-  logic        list_room;
   logic        send_abort;
   logic        publish;
   logic        return_valid;
   logic [5:0]  return_link;
 
   assign head_packet = buffer[buffer_read];
-  assign send_start = !wr_valid && buffer_count != 3'd0 && wr_space && list_room && wr_ready && !wr_abort;
+  assign send_start = !wr_valid && buffer_count != 3'd0 && wr_space && wr_ready && !wr_abort;
   assign send_abort = wr_valid && (wr_abort || !wr_ready);
   assign publish = wr_valid && wr_last && !send_abort;
   assign buffer_pop = send_abort || publish;
@@ -462,7 +443,6 @@ module scoreboard #(
   logic       event_flush;
   logic [5:0] event_link;
 
-  assign list_room = list_count < 8'd128;
   assign pop_flush = list_stale != 8'd0;
   assign pop_leave = !pop_flush && wr_ready && left_seen != packets_left && list_count != 8'd0;
   assign list_pop = pop_flush || pop_leave;

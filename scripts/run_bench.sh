@@ -4,6 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=${BENCH_OUT:-build/bench}
+DESIGN_FILE=${BENCH_DESIGN:-fixes/design48.json}
 JOBS=${BENCH_JOBS:-2}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -61,7 +62,7 @@ EOF
   done
   echo "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' "$DESIGN_FILE"
 } > "$OUT/files.f"
 
 if [ "${1:-}" = "--files" ]; then

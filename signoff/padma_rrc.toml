@@ -1,5 +1,5 @@
 include = "signoff/padma_rrc.limits.toml"
-design = "design.json"
+design = "fixes/design48.json"
 
 [files]
 synth = "build/padma_rrc/1_synth.v"

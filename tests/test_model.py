@@ -7,7 +7,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.rrc_model import (  # noqa: E402
-    CRC_START, REGISTER_DEPTH, REGISTER_HOLD_TIME, AmbiguousStimulus, Config, Packet, RegionEntry, RrcModel, Timing,
+    REGISTER_DEPTH, REGISTER_HOLD_TIME, AmbiguousStimulus, Config, Packet, RegionEntry, RrcModel, Timing,
     crc8, derandomizer_overflows, header_word, is_bank_pair, merge_distance, object_word, packet_words,
     parse_packet, region_updates, window_regions)
 
@@ -20,16 +20,6 @@ def region(eta: int, phi: int) -> int:
 
 def test_crc8_check_value():
     assert crc8(int.from_bytes(b"123456789", "big"), 72) == 0xF4
-    assert crc8(int.from_bytes(b"123456789", "big"), 72, CRC_START) == 0xFB
-
-
-def test_crc8_zero_data():
-    assert crc8(0, 56, CRC_START) == 0x44
-
-
-def test_crc8_start_value_is_a_fixed_xor():
-    for value in (0, 1, 0x2824B380000101, (1 << 56) - 1):
-        assert crc8(value, 56, CRC_START) == crc8(value, 56) ^ 0x44
 
 
 def test_crc8_single_bits():
@@ -39,7 +29,7 @@ def test_crc8_single_bits():
 
 def test_packet_worked_example():
     words = packet_words(link=10, crossing=1203, length=2, mask=0x80000101)
-    assert words == (0x2824, 0xB380, 0x0001, 0x01D4)
+    assert words == (0x2824, 0xB380, 0x0001, 0x0190)
     assert parse_packet(words) == Packet(10, 1203, 2, 0x80000101)
 
 

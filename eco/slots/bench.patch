@@ -1,7 +1,8 @@
-Slot throttle bench: the new slots_full case fills every slot with a 33rd
-header waiting. It checks the rise of throttle, the dip where the waiting
-header takes the freed slot and the fall once a slot frees with no header
-waiting. The bank_pair run ends with it, and +test=slots_full runs it alone.
+Release 2.1 bench: the testbench reads the ECO's cases, and the new slots_full
+case fills every slot with a 33rd header waiting. It checks the rise of
+throttle, the dip where the waiting header takes the freed slot and the fall
+once a slot frees with no header waiting. The bank_pair run ends with it, and
++test=slots_full runs it alone.
 
 The case generator also writes each case's model throttle (NAME.thr: the
 throttle intervals of every early and late run of every phase), and the
@@ -53,7 +54,7 @@ testbench compares req_throttle with it over every stretch of every phase.
    // The last link of release 2.0 and its drain time in the credit case
    localparam int TOP_LINK = 63;
    localparam int TOP_DRAIN = 700;
-@@ -50,6 +80,11 @@
+@@ -49,6 +79,11 @@
    localparam logic [7:0] OP_TIMED_STATUS = 8'h17;
    localparam logic [7:0] OP_PHASE_END = 8'h1F;
  
@@ -65,7 +66,7 @@ testbench compares req_throttle with it over every stretch of every phase.
    // Register addresses
    localparam logic [15:0] CTRL = 16'h0000;
    localparam logic [15:0] STATUS = 16'h0001;
-@@ -186,6 +221,10 @@
+@@ -185,6 +220,10 @@
    bit word_framing[$];
    int words_sent = 0;
  
@@ -76,7 +77,7 @@ testbench compares req_throttle with it over every stretch of every phase.
    bit obj_pins_held = 1'b0;
  
    initial begin
-@@ -203,6 +242,10 @@
+@@ -202,6 +241,10 @@
          #3.0;
          obj_valid = 1'b1;
          obj_data = word[31:16];
@@ -87,7 +88,7 @@ testbench compares req_throttle with it over every stretch of every phase.
          @(negedge obj_clk);
          #3.0;
          obj_valid = !framing;
-@@ -375,6 +418,8 @@
+@@ -374,6 +417,8 @@
  
    logic [63:0] stim[STIM_MAX];
    logic [91:0] expected_mem[EXP_MAX];
@@ -96,23 +97,31 @@ testbench compares req_throttle with it over every stretch of every phase.
    int stim_pc = 0;
    int load_id = 0;
    int phase_index = 0;
-@@ -396,10 +441,15 @@
+@@ -395,15 +440,20 @@
        stim[index] = 64'd0;
      for (int index = 0; index < EXP_MAX; index++)
        expected_mem[index] = 92'd0;
+-    path = {"build/padma_rrc64/src/tests/cases/", name, ".stim"};
 +    for (int index = 0; index < THROTTLE_MAX; index++)
 +      throttle_mem[index] = 64'd0;
-     path = {"build/padma_rrc64/src/tests/cases/", name, ".stim"};
++    path = {"build/padma_rrc64_slots/src/tests/cases/", name, ".stim"};
      $readmemh(path, stim);
-     path = {"build/padma_rrc64/src/tests/cases/", name, ".exp"};
+-    path = {"build/padma_rrc64/src/tests/cases/", name, ".exp"};
++    path = {"build/padma_rrc64_slots/src/tests/cases/", name, ".exp"};
      $readmemh(path, expected_mem);
-+    path = {"build/padma_rrc64/src/tests/cases/", name, ".thr"};
++    path = {"build/padma_rrc64_slots/src/tests/cases/", name, ".thr"};
 +    $readmemh(path, throttle_mem);
 +    loaded_case = name;
      load_id++;
      phase_index = 0;
      stim_pc = 0;
-@@ -595,6 +645,30 @@
+     if (stim[0][63:56] == OP_END)
+-      fail({"no stimulus read from build/padma_rrc64/src/tests/cases/", name, ".stim"});
++      fail({"no stimulus read from build/padma_rrc64_slots/src/tests/cases/", name, ".stim"});
+     for (int index = 0; index < EXP_MAX; index++) begin
+       logic [91:0] line;
+       int key;
+@@ -594,6 +644,30 @@
      return 1'b0;
    endfunction
  
@@ -143,7 +152,7 @@ testbench compares req_throttle with it over every stretch of every phase.
    function automatic bit throttle_changed_between(realtime start, realtime stop);
      foreach (throttle_change_time[index])
        if (throttle_change_time[index] > start && throttle_change_time[index] <= stop)
-@@ -660,6 +734,11 @@
+@@ -659,6 +733,11 @@
    realtime phase_start_time = 0;
    logic [15:0] shadow[int];
  
@@ -155,7 +164,7 @@ testbench compares req_throttle with it over every stretch of every phase.
    task automatic timed_worker();
      logic [63:0] entry;
      logic [15:0] value;
-@@ -671,8 +750,17 @@
+@@ -670,8 +749,17 @@
        case (entry[63:56])
          OP_TIMED_WRITE: begin
            timed_write_start.push_back($realtime);
@@ -173,7 +182,7 @@ testbench compares req_throttle with it over every stretch of every phase.
          end
          OP_TIMED_STATUS: begin
            spi_read(STATUS, value);
-@@ -690,6 +778,8 @@
+@@ -689,6 +777,8 @@
            measure_armed = measure_packets > 0;
            req_run = 1'b1;
            req_start_time = $realtime;
@@ -182,7 +191,7 @@ testbench compares req_throttle with it over every stretch of every phase.
          end
          default: fail($sformatf("bad timed entry %h", entry));
        endcase
-@@ -802,6 +892,14 @@
+@@ -794,6 +884,14 @@
      phase_abort = 1'b0;
      phase_base = obj_cycle + 4;
      timed_queue.delete();
@@ -197,7 +206,7 @@ testbench compares req_throttle with it over every stretch of every phase.
      while (stim[stim_pc][63:56] != OP_PHASE_END && stim[stim_pc][63:56] != OP_END) begin
        entry = stim[stim_pc];
        case (entry[63:56])
-@@ -842,9 +940,147 @@
+@@ -834,9 +932,147 @@
        // The phase lasts until the model has every credit back
        fail($sformatf("throttle still high at the end of phase %0d of case %0d", phase_index, load_id));
      end
@@ -345,7 +354,7 @@ testbench compares req_throttle with it over every stretch of every phase.
    // Power-up and the first frame after rst_n, which is a read
  
    realtime release_time = 0;
-@@ -980,6 +1216,8 @@
+@@ -972,6 +1208,8 @@
                       REQ_HOLD, REQ_PERIOD - REQ_SETUP));
      else if (changes_delayed != 0)
        $display("note: request outputs change at least %0.3f ns after req_clk_out", change_min);
@@ -354,7 +363,7 @@ testbench compares req_throttle with it over every stretch of every phase.
      $display("%0d packets received, %0d partial, %0d expected packets above LINKS_CFG left out", packets_received,
               partial_packets, filtered);
      if (errors == 0)
-@@ -1745,6 +1983,99 @@
+@@ -1669,6 +1907,99 @@
      return count == 0 ? 0 : sum / count;
    endfunction
  
@@ -454,7 +463,7 @@ testbench compares req_throttle with it over every stretch of every phase.
    task automatic test_overflow();
      logic [15:0] value;
      load_case("overflow");
-@@ -1789,6 +2120,7 @@
+@@ -1713,6 +2044,7 @@
          test_plain("bank_pair");
          test_plain("slots");
          check_perf(1'b1, "after the bank-pair and slot cases");
@@ -462,7 +471,7 @@ testbench compares req_throttle with it over every stretch of every phase.
        end
        "overflow": test_overflow();
        "merge_hold": begin
-@@ -1799,6 +2131,7 @@
+@@ -1723,6 +2055,7 @@
          test_plain($sformatf("random_s%0d", seed));
          check_perf(1'b1, "after the random traffic");
        end
@@ -479,7 +488,7 @@ testbench compares req_throttle with it over every stretch of every phase.
  
  from __future__ import annotations
  
-@@ -33,6 +33,11 @@
+@@ -32,6 +32,11 @@
  REQUIRED = 1
  OPTIONAL = 2
  
@@ -491,7 +500,7 @@ testbench compares req_throttle with it over every stretch of every phase.
  SCRIPT = "tests/gen_cases.py"
  SCLK_NS = 100.0
  CROSSING_NS = 24.95
-@@ -157,6 +162,7 @@
+@@ -135,6 +140,7 @@
          self.expected: list[tuple[int, int, int, tuple[int, int, int, int]]] = []
          self.required = 0
          self.phase_count = 0
@@ -499,7 +508,7 @@ testbench compares req_throttle with it over every stretch of every phase.
  
      # Configuration over SPI, ahead of a phase
  
-@@ -203,8 +209,10 @@
+@@ -167,8 +173,10 @@
          certain = None
          possible = Counter()
          end_cycle = 0
@@ -510,7 +519,7 @@ testbench compares req_throttle with it over every stretch of every phase.
              sure = expectation.certain
              if required_after is not None:
                  sure = expectation.early.multiset(required_after) & expectation.late.multiset(required_after)
-@@ -228,6 +236,10 @@
+@@ -188,6 +196,10 @@
          for packet, count in sorted(optional.items()):
              self.expected += [(OPTIONAL, 0, self.phase_count, packet.words())] * count
          self.required += sum(certain.values())
@@ -521,7 +530,7 @@ testbench compares req_throttle with it over every stretch of every phase.
          for group, crossing, objects in phase.prefixes:
              for count in range(1, len(objects) + 1):
                  model = rm.RrcModel(copy.deepcopy(self.config), dict(self.regions))
-@@ -270,6 +282,10 @@
+@@ -224,6 +236,10 @@
          for flag, group, phase, words in self.expected:
              lines.append(f"{phase:02x}{group:04x}{flag:01x}" + "".join(f"{word:04x}" for word in words) + "\n")
          (folder / f"{self.name}.exp").write_text("".join(lines))
@@ -532,7 +541,7 @@ testbench compares req_throttle with it over every stretch of every phase.
  
  
  def entry(link: int, mask: int) -> rm.RegionEntry:
-@@ -776,6 +792,41 @@
+@@ -662,6 +678,41 @@
      return case
  
  
@@ -574,7 +583,7 @@ testbench compares req_throttle with it over every stretch of every phase.
  # Every link: round-robin order within one slot, then one drain time per link
  
  LINK_SPACING = 40
-@@ -861,7 +912,7 @@
+@@ -747,7 +798,7 @@
      folder.mkdir(parents=True, exist_ok=True)
      cases = [make_workload(), make_reset_pin(), make_reset_after_pin(), make_reset_obj(),
               make_reset_core(), make_reset_req(), make_spi(), make_credit(), make_bank_pair(),

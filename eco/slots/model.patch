@@ -1,4 +1,4 @@
-Slot throttle model: throttle is also high while every slot is taken, joined
+Release 2.1 model: throttle is also high while every slot is taken, joined
 with the credit and clear conditions in the same cycle, and model tests of it
 with and without a header that waits for a slot, and with the last slot
 taken while the object before its header still walks. Each run also lists

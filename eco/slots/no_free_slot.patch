@@ -1,7 +1,7 @@
-Slot throttle: req_throttle is also high while none of the 32 slots is free.
+Release 2.1: req_throttle is also high while none of the 32 slots is free.
 The slot table gives the inverse of its free-slot search to the scoreboard,
 which adds it to the throttle register's next state. Applied to a copy of
-the 64-link sources after the derivative's patches.
+release 2.0's sources.
 
 --- a/rtl/rrc_core.sv
 +++ b/rtl/rrc_core.sv
