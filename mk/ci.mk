@@ -1,13 +1,15 @@
 # Landing checks: the reference model, the bench under sign-off (the 48-link
-# RTL, the 64-link RTL and the clock-gated RTL), the flow through placement
-# with its checks, equivalence and the project's own simulations for the
-# 48-link and 64-link chips, and the clock-gated chip's bench entry and
+# RTL, the 64-link RTL and the clock-gated RTL), for each of the three levels
+# the flow through placement with its checks, the floorplan check, the early
+# sign-off on the placed DEF and equivalence, the project's own simulations
+# for the 48-link chip, and the clock-gated chip's bench entry and
 # side-by-side run against the 64-link RTL. Every check runs, and the
 # summary line counts them.
 
 CI_CHECKS := model-test bench-signoff ci-flow check-floorplan early equivalence occ-sim reset-x scan-sim \
   derivative-model-test derivative-bench-signoff derivative-ci-flow derivative-check-floorplan derivative-early \
-  derivative-equivalence digest-test gating-bench-signoff gating-bench-entry power-side-by-side
+  derivative-equivalence digest-test gating-bench-signoff gating-bench-entry power-side-by-side \
+  gating-ci-flow gating-check-floorplan gating-early gating-equivalence
 
 # The 48-link model's tests, and its cases against the ones that its
 # generator writes in a scratch copy
