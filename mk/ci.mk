@@ -2,14 +2,15 @@
 # RTL, the 64-link RTL and the clock-gated RTL), for each of the three levels
 # the flow through placement with its checks, the floorplan check, the early
 # sign-off on the placed DEF and equivalence, the project's own simulations
-# for the 48-link chip, and the clock-gated chip's bench entry and
-# side-by-side run against the 64-link RTL. Every check runs, and the
-# summary line counts them.
+# for the 48-link chip, the clock-gated chip's bench entry and side-by-side
+# run against the 64-link RTL, and the request-path bench on the three lines
+# with its trial on the unfixed RTL. Every check runs, and the summary line
+# counts them.
 
 CI_CHECKS := model-test bench-signoff ci-flow check-floorplan early equivalence occ-sim reset-x scan-sim \
   derivative-model-test derivative-bench-signoff derivative-ci-flow derivative-check-floorplan derivative-early \
   derivative-equivalence digest-test gating-bench-signoff gating-bench-entry power-side-by-side \
-  gating-ci-flow gating-check-floorplan gating-early gating-equivalence
+  gating-ci-flow gating-check-floorplan gating-early gating-equivalence extra-bench extra-bench-trial
 
 # The 48-link model's tests, and its cases against the ones that its
 # generator writes in a scratch copy

@@ -3,7 +3,7 @@
 # on it, and the project's own checks of the targets that the command does
 # not measure
 SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-sim reset-x idle-power \
-  $(GATING_SIGNOFF_CHECKS)
+  extra-bench extra-bench-trial $(GATING_SIGNOFF_CHECKS)
 
 # Each level's drc with the kit's extra rules takes most of an hour on one
 # core, so the 64-link chip's checks run in a lane beside the others once

@@ -44,6 +44,23 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# The request path: the packet FIFO filled with req_clk running and stopped,
+# and req_throttle after rst_n
+[[extra_bench]]
+top = "request_flow_tb"
+files = ["tests/extra_bench/request_flow_tb.sv"]
+plusargs = ["+test=full_packet_fifo"]
+
+[[extra_bench]]
+top = "request_flow_tb"
+files = ["tests/extra_bench/request_flow_tb.sv"]
+plusargs = ["+test=full_packet_fifo_stopped"]
+
+[[extra_bench]]
+top = "request_flow_tb"
+files = ["tests/extra_bench/request_flow_tb.sv"]
+plusargs = ["+test=throttle_after_reset"]
+
 # Corners, with the IO pads' Liberty at each
 [[corner]]
 name = "slow_1p08V_125C"

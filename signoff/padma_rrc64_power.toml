@@ -57,6 +57,23 @@ top = "reset_history_tb"
 files = ["tests/power/extra_bench/reset_history_tb.sv"]
 plusargs = ["+test=reset_history"]
 
+# The request path: the packet FIFO filled with req_clk running and stopped,
+# and req_throttle after rst_n
+[[extra_bench]]
+top = "request_flow_tb"
+files = ["tests/extra_bench/request_flow_tb.sv"]
+plusargs = ["+test=full_packet_fifo"]
+
+[[extra_bench]]
+top = "request_flow_tb"
+files = ["tests/extra_bench/request_flow_tb.sv"]
+plusargs = ["+test=full_packet_fifo_stopped"]
+
+[[extra_bench]]
+top = "request_flow_tb"
+files = ["tests/extra_bench/request_flow_tb.sv"]
+plusargs = ["+test=throttle_after_reset"]
+
 # Corners, with the IO pads' Liberty at each
 [[corner]]
 name = "slow_1p08V_125C"
