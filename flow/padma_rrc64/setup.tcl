@@ -1,4 +1,4 @@
-# Release 2.0, the 64-link derivative: settings over release 1.x's
+# The 64-link chip: settings over the 48-link chip's
 # (flow/padma_rrc/setup.tcl sources this file last)
 
 set result_dir build/padma_rrc64
@@ -21,3 +21,10 @@ set spare_search 120.0
 # Placement
 set place_density 0.45
 set behind_row_depth 0.0
+
+# Routing
+# The region banks' write data runs along the north edge to both banks,
+# and with 15% in hand one such net, a 650 um wire behind the smallest
+# buffer, ended 15% over the slow corner's slew limit at sign-off, so
+# repair keeps 25% as in the clock-gated layout.
+set route_repair_margin 25
