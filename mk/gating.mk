@@ -86,7 +86,7 @@ $(addprefix gating-,$(GATING_STAGES)): gating-%: $(GATING_SOURCE)/applied
 
 # Picture of the routed level for the README
 gating-doc-picture: $(GATING_SOURCE)/applied
-	$(GATING_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-3.0.png
+	$(GATING_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-3.1.png
 
 .PHONY: $(addprefix gating-,$(GATING_STAGES)) gating-doc-picture
 
@@ -157,7 +157,7 @@ gating-gate-checks: $(GATING_SOURCE)/applied
 gating-clock-picture: $(GATING_SOURCE)/applied
 	$(GATING_ON_FOLDER) $(GATING_BUILD)/$(GATING_STAGE).def
 	QT_QPA_PLATFORM=offscreen FLOW_DERIVATIVE=$(GATING_SETUP) PICTURE_STAGE=$(GATING_STAGE) \
-	  PICTURE_FILE=doc/clock-gates-3.0.png $(OPENROAD) -gui -exit $(GATING_FLOW)/picture_gates.tcl \
+	  PICTURE_FILE=doc/clock-gates-3.1.png $(OPENROAD) -gui -exit $(GATING_FLOW)/picture_gates.tcl \
 	  > $(GATING_BUILD)/logs/clock_gates_picture.log 2>&1 || (tail -20 $(GATING_BUILD)/logs/clock_gates_picture.log; exit 1)
 	grep 'clock gate picture' $(GATING_BUILD)/logs/clock_gates_picture.log
 
