@@ -1,8 +1,8 @@
 # Extra bench of the request path on the three lines' RTL: the packet FIFO
-# filled with req_clk running and stopped, req_throttle after rst_n, and one
-# ignored update from a bank pair (48 links only). extra-bench-trial runs
-# the same cases on copies with the fixes of fixes/ taken out again, where
-# every case must fail.
+# filled with req_clk running (over every link, or over alternating link
+# sets) and stopped, req_throttle after rst_n, and one ignored update from a
+# bank pair (48 links only). extra-bench-trial runs the same cases on copies
+# with the fixes of fixes/ taken out again, where every case must fail.
 
 EXTRA_BENCH_OUT ?= $(or $(realpath build),$(CURDIR)/build)/extra_bench
 EXTRA_BENCH_DIR := tests/extra_bench
@@ -22,17 +22,17 @@ EXTRA_BENCH_RTL_48 = $(RTL_FILES)
 EXTRA_BENCH_RTL_64 = $(call extra_bench_json_files,derivative/design.json)
 EXTRA_BENCH_RTL_power = $(call extra_bench_json_files,power/design.json)
 
-EXTRA_BENCH_CASES_48 := full_packet_fifo full_packet_fifo_stopped throttle_after_reset ignored_link_pair
-EXTRA_BENCH_CASES_64 := full_packet_fifo full_packet_fifo_stopped throttle_after_reset
+EXTRA_BENCH_CASES_48 := full_packet_fifo full_packet_fifo_mixed full_packet_fifo_stopped throttle_after_reset \
+  ignored_link_pair
+EXTRA_BENCH_CASES_64 := full_packet_fifo full_packet_fifo_mixed full_packet_fifo_stopped throttle_after_reset
 EXTRA_BENCH_CASES_power := $(EXTRA_BENCH_CASES_64)
 
-# With 64 links every event sends one packet to each link in round-robin
-# order, and the list of queued links holds 128 entries. The entry that the
-# list overflow overwrites therefore names the same link as the new packet,
-# or one swapped with it near a slot change, so with req_clk running no
-# credit is lost and the pins show nothing. There the case fails only by the
-# scoreboard's assertion list_never_overflows, which the trial counts as a
-# failure of the run, and the stopped case fails by the bench's own errors.
+# With 64 links and every event naming every link, the list entry that the
+# overflow overwrites names the same link as the new packet, so with req_clk
+# running full_packet_fifo shows nothing at the pins there and fails only by
+# the scoreboard's assertion list_never_overflows, which the trial counts as
+# a failed run. full_packet_fifo_mixed alternates events over 64 and 38
+# links, so the overwritten entry names another link and a credit is lost.
 EXTRA_BENCH_TRIAL_CASES_48 := $(EXTRA_BENCH_CASES_48)
 EXTRA_BENCH_TRIAL_CASES_64 := $(EXTRA_BENCH_CASES_64)
 EXTRA_BENCH_TRIAL_CASES_power := $(EXTRA_BENCH_CASES_64)

@@ -44,12 +44,18 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
-# The request path: the packet FIFO filled with req_clk running and stopped,
-# and req_throttle after rst_n
+# The request path: the packet FIFO filled with req_clk running, over every
+# link and over alternating link sets, and with req_clk stopped, and
+# req_throttle after rst_n
 [[extra_bench]]
 top = "request_flow_tb"
 files = ["tests/extra_bench/request_flow_tb.sv"]
 plusargs = ["+test=full_packet_fifo"]
+
+[[extra_bench]]
+top = "request_flow_tb"
+files = ["tests/extra_bench/request_flow_tb.sv"]
+plusargs = ["+test=full_packet_fifo_mixed"]
 
 [[extra_bench]]
 top = "request_flow_tb"

@@ -57,12 +57,18 @@ top = "reset_history_tb"
 files = ["tests/power/extra_bench/reset_history_tb.sv"]
 plusargs = ["+test=reset_history"]
 
-# The request path: the packet FIFO filled with req_clk running and stopped,
-# and req_throttle after rst_n
+# The request path: the packet FIFO filled with req_clk running, over every
+# link and over alternating link sets, and with req_clk stopped, and
+# req_throttle after rst_n
 [[extra_bench]]
 top = "request_flow_tb"
 files = ["tests/extra_bench/request_flow_tb.sv"]
 plusargs = ["+test=full_packet_fifo"]
+
+[[extra_bench]]
+top = "request_flow_tb"
+files = ["tests/extra_bench/request_flow_tb.sv"]
+plusargs = ["+test=full_packet_fifo_mixed"]
 
 [[extra_bench]]
 top = "request_flow_tb"
@@ -212,10 +218,10 @@ reason = "the tester holds rst_n high in both test modes, and the reset synchron
 # Scan outputs in the modes where the tester does not read them
 [[crossing]]
 scheme = "other"
-from = ["u_core.*", "spare_*"]
+from = ["u_core.*"]
 to = ["scan_out"]
 modes = ["func", "capture"]
-reason = "the tester compares scan_out only in shift mode, on scan_clk, so the chain ends are cut in the other modes, and a chain may end on a spare flop"
+reason = "the tester compares scan_out only in shift mode, on scan_clk, so the chain ends are cut in the other modes"
 
 # The kit's extra rules run, as the level's DRC bar asks
 [decks]

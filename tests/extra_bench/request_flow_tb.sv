@@ -40,6 +40,8 @@ module request_flow_tb;
   localparam int CENTRE_PHI = 8;
   localparam int HALF_WIDTH = 3;
   localparam int WIDTH = 2 * HALF_WIDTH + 1;
+  localparam int INNER_KIND = 2;
+  localparam int INNER_HALF_WIDTH = 2;
 
   // The packet FIFO is one 512 x 16 macro, four words a packet
   localparam int FIFO_PACKETS = 128;
@@ -492,6 +494,23 @@ module request_flow_tb;
       expect_packet(crossing, link, masks[link]);
   endfunction
 
+  // An object of the inner kind walks the middle 5 x 5 regions of the map,
+  // which name 38 links where LINKS is 64
+  function automatic void expect_inner_event(int crossing);
+    logic [31:0] masks[int];
+    int number;
+    for (int row = HALF_WIDTH - INNER_HALF_WIDTH; row <= HALF_WIDTH + INNER_HALF_WIDTH; row++)
+      for (int column = HALF_WIDTH - INNER_HALF_WIDTH; column <= HALF_WIDTH + INNER_HALF_WIDTH; column++)
+        for (int bank = 0; bank < 2; bank++) begin
+          number = row * WIDTH + column;
+          if (!masks.exists(entry_link(number, bank)))
+            masks[entry_link(number, bank)] = 32'd0;
+          masks[entry_link(number, bank)] |= entry_mask(number, bank);
+        end
+    foreach (masks[link])
+      expect_packet(crossing, link, masks[link]);
+  endfunction
+
   // Waits until every expected packet has left, or the bus stalls
   task automatic wait_packets(input string what, input bit list);
     int seen;
@@ -603,6 +622,47 @@ module request_flow_tb;
         @(posedge obj_clk);
       expect_event(FIRST_CROSSING + EVENT_SPACING * index);
       send_event(FIRST_CROSSING + EVENT_SPACING * index, 1, CENTRE_ETA, CENTRE_PHI, 1'b1, sent);
+      if (!sent) begin
+        fail($sformatf("%s: event %0d of %0d not sent", what, index, EVENTS));
+        break;
+      end
+      due = due + EVENT_SPACING;
+    end
+    wait_packets(what, 1'b1);
+    check_credits_back(what);
+  endtask
+
+  // Full packet FIFO with req_clk running and events of two sizes. Whole-map
+  // and inner-window events alternate, so the links in the FIFO repeat every
+  // 102 packets. An overflow of the 128-entry list of queued links then
+  // overwrites an entry of another link than the newest packet's, where
+  // events of all 64 links would overwrite one of the same link.
+  task automatic test_full_packet_fifo_mixed();
+    string what;
+    int unsigned due;
+    int crossing;
+    bit inner;
+    bit low;
+    bit sent;
+    what = "full_packet_fifo_mixed";
+    power_up();
+    spi_write(WINDOW + 16'd1, 16'((HALF_WIDTH << 2) | HALF_WIDTH));
+    spi_write(WINDOW + 16'(INNER_KIND), 16'((INNER_HALF_WIDTH << 2) | INNER_HALF_WIDTH));
+    configure_links(DEPTH_VALUE);
+    write_window_map();
+    wait_throttle_low(10000.0, {what, ", after the configuration"}, low);
+
+    due = obj_cycle + 4;
+    for (int index = 0; index < EVENTS; index++) begin
+      while (obj_cycle < due)
+        @(posedge obj_clk);
+      crossing = FIRST_CROSSING + EVENT_SPACING * index;
+      inner = index % 2 == 1;
+      if (inner)
+        expect_inner_event(crossing);
+      else
+        expect_event(crossing);
+      send_event(crossing, inner ? INNER_KIND : 1, CENTRE_ETA, CENTRE_PHI, 1'b1, sent);
       if (!sent) begin
         fail($sformatf("%s: event %0d of %0d not sent", what, index, EVENTS));
         break;
@@ -739,6 +799,7 @@ module request_flow_tb;
     case (test_name)
       "full_packet_fifo": test_full_packet_fifo(1'b0);
       "full_packet_fifo_stopped": test_full_packet_fifo(1'b1);
+      "full_packet_fifo_mixed": test_full_packet_fifo_mixed();
       "throttle_after_reset": test_throttle_after_reset();
       "ignored_link_pair": test_ignored_link_pair();
       default: fail($sformatf("no case named \"%s\"", test_name));
