@@ -30,7 +30,8 @@ SLOW_LIBS := \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 
-# Synthesis into a result folder of other RTL (an ECO's patched copy):
+# Synthesis into a result folder of other RTL (the earlier ECOs' patched
+# copies in eco/crc/eco.mk and eco/slots/slots.mk, outside the build):
 # result folder, RTL files
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(SDC_FILE) $(2) > $(1)/logs/1_synth.log 2>&1 \
   || (tail -20 $(1)/logs/1_synth.log; exit 1)
