@@ -44,6 +44,12 @@ read_sdc $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells u_pad_*]
 
+# The request outputs' delay lines stay eight delay cells in a row. Their
+# nets are kept too, because synthesis otherwise buffers the request path,
+# which its estimate of the forwarded clock misses, with inverter pairs
+# between the delay cells (three pairs on req_data[5] of the 48-link chip).
+set_dont_touch [get_nets -hierarchical u_core.u_req_transmitter.u_delay.*]
+
 synthesize -stages $result_dir/1_stages
 report_results
 report_cell_usage
