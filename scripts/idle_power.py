@@ -79,8 +79,12 @@ def split_vcd(vcd_path, windows, out_dir):
         stream.write("$end\n")
         outputs[name] = stream
 
+    # Real variables (the SRAM models' timing stamps) carry no switching, and
+    # OpenROAD's read_vcd stops on their values, so the windows leave them out
     with open(vcd_path) as dump:
         for line in dump:
+            if line.startswith("$var real"):
+                continue
             header.append(line)
             if line.startswith("$timescale"):
                 while "$end" not in line:
@@ -119,7 +123,7 @@ def split_vcd(vcd_path, windows, out_dir):
             first = line[0]
             if first in "01xzXZuU":
                 values[line[1:].rstrip()] = line.rstrip()
-            elif first in "bBrR":
+            elif first in "bB":
                 values[line.split()[1]] = line.rstrip()
             else:
                 continue
