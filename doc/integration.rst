@@ -11,17 +11,32 @@ and what the chip needs from the board.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout, after ``make gds``,
-into ``build/padma_rrc/handoff``. Its ``MANIFEST`` names the release on its
-first line, then the command and the inputs of each file. ``RELEASE`` selects
-the database: ``make handoff RELEASE=1.0`` (the default) takes release 1.0's,
-``make handoff RELEASE=1.1`` takes the CRC ECO's and writes into
-``build/padma_rrc_crc/handoff``, and ``make handoff RELEASE=2.0`` takes the
-64-link derivative's and writes into ``build/padma_rrc64/handoff`` (see
-*Release 2.0*). Releases 1.0 and 1.1 differ only in the packet CRC's initial
-value (0x00 and 0xFF) and in two cells of the netlist, so their LEF, pinout
-and SDC are the same. Release 2.0 keeps their pads and pinout, and its
-other views are its own.
+``make handoff`` builds every view from a clean checkout, the layout
+included, into the ``handoff`` folder of the release's build. Its
+``MANIFEST`` names the release on its first line, then the command and the
+inputs of each file. ``RELEASE`` selects the release, and only 1.3, 2.3 and
+3.1 are accepted:
+
+==============================  ============================  ======================================
+command                         chip                          views in
+==============================  ============================  ======================================
+``make handoff RELEASE=1.3``    48 links (the default)        ``build/padma_rrc/handoff``
+``make handoff RELEASE=2.3``    64 links, throttle while      ``build/padma_rrc64/handoff``
+                                every slot is taken
+``make handoff RELEASE=3.1``    release 2.3 with register     ``build/padma_rrc64_power/handoff``,
+                                clock gates                   after release 2.3's views
+==============================  ============================  ======================================
+
+Each release is laid out anew from its own sources on release 1.0's die,
+pads and pinout, and each pinout must equal the committed *Padma-RRC
+pinout*. Release 1.3 serves 48 links. Release 2.3 serves 64 and also raises
+``req_throttle`` while every slot is taken (*64-link chip*). Release 3.1 is
+release 2.3 at the pins, cycle by cycle, with register clock gates
+(*Clock-gated chip*), and its hand-off fails unless its LEF and pinout equal
+release 2.3's. The other views (GDS, Liberty models, netlists, SPEF and
+written SDC) are each release's own. What the three change against earlier
+releases is under *Releases 1.3, 2.3 and 3.1*. The views of releases 1.0 to
+3.0 are built at commit 8978156.
 
 ========  ============================================================  ========================================
 view      contents                                                      use
@@ -81,8 +96,8 @@ Read-back
   supply pins and the pad library's voltages at its corner.
 * Each mode's written SDC in the timer, against the hand-off netlist and the
   slow and the fast SPEF: worst slack and the parasitics' coverage go to
-  ``readback.MODE.CORNER.txt``. In the release run (run 018) the drivers without
-  parasitics are 202 SRAM data outputs that drive no load.
+  ``readback.MODE.CORNER.txt``. In release 1.0's release run (run 018) the
+  drivers without parasitics were 202 SRAM data outputs that drive no load.
 * The pinout against the design plan's pad order.
 
 Not read back: the Liberty models are not timed against a board netlist, and
@@ -135,8 +150,11 @@ Reset and start-up
    it during a chip reset.
 #. The first SPI frame may start 1 us after ``rst_n`` rises.
 #. The chip clears its region and bitmap banks and holds ``req_throttle``
-   high until the clear ends. The trigger processor should send objects only
-   after ``req_throttle`` has fallen.
+   high until the clear ends. ``req_throttle`` falls within 4 ``req_clk``
+   cycles plus 8 core cycles of the end of the clear, about 512 core cycles
+   (4.3 us) after the release, with no SPI frame or object word needed. The
+   trigger processor should send objects only after ``req_throttle`` has
+   fallen.
 #. Configure the chip before the trigger processor sends objects. Read
    ``LINKS_CFG`` and write ``DRAIN`` for every link below it, together with
    the other registers and the region entries, in the order that the design
@@ -191,19 +209,47 @@ on the board, and ``scan_out[5:0]`` left open or taken to test points. With
 and the soft-reset bits act.
 
 
+Releases 1.3, 2.3 and 3.1
+=========================
+
+The three releases handed off carry three fixes over the releases before
+them. Ports, pads, timing budgets, register map and reset values are
+unchanged, and the fixes show at the pins and registers as follows:
+
+============================  ==============================================  ==========================================
+case                          releases 1.3, 2.3 and 3.1                       earlier releases
+============================  ==============================================  ==========================================
+packet FIFO full              a packet starts only while the scoreboard's     a link's credit could be lost for good
+                              list of queued links holds fewer than 128, so   (the 48-link chip then held
+                              no packet is lost and every link's credit       ``req_throttle`` high) or another link's
+                              returns one drain time after its own packet     returned early
+``req_throttle`` after        falls within 4 ``req_clk`` cycles plus 8 core   stayed high until an SPI frame or an
+``rst_n``                     cycles of the end of the bank clear             object word woke the core
+``IGNORED_LINK``, 48 links    a bank A and a bank B entry of one region with  counted two
+                              one link at or above ``LINKS`` count one
+============================  ==============================================  ==========================================
+
+The trigger processor may therefore rely on ``req_throttle`` falling after
+``rst_n`` without any SPI access (*Reset and start-up*), and a full packet
+FIFO now only holds the scoreboard back until the request bus has drained
+it.
+
+
 Later changes and free area
 ===========================
 
-The base layers of release 1.x hold no spare cells, so any later fix of the
-logic changes the base layers, and a change in the metal layers alone is possible only
-where the netlist already holds the needed gate. Release 1.1 is such a fix.
-Its CRC change inverts two CRC bits, and the ECO swaps the last XNOR of each
-bit's tree for an XOR of the same footprint, in place, and routes their six
-nets and one neighbour again.
+The base layers of the 48-link chip (release 1.x) hold no spare cells, so
+any later fix of the logic changes the base layers, and a change in the
+metal layers alone is possible only where the netlist already holds the
+needed gate. Release 1.1 was such a fix. Its CRC change inverts two CRC
+bits, and its ECO swapped the last XNOR of each bit's tree for an XOR of the
+same footprint, in place. Release 1.3 is a new layout that takes the change
+from the RTL.
 
 A later ECO can place new cells on the sites that fill cells hold now.
-``make free-area`` sums them over a 3 x 3 grid of the core (regions of about
-680 um square, macros included in each region's area). For release 1.1:
+Summed over a 3 x 3 grid of the core (regions of about 680 um square, macros
+included in each region's area), release 1.1's layout, whose floorplan and
+placement settings release 1.3 keeps, gave:
 
 ======  ========  =========  ================  =============
 band    column    free um2   of region's area  fill_8 sites
@@ -228,20 +274,21 @@ the lower band and accept the longer wires, or add spare cells in a later
 base-layer revision.
 
 
-Release 2.0
-===========
+64-link chip
+============
 
-Release 2.0 serves 64 links on release 1.x's die, pad ring, pad order and
-pinout, with the same supplies, clocks, modes, timing budgets and board
-loads, and with release 1.1's packet CRC (start 0xFF). A board built for
-release 1.x takes it without change. That is all that drop-in means here.
+The 64-link chip (releases 2.x and 3.x, handed off as releases 2.3 and 3.1)
+serves 64 links on release 1.x's die, pad ring, pad order and pinout, with
+the same supplies, clocks, modes, timing budgets and board loads, and with
+the packet CRC start 0xFF. A board built for release 1.x takes it without
+change. That is all that drop-in means here.
 The board, its pads, timing and loads stay, but a release 1.x configuration
 is not enough.
 
 Configuration
 -------------
 
-``LINKS_CFG`` reads 64 (0x0040) in release 2.0, and links 48 to 63 are
+``LINKS_CFG`` reads 64 (0x0040) on the 64-link chip, and links 48 to 63 are
 served. A release 1.x configuration needs two changes:
 
 * ``DRAIN`` must be written for links 48 to 63 at least, and better for
@@ -250,8 +297,8 @@ served. A release 1.x configuration needs two changes:
   it hardly ever throttles and its front end can be sent more requests than
   it holds.
 * Region entries that name links 48 to 63 now make packets. In release 1.x
-  their updates were dropped and counted in ``IGNORED_LINK``, which stays 0
-  in release 2.0. An entry that should make no packet must be written
+  their updates are dropped and counted in ``IGNORED_LINK``, which stays 0
+  on the 64-link chip. An entry that should make no packet must be written
   invalid.
 
 The configuration sequence in the design plan (*Resets*, configuration after
@@ -262,13 +309,15 @@ The derivative's testbench fails any phase that starts with a ``DRAIN`` below
 Spare cells and free area
 -------------------------
 
-The base layers of release 2.0 hold 37 groups of spare cells, so that a
-later fix of the logic can be made in the metal layers alone. Each group
+The base layers of the 64-link chip hold 37 groups of spare cells, so that
+a later fix of the logic can be made in the metal layers alone. In releases
+2.3 and 3.1 every spare cell is unused. Each group
 stands in one row and holds ten gates with their inputs tied low, one scan
 flop with reset, three tie-low cells and one tie-high cell (design plan,
-*Spare cells of release 2.0*). The cells are fixed and named
+*Spare cells of the 64-link chip*). The cells are fixed and named
 ``spare_<row>_<column>_<kind>``, and the flow lists every group with its
-coordinates in ``build/padma_rrc64/reports/2_2_spares.rpt``.
+coordinates in ``reports/2_2_spares.rpt`` of the release's build
+(``build/padma_rrc64`` for release 2.3).
 
 =================  =====  =====================================
 cell               count  use in a group
@@ -306,9 +355,10 @@ flop reset moves that pin to a core reset net.
 
 A fix that needs more than the spare cells can place new cells where fill
 cells stand, which changes the base layers. ``make derivative-free-area``
-sums the fill-cell area over the same 3 x 3 grid of the core as for release
-1.1 above. The spare groups are counted over the same regions (the spares
-report names the bands north, middle and south):
+sums release 2.3's fill-cell area over the same 3 x 3 grid of the core as
+for the 48-link chip above. The spare groups are counted over the same
+regions (the spares report names the bands north, middle and south).
+Release 2.0's layout, on the same floorplan, gave:
 
 ======  ========  ============  =========  ================  =============
 band    column    spare groups  free um2   of region's area  fill_8 sites
@@ -344,31 +394,33 @@ command                        what it does
 ``make derivative-signoff``    the sign-off command on level ``padma_rrc64`` and the
                                project's own checks on its database, ending with a line
                                ``N passed, N failed``
-``make handoff RELEASE=2.0``   the hand-off views into ``build/padma_rrc64/handoff``, each
+``make handoff RELEASE=2.3``   the hand-off views into ``build/padma_rrc64/handoff``, each
                                read back once, and a check that the pinout equals the
                                committed *Padma-RRC pinout*
 =============================  ==============================================================
 
 The hand-off views keep the file names of release 1.x (``padma_rrc.gds``,
 ``padma_rrc.lef`` and so on), because the top cell and its ports are the
-same, and the first line of the ``MANIFEST`` names release 2.0.
+same, and the first line of the ``MANIFEST`` names the release.
 
 
-Release 2.1
-===========
+Slot throttle
+=============
 
-Release 2.1 is release 2.0 with one change in the metal layers:
-``req_throttle`` is also high while none of the 32 slots is free. Die, pads,
-pinout, supplies, clocks, modes, timing budgets, register map and reset
-values are those of release 2.0, and so is its configuration.
+From release 2.1 on, the 64-link chip's ``req_throttle`` is also high while
+none of the 32 slots is free. The die, pads, pinout, supplies, clocks,
+modes, timing budgets, register map, reset values and configuration stay
+those of release 2.0. Release 2.1 made the change in the metal layers with
+three of the spare gates. Releases 2.3 and 3.1 have it in their base layers,
+so their spare cells are all unused.
 
 For the board and the trigger processor
 ---------------------------------------
 
 ``req_throttle`` may now rise while every link has credit. In release 2.0 a
 full slot table stalled the walk with throttle low, and the first sign was
-words dropped from the object FIFO and counted in ``DROPPED_WORDS``. In
-release 2.1 throttle rises once the last free slot is taken, within 4
+words dropped from the object FIFO and counted in ``DROPPED_WORDS``. With
+the slot condition throttle rises once the last free slot is taken, within 4
 ``req_clk`` cycles plus 8 core cycles, and the trigger processor can hold
 back before data is lost. A trigger processor that takes throttle as "some
 front end is full" must take it as "the chip can accept no more for now".
@@ -378,155 +430,37 @@ frees, so ``req_throttle`` may dip for one or two ``req_clk_out`` cycles
 there, or show no dip at all. It falls once a slot frees with no header
 waiting and no other condition holds (*Padma-RRC interface*, request bus).
 
-Spare cells used and left
--------------------------
 
-The ECO used three spare gates of release 2.0, two in the group next to the
-slot table and one next to the throttle register, both groups in the middle
-centre region:
+Front-end fill
+==============
 
-================  ==============  ==============================================
-cell              master          use
-================  ==============  ==============================================
-spare_3_2_or2     sg13g2_or2_2    slots 0 to 15 or slots 24 to 31 free
-spare_3_2_mux2    sg13g2_mux2_2   that or slots 16 to 23 free: some slot is free
-spare_3_4_and2    sg13g2_and2_2   new D of the throttle register
-================  ==============  ==============================================
-
-No spare flop was used, so the scan chains and their lengths are those of
-release 2.0. ``make slots-spares`` counts what is left by region:
-
-================  ======  =====  ====  ====  ==========
-region            groups  gates  used  left  flops left
-================  ======  =====  ====  ====  ==========
-north-west        4       40     0     40    4
-north-centre      6       60     0     60    6
-north-east        4       40     0     40    4
-middle-west       4       40     0     40    4
-middle-centre     6       60     3     57    6
-middle-east       4       40     0     40    4
-south-west        2       20     0     20    2
-south-centre      3       30     0     30    3
-south-east        4       40     0     40    4
-total             37      370    3     367   37
-================  ======  =====  ====  ====  ==========
-
-Group ``spare_3_2`` keeps its inverter, buffer, NAND2, NOR2, AND2, XOR2,
-A21OI, O21AI and flop, and ``spare_3_4`` keeps all but its AND2. The free
-area is that of release 2.0, because no cell moved.
-
-Building
---------
-
-=============================  ==============================================================
-command                        what it does
-=============================  ==============================================================
-``make slots``                 the patched copy of release 2.0's sources, synthesis of it,
-                               the ECO stage on the routed release 2.0 database, GDS merge
-                               and fill into ``build/padma_rrc64_slots``
-``make slots-signoff``         the sign-off command on level ``padma_rrc64-slots`` and the
-                               project's own checks on its database, ending with a line
-                               ``N passed, N failed``
-``make slots-paths``           setup and hold into the throttle register on release 2.0 and
-                               2.1, at both corners in every mode
-``make slots-extra-drc``       sign-off's drc check with the kit's extra rules on the
-                               release 2.1 GDS (about an hour)
-``make handoff RELEASE=2.1``   the hand-off views into ``build/padma_rrc64_slots/handoff``,
-                               each read back once, and a check that the pinout equals the
-                               committed *Padma-RRC pinout*
-=============================  ==============================================================
-
-
-
-Release 2.2
-===========
-
-Release 2.2 is release 2.1 with a corrected front-end fill in its GDS. The
-function, netlist, routed database, parasitics, die, pads and pinout are
-release 2.1's, and every view but the GDS is release 2.1's byte for byte.
-Release 2.2's GDS is the one to hand off for the 64-link product.
-
-The GDS of releases 1.0 to 2.1 break the kit's GFil.j rule (end cap of a
-GatPoly filler bar over an Activ filler square, 0.18 um), which is one of the
-extra rules that a foundry runs. Their fill puts two GatPoly bars on each row
-of Activ filler squares, and the bar that starts on a square's lower edge
-shares that edge with it. Release 2.1's GDS has 23,832 such markers (run
-023). Release 2.2's fill puts one bar across the middle of each square
-instead (*Padma-RRC block specification*, *Front-end fill of releases 1.2 and 2.2*),
-and its GDS passes the extra rules. The 48-link line (releases 1.0 and 1.1)
-has its corrected GDS in release 1.2, below.
-
-Releases 1.0 to 2.1 still rebuild as released. Their fill is the fill
-script's default, and every rebuild of their GDS is compared with a digest
-per layer and datatype in ``digests/`` (shape count, area and a hash of the
-sorted shapes). A GDS file itself differs between builds, because the
-layout writer stamps the date into it and the fill tiles come back in any
-order.
-
-Building
---------
-
-=============================  ==============================================================
-command                        what it does
-=============================  ==============================================================
-``make fill-inputs``           release 2.1's database, netlists and parasitics copied into
-                               ``build/padma_rrc64_fill``, and its GDS filled again with the
-                               crossing GatPoly pattern
-``make fill-clips``            the pattern trial: a core clip and a fill-ring clip, each
-                               filled with both patterns and run through the kit's DRC
-``make fill-compare``          the database, netlists and parasitics against release 2.1's
-                               byte for byte, and the GDS layer by layer
-``make gds-digest-2.1``        one release's rebuilt GDS against its digest (also 1.0, 1.1,
-                               2.0)
-``make handoff RELEASE=2.2``   release 2.1's views, then release 2.2's into
-                               ``build/padma_rrc64_fill/handoff``, each read back once, and
-                               a comparison of every view but the GDS with release 2.1's
-=============================  ==============================================================
-
-The hand-off compares the LEF, the Liberty models, both netlists, every
-SPEF and the pinout byte for byte, and the SDC files after their leading
-comment lines. The GDS is compared by ``make fill-compare``, which passes
-only if release 2.2 differs from release 2.1 on the Activ and GatPoly filler
-datatypes (1/22 and 5/22) alone.
-
-Release 1.2
-===========
-
-Release 1.2 is release 1.1 with the same corrected front-end fill as release
-2.2. Function, netlist, routed database, parasitics, die, pads and pinout
-are release 1.1's, and every view but the GDS is release 1.1's byte for
-byte. Release 1.2's GDS is the one to hand off for the 48-link line. The
-GDS of releases 1.0 and 1.1 keep the old fill and its GFil.j markers.
+Every release handed off (1.3, 2.3 and 3.1) has the crossing GatPoly fill of
+releases 1.2 and 2.2 in its GDS, and its sign-off runs the kit's extra
+rules, which a foundry runs. The GDS of releases 1.0 to 2.1 break the kit's
+GFil.j rule (end cap of a GatPoly filler bar over an Activ filler square,
+0.18 um). Their fill puts two GatPoly bars on each row of Activ filler
+squares, and the bar that starts on a square's lower edge shares that edge
+with it. Release 2.1's GDS has 23,832 such markers (run 023). The crossing
+fill puts one bar across the middle of each square instead (*Padma-RRC
+design plan*, *Front-end fill*).
 
 The kit's extra rules ran on a 48-link GDS for the first time with release
-1.2 (run 031). They find nothing outside the fill, and nothing in it. The
-same 939 markers of the recommended pad exit rules (Pad.fR) lie inside the
-pad and bond-pad cells, where sign-off does not count them.
-
-=============================  ==============================================================
-command                        what it does
-=============================  ==============================================================
-``make fill48-inputs``         release 1.1's database, netlists and parasitics copied into
-                               ``build/padma_rrc_fill``, and its GDS filled again with the
-                               crossing GatPoly pattern
-``make fill48-compare``        the database, netlists and parasitics against release 1.1's
-                               byte for byte, and the GDS layer by layer
-``make handoff RELEASE=1.2``   release 1.1's views, then release 1.2's into
-                               ``build/padma_rrc_fill/handoff``, each read back once, and a
-                               comparison of every view but the GDS with release 1.1's
-=============================  ==============================================================
+1.2 (run 031). They found nothing outside the fill, and nothing in it. The
+939 markers of the recommended pad exit rules (Pad.fR) lie inside the pad
+and bond-pad cells, where sign-off does not count them.
 
 
-Release 3.0
-===========
+Clock-gated chip
+================
 
-Release 3.0 is a new layout of release 2.1's function on the same die, pads,
+Release 3.1 is a layout of release 2.3's function on the same die, pads,
 pinout, supplies, clocks, modes, timing budgets, register map and reset
 values, in which most registers are clocked only when they load. To the
-board and the trigger processor it is release 2.1: every output is equal on
+board and the trigger processor it is release 2.3: every output is equal on
 every edge outside test mode (``make power-side-by-side``). The chip draws
 less core supply current while the workload is sustained (*Padma-RRC
-README*, release 3.0).
+README*, release 3.1). Release 3.0 was the same gating over release 2.1's
+function.
 
 Clock gates
 -----------
@@ -556,7 +490,7 @@ region lookup            7      by the entry, update and map registers
 
 Global placement puts each gate by its registers. The clock stage moves a
 gate only when it lies more than 40 um outside the box of its registers: in
-the release layout 149 gates lie inside their box, 226 within 40 um, and 22
+release 3.0's layout 149 gates lie inside their box, 226 within 40 um, and 22
 were moved, by up to 410 um. Every gate drives a buffer tree whose leaf nets
 have at most 8 sinks (``make gating-gated-trees``).
 
@@ -567,7 +501,7 @@ A gate's test enable is ``scan_en``, so every gate is open in shift and the
 six chains, stitched anew by location, shift through every register.
 In capture each gate follows its functional enable, and a register whose
 group does not load in the launch or capture cycle keeps its shifted value.
-Patterns made for release 2.1 do not apply.
+Patterns made for release 2.3 do not apply.
 
 Building
 --------
@@ -575,12 +509,13 @@ Building
 =============================  ==============================================================
 command                        what it does
 =============================  ==============================================================
-``make gating-gds``            release 2.1's sources with ``power/`` over them, synthesis,
+``make gating-gds``            release 2.3's sources with ``power/`` over them, synthesis,
                                the release 2.0 floorplan and spare groups, placement, clock
                                trees through the gates, routing, GDS with the crossing
                                GatPoly fill, into ``build/padma_rrc64_power``
 ``make gating-signoff``        the sign-off command on level ``padma_rrc64-power`` and the
                                project's own checks, ending ``N passed, N failed``
-``make handoff RELEASE=3.0``   release 2.1's views, then release 3.0's, whose LEF and pinout
-                               must equal release 2.1's
+``make handoff RELEASE=3.1``   release 2.3's views, then release 3.1's into
+                               ``build/padma_rrc64_power/handoff``, whose LEF and pinout
+                               must equal release 2.3's
 =============================  ==============================================================

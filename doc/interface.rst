@@ -7,19 +7,23 @@ protocols and budgets, the registers behind the SPI slave, and the outcome
 wherever two requests can meet on one address or resource. How the chip
 arrives at its packets is in *Padma-RRC design plan*.
 
-Releases 1.0, 1.1 and 2.0 have the same ports, budgets and register map.
-They differ in the packet CRC's start value and in the number of links
-served, which sets ``LINKS_CFG`` and the ``DRAIN`` registers in use:
+Every release has the same ports, budgets and register map. The releases
+handed off are 1.3 (48 links) and 2.3 and 3.1 (64 links). They differ in the
+number of links served, which sets ``LINKS_CFG`` and the ``DRAIN`` registers
+in use, and in the throttle for a full slot table (*Request bus*). Outside
+the test modes release 3.1 behaves at the pins exactly as release 2.3.
+Release 1.0 differs from the later 48-link releases in the packet CRC's
+start value:
 
-=========================  ===========  ===========  ===========
-item                       release 1.0  release 1.1  release 2.0
-=========================  ===========  ===========  ===========
-``LINKS_CFG``              48 (0x0030)  48 (0x0030)  64 (0x0040)
-links served               0 to 47      0 to 47      0 to 63
-``DRAIN[l]`` addresses     0x0100 to    0x0100 to    0x0100 to
-                           0x012F       0x012F       0x013F
-packet CRC start           0x00         0xFF         0xFF
-=========================  ===========  ===========  ===========
+=========================  ===========  ===================  ====================
+item                       release 1.0  releases 1.1 to 1.3  releases 2.x and 3.x
+=========================  ===========  ===================  ====================
+``LINKS_CFG``              48 (0x0030)  48 (0x0030)          64 (0x0040)
+links served               0 to 47      0 to 47              0 to 63
+``DRAIN[l]`` addresses     0x0100 to    0x0100 to            0x0100 to
+                           0x012F       0x012F               0x013F
+packet CRC start           0x00         0xFF                 0xFF
+=========================  ===========  ===================  ====================
 
 
 Ports
@@ -114,7 +118,7 @@ cells, 1.97 to 2.19 ns at the fast corner, for the hold side (design plan,
 
 A packet is four words in consecutive cycles with ``req_valid`` high, word 0
 first (format and CRC in the design plan under *Packet*). The CRC starts from
-0x00 in release 1.0 and from 0xFF in releases 1.1 and 2.0, which gives
+0x00 in release 1.0 and from 0xFF in every later release, which gives
 0x01D4 for word 3 of the worked example there, against 0x0190 in release
 1.0. Packets may follow back to back, so ``req_valid`` can stay high for any
 multiple of four cycles.
@@ -132,23 +136,23 @@ cycle, so that ``req_valid`` falls in between.
 
 ``req_throttle`` is a level. It is high while any link has no credit and while
 the core is in reset or clearing its banks, and it is high while the request
-domain is in reset. From release 2.1 on it is also high while none of the 32
-slots is free. It follows the core's condition within 4 ``req_clk`` cycles
-plus 8 core cycles. Credit rules are in the design plan under *Credit,
-drain and throttle*.
+domain is in reset. In releases 2.1 to 2.3 and 3.x it is also high while
+none of the 32 slots is free. It follows the core's condition within 4
+``req_clk`` cycles plus 8 core cycles. Credit rules are in the design plan
+under *Credit, drain and throttle*.
 
-=======================================  ============  ============
-``req_throttle`` is high while           release 1.x   release 2.1
-                                         and 2.0
-=======================================  ============  ============
+=======================================  ============  =============
+``req_throttle`` is high while           releases 1.x  releases 2.1
+                                         and 2.0       to 2.3, 3.x
+=======================================  ============  =============
 a link below ``LINKS`` has no credit     yes           yes
 the core is in reset or clearing banks   yes           yes
 the request domain is in reset           yes           yes
 none of the 32 slots is free             no            yes
-=======================================  ============  ============
+=======================================  ============  =============
 
-In release 2.1 a header that finds every slot taken waits, and takes the
-first slot that is freed 1 to 3 core cycles later. The slot condition
+With the slot condition a header that finds every slot taken waits, and
+takes the first slot that is freed 1 to 3 core cycles later. The slot condition
 therefore drops for those 1 to 3 cycles while the table stays full, and
 ``req_throttle`` may show that as one or two low ``req_clk_out`` cycles, or
 not at all, depending on the phase of ``req_clk``. A receiver should treat
@@ -224,10 +228,11 @@ address                     name           access              reset    fields
                                                                         At 0 a slot is due to close as soon as it opens
 0x0004                      DEPTH          RW                  8        [3:0] derandomizer depth, 0 acts as 1
 0x0005                      LINKS_CFG      RO                  LINKS    the parameter ``LINKS``, the number of links served: 48 (0x0030) in
-                                                                        release 1.x, 64 (0x0040) in release 2.0
+                                                                        releases 1.x, 64 (0x0040) in releases 2.x and 3.x
 0x0011 to 0x001F            WINDOW[t]      RW                  0        [1:0] eta half-width, [3:2] phi half-width of type t
 0x0020                      DROPPED_WORDS  RO, clear on write  0        object FIFO drops and discards, objects the expander discards
-0x0021                      IGNORED_LINK   RO, clear on write  0        updates with a link at or above ``LINKS``. Release 2.0 has none, so
+0x0021                      IGNORED_LINK   RO, clear on write  0        updates with a link at or above ``LINKS``, one for a region whose two
+                                                                        entries name the same such link. The 64-link releases have none, so
                                                                         it stays 0
 0x0022                      BAD_HEADER     RO, clear on write  0        headers with a crossing above 3563
 0x0023                      FRAMING        RO, clear on write  0        object bus cycles with unequal valid halves
@@ -270,13 +275,13 @@ counts two in a cycle with two bitmap writes.
 ``DRAIN`` of every link below ``LINKS_CFG`` must be written after ``rst_n``
 and before the trigger processor sends traffic. Its reset value 0 acts as one
 crossing, so a link left at it gets its credit back almost as soon as its
-packet has left and hardly ever throttles. In release 2.0 this concerns
-links 48 to 63 above all. A region map written for release 1.x that names
-them made no packets for them in release 1.x but does in release 2.0, and a
-release 1.x configuration leaves their ``DRAIN`` at 0. Software should read
-``LINKS_CFG`` and write ``DRAIN`` from 0 to ``LINKS_CFG`` - 1. The whole
-sequence is in the design plan under *Resets* (configuration after
-``rst_n``).
+packet has left and hardly ever throttles. On the 64-link releases (2.x
+and 3.x) this concerns links 48 to 63 above all. A region map written for
+release 1.x that names them makes no packets for them on the 48-link chip
+but does on the 64-link chip, and a release 1.x configuration leaves their
+``DRAIN`` at 0. Software should read ``LINKS_CFG`` and write ``DRAIN`` from
+0 to ``LINKS_CFG`` - 1. The whole sequence is in the design plan under
+*Resets* (configuration after ``rst_n``).
 
 Region entries
 --------------
@@ -327,7 +332,7 @@ header when no slot is free                                               waits,
 header match and a slot close waiting together                            they take turns, so the order is free: the header merges or opens a new slot
 object loading onto a slot proposed for closing                           waits one cycle, then matches again if the slot has closed
 slot closed before its header's objects arrive                            the header does not match again. The next object of the event matches and opens or merges a slot
-link at or above ``LINKS`` in a region entry                              the update is dropped and counted in ``IGNORED_LINK``. Only release 1.x has such links (48 to 63)
+link at or above ``LINKS`` in a region entry                              the update is dropped and counted once in ``IGNORED_LINK``. Only release 1.x has such links (48 to 63)
 object FIFO full                                                          the word is dropped, then words are discarded until the next header, all counted in ``DROPPED_WORDS``
 packet FIFO full                                                          the scoreboard waits, no packet is lost
 several links with packets in one closed slot                             every one is sent before any packet of a later slot, and their order is free

@@ -13,8 +13,8 @@ processor when any link has run out of room.
 
 The chip is one flat die in IHP SG13G2 with its pad ring and eight SRAM
 macros, with the core clock at 120.24 MHz (three times the bunch clock). The
-plan started from an estimate of about 31,000 placed cells, and the cell
-counts of each release are in the table below. The ports and registers, and
+plan started from an estimate of about 31,000 placed cells, and the planned
+size of each release is in the table below. The ports and registers, and
 everything a testbench can observe, are in the interface specification
 (*Padma-RRC interface*). The Python reference model (``model/rrc_model.py``)
 implements this document and is the testbench's expected output. Where the
@@ -23,46 +23,60 @@ two disagree the document is right and the model is fixed.
 The number of links is the parameter ``LINKS`` on ``rrc_core`` and
 ``padma_rrc``, legal from 48 to 64. It stayed at 64 until the first
 synthesis, which was to set it to the value whose placed cell count came
-nearest 31,000, and that synthesis chose ``LINKS`` = 48 (run 002). Releases
-1.0 and 1.1 serve 48 links. Link numbers at or above ``LINKS`` are ignored
-and counted, which can happen in release 1.x only.
+nearest 31,000, and that synthesis chose ``LINKS`` = 48 (run 002). The
+48-link chip (release 1.x) serves links 0 to 47. Link numbers at or above
+``LINKS`` are ignored and counted, which can happen on it only.
 
-Release 2.0 is a 64-link derivative on the same die, core, pad ring, pad
+Release 2.0 was a 64-link derivative on the same die, core, pad ring, pad
 order and pinout as release 1.x, with the same SRAMs, clocks, modes, ports,
 resets, six scan chains, OCCs, request delay line, register map and reset
-values, and with release 1.1's function (CRC start 0xFF). It is a new
+values, and with release 1.1's function (CRC start 0xFF). It was a new
 base-layer design, with a macro plan of its own and spare cells (*Floorplan
-of release 2.0*, *Spare cells of release 2.0*). Its sign-off level is
-``padma_rrc64`` and its build folder ``build/padma_rrc64``.
+of the 64-link chip*, *Spare cells of the 64-link chip*), which every later
+64-link release keeps.
 
-===============================================  ===================  ===================  ====================  ====================
-figure                                           release 1.0          release 1.1          release 2.0           release 2.1
-===============================================  ===================  ===================  ====================  ====================
-``LINKS``                                        48                   48                   64                    64
-``LINKS_CFG`` reads                              48 (0x0030)          48 (0x0030)          64 (0x0040)           64 (0x0040)
-links served                                     0 to 47              0 to 47              0 to 63               0 to 63
-updates with a link at or above ``LINKS``        dropped, counted in  dropped, counted in  none exist (the link  none exist
-                                                 ``IGNORED_LINK``     ``IGNORED_LINK``     field is 6 bits)
-packet CRC start                                 0x00                 0xFF                 0xFF                  0xFF
-built as                                         full flow            ECO on release       new base layers       metal-only ECO
-                                                                      1.0's routed         with spare cells      on release 2.0's
-                                                                      database                                   routed database
-sign-off level                                   ``padma_rrc``        ``padma_rrc-crc``    ``padma_rrc64``       ``padma_rrc64-slots``
-logic cells as sign-off counts them (planned)    37,738 (38,000)      37,796 in the        41,064 (41,000)       41,080 in the
-                                                                      patched synthesis                          patched synthesis
-placed cells                                     47,086               47,086               51,430                51,430
-standard-cell area (um2)                         849,321              849,321              910,457               910,457
-utilization (cells and SRAMs over the core)      42.8%                42.8%                44.3%                 44.3%
-synthesis cells                                  39,249                                    42,320                42,396
-run                                              018                  019                  020                   022, 024
-===============================================  ===================  ===================  ====================  ====================
+Three releases are handed off. Each is laid out anew from its own sources on
+that die, pad ring and pinout, with the crossing GatPoly fill (*Front-end
+fill*):
+
+===============================================  ====================  =======================  =======================
+figure                                           release 1.3           release 2.3              release 3.1
+===============================================  ====================  =======================  =======================
+function                                         release 1.2's         release 2.2's            release 2.3's at the
+                                                                                                pins, cycle by cycle
+``LINKS``                                        48                    64                       64
+``LINKS_CFG`` reads                              48 (0x0030)           64 (0x0040)              64 (0x0040)
+links served                                     0 to 47               0 to 63                  0 to 63
+updates with a link at or above ``LINKS``        dropped, counted in   none exist (the link     none exist
+                                                 ``IGNORED_LINK``      field is 6 bits)
+packet CRC start                                 0xFF                  0xFF                     0xFF
+``req_throttle`` while no slot is free           no                    yes                      yes
+register clock gates                             none                  none                     248
+floorplan                                        release 1.x's         release 2.0's, with 37   release 2.0's, with 37
+                                                                       spare groups, unused     spare groups, unused
+sign-off level                                   ``padma_rrc``         ``padma_rrc64``          ``padma_rrc64-power``
+build folder                                     ``build/padma_rrc``   ``build/padma_rrc64``    ``build/padma_rrc64_power``
+logic cells as sign-off counts them, planned     38,000                41,000                   41,000
+===============================================  ====================  =======================  =======================
+
+All three carry three fixes over the releases before them. A packet starts
+only while the scoreboard's list of queued links has room (*Credit, drain
+and throttle*), the throttle register keeps the core clock running until it
+has taken the end of the bank clear (*OCC and idle gates*), and a region
+whose two entries name one ignored link counts once in ``IGNORED_LINK``
+(*Region entries*). Releases 1.1, 1.2, 2.1 and 2.2 were ECOs and fill
+changes on the routed databases of releases 1.0 and 2.0 (the CRC start value
+in 1.1, the slot throttle in 2.1, the corrected fill in 1.2 and 2.2), and
+release 3.0 was a clock-gated layout of release 2.1's function. The stages
+of releases 1.0 to 3.0 are out of the build and run at commit 8978156.
 
 For release 1.x the planned size is corrected from the estimate of about
 31,000 to the trial synthesis at 48 links, the lowest legal link count:
 38,000 cells as sign-off counts them (without buffers, inverters on clock
-nets and ties), against 37,992 in the layout of run 016. Release 2.0 is
+nets and ties), against 37,992 in the layout of run 016. The 64-link chip is
 planned at 41,000 by the same count, release 1.0's 37,738 scaled by the 8.5%
-more cells that the trial syntheses gave at 64 links than at 48. Sign-off
+more cells that the trial syntheses gave at 64 links than at 48, and release
+3.1 is held to the same plan. Sign-off
 holds each layout to 1.5 times its planned size. The die outline, 2800 um
 square (7,840,000 um2, set by the east pad edge, see *Pad ring and die*), is
 held as a goal of sign-off in every release.
@@ -75,10 +89,10 @@ One such change followed: the request delay line grew from six to eight
 cells (commit d940d40), for the window derived under *Request output delay*
 (run 017).
 
-Release 2.0 is built from a copy of release 1.0's locked RTL, model,
-testbench and cases in ``build/padma_rrc64/src``, which ``make
-derivative-source`` makes and patches. The patches are applied in this
-order:
+Each release is built from a copy of release 1.0's locked RTL, model,
+testbench and cases in ``src`` under its build folder, which ``make
+line48-source``, ``make derivative-source`` and ``make gating-source`` make
+and patch. Release 2.3's patches are applied in this order:
 
 #. release 1.1's RTL and case patches (``eco/crc/crc_start.patch``,
    ``eco/crc/cases.patch``), for the CRC start 0xFF;
@@ -86,7 +100,15 @@ order:
    ``LINKS`` from 48 to 64;
 #. ``derivative/bench.patch``, the testbench, case generator and model for
    64 links;
-#. ``derivative/cases.patch``, the cases generated from it.
+#. ``derivative/cases.patch``, the cases generated from it;
+#. the slot throttle's RTL, model, bench and case patches in ``eco/slots/``
+   (*Slot throttle*);
+#. ``fixes/bench64.patch``, which points the testbench at the folder's
+   cases, and the fixes in ``fixes/``, in the order of their numbers.
+
+Release 1.3 takes the CRC patches, ``fixes/bench48.patch`` and the fixes.
+Release 3.1 takes release 2.3's patched copy with the patch series of
+``power/`` over it.
 
 We chose the patched copy over a derivative top file. The locked release
 1.0 RTL cannot change, and release 1.1's change already comes as a patch to
@@ -199,8 +221,11 @@ A lookup gives updates as follows:
 
 An update whose link is at or above ``LINKS`` is dropped and counted in
 ``IGNORED_LINK``. In release 1.x these are the entries that name links 48 to
-63. In release 2.0 the 6-bit link field names no link at or above ``LINKS``,
-so every valid entry gives an update and ``IGNORED_LINK`` stays 0. The
+63. A region whose two entries name the same such link gives one update and
+counts once (from release 1.3 on, earlier 48-link releases counted two). In
+releases 2.x and 3.x the 6-bit link field names no link at or above
+``LINKS``, so every valid entry gives an update and ``IGNORED_LINK`` stays
+0. The
 bank-pair property is computed from the two entries alone, without regard to
 ``LINKS``.
 
@@ -215,8 +240,8 @@ Bitmap rows
 The bitmap holds one 32-bit row per (slot, link): 32 slots x 64 links = 2048
 rows in four two-port 512 x 32 banks. The bank is link[1:0] and the row address
 is {slot[4:0], link[5:2]}. In release 1.x (``LINKS`` = 48) rows 12 to 15 of
-each slot, those of links 48 to 63, are never written. Release 2.0 uses every
-row.
+each slot, those of links 48 to 63, are never written. Releases 2.x and 3.x
+use every row.
 
 Slots
 -----
@@ -345,31 +370,31 @@ initial value depends on the release:
 release   initial value  CRC of "123456789"     CRC of 56 zero bits
 ========  =============  =====================  ==================
 1.0       0x00           0xF4                   0x00
-1.1, 2.0  0xFF           0xFB                   0x44
+1.1 on    0xFF           0xFB                   0x44
 ========  =============  =====================  ==================
 
 With a zero start, a packet whose 56 covered bits are all zero carries CRC 0,
 so an all-zero word stream from a stuck or unpowered request bus passes a
-receiver's check. Releases 1.1 and 2.0 start from 0xFF, so such a stream
+receiver's check. Releases 1.1 and later start from 0xFF, so such a stream
 fails it. The CRC is affine in its data, and the release 1.1 CRC of any packet
 is the release 1.0 CRC XOR 0x44. Only bits 6 and 2 differ.
 
 Worked example, link 10, crossing 1203 (0x4B3), length 2, mask 0x80000101:
 
-=======  ==========================================  ===========  ===========
-word     fields                                      release 1.0  1.1 and 2.0
-=======  ==========================================  ===========  ===========
+=======  ==========================================  ===========  =============
+word     fields                                      release 1.0  1.1 and later
+=======  ==========================================  ===========  =============
 0        link 001010, length 000010, crossing 0100   0x2824       0x2824
 1        crossing 10110011, mask[31:24] 10000000     0xB380       0xB380
 2        mask[23:8]                                  0x0001       0x0001
 3        mask[7:0] 00000001, crc                     0x0190       0x01D4
-=======  ==========================================  ===========  ===========
+=======  ==========================================  ===========  =============
 
 The CRC runs over the bytes 28 24 B3 80 00 01 01 and gives 0x90 in release
-1.0 and 0xD4 in releases 1.1 and 2.0. The model computes this in
-``packet_words`` and its tests check it. Release 1.1 is built as an ECO on
+1.0 and 0xD4 in every later release. The model computes this in
+``packet_words`` and its tests check it. Release 1.1 was built as an ECO on
 the routed release 1.0 database, and its RTL, model and testbench changes are
-the patch in ``eco/crc/``, which release 2.0's sources take as well.
+the patches in ``eco/crc/``, which the sources of every later release take.
 
 Credit, drain and throttle
 --------------------------
@@ -387,6 +412,14 @@ number is below ``DEPTH`` (1 to 15).
   gone. The link's drain timer then runs ``DRAIN[link]`` crossings, and one
   credit returns at its end. When several packets of one link have left, their
   drain times run one after the other.
+* The list holds 128 links, one per packet that the FIFO can hold, and a
+  packet starts into the FIFO only while the list holds fewer than 128. The
+  FIFO frees a packet's words once its read side has prefetched them, before
+  the list gives up that packet's link, so room in the FIFO alone would let
+  a new packet overwrite the oldest link. With the FIFO full the scoreboard
+  waits, no packet is lost, and every credit returns one drain time after its
+  own packet (from releases 1.3, 2.3 and 3.1 on). Earlier releases could
+  lose a link's credit for good there, or return another link's early.
 * The timer takes the value of ``DRAIN[link]`` when it starts and counts
   crossing ticks, so a write of ``DRAIN`` applies from the next drain time.
   Because start and end both fall on ticks, a drain can run up to one
@@ -423,24 +456,24 @@ number is below ``DEPTH`` (1 to 15).
 
 ``req_throttle`` is high while any link below ``LINKS`` has ``DEPTH`` or more
 credits in use, and while the core domain is in reset or clearing its banks.
-From release 2.1 on it is also high while none of the 32 slots is free. A
-slot counts as taken from the cycle in which a header opens it until the
-scoreboard frees it after its last packet. The conditions are ORed in front
+In releases 2.1 to 2.3 and 3.x it is also high while none of the 32 slots is
+free. A slot counts as taken from the cycle in which a header opens it until
+the scoreboard frees it after its last packet. The conditions are ORed in front
 of the scoreboard's throttle register (``throttle_core``) in the core domain,
 which is synchronized into ``req_clk`` on the always-on branch and leaves
 through the same delay line and output flop arrangement as the data. It
 follows a change of the core's condition within 4 ``req_clk`` cycles plus 8
 core cycles, and ``STATUS[0]`` reads the same register.
 
-In release 2.1 a header that finds every slot taken waits (see *Cycle budget
-of a walk*) and takes the first slot that is freed, 1 to 3 core cycles
-later, so the table is full again. The slot condition drops for those 1 to 3
-cycles (8 to 25 ns), and the synchronizer may pass that dip to the pin as one
-or two low ``req_clk`` cycles or not at all. The testbench allows the dip
-where a slot frees with a header waiting, and checks the fall within the
-bound only where a slot frees with none waiting.
+With the slot condition, a header that finds every slot taken waits (see
+*Cycle budget of a walk*) and takes the first slot that is freed, 1 to 3 core
+cycles later, so the table is full again. The slot condition drops for those 1
+to 3 cycles (8 to 25 ns), and the synchronizer may pass that dip to the pin as
+one or two low ``req_clk`` cycles or not at all. The testbench allows the dip
+where a slot frees with a header waiting, and checks the fall within the bound
+only where a slot frees with none waiting.
 
-Release 1.x and 2.0 raise no throttle for a full slot table. The walk then
+Releases 1.x and 2.0 raise no throttle for a full slot table. The walk then
 stalls, the object FIFO fills, and words are dropped and counted in
 ``DROPPED_WORDS`` before the trigger processor is told anything.
 
@@ -604,9 +637,10 @@ Arbiter and throttle at 64 links
 
 At 64 links the scoreboard's credit arbiter and the OR of the links' credit
 states into ``req_throttle`` are the core's widest fanouts, and the
-requirements list them as a risk. In release 2.0 they meet timing with
-margin, so nothing was done to them. ``make derivative-wide-paths`` gives
-their worst setup slack at the slow corner, against the 8.3167 ns period:
+requirements list them as a risk. In release 2.0 they met timing with
+margin, so nothing was done to them, and the later 64-link releases keep
+them as they are. ``make derivative-wide-paths`` gives their worst setup
+slack at the slow corner, against the 8.3167 ns period (release 2.0):
 
 =====================  ===========
 path end               setup slack
@@ -617,7 +651,7 @@ priority mask          +2.682 ns
 throttle OR            +2.307 ns
 =====================  ===========
 
-The chip's worst setup slack is +0.517 ns, into the SRAM inputs, and its
+Release 2.0's worst setup slack was +0.517 ns, into the SRAM inputs, and its
 worst hold slack +0.044 ns (run 020).
 
 Cycle budget of a walk
@@ -637,8 +671,8 @@ header right after a header                         up to 3, or 4 when a slot cl
 header with no free slot                            until a slot frees
 ==================================================  =========================================================
 
-From release 2.1 on, ``req_throttle`` is high while a header waits for a
-slot (*Credit, drain and throttle*).
+In releases 2.1 to 2.3 and 3.x, ``req_throttle`` is high while a header
+waits for a slot (*Credit, drain and throttle*).
 
 
 
@@ -785,8 +819,8 @@ several requests, none in shift, and an unbroken clock in func through idle
 periods.
 
 The idle gate (``clock_gate`` with ``sg13g2_slgcp_1``) is forced open by
-``test_mode`` on its test enable. Up to release 2.1 the idle gates are the
-only clock gates outside the OCCs. Release 3.0 adds the register gates
+``test_mode`` on its test enable. In releases 1.x and 2.x the idle gates are
+the only clock gates outside the OCCs. Releases 3.x add the register gates
 below them (*Register clock gates*). The always-on branches ``core_clk_occ`` and ``req_clk_occ`` leave
 between the OCC and the idle gate, so in capture they get the same two pulses.
 They clock only the wake logic, the SPI request synchronizer, the reset
@@ -802,6 +836,8 @@ The core idle gate is open while any of these holds:
 * the packet FIFO is not empty (core view)
 * any link has a credit in use, so a return is owed or a drain time runs
 * the bank clear or the bank-pair map rebuild runs
+* the throttle register is high, so that it takes the end of the bank clear
+  after ``rst_n``, when no credit is owed (from releases 1.3, 2.3 and 3.1 on)
 * an SPI request is pending
 * a reset or FIFO reset handshake of any domain is in progress, or a soft-reset
   bit is set
@@ -828,16 +864,16 @@ delays the six rising-edge registers with buffers until the gap is under
 (run 017). The object receiver's falling-edge registers are balanced the
 same way.
 
-Register clock gates (release 3.0)
-----------------------------------
+Register clock gates (releases 3.x)
+-----------------------------------
 
-Release 3.0 has release 2.1's function at the pins, cycle by cycle, but most
+Release 3.1 has release 2.3's function at the pins, cycle by cycle, but most
 registers behind the idle gates are clocked only when they load. Each group
 of registers sits behind a ``clock_gate`` (``sg13g2_slgcp_1``), named
 ``u_gate_<group>`` in its unit, whose enable covers every cycle in which
-release 2.1 would give any register of the group a new value. The
-registers keep release 2.1's next-state logic, so in every cycle they hold
-exactly release 2.1's value. A few pipeline data registers load only with
+release 2.3 would give any register of the group a new value. The
+registers keep release 2.3's next-state logic, so in every cycle they hold
+exactly release 2.3's value. A few pipeline data registers load only with
 their valid bit, where their value in other cycles reaches no output and no
 other register (listed below). Enables come from registers or from one or
 two levels of logic, because a gate's enable must settle before the clock
@@ -852,7 +888,7 @@ its unit is in reset, as a flop of the unit (``in_reset``, and
 flop is set by the unit's reset and cleared on the first edge after it, so
 the reset net itself drives reset pins alone and keeps its tree. Registers
 without a reset then load a known value during reset, as they did on every
-edge in release 2.1, and a gate whose enable reads such registers cannot
+edge in release 2.3, and a gate whose enable reads such registers cannot
 start from an unknown state.
 Registers with a reset take their reset value on a clock edge in
 simulation, which the testbench's reset from time zero needs (the silicon
@@ -899,7 +935,7 @@ idle gate), the scoreboard's arbiter pipeline, which holds a fresh result
 of all 64 links each cycle, and groups of fewer than 8 bits.
 
 Every gate's test enable is ``scan_en``. In shift every gate is open and the
-chains shift as in release 2.1. In capture (``scan_en`` low) each gate
+chains shift as in release 2.3. In capture (``scan_en`` low) each gate
 follows its functional enable, so a register whose group does not load in
 the launch or capture cycle keeps its scanned value. In func ``scan_en`` is
 held low. The gates sit below the core and request idle gates, and the
@@ -1005,8 +1041,8 @@ reset value and every region entry is 0 (invalid, link 0, mask 0).
 Software configures the chip over SPI before the trigger processor sends
 objects:
 
-#. Read ``LINKS_CFG``, the number of links served (48 in release 1.x, 64 in
-   release 2.0).
+#. Read ``LINKS_CFG``, the number of links served (48 in releases 1.x, 64 in
+   releases 2.x and 3.x).
 #. Write ``WINDOW`` of every object type in use, ``MERGE_WINDOW``,
    ``HOLD_TIME`` and ``DEPTH``.
 #. Write ``DRAIN[l]`` for every link l from 0 to ``LINKS_CFG`` - 1. One frame
@@ -1016,20 +1052,19 @@ objects:
    ended, then let the trigger processor send traffic.
 
 ``DRAIN`` resets to 0, which acts as one crossing. A link whose ``DRAIN`` is
-left at its reset value gets its credit back almost as soon as its packet
-has left, so it hardly ever throttles, and its front end can be sent more
-requests than it holds. This matters when a release 1.x configuration is
-loaded into release 2.0. A region map written for release 1.x that names
-links 48 to 63 made no packets for them in release 1.x (the updates were
-counted in ``IGNORED_LINK``), but it makes packets for them in release 2.0,
-and a
-configuration that programs ``DRAIN`` of links 0 to 47 only leaves those
-links unthrottled. A release 1.x configuration is therefore not enough for
-release 2.0. Taking the link count from ``LINKS_CFG`` gives one sequence for
-every release. The derivative's testbench fails any phase that starts with a
-``DRAIN`` below ``LINKS_CFG`` not written since ``rst_n``, and its credit
-case shows ``req_throttle`` for link 63 (``DEPTH`` 1, ``DRAIN`` 700) falling
-one programmed drain time after the link's packet has left.
+left at its reset value gets its credit back almost as soon as its packet has
+left, so it hardly ever throttles, and its front end can be sent more requests
+than it holds. This matters when a release 1.x configuration is loaded into a
+64-link release (2.x or 3.x). A region map written for release 1.x that names
+links 48 to 63 makes no packets for them on the 48-link chip (the updates are
+counted in ``IGNORED_LINK``), but it makes packets for them on the 64-link
+chip, and a configuration that programs ``DRAIN`` of links 0 to 47 only leaves
+those links unthrottled. A release 1.x configuration is therefore not enough
+for the 64-link chip. Taking the link count from ``LINKS_CFG`` gives one
+sequence for every release. The derivative's testbench fails any phase that
+starts with a ``DRAIN`` below ``LINKS_CFG`` not written since ``rst_n``, and
+its credit case shows ``req_throttle`` for link 63 (``DEPTH`` 1, ``DRAIN``
+700) falling one programmed drain time after the link's packet has left.
 
 **Region entries during a core soft reset.** The configuration path, region
 entry access included, is reset by ``rst_n`` alone. Entries can therefore be
@@ -1186,13 +1221,14 @@ notes*, *Later changes and free area*). Global route of release 1.0 ends
 the banks, through which the logic above and below the block reaches the
 channel.
 
-Floorplan of release 2.0
-------------------------
+Floorplan of the 64-link chip
+-----------------------------
 
 At 64 links on the release 1.x floorplan, global route of the derivative
-ended 76 tracks over the reserve. Release 2.0 therefore has a macro plan of
-its own, in which the channel opens to the east and no logic lies below the
-block, so that few of the channel's wires pass between the banks. The top
+ended 76 tracks over the reserve. The 64-link chip therefore has a macro
+plan of its own, made for release 2.0 and kept by releases 2.3 and 3.1, in
+which the channel opens to the east and no logic lies below the block, so
+that few of the channel's wires pass between the banks. The top
 row (object FIFO, region banks A and B under the north pads) stays where it
 is. The bitmap block moves into the south-west corner, against the core's
 halo, with 100 um between its two bank columns. The channel's west end is
@@ -1234,22 +1270,25 @@ The top row is that of release 1.x. The rest follows from the core box
 
 The expected utilization follows from release 1.0. Its 0.849 mm2 of
 standard cells grows by about 0.06 mm2 at 64 links, to about 0.91 mm2, and
-with the SRAMs' 0.929 mm2 over the core's 4.155 mm2 that gives about 44%. Sign-off measures 44.3%
-(run 020).
+with the SRAMs' 0.929 mm2 over the core's 4.155 mm2 that gives about 44%.
+Sign-off measured 44.3% in release 2.0 (run 020).
 
-Global route at 64 links on this plan ends 1 track over the reserve (run
+Global route of release 2.0 on this plan ended 1 track over the reserve (run
 020), against 1,299 in release 1.0. The one track is on one gcell edge on
 Metal2, at the mouth of the gap between banks 0 and 1, where channel wires
 turn north. The
 routing layers (Metal1 to Metal5), the power grid and the routing reserve
 are those of release 1.x.
 
-Spare cells of release 2.0
---------------------------
+Spare cells of the 64-link chip
+-------------------------------
 
-Release 2.0 holds 37 groups of spare cells, so that a later fix of the logic
-can be made in the metal layers alone. Their gates and flops are about 1% of
-the logic cells (407 of 41,064 as sign-off counts them). The groups are
+The 64-link chip holds 37 groups of spare cells, so that a later fix of the
+logic can be made in the metal layers alone. Release 2.1 used three of their
+gates for the slot throttle. Releases 2.3 and 3.1 have the throttle in their
+base layers, so every spare cell is unused again. The gates and flops are
+about 1% of the logic cells (407 of release 2.0's 41,064 as sign-off counts
+them). The groups are
 placed after the scan swap and before global placement, on a 7 x 6 grid over
 the core with 150 um margins, and a grid point inside a macro gets no group.
 Each group stands in one row, is fixed (FIRM) and keeps its place and names
@@ -1282,54 +1321,16 @@ How a fix uses them, and how many stand in each region, is in *Padma-RRC
 integration notes*.
 
 
-Metal-only ECO of release 2.1
------------------------------
+Slot throttle
+-------------
 
-Release 2.1 adds the slot condition to ``req_throttle`` on the routed
-release 2.0 database, in the metal layers and vias alone, with spare cells.
-Every cell of release 2.0 keeps its master and place, filler cells
-included. The RTL change is ``eco/slots/no_free_slot.patch``: the slot table
-gives ``no_free_slot``, the inverse of its free-slot search, to the
-scoreboard, which ORs it into the next state of ``throttle_core``. Its
-model, bench and case patches lie beside it, and ``make slots-source``
-applies all four to a copy of release 2.0's sources in
-``build/padma_rrc64_slots/src``. The level is ``padma_rrc64-slots``.
-
-The ECO stage, ``flow/padma_rrc64/eco_slots.tcl``, finds every object by
-query on the release 2.0 database:
-
-* The throttle register is found by its name in the scoreboard. Its name
-  carries the RTL reset value (1) and its cell, ``sg13g2_sdfrbpq_1``, has a
-  clear pin only, so it stores the complement of throttle. The gate in front
-  of its D is therefore an AND2 of the existing next-state net and "some slot
-  is free". A register that stored the true value would take an OR2 with
-  "no slot is free".
-* The free-slot search is found by its function.
-  ``flow/padma_rrc64/free_slot_net.py`` simulates every net whose cone
-  reaches only the 64 slot-state registers, over slot states with all slots
-  taken, with one slot free and at random. Synthesis merged the whole search
-  into the slot table's priority logic, and the widest nets left cover slots
-  0 to 15, 16 to 23 and 24 to 31, each true when one of its slots is free.
-* The spare gates come from the groups nearest each end. An OR2 and a MUX2
-  of group ``spare_3_2``, next to the slot table, join the three parts (the
-  MUX2 selects its first input by itself, which ORs the pair). An AND2 of
-  group ``spare_3_4``, 66 um from the register, makes its new D.
-
-The new wire from ``spare_3_2`` to ``spare_3_4`` is 568 um long, 552 um of
-it on Metal5, and is driven by the MUX2. No buffer was needed: the path from
-the slot states through the new gates has 4.66 ns of setup slack at the slow
-corner, and the register's other input lost 0.32 ns, from +2.307 to
-+1.988 ns (run 022).
-
-Only the planned nets are routed again: the three parts of the search and
-the next-state net, which gain a pin, the three new gate outputs, and the two
-tie-low nets that lose spare inputs, nine nets in all. The router cures the
-loops that it finds on nine other nets of release 2.0 when it runs, and can
-move a neighbour aside for a new pin. The stage therefore puts the release
-2.0 wiring back on every net outside the plan and reads the layout again.
-Should that leave a violation, it gives up the spare gate next to it and
-makes the change again with the next nearest one. Sign-off holds the ECO to release 2.0's base layers, clock
-tree, ports, pins, pin order and outline, and to nine rerouted nets.
+The slot condition of ``req_throttle`` comes from
+``eco/slots/no_free_slot.patch``. The slot table gives ``no_free_slot``, the
+inverse of its free-slot search, to the scoreboard, which ORs it into the next
+state of ``throttle_core``. Its model, bench and case patches lie beside it.
+Release 2.1 made the change as a metal-only ECO on the routed release 2.0
+database, with three spare gates and nine rerouted nets. Releases 2.3 and 3.1
+synthesize it with the rest of the logic.
 
 
 Power grid
@@ -1366,21 +1367,24 @@ between the rails of each row. Activ and GatPoly fill only fits outside the
 standard-cell rows, because it must keep 1 um from every NWell edge, so it
 lies between the pad ring and the core and in the macros' keep-outs.
 
-Release 2.0 adds a fine fill on Metal2 and Metal3 (``fill.py --fine``),
+The 64-link chip adds a fine fill on Metal2 and Metal3 (``fill.py --fine``),
 which places the 1 um squares again on three shifted grids, in the holes
 between routed wires that the first grid misses. The derivative's logic
 spreads over more of the core, and the 800 um window in the north-east holds
 logic and little else. With the
 release 1.x fill that window fell to 24.7% on Metal2 and 24.4% on Metal3,
 below the 25% density rule. With the fine fill it holds 27.0% and 28.5%
-(run 020).
+(release 2.0, run 020). Releases 3.x take the fine fill on Metal4 as well,
+because the gated clock trees add Metal4 wiring over the scoreboard and
+configuration registers, where the coarse fill left one 800 um window at
+24.5%.
 
 Sign-off extracts its parasitics from the routed database, which holds no
 fill, so the coupling between fill and signal wires (at least 0.5 um apart on
 every metal) is not in the timing figures.
 
-Front-end fill of releases 1.2 and 2.2
---------------------------------------
+Front-end fill
+--------------
 
 Releases 1.0 to 2.1 put the GatPoly filler as 5.0 x 1.4 um bars on a 10 x
 2.5 um grid over the Activ filler's 3.4 um squares on their 5 um grid. That
@@ -1390,8 +1394,9 @@ shares it, which the kit's end-cap rule GFil.j flags (23,832 markers on the
 release 2.1 GDS, run 023). The rule is one of the kit's extra rules, which
 sign-off leaves out of a release run above 10,000 cells.
 
-Releases 1.2 and 2.2 keep the Activ squares and put one 4.0 x 1.4 um GatPoly bar
-across the middle of every square (``fill.py --gatpoly crossing``). In die
+Releases 1.2 and 2.2 and all later releases keep the Activ squares and put
+one 4.0 x 1.4 um GatPoly bar across the middle of every square
+(``fill.py --gatpoly crossing``). In die
 coordinates a square spans (5i, 5j) to (5i + 3.4, 5j + 3.4) um and its bar
 (5i - 0.3, 5j + 1.0) to (5i + 3.7, 5j + 2.4) um. The bar crosses the square
 from side to side with 0.3 um beyond each side edge, and its long edges lie
@@ -1458,9 +1463,9 @@ Release 1.2 places 49,219 Activ squares and 49,949 GatPoly bars, against
 release 1.1's 49,219 and 49,324. The kit's extra rules find no marker in
 either corrected GDS.
 
-Releases 1.0 to 2.1 keep the old pattern, the fill script's default, so that
-they rebuild as released. Their GDS break GFil.j. Releases 1.2 and 2.2 are
-the GDS to hand off.
+The GDS of releases 1.0 to 2.1 keep the old pattern and break GFil.j.
+Releases 1.3, 2.3 and 3.1 take the crossing pattern, and their GDS are the
+ones to hand off.
 
 
 Test
@@ -1480,7 +1485,7 @@ chain    domain               ports
 Flops are swapped to scan flops after the floorplan and stitched by location
 after global placement. The four core chains take equal shares of the core
 flops, rounded up, so the last one can be up to three flops shorter. In
-release 2.0 the 37 spare flops are among them. The falling-edge flops of a
+releases 2.x and 3.x the 37 spare flops are among them. The falling-edge flops of a
 domain lead its chain, so every flop shifts once per cycle. The OCC flops and every synchronizer and reset-synchronizer flop
 (instances ``u_occ_*``, ``u_sync_*``, ``u_reset_sync*``) are left off the
 chains, because in capture a synchronizer's first stage samples another
