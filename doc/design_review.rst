@@ -320,7 +320,8 @@ target, or a sign-off item.
        the Activ and GatPoly filler datatypes alone. It is seen to fail on a
        copy of the release 2.2 GDS with one Metal3 shape moved.
      - sign-off of ``padma_rrc64-fill``; ``make fill-compare`` and ``make
-       fill-compare-trial`` in ``make signoff``, runs 025 and 026
+       fill-compare-trial`` in ``make signoff`` at commit 8978156, runs 025
+       and 026
    * - F2
      - A ``--release`` run leaves the kit's extra rules out above 10,000
        cells whatever the configuration says, so a fill that still broke
@@ -348,7 +349,9 @@ target, or a sign-off item.
        release's GDS (shape count, area, hash of the sorted shapes), taken
        before the fill script changed, and each rebuild is compared with it.
      - ``make gds-digest-1.0``, ``-1.1``, ``-2.0`` and ``-2.1`` in ``make
-       signoff``, runs 025 and 026
+       signoff`` at commit 8978156, runs 025 and 026; ``make
+       gds-digest-1.3``, ``-2.3`` and ``-3.1`` for the current releases,
+       run 042
    * - G1
      - A lost reset in the object FIFO or the bitmap engine could show only
        after the shortest reset that a domain allows, with traffic right
@@ -397,7 +400,7 @@ target, or a sign-off item.
      - The specification gives the chip's rule with an example, the model
        follows it, and the bench compares throttle over every stretch of
        every case.
-     - every run of the release 2.1 bench, ``make slots-model-test``,
+     - every run of the 64-link bench, ``make derivative-model-test``,
        run 030
    * - G5
      - A latency regression of about 12 core cycles between an object and
