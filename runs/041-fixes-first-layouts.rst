@@ -72,8 +72,12 @@ Idle power
 ----------
 
 ``make idle-power`` on the 48-link chip failed with ``idle_power.tcl, 53
-stoll`` after the power run. It was run again in run 042 on the new
-netlist.
+stoll``. OpenROAD's ``read_vcd`` stopped on the first window's dump, at the
+r-value changes of the SRAM behavioural models' real timing stamps
+(``$var real 64 ... time_a``). The windows now leave real variables out,
+which carry no switching, and the check passes on the 48-link chip: 54.52
+mW sustained, 2.12 mW idle, 3.88%, with 99.7% of the signal pins annotated
+from the dump.
 
 Figures
 -------
