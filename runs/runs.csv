@@ -35,3 +35,5 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 038-power-mutant-proofs,unit miters with the reset synchronizers and reader proofs (padma_rrc64-power survivors),64,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"mutants 7 and 27 equal to release 2.1 with the chip's reset synchronizer; 25 equal with the free read word and its return compared under valid; readers ignore the values that 8, 19 and 25 change while their valid is low (5 proofs pass); at most 25 of 30 reachable, so the pending row is a tool row; 15 reaches spi_miso (cycle stamps 3 lower after a reset with obj_clk stopped in the handshake, 112 of 900 pair trials) and the new extra bench reset_history_tb catches it; bitmap engine miter passes with the free read word in 4 s; seeds 4 and 5 fail on the model's slot close"
 039-release-3.0,make signoff (seven levels) on a clean clone of 6494dec,48 and 64,0.431,0.000,0.036,as runs 026 and 035,0,958417,56214,"60 passed, 0 failed in 4 h 54 min (inputs 100 min); SIGNOFF PASS on padma_rrc, padma_rrc-crc, padma_rrc-fill, padma_rrc64, padma_rrc64-slots, padma_rrc64-fill; SIGNOFF OPEN padma_rrc64-power (29 passed, mutants 24 of 30 listed; 25 of 30 on 5bd5fa5 with reset_history_tb); power goals met as run 036; every GDS equal to its digest"
 040-power-level-clean-clone,make gating-signoff on a clean clone of 9e45c15; mutant check at patience 40,64,0.431,0.000,0.036,as run 039,0,958417,56214,"SIGNOFF OPEN padma_rrc64-power (28 passed, mutants 25 of 30 and 19 of 20 listed) in 93 min, 14 passed 0 failed; power goals met as run 039; GDS equal to the 3.0 digest; patience 40 leaves the same survivors since each proof is capped at 20 s of processor time; control survivor 103 equal to release 2.1 at cfg_regs outputs; make power-formal passes all eleven proofs with the bitmap banks as shared solver arrays"
+041-fixes-first-layouts,layouts of the three lines with the fixes; first sign-off tries (padma_rrc64 and padma_rrc64-power),48 and 64,0.429,0.000,0.064,as run 042,0,913710,50965,"lock failed on fixes written into locked files, moved to the fixes/ patch series; 64-link region bank write data 15% over slew (repair margin 25%); clock-gated scan-out crossing entry named no flop; inverter pairs in req_data[5]'s delay line (synthesis keeps the delay nets); idle-power dump with real variables"
+042-three-lines-signoff,signoff run on padma_rrc padma_rrc64 and padma_rrc64-power in the work tree at e59b817,48 and 64,0.324,0.000,0.023,"54, 6 and 159 tracks (detailed route 0 violations)",0,"844712, 913710, 952163","47532, 50965, 55307","SIGNOFF PASS padma_rrc (30) and padma_rrc64 (29); SIGNOFF OPEN padma_rrc64-power (28, mutants 25 of 30 listed); power 20.05/14.12/27.00/61.17 mW; idle 3.88%, 3.35%, 10.69%; CI 25 passed in 605 s"
