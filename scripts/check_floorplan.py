@@ -156,6 +156,32 @@ def main():
         if edge in name.replace("u_pad_", "").split("_")[0:1] and not name.startswith(f"u_pad_{edge}_"):
             failures.append(f"supply pad {name} is named for another edge")
 
+    # Pad gaps: no supply pad abuts another pad or a corner, since the kit's
+    # supply pads break its contact and TopVia2 spacing rules there (the flow
+    # puts a 1 um IO filler beside each)
+    pad_width, supply_gap = 80.0, 1.0
+    supply = re.compile(r"sg13g2_IOPad(IO)?V(dd|ss)$")
+    for edge in ("north", "east", "south", "west"):
+        spans = []
+        for name, (master, x, y, orient) in components.items():
+            if master.startswith("sg13g2_IOPad") and expected.get(name) == edge:
+                start = x if edge in ("north", "south") else y
+                spans.append((start, start + pad_width, name, bool(supply.match(master))))
+            elif master == "sg13g2_Corner":
+                near = {"south": y < die[1] + margin, "north": y > die[3] - margin - 180.0,
+                        "west": x < die[0] + margin, "east": x > die[2] - margin - 180.0}[edge]
+                if near:
+                    start = x if edge in ("north", "south") else y
+                    spans.append((start, start + 180.0, name, False))
+        spans.sort()
+        for (start_a, end_a, name_a, supply_a), (start_b, end_b, name_b, supply_b) in zip(spans, spans[1:]):
+            gap = start_b - end_a
+            if gap < -0.001:
+                failures.append(f"{name_a} and {name_b} overlap on the {edge} edge")
+            elif (supply_a or supply_b) and gap < supply_gap - 0.001:
+                failures.append(f"supply pad {name_a if supply_a else name_b} abuts {name_b if supply_a else name_a} "
+                                f"on the {edge} edge (gap {gap:.3f} um, at least {supply_gap} um)")
+
     # Routing layers and tracks
     if settings["signal_layers"] != ["Metal1-Metal5"]:
         failures.append(f"signal layers are {settings['signal_layers']}, not Metal1-Metal5")

@@ -24,18 +24,72 @@ make_fake_io_site -name IOLibCSite -width $corner_size -height $corner_size
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
   -offset [expr {$bondpad_size + $sealring_offset}]
 
+# Pads of each edge in their order, at positions from the gap rule: a supply
+# pad never abuts another pad or a corner. The kit's supply pads break its
+# contact and TopVia2 spacing rules (Cnt.b, TV2.b) where they abut another
+# pad, and one 1 um IO filler between them clears both. That 1 um goes to each
+# gap beside a supply pad first, and the rest of the edge's slack to the
+# narrowest gaps one micron at a time, so that an edge with room spreads its
+# pads evenly.
 set pad_insts {}
 foreach edge {north east south west} {
   set row IO_[string toupper $edge]
   set names {}
+  set supply {}
   foreach pad $pads($edge) {
     set inst [[ord::get_db_block] findInst u_pad_$pad]
     if {$inst eq "NULL"} {
       error "pad u_pad_$pad of the $edge edge is not in the netlist"
     }
     lappend names u_pad_$pad
+    set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
+    if {abs($width - $pad_width) > 0.001} {
+      error "pad u_pad_$pad is $width um wide, the ring takes $pad_width"
+    }
+    lappend supply [regexp {^sg13g2_IOPad(IO)?V(dd|ss)$} [[$inst getMaster] getName]]
   }
-  place_pads -row $row {*}$names
+  set count [llength $names]
+  set start [expr {$bondpad_size + $sealring_offset + $corner_size}]
+  set length [expr {$die_size - 2 * $start}]
+  set slack [expr {round($length - $count * $pad_width)}]
+  # Gap k lies before pad k; gap $count after the last pad
+  set gaps {}
+  for {set k 0} {$k <= $count} {incr k} {
+    set before [expr {$k > 0 && [lindex $supply [expr {$k - 1}]]}]
+    set after [expr {$k < $count && [lindex $supply $k]}]
+    lappend gaps [expr {($before || $after) ? 1 : 0}]
+  }
+  set needed [tcl::mathop::+ {*}$gaps]
+  if {$needed > $slack} {
+    error "the $edge edge has $slack um beside its pads and its supply pads need $needed"
+  }
+  for {set left [expr {$slack - $needed}]} {$left > 0} {incr left -1} {
+    set narrowest 0
+    for {set k 1} {$k <= $count} {incr k} {
+      if {[lindex $gaps $k] < [lindex $gaps $narrowest]} {
+        set narrowest $k
+      }
+    }
+    lset gaps $narrowest [expr {[lindex $gaps $narrowest] + 1}]
+  }
+  set position $start
+  foreach name $names gap [lrange $gaps 0 end-1] {
+    set position [expr {$position + $gap}]
+    place_pad -row $row -location $position $name
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    if {$edge in {north south}} {
+      set low [expr {[$box xMin] / 1000.0}]
+      set high [expr {[$box xMax] / 1000.0}]
+    } else {
+      set low [expr {[$box yMin] / 1000.0}]
+      set high [expr {[$box yMax] / 1000.0}]
+    }
+    if {abs($low - $position) > 0.001 || abs($high - $position - $pad_width) > 0.001} {
+      error "pad $name stands from $low to $high um along the $edge edge, not from $position"
+    }
+    set position [expr {$position + $pad_width}]
+  }
+  puts "pad ring: $edge edge, $count pads, gaps of [lsort -integer -unique $gaps] um, $needed beside supply pads"
   lappend pad_insts {*}$names
 }
 

@@ -30,13 +30,17 @@ set sram_corner(fast) fast_1p32V_m55C
 set derate_late 1.05
 set derate_early 0.95
 
-# Floorplan: the east edge sets the die (27 pads of 80 um, corners of 180 um
-# and 140 um of bond pad and seal ring offset on each side)
+# Floorplan: the east edge sets the die. Its 27 pads of 80 um, 13 IO fillers
+# of 1 um beside its supply pads (floorplan.tcl), two corners of 180 um and
+# the bond pads and seal-ring offset of 133.5 um on each side make 2800 um.
+# The bond pads then stand 27.1 um inside the seal ring's EdgeSeal, which
+# ends 36.4 um from the die edge: the kit recommends 25 um (Pad.dR) and
+# requires 7.5 um (Pad.d).
 set pad_width 80.0
 set pad_depth 180.0
 set corner_size 180.0
 set bondpad_size 70.0
-set sealring_offset 70.0
+set sealring_offset 63.5
 set die_size 2800.0
 set core_box {380.16 381.78 2419.68 2419.20}
 set macro_halo 20.0
