@@ -91,6 +91,29 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 
 .PHONY: cts route gds clock-report
 
+# The kit's main and maximal DRC decks on the pad ring cut out of the final
+# GDS, where sign-off counts no marker inside a pad (scripts/pad_ring_drc.py).
+# The bands reach 20 um past the pads' inner edge. The trial moves each IOVdd
+# pad to abut its neighbour again and must fail on the contact space rule.
+PAD_RING_DEPTH := 340
+PAD_RING_THREADS := 4
+
+pad-ring-drc: $(BUILD)/6_final.gds
+	$(FILL_PYTHON) scripts/pad_ring_drc.py $< $(DIE_SIZE) $(PAD_RING_DEPTH) $(BUILD)/pad_ring_drc \
+	  --threads $(PAD_RING_THREADS) > $(BUILD)/logs/pad_ring_drc.log 2>&1; \
+	  status=$$?; grep -v '^  recommended' $(BUILD)/logs/pad_ring_drc.log | tail -40; \
+	  grep '^  recommended' $(BUILD)/logs/pad_ring_drc.log | cut -c1-100; exit $$status
+
+pad-ring-drc-trial: $(BUILD)/6_final.gds
+	if $(FILL_PYTHON) scripts/pad_ring_drc.py $< $(DIE_SIZE) $(PAD_RING_DEPTH) $(BUILD)/pad_ring_drc_trial \
+	  --threads $(PAD_RING_THREADS) --decks main --trial > $(BUILD)/logs/pad_ring_drc_trial.log 2>&1; then \
+	  echo "pad-ring drc trial: the check passed with the IOVdd pads abutting"; exit 1; fi
+	grep '^  FAIL Cnt.b' $(BUILD)/pad_ring_drc_trial/pad_ring_drc.rpt \
+	  || { tail -20 $(BUILD)/logs/pad_ring_drc_trial.log; echo "pad-ring drc trial: no Cnt.b marker"; exit 1; }
+	echo "pad-ring drc trial: fails as it should"
+
+.PHONY: pad-ring-drc pad-ring-drc-trial
+
 # Depth, arrival and recovery and removal slack of every reset tree
 RESET_STAGE ?= 6_final
 

@@ -50,7 +50,7 @@ DERIVATIVE_ON_FOLDER = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD) \
   SIGNOFF_CONFIG=$(DERIVATIVE_CONFIG) FILL_ARGS="--fine=Metal2,Metal3 --gatpoly crossing"
 
 DERIVATIVE_STAGES := synth floorplan place cts route gds check-floorplan early equivalence ci-flow \
-  flow-checks clock-report reset-report request-window picture wide-paths
+  flow-checks clock-report reset-report request-window picture wide-paths pad-ring-drc pad-ring-drc-trial
 
 $(addprefix derivative-,$(DERIVATIVE_STAGES)): derivative-%: $(DERIVATIVE_SOURCE)/applied
 	$(DERIVATIVE_ON_FOLDER) $*
@@ -62,7 +62,8 @@ derivative: derivative-gds
 # Sign-off of the derivative and the project's own checks on its database
 DERIVATIVE_TESTS_OUT := build/tests64
 DERIVATIVE_SIGNOFF_CHECKS := derivative-signoff-run derivative-flow-checks derivative-clock-report \
-  derivative-reset-report derivative-occ-sim derivative-scan-sim derivative-reset-x derivative-idle-power
+  derivative-reset-report derivative-occ-sim derivative-scan-sim derivative-reset-x derivative-idle-power \
+  derivative-pad-ring-drc derivative-pad-ring-drc-trial
 
 derivative-signoff-run: $(DERIVATIVE_SOURCE)/applied
 	$(DERIVATIVE_ON_FOLDER) signoff-run
@@ -94,10 +95,10 @@ derivative-signoff: $(DERIVATIVE_SOURCE)/applied
 # Free standard-cell area by region
 derivative-free-area: $(DERIVATIVE_SOURCE)/applied
 	$(DERIVATIVE_ON_FOLDER) build/padma_rrc64/6_final.def
-	python3 scripts/free_area.py $(DERIVATIVE_BUILD)/6_final.def --label "release 2.3"
+	python3 scripts/free_area.py $(DERIVATIVE_BUILD)/6_final.def --label "release 2.4"
 
 # Picture of the routed derivative for the README
 derivative-doc-picture: $(DERIVATIVE_SOURCE)/applied
-	$(DERIVATIVE_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-2.3.png
+	$(DERIVATIVE_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-2.4.png
 
 .PHONY: derivative derivative-signoff derivative-free-area derivative-doc-picture $(DERIVATIVE_SIGNOFF_CHECKS)

@@ -79,14 +79,14 @@ GATING_ON_FOLDER = $(MAKE) --no-print-directory BUILD=$(GATING_BUILD) \
   FILL_ARGS="--fine=Metal2,Metal3,Metal4 --gatpoly crossing"
 
 GATING_STAGES := synth floorplan place cts route gds check-floorplan early equivalence ci-flow \
-  flow-checks reset-report picture
+  flow-checks reset-report picture pad-ring-drc pad-ring-drc-trial
 
 $(addprefix gating-,$(GATING_STAGES)): gating-%: $(GATING_SOURCE)/applied
 	$(GATING_ON_FOLDER) $*
 
 # Picture of the routed level for the README
 gating-doc-picture: $(GATING_SOURCE)/applied
-	$(GATING_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-3.1.png
+	$(GATING_ON_FOLDER) doc-picture PICTURE_FILE=doc/layout-3.2.png
 
 .PHONY: $(addprefix gating-,$(GATING_STAGES)) gating-doc-picture
 
@@ -157,7 +157,7 @@ gating-gate-checks: $(GATING_SOURCE)/applied
 gating-clock-picture: $(GATING_SOURCE)/applied
 	$(GATING_ON_FOLDER) $(GATING_BUILD)/$(GATING_STAGE).def
 	QT_QPA_PLATFORM=offscreen FLOW_DERIVATIVE=$(GATING_SETUP) PICTURE_STAGE=$(GATING_STAGE) \
-	  PICTURE_FILE=doc/clock-gates-3.1.png $(OPENROAD) -gui -exit $(GATING_FLOW)/picture_gates.tcl \
+	  PICTURE_FILE=doc/clock-gates-3.2.png $(OPENROAD) -gui -exit $(GATING_FLOW)/picture_gates.tcl \
 	  > $(GATING_BUILD)/logs/clock_gates_picture.log 2>&1 || (tail -20 $(GATING_BUILD)/logs/clock_gates_picture.log; exit 1)
 	grep 'clock gate picture' $(GATING_BUILD)/logs/clock_gates_picture.log
 
@@ -167,7 +167,8 @@ gating-clock-picture: $(GATING_SOURCE)/applied
 GATING_TESTS_OUT := build/tests64_power
 GATING_SIGNOFF_CHECKS := gating-signoff-run gating-flow-checks gating-clock-report gating-gated-trees-trial \
   gating-reset-report gating-occ-sim gating-scan-sim gating-reset-x gating-idle-power gating-bench-entry \
-  gating-bench-entry-trial power-side-by-side power-side-by-side-netlist power-side-by-side-trial
+  gating-bench-entry-trial power-side-by-side power-side-by-side-netlist power-side-by-side-trial \
+  gating-pad-ring-drc gating-pad-ring-drc-trial
 
 gating-signoff-run: $(GATING_SOURCE)/applied
 	$(GATING_ON_FOLDER) signoff-run

@@ -3,7 +3,8 @@
 # on it, and the project's own checks of the targets that the command does
 # not measure
 SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-sim reset-x idle-power \
-  extra-bench extra-bench-trial gds-digest-1.3 $(GATING_SIGNOFF_CHECKS) gds-digest-3.1
+  pad-ring-drc pad-ring-drc-trial \
+  extra-bench extra-bench-trial gds-digest-1.4 $(GATING_SIGNOFF_CHECKS) gds-digest-3.2
 
 # Each level's drc with the kit's extra rules takes most of an hour on one
 # core, so the 64-link chip's checks run in a lane beside the others once
@@ -11,7 +12,7 @@ SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-
 # 48 GB (run 032). Recording runs write one table, so they run one lane
 # after the other.
 SIGNOFF_SIDE_LANES := links64
-SIGNOFF_LANE_CHECKS_links64 = $(DERIVATIVE_SIGNOFF_CHECKS) gds-digest-2.3
+SIGNOFF_LANE_CHECKS_links64 = $(DERIVATIVE_SIGNOFF_CHECKS) gds-digest-2.4
 SIGNOFF_INPUTS = $(BUILD)/6_final.gds derivative-gds gating-gds
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
