@@ -70,7 +70,7 @@ $(BUILD)/%.png: $(BUILD)/%.def $(FLOW_DIR)/picture.tcl
 # Picture of the routed chip for the README, standard cells coloured by
 # unit. It needs a Python with the klayout module.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PICTURE_FILE ?= doc/layout-1.3.png
+PICTURE_FILE ?= doc/layout-1.4.png
 
 doc-picture: $(BUILD)/6_final.def $(FLOW_DIR)/picture_units.py
 	mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -12,8 +12,9 @@ found in the plan of release 2.1's metal-only ECO, and rows F1 to F4 those
 found in the plan of release 2.2's corrected front-end fill. Rows G1 to G7
 are the cases and proofs added for the five surviving mutants, the throttle
 comparison, the tree builder's stop and the power baseline ahead of release
-1.2, and rows P1 to P5 the faults found in the plan of release 3.0's clock
-gating. Every row has been taken
+1.2, rows P1 to P5 the faults found in the plan of release 3.0's clock
+gating, and row L1 a fault of the pad ring of releases 1.3, 2.3 and 3.1 that
+sign-off does not count. Every row has been taken
 into the design plan, and the last column
 names what covers it: a run of the chip testbench by its ``test=`` argument,
 an assertion in the RTL by its label, one of the project's checks by its make
@@ -350,8 +351,9 @@ target, or a sign-off item.
        before the fill script changed, and each rebuild is compared with it.
      - ``make gds-digest-1.0``, ``-1.1``, ``-2.0`` and ``-2.1`` in ``make
        signoff`` at commit 8978156, runs 025 and 026; ``make
-       gds-digest-1.3``, ``-2.3`` and ``-3.1`` for the current releases,
-       run 042
+       gds-digest-1.3``, ``-2.3`` and ``-3.1`` at commit 33c86b3, run 042;
+       ``make gds-digest-1.4``, ``-2.4`` and ``-3.2`` for the current
+       releases, run 043
    * - G1
      - A lost reset in the object FIFO or the bitmap engine could show only
        after the shortest reset that a domain allows, with traffic right
@@ -480,3 +482,17 @@ target, or a sign-off item.
        from its gate's enable.
      - ``make power-side-by-side``, ``power-side-by-side-netlist`` and
        ``power-side-by-side-trial``
+   * - L1
+     - Sign-off counts no DRC marker inside a pad cell, so pads that break
+       the kit's rules where they abut pass it. The east edge's 27 pads
+       abutted, and each of its three IOVDD pads broke the contact space
+       rule (Cnt.b) against the IOVSS pad beside it.
+     - high
+     - Every supply pad keeps 1 um from the pads and corners beside it,
+       filled by an IO filler, within the 2800 um die (design plan, *Pad
+       ring and die*). The floorplan check fails on a supply pad closer
+       than 1 um, and the pad-ring check runs the kit's main and maximal
+       decks on the ring cut out of each GDS. Its trial moves the IOVdd
+       pads back against their neighbours and must fail on Cnt.b.
+     - ``make check-floorplan`` (in CI), ``make pad-ring-drc`` and
+       ``pad-ring-drc-trial`` on each level, run 043

@@ -14,29 +14,30 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout, the layout
 included, into the ``handoff`` folder of the release's build. Its
 ``MANIFEST`` names the release on its first line, then the command and the
-inputs of each file. ``RELEASE`` selects the release, and only 1.3, 2.3 and
-3.1 are accepted:
+inputs of each file. ``RELEASE`` selects the release, and only 1.4, 2.4 and
+3.2 are accepted:
 
 ==============================  ============================  ======================================
 command                         chip                          views in
 ==============================  ============================  ======================================
-``make handoff RELEASE=1.3``    48 links (the default)        ``build/padma_rrc/handoff``
-``make handoff RELEASE=2.3``    64 links, throttle while      ``build/padma_rrc64/handoff``
+``make handoff RELEASE=1.4``    48 links (the default)        ``build/padma_rrc/handoff``
+``make handoff RELEASE=2.4``    64 links, throttle while      ``build/padma_rrc64/handoff``
                                 every slot is taken
-``make handoff RELEASE=3.1``    release 2.3 with register     ``build/padma_rrc64_power/handoff``,
-                                clock gates                   after release 2.3's views
+``make handoff RELEASE=3.2``    release 2.4 with register     ``build/padma_rrc64_power/handoff``,
+                                clock gates                   after release 2.4's views
 ==============================  ============================  ======================================
 
 Each release is laid out anew from its own sources on release 1.0's die,
-pads and pinout, and each pinout must equal the committed *Padma-RRC
-pinout*. Release 1.3 serves 48 links. Release 2.3 serves 64 and also raises
-``req_throttle`` while every slot is taken (*64-link chip*). Release 3.1 is
-release 2.3 at the pins, cycle by cycle, with register clock gates
-(*Clock-gated chip*), and its hand-off fails unless its LEF and pinout equal
-release 2.3's. The other views (GDS, Liberty models, netlists, SPEF and
-written SDC) are each release's own. What the three change against earlier
-releases is under *Releases 1.3, 2.3 and 3.1*. The views of releases 1.0 to
-3.0 are built at commit 8978156.
+with release 1.0's pad order and one pad ring for all three, and each
+pinout must equal the committed *Padma-RRC pinout*. Release 1.4 serves 48
+links. Release 2.4 serves 64 and also raises ``req_throttle`` while every
+slot is taken (*64-link chip*). Release 3.2 is release 2.4 at the pins,
+cycle by cycle, with register clock gates (*Clock-gated chip*), and its
+hand-off fails unless its LEF and pinout equal release 2.4's. The other
+views (GDS, Liberty models, netlists, SPEF and written SDC) are each
+release's own. What the three change against earlier releases is under
+*Releases 1.4, 2.4 and 3.2*. The views of releases 1.0 to 3.0 are built at
+commit 8978156, and those of releases 1.3, 2.3 and 3.1 at commit 33c86b3.
 
 ========  ============================================================  ========================================
 view      contents                                                      use
@@ -209,15 +210,27 @@ on the board, and ``scan_out[5:0]`` left open or taken to test points. With
 and the soft-reset bits act.
 
 
-Releases 1.3, 2.3 and 3.1
+Releases 1.4, 2.4 and 3.2
 =========================
 
-The three releases handed off carry three fixes over the releases before
-them. Ports, pads, timing budgets, register map and reset values are
-unchanged, and the fixes show at the pins and registers as follows:
+Releases 1.4, 2.4 and 3.2 have the function, sources, ports, pad order,
+timing budgets, register map and reset values of releases 1.3, 2.3 and 3.1.
+They are laid out again with a 1 um IO filler beside every supply pad
+(*Padma-RRC design plan*, *Pad ring and die*). In releases 1.3,
+2.3 and 3.1 the east edge's 27 pads abutted, and where each of its three
+IOVDD pads met its IOVSS pad the kit's contact space rule (Cnt.b) was
+broken: their GDS are not for tape-out. The bond pads of releases 1.4, 2.4
+and 3.2 stand 6.5 um further out than before, and along the edges they
+moved by up to 15.5 um (north and west edges), 12.5 um (south) and 6.5 um
+(east), so the package bond diagram takes its centres from the new
+*Padma-RRC pinout*. The pad pitch on the east edge is 80 or 81 um, and the
+bond pads there stand 10 or 11 um apart.
+
+Releases 1.3 and later carry three fixes over the releases before them, and
+they show at the pins and registers as follows:
 
 ============================  ==============================================  ==========================================
-case                          releases 1.3, 2.3 and 3.1                       earlier releases
+case                          releases 1.3 and later                          earlier releases
 ============================  ==============================================  ==========================================
 packet FIFO full              a packet starts only while the scoreboard's     a link's credit could be lost for good
                               list of queued links holds fewer than 128, so   (the 48-link chip then held
@@ -243,13 +256,13 @@ any later fix of the logic changes the base layers, and a change in the
 metal layers alone is possible only where the netlist already holds the
 needed gate. Release 1.1 was such a fix. Its CRC change inverts two CRC
 bits, and its ECO swapped the last XNOR of each bit's tree for an XOR of the
-same footprint, in place. Release 1.3 is a new layout that takes the change
-from the RTL.
+same footprint, in place. Releases 1.3 and 1.4 are new layouts that take the
+change from the RTL.
 
 A later ECO can place new cells on the sites that fill cells hold now.
 Summed over a 3 x 3 grid of the core (regions of about 680 um square, macros
 included in each region's area), release 1.1's layout, whose floorplan and
-placement settings release 1.3 keeps, gave:
+placement settings release 1.4 keeps, gave:
 
 ======  ========  =========  ================  =============
 band    column    free um2   of region's area  fill_8 sites
@@ -277,8 +290,8 @@ base-layer revision.
 64-link chip
 ============
 
-The 64-link chip (releases 2.x and 3.x, handed off as releases 2.3 and 3.1)
-serves 64 links on release 1.x's die, pad ring, pad order and pinout, with
+The 64-link chip (releases 2.x and 3.x, handed off as releases 2.4 and 3.2)
+serves 64 links on the 48-link chip's die, pad ring, pad order and pinout, with
 the same supplies, clocks, modes, timing budgets and board loads, and with
 the packet CRC start 0xFF. A board built for release 1.x takes it without
 change. That is all that drop-in means here.
@@ -311,13 +324,13 @@ Spare cells and free area
 
 The base layers of the 64-link chip hold 37 groups of spare cells, so that
 a later fix of the logic can be made in the metal layers alone. In releases
-2.3 and 3.1 every spare cell is unused. Each group
+2.3 and later every spare cell is unused. Each group
 stands in one row and holds ten gates with their inputs tied low, one scan
 flop with reset, three tie-low cells and one tie-high cell (design plan,
 *Spare cells of the 64-link chip*). The cells are fixed and named
 ``spare_<row>_<column>_<kind>``, and the flow lists every group with its
 coordinates in ``reports/2_2_spares.rpt`` of the release's build
-(``build/padma_rrc64`` for release 2.3).
+(``build/padma_rrc64`` for release 2.4).
 
 =================  =====  =====================================
 cell               count  use in a group
@@ -355,7 +368,7 @@ flop reset moves that pin to a core reset net.
 
 A fix that needs more than the spare cells can place new cells where fill
 cells stand, which changes the base layers. ``make derivative-free-area``
-sums release 2.3's fill-cell area over the same 3 x 3 grid of the core as
+sums release 2.4's fill-cell area over the same 3 x 3 grid of the core as
 for the 48-link chip above. The spare groups are counted over the same
 regions (the spares report names the bands north, middle and south).
 Release 2.0's layout, on the same floorplan, gave:
@@ -394,7 +407,7 @@ command                        what it does
 ``make derivative-signoff``    the sign-off command on level ``padma_rrc64`` and the
                                project's own checks on its database, ending with a line
                                ``N passed, N failed``
-``make handoff RELEASE=2.3``   the hand-off views into ``build/padma_rrc64/handoff``, each
+``make handoff RELEASE=2.4``   the hand-off views into ``build/padma_rrc64/handoff``, each
                                read back once, and a check that the pinout equals the
                                committed *Padma-RRC pinout*
 =============================  ==============================================================
@@ -411,7 +424,7 @@ From release 2.1 on, the 64-link chip's ``req_throttle`` is also high while
 none of the 32 slots is free. The die, pads, pinout, supplies, clocks,
 modes, timing budgets, register map, reset values and configuration stay
 those of release 2.0. Release 2.1 made the change in the metal layers with
-three of the spare gates. Releases 2.3 and 3.1 have it in their base layers,
+three of the spare gates. Releases 2.3 and later have it in their base layers,
 so their spare cells are all unused.
 
 For the board and the trigger processor
@@ -434,7 +447,7 @@ waiting and no other condition holds (*Padma-RRC interface*, request bus).
 Front-end fill
 ==============
 
-Every release handed off (1.3, 2.3 and 3.1) has the crossing GatPoly fill of
+Every release handed off (1.4, 2.4 and 3.2) has the crossing GatPoly fill of
 releases 1.2 and 2.2 in its GDS, and its sign-off runs the kit's extra
 rules, which a foundry runs. The GDS of releases 1.0 to 2.1 break the kit's
 GFil.j rule (end cap of a GatPoly filler bar over an Activ filler square,
@@ -445,22 +458,27 @@ fill puts one bar across the middle of each square instead (*Padma-RRC
 design plan*, *Front-end fill*).
 
 The kit's extra rules ran on a 48-link GDS for the first time with release
-1.2 (run 031). They found nothing outside the fill, and nothing in it. The
-939 markers of the recommended pad exit rules (Pad.fR) lie inside the pad
-and bond-pad cells, where sign-off does not count them.
+1.2 (run 031). They found nothing outside the fill, and nothing in it.
+Sign-off counts no marker inside a pad or bond-pad cell, so ``make
+pad-ring-drc`` runs the kit's main and maximal decks on the pad ring cut out
+of each GDS. In releases 1.4, 2.4 and 3.2 only recommended rules have
+markers there, all in the kit's IO cells and the flow's bond pads or
+between them: the pad exit metal (Pad.fR), TopVia2 under the bond pads' opening
+(Pad.kR) and drawn Activ of the kit's IO cells within 11.2 um of an
+opening (Pad.d1R) (*Padma-RRC README*, *Status*).
 
 
 Clock-gated chip
 ================
 
-Release 3.1 is a layout of release 2.3's function on the same die, pads,
+Release 3.2 is a layout of release 2.4's function on the same die, pads,
 pinout, supplies, clocks, modes, timing budgets, register map and reset
 values, in which most registers are clocked only when they load. To the
-board and the trigger processor it is release 2.3: every output is equal on
+board and the trigger processor it is release 2.4: every output is equal on
 every edge outside test mode (``make power-side-by-side``). The chip draws
 less core supply current while the workload is sustained (*Padma-RRC
-README*, release 3.1). Release 3.0 was the same gating over release 2.1's
-function.
+README*, release 3.2). Release 3.0 was the same gating over release 2.1's
+function, and release 3.1 over release 2.3's.
 
 Clock gates
 -----------
@@ -501,7 +519,7 @@ A gate's test enable is ``scan_en``, so every gate is open in shift and the
 six chains, stitched anew by location, shift through every register.
 In capture each gate follows its functional enable, and a register whose
 group does not load in the launch or capture cycle keeps its shifted value.
-Patterns made for release 2.3 do not apply.
+Patterns made for release 2.4 do not apply.
 
 Building
 --------
@@ -509,13 +527,13 @@ Building
 =============================  ==============================================================
 command                        what it does
 =============================  ==============================================================
-``make gating-gds``            release 2.3's sources with ``power/`` over them, synthesis,
+``make gating-gds``            release 2.4's sources with ``power/`` over them, synthesis,
                                the release 2.0 floorplan and spare groups, placement, clock
                                trees through the gates, routing, GDS with the crossing
                                GatPoly fill, into ``build/padma_rrc64_power``
 ``make gating-signoff``        the sign-off command on level ``padma_rrc64-power`` and the
                                project's own checks, ending ``N passed, N failed``
-``make handoff RELEASE=3.1``   release 2.3's views, then release 3.1's into
+``make handoff RELEASE=3.2``   release 2.4's views, then release 3.2's into
                                ``build/padma_rrc64_power/handoff``, whose LEF and pinout
-                               must equal release 2.3's
+                               must equal release 2.4's
 =============================  ==============================================================

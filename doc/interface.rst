@@ -8,15 +8,15 @@ wherever two requests can meet on one address or resource. How the chip
 arrives at its packets is in *Padma-RRC design plan*.
 
 Every release has the same ports, budgets and register map. The releases
-handed off are 1.3 (48 links) and 2.3 and 3.1 (64 links). They differ in the
+handed off are 1.4 (48 links) and 2.4 and 3.2 (64 links). They differ in the
 number of links served, which sets ``LINKS_CFG`` and the ``DRAIN`` registers
 in use, and in the throttle for a full slot table (*Request bus*). Outside
-the test modes release 3.1 behaves at the pins exactly as release 2.3.
+the test modes release 3.2 behaves at the pins exactly as release 2.4.
 Release 1.0 differs from the later 48-link releases in the packet CRC's
 start value:
 
 =========================  ===========  ===================  ====================
-item                       release 1.0  releases 1.1 to 1.3  releases 2.x and 3.x
+item                       release 1.0  releases 1.1 to 1.4  releases 2.x and 3.x
 =========================  ===========  ===================  ====================
 ``LINKS_CFG``              48 (0x0030)  48 (0x0030)          64 (0x0040)
 links served               0 to 47      0 to 47              0 to 63
@@ -136,14 +136,14 @@ cycle, so that ``req_valid`` falls in between.
 
 ``req_throttle`` is a level. It is high while any link has no credit and while
 the core is in reset or clearing its banks, and it is high while the request
-domain is in reset. In releases 2.1 to 2.3 and 3.x it is also high while
+domain is in reset. In releases 2.1 and later it is also high while
 none of the 32 slots is free. It follows the core's condition within 4
 ``req_clk`` cycles plus 8 core cycles. Credit rules are in the design plan
 under *Credit, drain and throttle*.
 
 =======================================  ============  =============
 ``req_throttle`` is high while           releases 1.x  releases 2.1
-                                         and 2.0       to 2.3, 3.x
+                                         and 2.0       and later
 =======================================  ============  =============
 a link below ``LINKS`` has no credit     yes           yes
 the core is in reset or clearing banks   yes           yes

@@ -36,13 +36,14 @@ of the 64-link chip*, *Spare cells of the 64-link chip*), which every later
 64-link release keeps.
 
 Three releases are handed off. Each is laid out anew from its own sources on
-that die, pad ring and pinout, with the crossing GatPoly fill (*Front-end
-fill*):
+that die, with the pad order and the crossing GatPoly fill (*Front-end fill*)
+of the releases before it, and with an IO filler beside every supply pad
+(*Pad ring and die*):
 
 ===============================================  ====================  =======================  =======================
-figure                                           release 1.3           release 2.3              release 3.1
+figure                                           release 1.4           release 2.4              release 3.2
 ===============================================  ====================  =======================  =======================
-function                                         release 1.2's         release 2.2's            release 2.3's at the
+function                                         release 1.3's         release 2.3's            release 2.4's at the
                                                                                                 pins, cycle by cycle
 ``LINKS``                                        48                    64                       64
 ``LINKS_CFG`` reads                              48 (0x0030)           64 (0x0040)              64 (0x0040)
@@ -59,7 +60,11 @@ build folder                                     ``build/padma_rrc``   ``build/p
 logic cells as sign-off counts them, planned     38,000                41,000                   41,000
 ===============================================  ====================  =======================  =======================
 
-All three carry three fixes over the releases before them. A packet starts
+Releases 1.4, 2.4 and 3.2 have the function and sources of releases 1.3, 2.3
+and 3.1. Their layouts differ in the pad ring alone: the kit's supply pads
+break its contact space rule where they abut another pad, and those three
+releases had the east edge's IOVDD and IOVSS pads abutting. Releases 1.3,
+2.3 and 3.1 carried three fixes over the releases before them. A packet starts
 only while the scoreboard's list of queued links has room (*Credit, drain
 and throttle*), the throttle register keeps the core clock running until it
 has taken the end of the bank clear (*OCC and idle gates*), and a region
@@ -75,8 +80,8 @@ For release 1.x the planned size is corrected from the estimate of about
 38,000 cells as sign-off counts them (without buffers, inverters on clock
 nets and ties), against 37,992 in the layout of run 016. The 64-link chip is
 planned at 41,000 by the same count, release 1.0's 37,738 scaled by the 8.5%
-more cells that the trial syntheses gave at 64 links than at 48, and release
-3.1 is held to the same plan. Sign-off
+more cells that the trial syntheses gave at 64 links than at 48, and the
+clock-gated releases are held to the same plan. Sign-off
 holds each layout to 1.5 times its planned size. The die outline, 2800 um
 square (7,840,000 um2, set by the east pad edge, see *Pad ring and die*), is
 held as a goal of sign-off in every release.
@@ -92,7 +97,7 @@ cells (commit d940d40), for the window derived under *Request output delay*
 Each release is built from a copy of release 1.0's locked RTL, model,
 testbench and cases in ``src`` under its build folder, which ``make
 line48-source``, ``make derivative-source`` and ``make gating-source`` make
-and patch. Release 2.3's patches are applied in this order:
+and patch. Release 2.4's patches (as release 2.3's) are applied in this order:
 
 #. release 1.1's RTL and case patches (``eco/crc/crc_start.patch``,
    ``eco/crc/cases.patch``), for the CRC start 0xFF;
@@ -106,8 +111,8 @@ and patch. Release 2.3's patches are applied in this order:
 #. ``fixes/bench64.patch``, which points the testbench at the folder's
    cases, and the fixes in ``fixes/``, in the order of their numbers.
 
-Release 1.3 takes the CRC patches, ``fixes/bench48.patch`` and the fixes.
-Release 3.1 takes release 2.3's patched copy with the patch series of
+Release 1.4 takes the CRC patches, ``fixes/bench48.patch`` and the fixes.
+Release 3.2 takes release 2.4's patched copy with the patch series of
 ``power/`` over it.
 
 We chose the patched copy over a derivative top file. The locked release
@@ -456,7 +461,7 @@ number is below ``DEPTH`` (1 to 15).
 
 ``req_throttle`` is high while any link below ``LINKS`` has ``DEPTH`` or more
 credits in use, and while the core domain is in reset or clearing its banks.
-In releases 2.1 to 2.3 and 3.x it is also high while none of the 32 slots is
+In releases 2.1 and later it is also high while none of the 32 slots is
 free. A slot counts as taken from the cycle in which a header opens it until
 the scoreboard frees it after its last packet. The conditions are ORed in front
 of the scoreboard's throttle register (``throttle_core``) in the core domain,
@@ -671,7 +676,7 @@ header right after a header                         up to 3, or 4 when a slot cl
 header with no free slot                            until a slot frees
 ==================================================  =========================================================
 
-In releases 2.1 to 2.3 and 3.x, ``req_throttle`` is high while a header
+In releases 2.1 and later, ``req_throttle`` is high while a header
 waits for a slot (*Credit, drain and throttle*).
 
 
@@ -867,7 +872,7 @@ same way.
 Register clock gates (releases 3.x)
 -----------------------------------
 
-Release 3.1 has release 2.3's function at the pins, cycle by cycle, but most
+Releases 3.1 and 3.2 have release 2.3's function at the pins, cycle by cycle, but most
 registers behind the idle gates are clocked only when they load. Each group
 of registers sits behind a ``clock_gate`` (``sg13g2_slgcp_1``), named
 ``u_gate_<group>`` in its unit, whose enable covers every cycle in which
@@ -1138,12 +1143,30 @@ north     16        req_clk                                                 IOPa
 north     17..22    scan_out[0] to scan_out[5]                              IOPadOut4mA
 ========  ========  ======================================================  ============
 
-The die follows from the east edge. A pad is 80 um wide and 180 um deep, a
-corner 180 um square, and the bond pads and seal ring take 140 um on each side:
+No supply pad abuts another pad or a corner. Where the kit's IOVdd pad has
+another pad against its right-hand side (its x axis before placement), its
+contacts and the neighbour's come closer than the contact space rule allows
+(Cnt.b, 0.18 um), and IOVdd and Vdd pads against each other break the
+TopVia2 space rule (TV2.b). Each pair of the chip's pad types, cut from the
+kit's pad layout and run through the kit's main and maximal DRC decks,
+breaks no rule with a 1 um IO filler (``sg13g2_Filler200``) between the two
+pads. The floorplan places every pad by position: 1 um goes to each gap
+beside a supply pad or corner first, and the rest of the edge to its
+narrowest gaps, one micron at a time. The east edge so has 1 um beside each
+of its eight supply pads (13 gaps) and none between two signal pads, the
+north and west edges gaps of 17 or 18 um, and the south edge 170 or 171 um.
+IO fillers fill every gap.
 
-* die side = 27 x 80 + 2 x 180 + 2 x 140 = 2800 um
-* inside the pads: 2800 - 2 x 140 - 2 x 180 = 2160 um
-* core: 2160 - 2 x 60 um (core ring and pad-to-core spacing) = 2040 um square
+The die follows from the east edge. A pad is 80 um wide and 180 um deep, a
+corner 180 um square, and the bond pads and seal ring take 133.5 um on each
+side. The kit's seal ring ends 36.4 um from the die edge, and the 70 um bond
+pads outside the pad cells then stand 27.1 um inside it: the kit requires
+7.5 um (Pad.d) and recommends 25 um for wire bonding (Pad.dR).
+
+* die side = 27 x 80 + 13 x 1 + 2 x 180 + 2 x 133.5 = 2800 um
+* inside the corners: 2800 - 2 x 133.5 - 2 x 180 = 2173 um
+* core: 2040 um square, with 66.5 um on each side for the core ring and the
+  pad-to-core spacing
 
 For comparison, a square core at the starting utilization of 53% would hold
 about 0.55 mm2 of cells and 0.93 mm2 of macros in 2.79 mm2, 1.67 mm wide, for a
@@ -1226,7 +1249,7 @@ Floorplan of the 64-link chip
 
 At 64 links on the release 1.x floorplan, global route of the derivative
 ended 76 tracks over the reserve. The 64-link chip therefore has a macro
-plan of its own, made for release 2.0 and kept by releases 2.3 and 3.1, in
+plan of its own, made for release 2.0 and kept by every later 64-link release, in
 which the channel opens to the east and no logic lies below the block, so
 that few of the channel's wires pass between the banks. The top
 row (object FIFO, region banks A and B under the north pads) stays where it
@@ -1285,7 +1308,7 @@ Spare cells of the 64-link chip
 
 The 64-link chip holds 37 groups of spare cells, so that a later fix of the
 logic can be made in the metal layers alone. Release 2.1 used three of their
-gates for the slot throttle. Releases 2.3 and 3.1 have the throttle in their
+gates for the slot throttle. Releases 2.3 and later have the throttle in their
 base layers, so every spare cell is unused again. The gates and flops are
 about 1% of the logic cells (407 of release 2.0's 41,064 as sign-off counts
 them). The groups are
@@ -1329,7 +1352,7 @@ The slot condition of ``req_throttle`` comes from
 inverse of its free-slot search, to the scoreboard, which ORs it into the next
 state of ``throttle_core``. Its model, bench and case patches lie beside it.
 Release 2.1 made the change as a metal-only ECO on the routed release 2.0
-database, with three spare gates and nine rerouted nets. Releases 2.3 and 3.1
+database, with three spare gates and nine rerouted nets. Releases 2.3 and later
 synthesize it with the rest of the logic.
 
 
@@ -1464,8 +1487,10 @@ release 1.1's 49,219 and 49,324. The kit's extra rules find no marker in
 either corrected GDS.
 
 The GDS of releases 1.0 to 2.1 keep the old pattern and break GFil.j.
-Releases 1.3, 2.3 and 3.1 take the crossing pattern, and their GDS are the
-ones to hand off.
+Releases 1.3, 1.4, 2.3, 2.4, 3.1 and 3.2 take the crossing pattern. The GDS
+of releases 1.3, 2.3 and 3.1 break the kit's contact space rule Cnt.b where
+the east edge's IOVDD and IOVSS pads abut (*Pad ring and die*), and those of
+releases 1.4, 2.4 and 3.2 are the ones to hand off.
 
 
 Test

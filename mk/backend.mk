@@ -112,7 +112,15 @@ pad-ring-drc-trial: $(BUILD)/6_final.gds
 	  || { tail -20 $(BUILD)/logs/pad_ring_drc_trial.log; echo "pad-ring drc trial: no Cnt.b marker"; exit 1; }
 	echo "pad-ring drc trial: fails as it should"
 
-.PHONY: pad-ring-drc pad-ring-drc-trial
+# Picture of the east edge around the IOVDD/IOVSS pair at y = 1040 um, with
+# the 1 um IO filler between them, from the final GDS
+PAD_GAP_PICTURE ?= doc/pad-gap-1.4.png
+
+pad-gap-picture: $(BUILD)/6_final.gds flow/padma_rrc/picture_pad_gap.py
+	QT_QPA_PLATFORM=offscreen $(FILL_PYTHON) flow/padma_rrc/picture_pad_gap.py $< \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PAD_GAP_PICTURE)
+
+.PHONY: pad-ring-drc pad-ring-drc-trial pad-gap-picture
 
 # Depth, arrival and recovery and removal slack of every reset tree
 RESET_STAGE ?= 6_final

@@ -3,11 +3,11 @@
 # written by 'make gds-digest-write-N' from the release's signed-off GDS)
 DIGEST_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DIGEST_THREADS := 4
-DIGEST_RELEASES := 1.3 2.3 3.1
-DIGEST_RUN ?= 042
-digest_gds_1.3 := build/$(DESIGN)/6_final.gds
-digest_gds_2.3 := build/$(DESIGN)64/6_final.gds
-digest_gds_3.1 := build/$(DESIGN)64_power/6_final.gds
+DIGEST_RELEASES := 1.4 2.4 3.2
+DIGEST_RUN ?= 043
+digest_gds_1.4 := build/$(DESIGN)/6_final.gds
+digest_gds_2.4 := build/$(DESIGN)64/6_final.gds
+digest_gds_3.2 := build/$(DESIGN)64_power/6_final.gds
 
 $(addprefix gds-digest-,$(DIGEST_RELEASES)): gds-digest-%:
 	$(DIGEST_PYTHON) scripts/gds_digest.py --threads $(DIGEST_THREADS) check $(digest_gds_$*) digests/release-$*.tsv

@@ -39,40 +39,41 @@ pinout: $(BUILD)/6_final.def
 # with several corners loaded the fast model takes the slow corner's delays.
 # Each is read back in a session of its own. The sessions run one after
 # another.
-# RELEASE selects the database: 1.3 is the 48-link chip's, 2.3 the 64-link
-# chip's and 3.1 the clock-gated 64-link chip's. All three keep release
-# 1.0's pads, so each pinout must equal the committed page.
-RELEASE ?= 1.3
+# RELEASE selects the database: 1.4 is the 48-link chip's, 2.4 the 64-link
+# chip's and 3.2 the clock-gated 64-link chip's. All three have one pad ring
+# (release 1.0's pad order, with the IO fillers beside the supply pads), so
+# each pinout must equal the committed page.
+RELEASE ?= 1.4
 
-ifeq ($(RELEASE),1.3)
+ifeq ($(RELEASE),1.4)
 handoff: handoff-views
 	tail -n +2 doc/pinout.rst > $(HANDOFF_DIR)/pinout.committed.body
 	tail -n +2 $(PINOUT_RST) | diff - $(HANDOFF_DIR)/pinout.committed.body \
-	  && echo "handoff: release 1.3 pinout equals doc/pinout.rst"
+	  && echo "handoff: release 1.4 pinout equals doc/pinout.rst"
 handoff: PINOUT_RST = $(HANDOFF_DIR)/pinout.rst
-else ifeq ($(RELEASE),2.3)
+else ifeq ($(RELEASE),2.4)
 handoff: $(DERIVATIVE_SOURCE)/applied
 	mkdir -p $(DERIVATIVE_BUILD)/handoff
-	$(DERIVATIVE_ON_FOLDER) handoff-views RELEASE=2.3 PINOUT_RST=$(DERIVATIVE_BUILD)/handoff/pinout.rst
+	$(DERIVATIVE_ON_FOLDER) handoff-views RELEASE=2.4 PINOUT_RST=$(DERIVATIVE_BUILD)/handoff/pinout.rst
 	tail -n +2 doc/pinout.rst > $(DERIVATIVE_BUILD)/handoff/pinout.committed.body
 	tail -n +2 $(DERIVATIVE_BUILD)/handoff/pinout.rst | diff - $(DERIVATIVE_BUILD)/handoff/pinout.committed.body \
-	  && echo "handoff: release 2.3 pinout equals doc/pinout.rst"
-else ifeq ($(RELEASE),3.1)
+	  && echo "handoff: release 2.4 pinout equals doc/pinout.rst"
+else ifeq ($(RELEASE),3.2)
 # The clock-gated chip is a layout of its own on the 64-link chip's die and
-# pads: its LEF and pinout must equal release 2.3's, which are made first,
+# pads: its LEF and pinout must equal release 2.4's, which are made first,
 # and the Liberty, netlists, SPEF and GDS are its own
 handoff: $(GATING_SOURCE)/applied
-	$(MAKE) --no-print-directory handoff RELEASE=2.3
+	$(MAKE) --no-print-directory handoff RELEASE=2.4
 	mkdir -p $(GATING_BUILD)/handoff
-	$(GATING_ON_FOLDER) handoff-views RELEASE=3.1 PINOUT_RST=$(GATING_BUILD)/handoff/pinout.rst
+	$(GATING_ON_FOLDER) handoff-views RELEASE=3.2 PINOUT_RST=$(GATING_BUILD)/handoff/pinout.rst
 	tail -n +2 doc/pinout.rst > $(GATING_BUILD)/handoff/pinout.committed.body
 	tail -n +2 $(GATING_BUILD)/handoff/pinout.rst | diff - $(GATING_BUILD)/handoff/pinout.committed.body \
-	  && echo "handoff: release 3.1 pinout equals doc/pinout.rst"
+	  && echo "handoff: release 3.2 pinout equals doc/pinout.rst"
 	python3 scripts/handoff_compare.py $(DERIVATIVE_BUILD)/handoff $(GATING_BUILD)/handoff --design $(DESIGN) \
 	  --only $(DESIGN).lef $(DESIGN).pinout.csv
 else
 handoff:
-	@echo "handoff: RELEASE must be 1.3, 2.3 or 3.1, not $(RELEASE)"; exit 1
+	@echo "handoff: RELEASE must be 1.4, 2.4 or 3.2, not $(RELEASE)"; exit 1
 endif
 
 handoff-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef

@@ -47,7 +47,7 @@ power-baseline: derivative-gds
 	signoff run $(POWER_BASELINE_CONFIG) --only power --out $(POWER_BASELINE_OUT)
 	test -s $(POWER_BASELINE_OWN) || $(MAKE) --no-print-directory derivative-idle-power
 	python3 scripts/power_baseline.py $(POWER_BASELINE_OUT) --netlist $(POWER_BASELINE_FROM)/6_final.v \
-	  --own $(POWER_BASELINE_OWN) --label "release 2.3" > $(POWER_BASELINE_OUT)/baseline.rpt; \
+	  --own $(POWER_BASELINE_OWN) --label "release 2.4" > $(POWER_BASELINE_OUT)/baseline.rpt; \
 	  status=$$?; cat $(POWER_BASELINE_OUT)/baseline.rpt; exit $$status
 
 .PHONY: power-baseline
