@@ -112,6 +112,13 @@ pad-ring-drc-trial: $(BUILD)/6_final.gds
 	  || { tail -20 $(BUILD)/logs/pad_ring_drc_trial.log; echo "pad-ring drc trial: no Cnt.b marker"; exit 1; }
 	echo "pad-ring drc trial: fails as it should"
 
+# The kit's two decks on every ordered pair of the chip's pad types, abutting
+# and with one 1 um IO filler between, from the kit's pad GDS: fails if a
+# pair with the filler breaks a required rule (scripts/pad_pairs_drc.py)
+pad-pairs:
+	mkdir -p build/pad_pairs
+	$(FILL_PYTHON) scripts/pad_pairs_drc.py build/pad_pairs --threads $(PAD_RING_THREADS)
+
 # Picture of the east edge around the IOVDD/IOVSS pair at y = 1040 um, with
 # the 1 um IO filler between them, from the final GDS
 PAD_GAP_PICTURE ?= doc/pad-gap-1.4.png
@@ -120,7 +127,7 @@ pad-gap-picture: $(BUILD)/6_final.gds flow/padma_rrc/picture_pad_gap.py
 	QT_QPA_PLATFORM=offscreen $(FILL_PYTHON) flow/padma_rrc/picture_pad_gap.py $< \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PAD_GAP_PICTURE)
 
-.PHONY: pad-ring-drc pad-ring-drc-trial pad-gap-picture
+.PHONY: pad-ring-drc pad-ring-drc-trial pad-gap-picture pad-pairs
 
 # Depth, arrival and recovery and removal slack of every reset tree
 RESET_STAGE ?= 6_final
