@@ -1143,14 +1143,16 @@ north     16        req_clk                                                 IOPa
 north     17..22    scan_out[0] to scan_out[5]                              IOPadOut4mA
 ========  ========  ======================================================  ============
 
-No supply pad abuts another pad or a corner. Where the kit's IOVdd pad has
-another pad against its right-hand side (its x axis before placement), its
-contacts and the neighbour's come closer than the contact space rule allows
-(Cnt.b, 0.18 um), and IOVdd and Vdd pads against each other break the
-TopVia2 space rule (TV2.b). Each pair of the chip's pad types, cut from the
-kit's pad layout and run through the kit's main and maximal DRC decks,
-breaks no rule with a 1 um IO filler (``sg13g2_Filler200``) between the two
-pads. The floorplan places every pad by position: 1 um goes to each gap
+No supply pad abuts another pad or a corner. ``make pad-pairs`` places every
+ordered pair of the chip's seven pad cells side by side from the kit's pad
+layout, abutting and with one 1 um IO filler (``sg13g2_Filler200``) between,
+and runs the kit's main and maximal DRC decks on them (run 043). Abutting,
+seven pairs break rules of the main deck: an IOVdd pad with an IOVdd, IOVss,
+Vdd, Vss or input pad against its right-hand side (its x axis before
+placement) breaks the contact space rule (Cnt.b, 0.18 um), two Vdd pads
+break it too, and IOVdd and Vdd pads against each other break the TopVia2
+space rule (TV2.b). With the filler between, no pair breaks any rule of
+either deck. The floorplan places every pad by position: 1 um goes to each gap
 beside a supply pad or corner first, and the rest of the edge to its
 narrowest gaps, one micron at a time. The east edge so has 1 um beside each
 of its eight supply pads (13 gaps) and none between two signal pads, the

@@ -37,3 +37,4 @@ run,stage,links,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 040-power-level-clean-clone,make gating-signoff on a clean clone of 9e45c15; mutant check at patience 40,64,0.431,0.000,0.036,as run 039,0,958417,56214,"SIGNOFF OPEN padma_rrc64-power (28 passed, mutants 25 of 30 and 19 of 20 listed) in 93 min, 14 passed 0 failed; power goals met as run 039; GDS equal to the 3.0 digest; patience 40 leaves the same survivors since each proof is capped at 20 s of processor time; control survivor 103 equal to release 2.1 at cfg_regs outputs; make power-formal passes all eleven proofs with the bitmap banks as shared solver arrays"
 041-fixes-first-layouts,layouts of the three lines with the fixes; first sign-off tries (padma_rrc64 and padma_rrc64-power),48 and 64,0.429,0.000,0.064,as run 042,0,913710,50965,"lock failed on fixes written into locked files, moved to the fixes/ patch series; 64-link region bank write data 15% over slew (repair margin 25%); clock-gated scan-out crossing entry named no flop; inverter pairs in req_data[5]'s delay line (synthesis keeps the delay nets); idle-power dump with real variables"
 042-three-lines-signoff,signoff run on padma_rrc padma_rrc64 and padma_rrc64-power in the work tree at e59b817,48 and 64,0.324,0.000,0.023,"54, 6 and 159 tracks (detailed route 0 violations)",0,"844712, 913710, 952163","47532, 50965, 55307","SIGNOFF PASS padma_rrc (30) and padma_rrc64 (29); SIGNOFF OPEN padma_rrc64-power (28, mutants 25 of 30 listed); power 20.05/14.12/27.00/61.17 mW; idle 3.88%, 3.35%, 10.69%; CI 25 passed in 605 s"
+043-pad-ring-gaps,"layouts of the three lines with a 1 um IO filler beside every supply pad (flow of ff36d41), signoff run --record on padma_rrc padma_rrc64 and padma_rrc64-power, pad-ring DRC",48 and 64,0.421,0.000,0.039,"32, 2 and 305 tracks (detailed route 0 violations)",0,"847963, 912912, 950190","47555, 50862, 54978","releases 1.4, 2.4, 3.2; SIGNOFF PASS padma_rrc (29) and padma_rrc64 (29); SIGNOFF OPEN padma_rrc64-power (28, mutants 25 of 30 listed); pad-ring DRC 0 required-rule markers on all three (release 1.3's GDS: 123 Cnt.b), trial fails with 287 Cnt.b; power 20.32/14.12/27.00/61.44 mW; idle 3.76%, 3.26%, 10.76%; CI 25 passed in 691 s"

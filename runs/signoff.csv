@@ -8,19 +8,19 @@ padma_rrc,bench_req_cycles_per_packet,4
 padma_rrc,bench_sustained_end_ns,847840
 padma_rrc,bench_sustained_start_ns,830375
 padma_rrc,bench_updates_per_cycle,2
-padma_rrc,cell_area_um2,844712
+padma_rrc,cell_area_um2,847963
 padma_rrc,core_area_um2,4.15536e+06
 padma_rrc,die_area_um2,7.84e+06
 padma_rrc,excepted_endpoints,1164
 padma_rrc,exceptions,34
-padma_rrc,hold_slack_ns,0.049754
+padma_rrc,hold_slack_ns,0.039205
 padma_rrc,max_delays_ns,8.3167
 padma_rrc,period_ns,8.3167
-padma_rrc,power_mw,17.6521
-padma_rrc,setup_slack_ns,0.38944
+padma_rrc,power_mw,17.6818
+padma_rrc,setup_slack_ns,0.421428
 padma_rrc,synth_cells,39510
 padma_rrc,timed_endpoints,61536
-padma_rrc,wire_length_um,2.86912e+06
+padma_rrc,wire_length_um,2.84927e+06
 padma_rrc-crc,bench_crossings_per_object,1
 padma_rrc-crc,bench_cycles,107392
 padma_rrc-crc,bench_idle_end_ns,893146
@@ -74,19 +74,19 @@ padma_rrc64,bench_req_cycles_per_packet,4
 padma_rrc64,bench_sustained_end_ns,918997
 padma_rrc64,bench_sustained_start_ns,901532
 padma_rrc64,bench_updates_per_cycle,2
-padma_rrc64,cell_area_um2,913710
+padma_rrc64,cell_area_um2,912912
 padma_rrc64,core_area_um2,4.15536e+06
 padma_rrc64,die_area_um2,7.84e+06
-padma_rrc64,excepted_endpoints,1168
+padma_rrc64,excepted_endpoints,1172
 padma_rrc64,exceptions,34
-padma_rrc64,hold_slack_ns,0.043062
+padma_rrc64,hold_slack_ns,0.059061
 padma_rrc64,max_delays_ns,8.3167
 padma_rrc64,period_ns,8.3167
-padma_rrc64,power_mw,17.678
-padma_rrc64,setup_slack_ns,0.323682
+padma_rrc64,power_mw,17.6576
+padma_rrc64,setup_slack_ns,0.471391
 padma_rrc64,synth_cells,42081
-padma_rrc64,timed_endpoints,66180
-padma_rrc64,wire_length_um,3.22483e+06
+padma_rrc64,timed_endpoints,66182
+padma_rrc64,wire_length_um,3.22792e+06
 padma_rrc64-fill,bench_crossings_per_object,1
 padma_rrc64-fill,bench_cycles,115960
 padma_rrc64-fill,bench_idle_end_ns,964403
@@ -118,20 +118,20 @@ padma_rrc64-power,bench_req_cycles_per_packet,4
 padma_rrc64-power,bench_sustained_end_ns,918997
 padma_rrc64-power,bench_sustained_start_ns,901532
 padma_rrc64-power,bench_updates_per_cycle,2
-padma_rrc64-power,cell_area_um2,952163
+padma_rrc64-power,cell_area_um2,950190
 padma_rrc64-power,core_area_um2,4.15536e+06
 padma_rrc64-power,die_area_um2,7.84e+06
-padma_rrc64-power,excepted_endpoints,1168
+padma_rrc64-power,excepted_endpoints,1164
 padma_rrc64-power,exceptions,34
-padma_rrc64-power,hold_slack_ns,0.023455
+padma_rrc64-power,hold_slack_ns,0.05066
 padma_rrc64-power,max_delays_ns,8.3167
 padma_rrc64-power,period_ns,8.3167
-padma_rrc64-power,power_mw,61.1681
-padma_rrc64-power,setup_slack_ns,0.463532
-padma_rrc64-power,standard_cell_power_mw,20.0482
+padma_rrc64-power,power_mw,61.4357
+padma_rrc64-power,setup_slack_ns,0.472213
+padma_rrc64-power,standard_cell_power_mw,20.3184
 padma_rrc64-power,synth_cells,43729
-padma_rrc64-power,timed_endpoints,67251
-padma_rrc64-power,wire_length_um,3.61422e+06
+padma_rrc64-power,timed_endpoints,67249
+padma_rrc64-power,wire_length_um,3.62905e+06
 padma_rrc64-slots,bench_crossings_per_object,1
 padma_rrc64-slots,bench_cycles,115960
 padma_rrc64-slots,bench_idle_end_ns,964403
