@@ -61,9 +61,9 @@ logic cells as sign-off counts them, planned     38,000                41,000   
 ===============================================  ====================  =======================  =======================
 
 Releases 1.4, 2.4 and 3.2 have the function and sources of releases 1.3, 2.3
-and 3.1. Their layouts differ in the pad ring alone: the kit's supply pads
-break its contact space rule where they abut another pad, and those three
-releases had the east edge's IOVDD and IOVSS pads abutting. Releases 1.3,
+and 3.1, laid out anew with one change of the flow, in the pad ring: the
+kit's supply pads break its contact space rule where they abut another pad,
+and those three releases had the east edge's IOVDD and IOVSS pads abutting. Releases 1.3,
 2.3 and 3.1 carried three fixes over the releases before them. A packet starts
 only while the scoreboard's list of queued links has room (*Credit, drain
 and throttle*), the throttle register keeps the core clock running until it

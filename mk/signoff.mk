@@ -3,7 +3,7 @@
 # on it, and the project's own checks of the targets that the command does
 # not measure
 SIGNOFF_CHECKS = signoff-run flow-checks clock-report reset-report occ-sim scan-sim reset-x idle-power \
-  pad-ring-drc pad-ring-drc-trial \
+  pad-pairs pad-ring-drc pad-ring-drc-trial \
   extra-bench extra-bench-trial gds-digest-1.4 $(GATING_SIGNOFF_CHECKS) gds-digest-3.2
 
 # Each level's drc with the kit's extra rules takes most of an hour on one
